@@ -1,0 +1,521 @@
+Carrier deaggregation receiver: plan
+====================================
+
+``ddc_rx`` takes the photodetected composite from the ADC interface at
+76.8 MS/s, delays it in a fiber-delay line held in eight SRAMs, splits it into
+seven 4.8 MHz bins with a 2x oversampled weighted overlap-add (WOLA)
+filterbank, and recovers up to six carriers in one time-shared carrier lane.
+Each carrier leaves as 16-bit I/Q words at 7.68 MS/s on a valid/ready stream
+to the transmit DFE. The block is one flat level on sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The ports and registers are in
+doc/interface.rst. This plan is the specification: the Python model in
+``model/`` follows it bit for bit, and so does the RTL.
+
+Notation: ``>>`` is an arithmetic shift right (floor), ``sat(x, n)`` clips
+``x`` to the n-bit two's complement range, ``clamp(x, lo, hi)`` clips to an
+interval, and all other arithmetic is exact unless a width is stated.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - Unit
+     - Function
+     - Clock
+     - Region
+   * - ``adc_capture``
+     - ADC and frame-strobe input registers, gap detection
+     - clk
+     - west edge
+   * - ``delay_write``
+     - packs two samples a word, write pointer, port 0 writes, fill counter
+     - clk
+     - corridor, west end
+   * - ``sram_512x32``
+     - wrapper around the kit macro, banks 0 to 7
+     - clk
+     - two macro rows
+   * - ``history_read``
+     - read addresses, port 1 reads, capture flops at each macro, rotation
+       to the lanes, zero for unwritten samples
+     - clk
+     - corridor, beside the read pins
+   * - ``wola_weight``
+     - 2K weighting multipliers, prototype ROM, fold adders
+     - clk
+     - corridor
+   * - ``rfft16``
+     - 16-point real DFT of the folded block, hop phase, bins 1 to 7
+     - clk
+     - corridor, east end
+   * - ``lane_sched``
+     - slot counter, bin select for each slot, strobe tagging
+     - clk
+     - south region
+   * - ``carrier_lane``
+     - derotation, cubic Farrow resampler, AGC, pilot and delay loops,
+       slot state
+     - clk
+     - south region
+   * - ``tx_stream``
+     - 16-word output FIFO, valid/ready
+     - clk
+     - east edge, south
+   * - ``reg_front``
+     - register port handshake, synchronizers
+     - reg_clk
+     - north edge
+   * - ``reg_file``
+     - global and carrier registers, status
+     - clk
+     - corridor and south region
+   * - ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
+     - wrappers for kit cells and synchronizers
+     - both
+     -
+
+Delay line
+----------
+
+Sample ``i`` (numbered from the end of a core reset) is stored at index
+``s = i mod 8192``. A 32-bit word holds samples ``2w`` (bits 15:0) and
+``2w+1`` (bits 31:16), each sign-extended from 14 to 16 bits. Index ``s`` lies
+in bank ``s[5:3]`` at row ``{s[12:6], s[2:1]}``, so each bank holds runs of
+eight consecutive samples. Port 0 writes one word every second cycle, when the
+odd sample of the pair arrives. Port 1 of every bank reads.
+
+The fiber delay D is taken from the ``DELAY`` register at the start of each
+hop, so a change never splits a window. D is clamped to 16 ... 8192 - 16K - 16
+(8112 at K = 4) when it is written. The window of hop ``h`` is
+
+    ``xw[n] = x[8h - 1 - D - n]`` for ``n = 0 ... 16K-1``
+
+and ``xw[n] = 0`` wherever the age ``D + n`` is not below the fill count
+``F = min(8h, 8192)``. After a reset the SRAMs hold stale data, and this rule
+makes the line behave as if it were cleared at reset: no stale or unknown word
+reaches the filterbank.
+
+Read schedule
+~~~~~~~~~~~~~
+
+There are 2K lanes. In cycle ``c`` (0 to 7) of a hop, lane ``j`` takes tap
+``n = 8j + c``. Its sample lies in bank ``(((8h - 1 - D - c) >> 3) - j) mod 8``,
+so in any cycle the lanes use different banks and each bank's single read port
+serves at most one lane. We offer K = 3 and K = 4 only. At K = 5 the ten lanes
+need more reads from some bank than its port gives in a hop whenever the
+window offset is even, so K = 5 would need a second read path.
+
+The read data leave the macro after the falling edge, so each read has half a
+cycle to its capture flop. The capture flops sit beside the ``dout1`` pins with
+no logic before them, and the rotation from banks to lanes starts in the next
+cycle.
+
+K is set by trial synthesis to whichever of 3 and 4 comes nearer 38,000 cells
+(runs/ has both counts). The RTL and the model take K as a parameter; the
+testbench runs the chosen K.
+
+Analysis bank
+-------------
+
+The prototype ``p[n]``, ``n = 0 ... 16K-1``, is a Kaiser-windowed (beta 5)
+lowpass with its -6 dB point at 1/32 cycle per sample, scaled so that its
+largest tap is 32767, and rounded to 16-bit integers. ``model/coefficients.py``
+computes it, and the RTL's coefficient ROM is generated from it.
+
+Fold. For ``m = 0 ... 15``:
+
+    ``u[m] = sum over k = 0 ... K-1 of p[16k + m] * xw[16k + m]``
+
+exactly, in 32 bits. Even lanes add into ``u[c]`` and odd lanes into
+``u[c + 8]``, so cycle ``c`` of a hop yields the pair ``u[c]``, ``u[c+8]``.
+
+DFT input. ``a[c] = (u[c] + u[c+8]) >> 12`` and
+``d[c] = (u[c] - u[c+8]) >> 12``, both 20-bit.
+
+Twiddles. ``C0 = 16384``, ``C1 = 15137``, ``C2 = 11585``, ``C3 = 6270``
+(round(16384 cos(k pi/8)) for k = 0, 1, 2, 3). For an angle index ``q``
+(0 to 15) the cosine is ``(sc, Cx)`` with sign ``sc`` and magnitude index
+``x`` from this table, and the sine is the cosine of ``q - 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - cos
+     - +C0
+     - +C1
+     - +C2
+     - +C3
+     - 0
+     - -C3
+     - -C2
+     - -C1
+     - -C0
+     - -C1
+     - -C2
+     - -C3
+     - 0
+     - +C3
+     - +C2
+     - +C1
+
+A term is ``t(v, q) = sc * ((v * Cx) >> 14)``, with the shift before the sign,
+and 0 where the table gives 0. Note that ``(v * C0) >> 14 = v``.
+
+Bins. For ``b = 1 ... 7``, with ``v[c] = a[c]`` for even ``b`` and ``d[c]`` for
+odd ``b``, and ``q = (b * c) mod 16``:
+
+    ``I_acc = sum over c of t(v[c], q)`` (cosine)
+
+    ``Q_acc = sum over c of t(v[c], (q - 4) mod 16)`` (sine)
+
+in 24 bits. Because ``u`` is indexed by sample age, the channel sample is the
+conjugate of the forward transform, which is why ``Q_acc`` adds the sine terms
+with a plus sign. The 2x oversampling turns the hop phase into a sign flip of
+odd bins on odd hops: where ``b`` is odd and ``h`` is odd, both sums are
+negated. The bin sample is then
+
+    ``bin_I = sat(I_acc >> 2, 18)``, ``bin_Q = sat(Q_acc >> 2, 18)``.
+
+Against a direct mix-and-filter reference
+``y[h] = sum_n p[n] xw[n] exp(-j 2 pi b (8h - 1 - D - n) / 16)``, the bank
+gives ``y[h] exp(-j 2 pi b (1 + D) / 16) / 2^14``, with the fixed-point
+rounding on top. The model checks this for a tone in each of bins 1 to 7.
+
+Carrier lane
+------------
+
+Eight slots repeat every eight cycles, aligned to the hop. The lane
+processes every hop from hop 0 on, including the first hops after a reset
+whose window is still all zero. Slot ``s`` (0 to 5)
+carries carrier ``s``; slots 6 and 7 are idle, and so is a disabled carrier's
+slot. Every enabled carrier takes one bin sample per hop. The numerics below
+are per carrier and per hop ``k``; ``x_k`` is the complex bin sample from bin
+``BIN`` (18-bit I and Q).
+
+Slot state
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - State
+     - Width
+     - Reset
+     - Meaning
+   * - ``P``
+     - 32 unsigned
+     - 0
+     - derotation phase, 2^32 per turn
+   * - ``F``
+     - 32 signed
+     - 0
+     - frequency loop integrator
+   * - ``T``
+     - 32 unsigned
+     - 0
+     - resampler timing, 2 integer and 30 fraction bits, in hops
+   * - ``S``
+     - 32 unsigned
+     - 0x50000000
+     - resampler step, same format (1.25 hops)
+   * - ``G``
+     - 32 signed
+     - 0
+     - delay loop integrator, same format
+   * - ``A``
+     - 16 unsigned
+     - 4096
+     - AGC gain
+   * - ``C``
+     - 2 x 24 signed
+     - 0
+     - pilot correlator, 8 fraction bits on the output word
+   * - ``z1, z2, z3``
+     - 3 x 2 x 18 signed
+     - 0
+     - resampler history, newest first
+
+The loops close in stage 12 of the lane. A slot is revisited every eight
+cycles, so the datapath of hop ``k`` sees ``P`` and ``T`` as they were written
+by hop ``k-2``, and the loop update of hop ``k`` reads them as written by hop
+``k-1``. We therefore store in ``P`` and ``T`` the values that hop ``k+2``
+will use. Written as a recursion, with ``P(k)`` the phase used by hop ``k``:
+
+    ``P(k+2) = P(k+1) + inc(k)``, ``T(k+2) = T(k+1) - 1 + (T(k+1) < 1 ? S : 0)``
+
+and ``P(0) = P(1) = 0``, ``T(0) = T(1) = 0`` after reset or while the carrier
+is disabled. All other state is used by the next hop.
+
+Per hop
+~~~~~~~
+
+1. Derotation. ``q = P(k)[31:22]``. ``SIN[q] = round(32767 sin(2 pi (q + 0.5)
+   / 1024))`` and ``COS[q] = SIN[(q + 256) mod 1024]``.
+   ``z_I = sat((x_I * COS + x_Q * SIN) >> 15, 18)`` and
+   ``z_Q = sat((x_Q * COS - x_I * SIN) >> 15, 18)``.
+2. Resampler control. Hop ``k`` gives an output if ``T(k) < 1`` (integer bits
+   zero). ``mu = T(k)[29:14]``, 16 bits. ``m1 = (mu * 10923) >> 16``,
+   ``mu2 = (mu * mu) >> 16``, ``m2 = (mu2 * 10923) >> 16``,
+   ``m3 = (mu2 * m1) >> 16``. These are ``mu/6``, ``mu^2/6``, ``mu^3/6``.
+3. Cubic Farrow (Lagrange) between ``z2`` (mu = 0) and ``z1`` (mu = 1), with
+   ``z0 = z`` from step 1, for I and Q alike:
+
+   ``w1 = -2 z3 - 3 z2 + 6 z1 - z0``,
+   ``w2 = 3 z3 - 6 z2 + 3 z1``,
+   ``w3 = -z3 + 3 z2 - 3 z1 + z0``,
+
+   ``y = sat(z2 + ((w1 * m1) >> 16) + ((w2 * m2) >> 16) + ((w3 * m3) >> 16), 18)``.
+
+   The history then shifts: ``z3 <- z2``, ``z2 <- z1``, ``z1 <- z0``, on every
+   hop of an enabled carrier.
+4. AGC, on output hops. ``o = sat((y * A) >> 14, 16)`` for I and Q, and
+   ``CSTATUS.saturated`` is set if either part was clipped. The word
+   ``(carrier, o_I, o_Q)`` goes to the stream. Then
+   ``mag = max(|o_I|, |o_Q|) + (min(|o_I|, |o_Q|) >> 1)`` and
+   ``A <- clamp(A + ((target - mag) >> (rate + 4)), 0, 65535)``.
+5. Pilot correlator, on output hops:
+   ``C <- C + (((o << 8) - C) >> kc)`` for I and Q, in 24 bits. The phase
+   error is ``e = C_Q`` after this update (24-bit, held on other hops), and
+   ``e32 = e << 8``.
+6. Frequency loop, every hop: ``F <- F + (e32 >> (kif + 8))`` (32-bit, wraps)
+   and ``inc = FREQ + F_new + (e32 >> kpf)``. ``P`` is updated by the
+   recursion above.
+7. Delay loop, on the hop that holds a frame strobe (``tag`` set, offset
+   ``o_s`` 0 to 7 cycles from the hop's first sample). The hop's next output
+   is due ``T(k+1) - 1`` hops after hop ``k`` began, so the strobe lies
+   ``ph = o_s/8 + 1 - T(k+1)`` hops after that output. With
+   ``tgt = TARGET * 20480`` (1.25 hops per output sample, in the 2.30
+   format), the error is ``d = tgt - ph``, brought into
+   [-0.625, 0.625) hops by adding or subtracting 1.25 hops once. Then
+   ``G <- clamp(G + (d >> (kit + 8)), -2^26, 2^26)`` and
+   ``S <- 0x50000000 - G_new - (d >> (kpt + 8))``. A positive ``d`` means
+   the output is late against the strobe, so the step shortens.
+   ``timing_lock`` is ``|d| < 2^24`` at the last strobe.
+8. ``phase_lock`` is ``C_I > 0`` and ``|C_Q| < (C_I >> 3)`` after the hop.
+9. ``T`` is updated by the recursion with the step held before this hop, so a
+   new step takes effect from the next hop.
+
+Reading the strobe offset from the first sample of the hop whose sample is in
+the loop, and not from the slot's pass, gives every carrier the same timing
+reference, whatever the strobe's phase against the hop and the slots.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 0
+     - read slot state (``P``, ``T``, enable, bin), select the bin sample
+   * - 1 to 2
+     - phase to sine and cosine, ``m1``, ``mu2``
+   * - 3 to 4
+     - derotation products and sums, ``m2``, ``m3``
+   * - 5
+     - Farrow sums ``w1``, ``w2``, ``w3`` over the current and three held
+       samples
+   * - 6 to 7
+     - products of ``w1``, ``w2``, ``w3`` with ``m1``, ``m2``, ``m3``
+   * - 8
+     - Farrow sum, output strobe known
+   * - 9 to 10
+     - AGC product and clip
+   * - 11
+     - word to ``tx_stream``, correlator update and phase error, delay error,
+       slot state read for stage 12
+   * - 12
+     - loop filters, phase and timing accumulate, write back
+
+The slot state that stage 12 updates is read in stage 11. That is exact
+because a slot is written only every eight cycles, so stage 12 has no read
+mux. Each update is a read-modify-write of the slot, so no update is lost. In
+stage 12 the phase sum has five operands (``P``, ``FREQ``, ``F``,
+``e32 >> (kif + 8)``, ``e32 >> kpf``) in carry-save form and one 32-bit
+carry-propagate add. From entry to write-back a sample takes 13 stages; the
+budget of 16 cycles leaves three spare.
+
+Timing plan
+-----------
+
+The period is 13.0208 ns. After 0.4 ns of uncertainty, 5% OCV and scan-flop
+overhead (0.76 ns clock to output, 0.51 ns setup) about 11.2 ns remain per
+stage at ss, 1.60 V, 100 C. We plan eight full-adder delays (1.2 ns each) per
+stage, leaving room for wires. Every multiplier gets two stages, split by
+hand in the RTL since the flow does not retime. No input reaches an output
+without a register, because the input and output budgets of each interface
+add up to more than the period (6.5 + 6.5 + 0.4 ns on the stream).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Clock
+     - In (ns)
+     - Out (ns)
+     - Path inside (ns)
+   * - ``adc_*``, ``frame_strobe``
+     - west
+     - clk
+     - 5.5
+     -
+     - 7.1 to the first flop
+   * - ``tx_*``
+     - east
+     - clk
+     - 6.5 (``tx_ready``)
+     - 6.5
+     - 6.1 from the last flop
+   * - ``reg_*``
+     - north
+     - reg_clk
+     - 18
+     - 18
+     - 21.6
+
+Clocks, resets and modes
+------------------------
+
+- ``clk`` is 76.8 MHz (13.0208 ns) in mode ``func`` and 20 MHz (50 ns) in
+  mode ``shift``. It enters on the west edge just above the keep-out.
+- ``reg_clk`` is 25 MHz (40 ns), asynchronous to ``clk``, and clocks only
+  ``reg_front``. In ``shift`` the wrapper ``clock_mux`` gives that domain
+  ``clk`` (``test_mode`` = 1), so every flop shifts on one clock.
+- ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
+  released through ``reset_sync``. ``test_mode`` bypasses the synchronizers.
+  The core reset also reaches ``reg_front`` through a second synchronizer on
+  ``reg_clk`` that synchronizes both its assertion and its release. It clears
+  ``reg_ack`` and the returned acknowledge synchronously, so the host never
+  sees ``reg_ack`` and ``reg_rdata`` change apart from its clock.
+- Mode ``func`` holds ``test_mode`` = 0 and ``scan_en`` = 0. Mode ``shift``
+  holds both at 1.
+
+Register crossing. The request and acknowledge cross as levels through
+``sync_2ff``. The address, write flag and data cross as held words, loaded in
+``reg_front`` only when a request starts and read in the core only after the
+request level has been synchronized. ``reg_front`` starts a request only when
+the returned acknowledge is low, so an acknowledge from before a reset never
+completes a new request. The read data cross back as a held word, loaded in
+the core before it raises the acknowledge level. The held words have no reset.
+
+DFT
+---
+
+Every flop is a scan flop, and every clock gate is
+``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``. There are
+eight chains, stitched by placement, whose lengths differ by at most 5%. No
+chain ends on a synchronizer's first stage. In ``shift`` the SRAMs are
+deselected. The scan ports are declared in the RTL, with ``scan_out`` tied
+low there; the flow connects the chains.
+
+There is one flat level, so no timing across a hierarchy of hardened blocks
+is needed.
+
+Floorplan
+---------
+
+Utilization is (standard-cell area + macro area) / (core area - keep-out
+area), taken on the synthesized netlist, and the outline starts at 45%. The
+outline is fixed at RTL freeze from the measured cell area; until then the
+flow derives it from each synthesis by the same rule (``flow/outline.tcl``).
+The sign-off tool's own ``utilisation_pct`` divides by the whole core and
+reads lower; both figures are reported.
+
+Least core width. A macro row holds a 60 um west strip, four macros of
+683.1 um, gaps of 30, 90 and 30 um, and 30 um east of the last macro for its
+east-face read-address pins: 2972 um. The 90 um gap carries the lane input
+and the register bus south. Where 45% would give a 4:3 core narrower than
+that, the core keeps the 45% area and its aspect moves toward 1.4.
+
+With about 0.44 mm2 of cells and 2.276 mm2 of SRAM the core is about
+2990 x 2243 um.
+
+.. code-block:: text
+
+          0          946                                         2990
+    2243  +---------------------------------------------------------+
+          |  north strip                                  reg pins  |
+          |  [N0 MX]    [N1 MX]    [N2 MX]    [N3 MX]               |
+    adc ->|  corridor                                               |
+          |  [S0 R0]    [S1 R0]  g [S2 R0]    [S3 R0]               |
+     clk->|  write channel                                          |
+     709  +-----------+                                             |
+          | keep-out  |  south region                               |-> tx
+       0  +-----------+---------------------------------------------+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - y (um)
+     - Contents
+   * - north strip
+     - 2003 to 2243
+     - test pins, ``reg_front``, north-row write bus
+   * - north row
+     - 1587 to 2003
+     - banks 4 to 7 in MX, read pins facing south
+   * - corridor
+     - 1187 to 1587
+     - ``adc_capture``, ``delay_write``, ``history_read``, ``wola_weight``,
+       ``rfft16``, global registers
+   * - south row
+     - 770 to 1187
+     - banks 0 to 3 in R0, read pins facing north
+   * - write channel
+     - 709 to 770
+     - south-row write bus over the keep-out
+   * - south region
+     - 0 to 770, x from 946
+     - ``lane_sched``, ``carrier_lane``, carrier registers, ``tx_stream``
+
+- Every data-read edge (``dout1``, ``addr1[1:0]``, ``clk1``) faces the
+  corridor and every write edge faces outward. ``addr1[6:2]`` and ``csb1``
+  sit on each macro's east face and ``addr1[8:7]`` on its write edge, so 56
+  read-address nets wrap through the gaps. Soft blockages keep logic out of
+  the gaps.
+- Macro top edges sit about 0.8 um above a multiple of 6.9 um, which lines
+  the macro pins up with the routing grid.
+- The keep-out for the ADC's PLL is 946 x 709 um at the southwest corner, a
+  tenth of the outline. It has a hard placement blockage and routing
+  blockages on met1 to met4, so only met5 straps cross it.
+- Pins: ``clk`` and ``rst_n`` on the west just above the keep-out, ``adc_*``
+  and ``frame_strobe`` on the west at corridor height, ``tx_*`` on the east
+  in the south region, ``reg_*`` and the test pins on the north. Pins are on
+  met2 (north) and met3 (west and east).
+- Signals route on met1 to met4.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps over the standard cells and met5 straps
+over everything. The met5 straps reach the SRAMs' supply pins. Static IR drop
+must stay within 3% per rail with each SRAM at 8 mW. The sign-off tool adds
+the 8 mW to each SRAM's own Liberty power (about 4 mW), so the drop is judged
+at 8 mW or more per SRAM, which is stricter than the requirement. The
+analysis feeds VDD and VSS only at the ends of the met5 straps on the die
+edge, since the chip grid continues through them.

@@ -1,0 +1,230 @@
+import argparse
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import ddc_model as model  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+SAMPLE_RATE = 76.8e6
+LANE_LATENCY = 64  # cycles, upper bound from a hop's last sample to its words
+LOOP_FAST = 0x20444  # kpt 0, kit 2, others at reset
+PILOT_OFFSETS = (12e3, -18e3, 25e3, -7e3, 20e3, -28e3)
+
+
+def carrier_register(carrier, offset):
+    return 0x10 * (carrier + 1) + offset
+
+
+# STIMULUS
+
+def composite(length, start, seed, pilots=PILOT_OFFSETS, modulated=True, peak=4096):
+    """Pilot per carrier bin plus a weaker band-limited component, peak at half scale."""
+    rng = np.random.default_rng(seed)
+    span = length - start
+    t = np.arange(span) / SAMPLE_RATE
+    frequencies = np.fft.fftfreq(span, 1 / SAMPLE_RATE)
+    total = np.zeros(span)
+    for carrier, offset in enumerate(pilots):
+        if offset is None:
+            continue
+        centre = (carrier + 1) * 4.8e6
+        total += np.cos(2 * np.pi * (centre + offset) * t + rng.uniform(0, 2 * np.pi))
+
+        if not modulated:
+            continue
+
+        # Modulated part 12 dB below the pilot, within 1 MHz of the bin centre
+        spectrum = np.fft.fft(rng.normal(size=span) + 1j * rng.normal(size=span))
+        spectrum[np.abs(frequencies) > 1.0e6] = 0
+        baseband = np.fft.ifft(spectrum)
+        baseband *= 0.25 / np.sqrt(np.mean(np.abs(baseband) ** 2))
+        total += np.real(baseband * np.exp(2j * np.pi * centre * t)) * np.sqrt(2)
+    samples = np.zeros(length, dtype=np.int64)
+    samples[start:] = np.round(total * (peak / np.max(np.abs(total))))
+    return np.clip(samples, -8192, 8191)
+
+
+def strobe_train(length, period, first):
+    strobe = np.zeros(length, dtype=bool)
+    if period:
+        strobe[first::period] = True
+    return strobe
+
+
+class Case:
+    def __init__(self, name, length, quiet, samples, valid=None, strobe_period=0, first_strobe=0,
+                 writes=(), mask=0x3F):
+        self.name = name
+        self.length = length
+        self.quiet = quiet
+        self.samples = samples
+        self.valid = np.ones(length, dtype=bool) if valid is None else valid
+        self.strobe_period = strobe_period
+        self.first_strobe = first_strobe
+        self.strobe = strobe_train(length, strobe_period, first_strobe)
+        self.writes = list(writes)
+        self.mask = mask
+        assert len(samples) == length
+        assert np.all(samples[:quiet] == 0) and np.all(self.valid[:quiet]) and not np.any(self.strobe[:quiet])
+
+    def run(self, write_time, K):
+        timed = [(write_time, address, data) for address, data in self.writes]
+        return model.simulate(self.samples, self.valid, self.strobe, timed, K=K)
+
+    def expected(self, result):
+        last_hop = (self.length - LANE_LATENCY - 8) // 8
+        return [word for word, hop in zip(result.words, result.word_hops)
+                if hop <= last_hop and self.mask >> word[0] & 1]
+
+
+# CASES
+
+def workload(K):
+    length, quiet = 40000, 2000
+    targets = (0x0000, 0x2000, 0x4000, 0x6000, 0x8000, 0xA000)
+    writes = [(carrier_register(c, 0x4), target) for c, target in enumerate(targets)]
+    return Case("workload", length, quiet, composite(length, quiet, seed=11),
+                strobe_period=7680, first_strobe=quiet + 1235, writes=writes)
+
+
+def freq_lock(K):
+    length, quiet = 16000, 2000
+    pilots = (None, 20e3, None, None, None, None)
+    samples = composite(length, quiet, seed=12, pilots=pilots, modulated=False)
+    writes = [(carrier_register(1, 0x0), 2)]
+    return Case("freq_lock", length, quiet, samples, writes=writes)
+
+
+def strobe_770(K):
+    length, quiet = 30000, 2000
+    writes = []
+    for c in range(6):
+        writes.append((carrier_register(c, 0x3), LOOP_FAST))
+    for c in (0, 5):
+        writes.append((carrier_register(c, 0x0), 3))
+        writes.append((carrier_register(c, 0x4), 0x4000))
+    return Case("strobe_770", length, quiet, composite(length, quiet, seed=13),
+                strobe_period=770, first_strobe=quiet + 333, writes=writes)
+
+
+def strobe_800(K):
+    length, quiet = 22000, 2000
+    writes = []
+    for c in range(6):
+        writes.append((carrier_register(c, 0x3), LOOP_FAST))
+        writes.append((carrier_register(c, 0x4), 0xA000))
+    return Case("strobe_800", length, quiet, composite(length, quiet, seed=14),
+                strobe_period=800, first_strobe=quiet + 400, writes=writes)
+
+
+def fill_d8112(K):
+    length, quiet = 12000, 2000
+    return Case("fill_d8112", length, quiet, composite(length, quiet, seed=15),
+                writes=[(0x02, 8112)])
+
+
+def fill_d16(K):
+    length = 8000
+    return Case("fill_d16", length, 0, composite(length, 0, seed=16))
+
+
+def gaps(K):
+    length = 10000
+    rng = np.random.default_rng(17)
+    valid = np.ones(length, dtype=bool)
+    valid[rng.choice(np.arange(100, length), size=60, replace=False)] = False
+    valid[5003:5023] = False
+    # Invalid cycles keep their data, so the zero must come from adc_valid
+    return Case("gaps", length, 0, composite(length, 0, seed=17), valid=valid)
+
+
+def backpressure(K):
+    length, quiet = 12000, 2000
+    return Case("backpressure", length, quiet, composite(length, quiet, seed=11),
+                strobe_period=7680, first_strobe=quiet + 1235)
+
+
+BUILDERS = (workload, freq_lock, strobe_770, strobe_800, fill_d8112, fill_d16, gaps, backpressure)
+
+
+# CHECKS ON THE MODEL
+
+def check_case(case, result, expected):
+    if case.name == "freq_lock":
+        trace = result.traces[1]
+        unlocked = [h for h, entry in enumerate(trace) if not entry["phase_lock"]]
+        assert result.phase_lock[1] == 1 and unlocked[-1] < result.hops - 500, unlocked[-1]
+    if case.name in ("strobe_770", "strobe_800"):
+        assert result.timing_lock == [1] * 6, result.timing_lock
+        recent = [entry["d"] for entry in result.traces[0][-(result.hops // 3):] if "d" in entry]
+        assert len(recent) >= 3 and all(abs(d) < 1 << 24 for d in recent)
+    if case.name == "strobe_770":
+        words_0 = [word[1:] for word in expected if word[0] == 0]
+        words_5 = [word[1:] for word in expected if word[0] == 5]
+        assert words_0 == words_5 and len(words_0) > 1000
+    if case.name == "fill_d8112":
+        first_signal_hop = (case.quiet + 8112 + 1 + 7) // 8
+        early = [word for word, hop in zip(result.words, result.word_hops) if hop < first_signal_hop]
+        late = [word for word, hop in zip(result.words, result.word_hops) if hop >= first_signal_hop + 4]
+        assert all(word[1] == 0 and word[2] == 0 for word in early)
+        assert sum(1 for word in late if word[1] or word[2]) > 0.9 * len(late)
+        assert len([word for word in expected if word in late]) > 500
+    if case.name == "gaps":
+        assert not np.all(case.valid) and np.any(case.samples[~case.valid] != 0)
+
+
+# FILES
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(case, expected, directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    meta = [len(case.samples), len(expected), case.quiet, len(case.writes), case.mask,
+            case.strobe_period, case.first_strobe if case.strobe_period else 0, 0]
+    write_lines(directory / "meta.hex", [f"{value:08X}" for value in meta])
+
+    stimulus = (case.strobe.astype(np.int64) << 15) | (case.valid.astype(np.int64) << 14) | (case.samples & 0x3FFF)
+    write_lines(directory / "stim.hex", [f"{value:04X}" for value in stimulus])
+
+    writes = [f"{address:02X}{data:08X}" for address, data in case.writes] or ["0000000000"]
+    write_lines(directory / "config.hex", writes)
+
+    words = [f"{carrier:01X}{i & 0xFFFF:04X}{q & 0xFFFF:04X}" for carrier, i, q in expected]
+    write_lines(directory / "expect.hex", words)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--K", type=int, default=4, choices=(3, 4))
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+
+    for builder in BUILDERS:
+        if arguments.cases and builder.__name__ not in arguments.cases:
+            continue
+        started = time.time()
+        case = builder(arguments.K)
+        result = case.run(0, arguments.K)
+        expected = case.expected(result)
+
+        # Write time must not matter, since the testbench writes somewhere in the quiet cycles
+        if case.writes:
+            late = case.expected(case.run(case.quiet - 1, arguments.K))
+            assert late == expected, f"{case.name}: words depend on the time of the register writes"
+
+        check_case(case, result, expected)
+        write_case(case, expected, CASES / case.name)
+        print(f"{case.name:13s} N={case.length:6d} E={len(expected):6d} Q={case.quiet:5d} "
+              f"W={len(case.writes):2d} saturated={result.saturated} {time.time() - started:5.1f} s")
+
+
+if __name__ == "__main__":
+    main()
