@@ -150,7 +150,9 @@ Carrier stream
 
 A word is transferred in every cycle in which ``tx_valid`` and ``tx_ready``
 are both high. ``tx_valid``, ``tx_i``, ``tx_q`` and ``tx_carrier`` hold while
-``tx_valid`` is high and ``tx_ready`` is low. Words leave in the order in
+``tx_valid`` is high and ``tx_ready`` is low. ``tx_i``, ``tx_q`` and
+``tx_carrier`` change only when a new word is presented, so they keep the last
+word while ``tx_valid`` is low (0 after a core reset). Words leave in the order in
 which the lane makes them: by hop, and within a hop by carrier index.
 
 The stream holds 16 words. The lane never waits: a word that finds the stream
@@ -222,8 +224,13 @@ The behaviour at the ports:
 - During a register-port reset ``reg_ack`` is 0 and ``reg_req`` is ignored.
   A request that was in flight when the reset came may still be performed
   once in the core. The core's registers and traffic are not disturbed.
+- When both resets overlap, a request that was in flight is not performed
+  after they end: the register-port reset withdraws it and the core reset
+  clears the core's copy of the request level.
 - After either reset ends, a request raised in the first ``reg_clk`` cycle
   is performed normally.
+- A frame strobe or an ADC gap presented while the core is in reset leaves no
+  trace: ``STATUS`` reads 0 after the reset.
 
 Registers
 ---------
@@ -365,7 +372,7 @@ offset below, so carrier 0 starts at 0x10 and carrier 5 at 0x60.
      - [0] phase_lock
      - RO
      - 0
-     - Pilot correlator locked, updated every hop
+     - Pilot correlator locked, updated every hop, 0 while disabled
    * -
      -
      - [1] timing_lock

@@ -265,7 +265,10 @@ will use. Written as a recursion, with ``P(k)`` the phase used by hop ``k``:
     ``P(k+2) = P(k+1) + inc(k)``, ``T(k+2) = T(k+1) - 1 + (T(k+1) < 1 ? S : 0)``
 
 and ``P(0) = P(1) = 0``, ``T(0) = T(1) = 0`` after reset or while the carrier
-is disabled. All other state is used by the next hop.
+is disabled. All other state is used by the next hop. A carrier that was
+disabled for two hops or more restarts from its reset state, with hop 0 the
+first enabled hop. A register transfer takes more than three hops, so the
+port cannot disable a carrier for a single hop.
 
 Per hop
 ~~~~~~~
@@ -293,7 +296,9 @@ Per hop
    ``CSTATUS.saturated`` is set if either part was clipped. The word
    ``(carrier, o_I, o_Q)`` goes to the stream. Then
    ``mag = max(|o_I|, |o_Q|) + (min(|o_I|, |o_Q|) >> 1)`` and
-   ``A <- clamp(A + ((target - mag) >> (rate + 4)), 0, 65535)``.
+   ``A <- clamp(A + ((target - mag) >> (rate + 4)), 0, 65535)``. The lower
+   bound is never reached, because ``mag`` is at most ``8A`` and the shift is at
+   least 4, so the step is never below ``-A``.
 5. Pilot correlator, on output hops:
    ``C <- C + (((o << 8) - C) >> kc)`` for I and Q, in 24 bits. The phase
    error is ``e = C_Q`` after this update (24-bit, held on other hops), and
@@ -313,6 +318,7 @@ Per hop
    the output is late against the strobe, so the step shortens.
    ``timing_lock`` is ``|d| < 2^24`` at the last strobe.
 8. ``phase_lock`` is ``C_I > 0`` and ``|C_Q| < (C_I >> 3)`` after the hop.
+   Both lock bits are 0 while the carrier is disabled.
 9. ``T`` is updated by the recursion with the step held before this hop, so a
    new step takes effect from the next hop.
 

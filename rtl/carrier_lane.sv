@@ -1,4 +1,4 @@
-// Time-shared carrier lane: derotation, resampler, AGC, pilot and delay loops for six carriers.
+// Time-shared lane that derotates, resamples, scales and tracks the six carriers.
 module carrier_lane (
   input  logic                clk,
   input  logic                rst_n,
@@ -50,31 +50,52 @@ module carrier_lane (
   // Timing T stays below 1.32 hops, so its bit 31 is not kept. The step S
   // is kept as 0x50000000 - G - trim, with trim the last d >> (kpt + 8).
   lane_ring #(.WIDTH(32), .WRITE(5)) u_phase (
-    .clk (clk), .rst_n (rst_n), .write_data (phase_next), .entry (phase)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_data (phase_next),
+    .entry      (phase)
   );
 
   lane_ring #(.WIDTH(31), .WRITE(5)) u_timing (
-    .clk (clk), .rst_n (rst_n), .write_data (timing_next), .entry (timing)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_data (timing_next),
+    .entry      (timing)
   );
 
   lane_ring #(.WIDTH(32), .WRITE(5)) u_frequency (
-    .clk (clk), .rst_n (rst_n), .write_data (frequency_next), .entry (frequency)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_data (frequency_next),
+    .entry      (frequency)
   );
 
   lane_ring #(.WIDTH(28), .WRITE(5)) u_integrator (
-    .clk (clk), .rst_n (rst_n), .write_data (integrator_next), .entry (integrator)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_data (integrator_next),
+    .entry      (integrator)
   );
 
   lane_ring #(.WIDTH(23), .WRITE(5)) u_trim (
-    .clk (clk), .rst_n (rst_n), .write_data (trim_next), .entry (trim)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_data (trim_next),
+    .entry      (trim)
   );
 
   lane_ring #(.WIDTH(16), .RESET(16'd4096), .WRITE(5)) u_gain (
-    .clk (clk), .rst_n (rst_n), .write_data (gain_next), .entry (gain)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_data (gain_next),
+    .entry      (gain)
   );
 
   lane_ring #(.WIDTH(48), .WRITE(4)) u_correlator (
-    .clk (clk), .rst_n (rst_n), .write_data (correlator_next), .entry (correlator)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write_data (correlator_next),
+    .entry      (correlator)
   );
 
   // SLOT PIPELINE
@@ -183,9 +204,10 @@ module carrier_lane (
   );
 
   // STAGE 10: SETTINGS FOR STAGE 11
-  // The strobe lies (8 + offset) / 8 hops after the previous hop began.
+  // The delay error is d = TARGET * 20480 - (1 + offset / 8) + T(k+1) in the
+  // 2.30 format, and all but T(k+1) is known here.
   logic [15:0]        timing_target_10;
-  logic signed [32:0] delay_target_11;    // TARGET * 20480 - 1 - offset / 8
+  logic signed [32:0] delay_target_11;
   logic [14:0]        agc_target_11;
   logic [3:0]         kc_11;
 
@@ -272,7 +294,7 @@ module carrier_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (strobe[11]) begin
+    if (rst_n && strobe[11]) begin
       assert (lead_folded >= -33'sh0_2800_0000 && lead_folded < 33'sh0_2800_0000)
         else $error("carrier_lane: delay error outside half a step");
     end
@@ -336,7 +358,7 @@ module carrier_lane (
                                       - 32'(signed'(trim[4]));
 
   always_ff @(posedge clk) begin
-    if (live[12]) begin
+    if (rst_n && live[12]) begin
       assert (!timing_new[31])
         else $error("carrier_lane: timing beyond two hops");
     end
@@ -376,7 +398,7 @@ module carrier_lane (
   assign gain_new = gain_sum[16] ? 16'hFFFF : gain_sum[15:0];
 
   always_ff @(posedge clk) begin
-    if (emit[12]) begin
+    if (rst_n && emit[12]) begin
       assert (!gain_sum[17])
         else $error("carrier_lane: AGC gain below zero");
     end

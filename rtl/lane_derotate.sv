@@ -83,15 +83,24 @@ module lane_derotate (
   logic [34:0] k3_carry;
 
   lane_multiply #(.A_WIDTH(19), .B_WIDTH(16), .B_SIGNED(1'b1)) u_k1 (
-    .a (x_sum_3), .b (cosine_3), .sum (k1_sum), .carry (k1_carry)
+    .a     (x_sum_3),
+    .b     (cosine_3),
+    .sum   (k1_sum),
+    .carry (k1_carry)
   );
 
   lane_multiply #(.A_WIDTH(18), .B_WIDTH(17), .B_SIGNED(1'b1)) u_k2 (
-    .a (x_q_3), .b (difference_3), .sum (k2_sum), .carry (k2_carry)
+    .a     (x_q_3),
+    .b     (difference_3),
+    .sum   (k2_sum),
+    .carry (k2_carry)
   );
 
   lane_multiply #(.A_WIDTH(18), .B_WIDTH(17), .B_SIGNED(1'b1)) u_k3 (
-    .a (x_i_3), .b (sum_3), .sum (k3_sum), .carry (k3_carry)
+    .a     (x_i_3),
+    .b     (sum_3),
+    .sum   (k3_sum),
+    .carry (k3_carry)
   );
 
   logic [34:0] k1_sum_4;

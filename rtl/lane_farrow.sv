@@ -74,27 +74,45 @@ module lane_farrow (
   logic [34:0] p3_q_carry;
 
   lane_multiply #(.A_WIDTH(22), .B_WIDTH(14)) u_p1_i (
-    .a (w1_i_6), .b (m1_6), .sum (p1_i_sum), .carry (p1_i_carry)
+    .a     (w1_i_6),
+    .b     (m1_6),
+    .sum   (p1_i_sum),
+    .carry (p1_i_carry)
   );
 
   lane_multiply #(.A_WIDTH(22), .B_WIDTH(14)) u_p2_i (
-    .a (w2_i_6), .b (m2_6), .sum (p2_i_sum), .carry (p2_i_carry)
+    .a     (w2_i_6),
+    .b     (m2_6),
+    .sum   (p2_i_sum),
+    .carry (p2_i_carry)
   );
 
   lane_multiply #(.A_WIDTH(21), .B_WIDTH(14)) u_p3_i (
-    .a (w3_i_6), .b (m3_6), .sum (p3_i_sum), .carry (p3_i_carry)
+    .a     (w3_i_6),
+    .b     (m3_6),
+    .sum   (p3_i_sum),
+    .carry (p3_i_carry)
   );
 
   lane_multiply #(.A_WIDTH(22), .B_WIDTH(14)) u_p1_q (
-    .a (w1_q_6), .b (m1_6), .sum (p1_q_sum), .carry (p1_q_carry)
+    .a     (w1_q_6),
+    .b     (m1_6),
+    .sum   (p1_q_sum),
+    .carry (p1_q_carry)
   );
 
   lane_multiply #(.A_WIDTH(22), .B_WIDTH(14)) u_p2_q (
-    .a (w2_q_6), .b (m2_6), .sum (p2_q_sum), .carry (p2_q_carry)
+    .a     (w2_q_6),
+    .b     (m2_6),
+    .sum   (p2_q_sum),
+    .carry (p2_q_carry)
   );
 
   lane_multiply #(.A_WIDTH(21), .B_WIDTH(14)) u_p3_q (
-    .a (w3_q_6), .b (m3_6), .sum (p3_q_sum), .carry (p3_q_carry)
+    .a     (w3_q_6),
+    .b     (m3_6),
+    .sum   (p3_q_sum),
+    .carry (p3_q_carry)
   );
 
   logic [35:0] p1_i_sum_7;

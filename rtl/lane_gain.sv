@@ -16,11 +16,17 @@ module lane_gain (
   logic [33:0] q_carry;
 
   lane_multiply #(.A_WIDTH(18), .B_WIDTH(16)) u_i (
-    .a (y_i), .b (gain), .sum (i_sum), .carry (i_carry)
+    .a     (y_i),
+    .b     (gain),
+    .sum   (i_sum),
+    .carry (i_carry)
   );
 
   lane_multiply #(.A_WIDTH(18), .B_WIDTH(16)) u_q (
-    .a (y_q), .b (gain), .sum (q_sum), .carry (q_carry)
+    .a     (y_q),
+    .b     (gain),
+    .sum   (q_sum),
+    .carry (q_carry)
   );
 
   logic [33:0] i_sum_10;

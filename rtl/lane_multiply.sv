@@ -13,11 +13,10 @@ module lane_multiply #(
 );
 
   // RADIX-4 BOOTH ROWS
-  // Digit k of b is -2 b[2k+1] + b[2k] + b[2k-1], so a row holds 0, a or 2a,
-  // negated by inverting it and adding one at its lowest bit. Each row is
-  // written as an unsigned field whose inverted sign bit and the constant
-  // row replace the sign extension. The carry-in bits of the negated rows
-  // sit in the constant row, below its lowest set bit.
+  // Row k holds digit k of b (-2 b[2k+1] + b[2k] + b[2k-1]) times a. Each row
+  // keeps its sign bit inverted and the constant row stands for all the sign
+  // extensions. The constant row also takes the +1 of every negated row,
+  // below its lowest set bit.
   localparam int A_EXTENDED = A_SIGNED ? A_WIDTH : A_WIDTH + 1;
   localparam int B_EXTENDED = B_SIGNED ? B_WIDTH : B_WIDTH + 1;
   localparam int DIGITS = (B_EXTENDED + 1) / 2;

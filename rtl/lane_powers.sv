@@ -16,11 +16,17 @@ module lane_powers (
   logic [31:0] square_carry;
 
   lane_multiply #(.A_WIDTH(16), .B_WIDTH(14), .A_SIGNED(1'b0)) u_m1 (
-    .a (mu), .b (SIXTH), .sum (m1_sum), .carry (m1_carry)
+    .a     (mu),
+    .b     (SIXTH),
+    .sum   (m1_sum),
+    .carry (m1_carry)
   );
 
   lane_multiply #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0)) u_square (
-    .a (mu), .b (mu), .sum (square_sum), .carry (square_carry)
+    .a     (mu),
+    .b     (mu),
+    .sum   (square_sum),
+    .carry (square_carry)
   );
 
   logic [29:0] m1_sum_2;
@@ -56,11 +62,17 @@ module lane_powers (
   logic [29:0] m3_carry;
 
   lane_multiply #(.A_WIDTH(16), .B_WIDTH(14), .A_SIGNED(1'b0)) u_m2 (
-    .a (square_3), .b (SIXTH), .sum (m2_sum), .carry (m2_carry)
+    .a     (square_3),
+    .b     (SIXTH),
+    .sum   (m2_sum),
+    .carry (m2_carry)
   );
 
   lane_multiply #(.A_WIDTH(16), .B_WIDTH(14), .A_SIGNED(1'b0)) u_m3 (
-    .a (square_3), .b (m1_3), .sum (m3_sum), .carry (m3_carry)
+    .a     (square_3),
+    .b     (m1_3),
+    .sum   (m3_sum),
+    .carry (m3_carry)
   );
 
   logic [29:0] m2_sum_4;

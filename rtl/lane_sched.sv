@@ -36,7 +36,7 @@ module lane_sched (
   end
 
   always_ff @(posedge clk) begin
-    if (slot_valid) begin
+    if (rst_n && slot_valid) begin
       assert (bins_valid == (slot == 3'd7))
         else $error("lane_sched: bins_valid out of step with the slots");
     end
