@@ -155,8 +155,8 @@ are both high. ``tx_valid``, ``tx_i``, ``tx_q`` and ``tx_carrier`` hold while
 word while ``tx_valid`` is low (0 after a core reset). Words leave in the order in
 which the lane makes them: by hop, and within a hop by carrier index.
 
-The stream holds 16 words. The lane never waits: a word that finds the stream
-full is dropped, and the carrier's sticky bit ``CSTATUS.drop`` is set. At full
+The stream holds 16 words. The lane never waits: a word that finds 16 words
+held when it arrives is dropped, even if one of them leaves in that cycle, and the carrier's sticky bit ``CSTATUS.drop`` is set. At full
 rate six carriers make 0.6 words a cycle, so the stream only fills when
 ``tx_ready`` is held low. A sink that stops for less than 26 cycles loses no
 word.
@@ -215,7 +215,10 @@ The behaviour at the ports:
 
 - During a core reset ``tx_valid`` is 0, no ADC sample is taken, and no
   register access is performed. ``reg_ack`` goes low within three ``reg_clk``
-  cycles of ``rst_n`` falling, synchronously to ``reg_clk``.
+  cycles of ``rst_n`` falling, synchronously to ``reg_clk``. While the reset
+  passes its synchronizer, in the first two ``reg_clk`` cycles, ``reg_ack``
+  may still rise for a transfer that the core had finished. Its read data are
+  right, and a write in it is cleared by the reset like every other register.
 - A request that is held through a core reset is performed after the reset
   ends, on the registers' reset values, and acknowledged once. An
   acknowledge that was on its way back when the core reset came is dropped.

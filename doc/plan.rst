@@ -420,8 +420,9 @@ Clocks, resets and modes
 - Mode ``func`` holds ``test_mode`` = 0 and ``scan_en`` = 0. Mode ``shift``
   holds both at 1.
 
-Register crossing. The request and acknowledge cross as levels through
-``sync_2ff``. The address, write flag and data cross as held words, loaded in
+Register crossing. The request level crosses to ``clk`` through
+``sync_2ff``. The acknowledge level crosses back through two flops in
+``reg_front`` that the synchronized core reset clears synchronously. The address, write flag and data cross as held words, loaded in
 ``reg_front`` only when a request starts and read in the core only after the
 request level has been synchronized. ``reg_front`` starts a request only when
 the returned acknowledge is low, so an acknowledge from before a reset never

@@ -26,6 +26,61 @@ sdc = ["flow/constraints/shift.sdc"]
 name = ["u_bank*/u_macro/addr0*", "u_bank*/u_macro/addr1*", "u_bank*/u_macro/din0*", "u_bank*/u_macro/csb0", "u_bank*/u_macro/csb1", "u_bank*/u_macro/web0", "u_bank*/u_macro/wmask0*"]
 reason = "the kit SRAM's Liberty sets a 0.04 ns transition limit on its inputs that no kit cell meets; the SDC holds them to its own limit"
 
+# PORTS OUTSIDE THE SPECIFICATION
+# The shift mode keeps the functional budgets. Scan ports get 40% of the shift period.
+
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "frame_strobe"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 # SCAN
 
 [[inserted]]
