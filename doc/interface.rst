@@ -133,8 +133,10 @@ One sample is taken in every cycle of ``clk`` while the core is out of reset,
 whether or not ``adc_valid`` is high. This keeps the time base locked to the
 clock. A cycle with ``adc_valid`` low stores a zero sample and sets the
 sticky bit ``STATUS.adc_gap``. ``frame_strobe`` is taken in the same cycle as
-the sample beside it. Samples and strobes that arrive while ``rst_n`` is low
-are dropped.
+the sample beside it. The core counts as in reset from ``rst_n`` falling until the edge that takes
+sample 0 (the third rising edge after ``rst_n`` rises). Samples and strobes
+presented before that edge are dropped, and a register request is not
+performed before it.
 
 The samples taken after a core reset are numbered 0, 1, 2 and so on. Sample
 0 is the one presented at the third rising edge of ``clk`` after ``rst_n``

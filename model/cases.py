@@ -14,6 +14,8 @@ CASES = ROOT / "tests" / "cases"
 SAMPLE_RATE = 76.8e6
 LANE_LATENCY = 64  # cycles, upper bound from a hop's last sample to its words
 LOOP_FAST = 0x20444  # kpt 0, kit 2, others at reset
+LOCK_HOPS = 300  # a lock bit is compared only if it holds over the last hops of the case
+LOCK_TAIL = 1024  # quiet samples after a case, enough for the testbench's CSTATUS reads
 PILOT_OFFSETS = (12e3, -18e3, 25e3, -7e3, 20e3, -28e3)
 
 
@@ -73,9 +75,12 @@ class Case:
         assert len(samples) == length
         assert np.all(samples[:quiet] == 0) and np.all(self.valid[:quiet]) and not np.any(self.strobe[:quiet])
 
-    def run(self, write_time, K):
+    def run(self, write_time, K, tail=0):
         timed = [(write_time, address, data) for address, data in self.writes]
-        return model.simulate(self.samples, self.valid, self.strobe, timed, K=K)
+        samples = np.concatenate([self.samples, np.zeros(tail, dtype=np.int64)])
+        valid = np.concatenate([self.valid, np.ones(tail, dtype=bool)])
+        strobe = np.concatenate([self.strobe, np.zeros(tail, dtype=bool)])
+        return model.simulate(samples, valid, strobe, timed, K=K)
 
     def expected(self, result):
         last_hop = (self.length - LANE_LATENCY - 8) // 8
@@ -95,8 +100,7 @@ def workload(K):
 
 def freq_lock(K):
     length, quiet = 16000, 2000
-    pilots = (None, 20e3, None, None, None, None)
-    samples = composite(length, quiet, seed=12, pilots=pilots, modulated=False)
+    samples = composite(length, quiet, seed=12, modulated=False)
     writes = [(carrier_register(1, 0x0), 2)]
     return Case("freq_lock", length, quiet, samples, writes=writes)
 
@@ -109,6 +113,10 @@ def strobe_770(K):
     for c in (0, 5):
         writes.append((carrier_register(c, 0x0), 3))
         writes.append((carrier_register(c, 0x4), 0x4000))
+
+    # Carrier 3 settles with mu = 0xBFFE on every fourth output. The square of that
+    # mu has only 4 in its low half, so m3 shows any error in the low bits.
+    writes.append((carrier_register(3, 0x4), 0x199B))
     return Case("strobe_770", length, quiet, composite(length, quiet, seed=13),
                 strobe_period=770, first_strobe=quiet + 333, writes=writes)
 
@@ -157,9 +165,10 @@ BUILDERS = (workload, freq_lock, strobe_770, strobe_800, fill_d8112, fill_d16, g
 
 def check_case(case, result, expected):
     if case.name == "freq_lock":
-        trace = result.traces[1]
-        unlocked = [h for h, entry in enumerate(trace) if not entry["phase_lock"]]
-        assert result.phase_lock[1] == 1 and unlocked[-1] < result.hops - 500, unlocked[-1]
+        for carrier in range(model.CARRIERS):
+            trace = result.traces[carrier]
+            unlocked = [h for h, entry in enumerate(trace) if not entry["phase_lock"]]
+            assert result.phase_lock[carrier] == 1 and unlocked[-1] < result.hops - 500, (carrier, unlocked[-1])
     if case.name in ("strobe_770", "strobe_800"):
         assert result.timing_lock == [1] * 6, result.timing_lock
         recent = [entry["d"] for entry in result.traces[0][-(result.hops // 3):] if "d" in entry]
@@ -168,6 +177,8 @@ def check_case(case, result, expected):
         words_0 = [word[1:] for word in expected if word[0] == 0]
         words_5 = [word[1:] for word in expected if word[0] == 5]
         assert words_0 == words_5 and len(words_0) > 1000
+        third = [entry["mu"] for entry in result.traces[3][-1000:] if entry["output"] and entry["mu"] >> 14 == 2]
+        assert len(third) == 200 and set(third) == {0xBFFE}, set(third)
     if case.name == "fill_d8112":
         first_signal_hop = (case.quiet + 8112 + 1 + 7) // 8
         early = [word for word, hop in zip(result.words, result.word_hops) if hop < first_signal_hop]
@@ -179,16 +190,33 @@ def check_case(case, result, expected):
         assert not np.all(case.valid) and np.any(case.samples[~case.valid] != 0)
 
 
+# LOCK BITS
+
+def lock_word(case, result):
+    """Lock bits that hold from LOCK_HOPS before the end of the case to the end of the tail.
+
+    Bits 13:8 and 5:0 hold timing_lock and phase_lock, bits 29:24 and 21:16 mark which are stable.
+    """
+    first = case.length // 8 - LOCK_HOPS
+    word = 0
+    for carrier in range(model.CARRIERS):
+        for name, position in (("phase_lock", carrier), ("timing_lock", 8 + carrier)):
+            values = {entry[name] if entry else 0 for entry in result.traces[carrier][first:]}
+            if len(values) == 1:
+                word |= 1 << (16 + position) | values.pop() << position
+    return word
+
+
 # FILES
 
 def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_case(case, expected, directory):
+def write_case(case, expected, locks, directory):
     directory.mkdir(parents=True, exist_ok=True)
     meta = [len(case.samples), len(expected), case.quiet, len(case.writes), case.mask,
-            case.strobe_period, case.first_strobe if case.strobe_period else 0, 0]
+            case.strobe_period, case.first_strobe if case.strobe_period else 0, locks]
     write_lines(directory / "meta.hex", [f"{value:08X}" for value in meta])
 
     stimulus = (case.strobe.astype(np.int64) << 15) | (case.valid.astype(np.int64) << 14) | (case.samples & 0x3FFF)
@@ -214,16 +242,18 @@ def main():
         case = builder(arguments.K)
         result = case.run(0, arguments.K)
         expected = case.expected(result)
+        locks = lock_word(case, case.run(0, arguments.K, tail=LOCK_TAIL))
 
         # Write time must not matter, since the testbench writes somewhere in the quiet cycles
         if case.writes:
-            late = case.expected(case.run(case.quiet - 1, arguments.K))
-            assert late == expected, f"{case.name}: words depend on the time of the register writes"
+            late = case.run(case.quiet - 1, arguments.K, tail=LOCK_TAIL)
+            assert case.expected(late) == expected, f"{case.name}: words depend on the time of the register writes"
+            assert lock_word(case, late) == locks, f"{case.name}: lock bits depend on the time of the register writes"
 
         check_case(case, result, expected)
-        write_case(case, expected, CASES / case.name)
+        write_case(case, expected, locks, CASES / case.name)
         print(f"{case.name:13s} N={case.length:6d} E={len(expected):6d} Q={case.quiet:5d} "
-              f"W={len(case.writes):2d} saturated={result.saturated} {time.time() - started:5.1f} s")
+              f"W={len(case.writes):2d} saturated={result.saturated} locks={locks:08X} {time.time() - started:5.1f} s")
 
 
 if __name__ == "__main__":

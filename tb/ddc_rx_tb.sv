@@ -10,6 +10,7 @@ module ddc_rx_tb;
   localparam int DELAY_MAX = 8112;
   localparam int FILL_MAX = 8192;
   localparam int LATENCY_MARGIN = 128;        // samples from a hop to its words at the port, with room
+  localparam int LOCK_TAIL = 1024;            // quiet samples after a case over which its lock bits are known
   localparam real RESET_NS = 200.0;
   localparam real REG_HALF_NS = 20.0;
 
@@ -121,6 +122,7 @@ module ddc_rx_tb;
   int          case_q = 0;
   int          case_w = 0;
   logic [5:0]  case_mask = '0;
+  logic [31:0] case_locks = '0;
   bit          case_gap_any = 1'b0;
   bit          case_strobe_any = 1'b0;
 
@@ -132,6 +134,7 @@ module ddc_rx_tb;
   int          force_gap = 0;                 // cycles of adc_valid low still to drive
   bit          hold_gap = 1'b0;
   int          force_strobe = 0;              // cycles of frame_strobe high still to drive
+  bit          reset_junk = 1'b0;             // strobe and gap until sample 0 of the next reset
   int          ready_mode = READY_HIGH;
   int          ready_count = 0;
   int          ready_stops = 0;
@@ -152,6 +155,8 @@ module ddc_rx_tb;
   logic [2:0]  held_carrier = '0;
   logic [15:0] held_i = '0;
   logic [15:0] held_q = '0;
+  logic [34:0] last_word = '0;
+  bit          reset_before = 1'b0;
   int          window_start = -1;
   int          window_end = -1;
   int          window_words [0:7];
@@ -190,6 +195,7 @@ module ddc_rx_tb;
   int          cdc_during = 0;
   int          cdc_after = 0;
   int          cdc_cut = 0;                   // requests cut by a register-port reset
+  int          cdc_acked = 0;                 // writes acknowledged before both resets
 
   // FINISH
 
@@ -255,6 +261,19 @@ module ddc_rx_tb;
     held_carrier = tx_carrier;
     held_i = tx_i;
     held_q = tx_q;
+
+    // last word kept while tx_valid is low
+    if (!rst_n) begin
+      if (reset_before && {tx_carrier, tx_i, tx_q} != '0)
+        fail($sformatf("tx outputs c%0d %h %h during core reset, expected 0", tx_carrier, tx_i, tx_q));
+      last_word = '0;
+    end
+    else if (tx_valid)
+      last_word = {tx_carrier, tx_i, tx_q};
+    else if ({tx_carrier, tx_i, tx_q} != last_word)
+      fail($sformatf("tx outputs changed to c%0d %h %h with tx_valid low, last word c%0d %h %h",
+                     tx_carrier, tx_i, tx_q, last_word[34:32], last_word[31:16], last_word[15:0]));
+    reset_before = !rst_n;
 
     if (rst_n && tx_valid && tx_ready)
       take_word(tx_carrier, tx_i, tx_q);
@@ -377,6 +396,12 @@ module ddc_rx_tb;
       line[15] = 1'b1;
       force_strobe = force_strobe - 1;
     end
+
+    // Junk runs into the next core reset and stops exactly at its sample 0.
+    if (reset_junk && rst_n && next_sample == 0)
+      reset_junk = 1'b0;
+    if (reset_junk)
+      line = 16'h9555;
     frame_strobe = line[15];
     adc_valid = line[14];
     adc_data = line[13:0];
@@ -750,13 +775,14 @@ module ddc_rx_tb;
     for (int k = 0; k < 8; k++)
       meta_mem[k] = 32'hFFFF_FFFF;
     $readmemh({dir, "meta.hex"}, meta_mem);
-    if (meta_mem[7] != 32'h0)
+    if ((meta_mem[7] & 32'hC0C0_C0C0) != 32'h0)
       fatal($sformatf("case %s not found, or its meta.hex is not 8 lines", name));
     case_n = int'(meta_mem[0]);
     case_e = int'(meta_mem[1]);
     case_q = int'(meta_mem[2]);
     case_w = int'(meta_mem[3]);
     case_mask = meta_mem[4][5:0];
+    case_locks = meta_mem[7];
     if (case_n < 1 || case_n > 65536 || case_e < 1 || case_e > 65536 || case_w > 256 || case_q > case_n)
       fatal($sformatf("case %s: bad meta.hex (N %0d, E %0d, Q %0d, W %0d)", name, case_n, case_e, case_q, case_w));
     $readmemh({dir, "stim.hex"}, stim_mem, 0, case_n - 1);
@@ -778,7 +804,8 @@ module ddc_rx_tb;
     for (int k = 0; k < case_e; k++)
       if (!case_mask[expect_mem[k][34:32]] || expect_mem[k][35])
         fatal($sformatf("case %s: expected word %0d is %h, outside the mask %h", name, k, expect_mem[k], case_mask));
-    $display("case %s: N %0d, E %0d, Q %0d, W %0d, mask %h", name, case_n, case_e, case_q, case_w, case_mask);
+    $display("case %s: N %0d, E %0d, Q %0d, W %0d, mask %h, locks %h", name, case_n, case_e, case_q, case_w,
+             case_mask, case_locks);
   endtask
 
   // Both resets, release with the case's sample 0 at the third edge, a request in the first reg_clk cycle
@@ -831,13 +858,36 @@ module ddc_rx_tb;
     cmp_mode = CMP_OFF;
   endtask
 
+  // Lock bits that the model found stable at the end of the case, skipped carriers aside
+  task automatic check_case_locks(input bit drops_allowed);
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    int          compared;
+    compared = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      reg_read(carrier_addr(c, O_CSTATUS), data);
+      if (!drops_allowed && data[9])
+        fail($sformatf("CSTATUS.drop of carrier %0d set after case %s", c, case_name));
+      if (skip_mask[c])
+        continue;
+      mask = {30'h0, case_locks[24 + c], case_locks[16 + c]};
+      expected = {30'h0, case_locks[8 + c], case_locks[c]};
+      compared = compared + $countones(mask);
+      if ((data & mask) != (expected & mask))
+        fail($sformatf("case %s: CSTATUS of carrier %0d = %h, model lock bits %b (stable %b)",
+                       case_name, c, data, expected[1:0], mask[1:0]));
+    end
+    if (now_sample > case_n + LOCK_TAIL - LATENCY_MARGIN)
+      fail($sformatf("case %s: lock bits read at sample %0d, later than the model covers", case_name, now_sample));
+    $display("case %s: %0d lock bits compared by sample N + %0d", case_name, compared, now_sample - case_n);
+  endtask
+
   // Status after a case with the sink always ready
   task automatic case_end_checks(input bit drops_allowed);
+    check_case_locks(drops_allowed);
     check_read(A_STATUS, {30'h0, case_strobe_any, case_gap_any}, 32'hFFFF_FFFF, "STATUS after the case");
     check_fill("FILL after the case");
-    if (!drops_allowed)
-      for (int c = 0; c < CARRIERS; c++)
-        check_read(carrier_addr(c, O_CSTATUS), 32'h0, 32'h200, $sformatf("CSTATUS.drop of carrier %0d", c));
   endtask
 
   task automatic run_case(input string name);
@@ -984,6 +1034,17 @@ module ddc_rx_tb;
       fail($sformatf("ID read in the first reg_clk cycle after a core reset returned %h", data));
     check_reset_values("after a second core reset");
 
+    // a strobe and a gap held through a core reset up to sample 0
+    reset_junk = 1'b1;
+    wait_clocks(4);
+    core_reset_pulse();
+    check_read(A_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a strobe and a gap held through a core reset");
+    force_strobe = 1;
+    force_gap = 1;
+    wait_clocks(4);
+    check_read(A_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS after a strobe and a gap following a core reset");
+    check_write(A_STATUS, 32'h3, 32'h0, "STATUS cleared");
+
     // both resets together, then the case again from sample 0
     case_start();
     case_wait_end();
@@ -1095,6 +1156,64 @@ module ddc_rx_tb;
     check_write(addr, current, current, "write after a register-port reset");
   endtask
 
+  // Both resets over a write in flight, the core reset k clk cycles after the request rises. The write
+  // must not be performed after they end. Order 0 releases reg_rst_n last and order 1 releases rst_n
+  // last. Order 2 asserts reg_rst_n after rst_n has risen but before sample 0, while the core reset is
+  // still held by its synchronizer.
+  task automatic cdc_both_resets(input int k, input int order);
+    logic [7:0]  addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    addr = carrier_addr(4, O_FREQ);
+    value = 32'hC300_0000 | 32'(k << 8) | 32'(order);
+    host_abort_enable = 1'b1;
+    fork
+      reg_store(addr, value, data);
+      begin
+        wait (reg_req);
+        repeat (k) @(negedge clk);
+        rst_n = 1'b0;
+        rst_fall_ns = $realtime;
+        if (order == 2) begin
+          #(RESET_NS);
+          @(negedge clk);
+          release_core_reset();
+          while (edge_count < sample_edge0 - 1)
+            @(negedge clk);
+        end
+        else
+          @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+      end
+    join
+    host_abort_enable = 1'b0;
+    if (!host_aborted)
+      cdc_acked = cdc_acked + 1;
+
+    #(RESET_NS);
+    case (order)
+      0: begin
+        @(negedge clk);
+        release_core_reset();
+        wait_clocks(10);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      1: begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        wait_clocks(10);
+        release_core_reset();
+      end
+      default: begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    endcase
+    check_read(addr, 32'h0, 32'hFFFF_FFFF,
+               $sformatf("register after a write cut by both resets (%0d cycles in, order %0d)", k, order));
+  endtask
+
   task automatic test_reg_cdc();
     logic [31:0] data;
     logic [31:0] current;
@@ -1119,6 +1238,11 @@ module ddc_rx_tb;
     $display("core resets: %0d acknowledges seen before the reset, %0d during it, %0d after it",
              cdc_before, cdc_during, cdc_after);
     $display("register-port resets: %0d of %0d requests cut", cdc_cut, 2 * (reg_cycles + 1));
+
+    for (int k = 0; k <= clk_cycles; k++)
+      for (int order = 0; order < 3; order++)
+        cdc_both_resets(k, order);
+    $display("both resets: %0d of %0d writes acknowledged before the port reset", cdc_acked, 3 * (clk_cycles + 1));
   endtask
 
   // TEST: REGISTER MAP
@@ -1394,6 +1518,7 @@ module ddc_rx_tb;
     wait_clocks(200);
     ready_mode = READY_HIGH;
     case_wait_end();
+    check_case_locks(1'b1);
     lost_total = 0;
     for (int c = 0; c < CARRIERS; c++) begin
       lost_total = lost_total + lost[c];
