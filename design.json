@@ -46,7 +46,7 @@
       "+test=regmap",
       "+test=delay",
       "+test=fill",
-      "+test=fill_d8112",
+      "+test=fill_dmax",
       "+test=strobe_770",
       "+test=strobe_800",
       "+test=freq_lock",

@@ -66,8 +66,9 @@ it.
      - serious
      - ``history_read`` gives zero for every tap whose age is not below the
        fill count of its hop.
-     - Bench ``fill`` and ``fill_d8112`` (bit-exact from reset, and D raised
-       to 8112 at a fill of about 300); four-state Icarus run after reset.
+     - Bench ``fill`` and ``fill_dmax`` (bit-exact from reset, and D raised
+       to its maximum at a fill of about 300); four-state Icarus run after
+       reset.
    * - R6
      - Revision B's shadow register built from enable scan flops cannot be
        reset, so the read offset is arbitrary until the first strobe.

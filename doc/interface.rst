@@ -276,7 +276,7 @@ Global registers
      - [12:0]
      - RW
      - 16
-     - Fiber delay D in samples, clamped to 16 ... 8112
+     - Fiber delay D in samples, clamped to 16 ... 8128
    * - 0x03
      - ``STATUS``
      - [0] adc_gap

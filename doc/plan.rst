@@ -89,7 +89,7 @@ odd sample of the pair arrives. Port 1 of every bank reads.
 
 The fiber delay D is taken from the ``DELAY`` register at the start of each
 hop, so a change never splits a window. D is clamped to 16 ... 8192 - 16K - 16
-(8112 at K = 4) when it is written. The window of hop ``h`` is
+(8128 at the chosen K = 3) when it is written. The window of hop ``h`` is
 
     ``xw[n] = x[8h - 1 - D - n]`` for ``n = 0 ... 16K-1``
 
@@ -113,9 +113,14 @@ cycle to its capture flop. The capture flops sit beside the ``dout1`` pins with
 no logic before them, and the rotation from banks to lanes starts in the next
 cycle.
 
-K is set by trial synthesis to whichever of 3 and 4 comes nearer 38,000 cells
-(runs/ has both counts). The RTL and the model take K as a parameter; the
-testbench runs the chosen K.
+K is set by trial synthesis to whichever of 3 and 4 comes nearer the planned
+38,000 cells. The first synthesis gave 48,655 cells at K = 4 and 47,247 at
+K = 3 (runs/trial_synthesis.rst), so K = 3. Both counts miss the plan, so the
+planned size is corrected to about 47,000 cells, most of the excess in the
+carrier lane's Farrow products and the register rings of the slot state. The
+RTL and the model take K as a parameter and the testbench runs K = 3. At
+K = 3 the prototype has 48 taps and 6 lanes, with its stopband at 4.8 MHz
+43 dB below the passband, against 54 dB at K = 4.
 
 Analysis bank
 -------------

@@ -131,10 +131,10 @@ def strobe_800(K):
                 strobe_period=800, first_strobe=quiet + 400, writes=writes)
 
 
-def fill_d8112(K):
+def fill_dmax(K):
     length, quiet = 12000, 2000
-    return Case("fill_d8112", length, quiet, composite(length, quiet, seed=15),
-                writes=[(0x02, 8112)])
+    return Case("fill_dmax", length, quiet, composite(length, quiet, seed=15),
+                writes=[(0x02, 8192 - 16 * K - 16)])
 
 
 def fill_d16(K):
@@ -158,12 +158,12 @@ def backpressure(K):
                 strobe_period=7680, first_strobe=quiet + 1235)
 
 
-BUILDERS = (workload, freq_lock, strobe_770, strobe_800, fill_d8112, fill_d16, gaps, backpressure)
+BUILDERS = (workload, freq_lock, strobe_770, strobe_800, fill_dmax, fill_d16, gaps, backpressure)
 
 
 # CHECKS ON THE MODEL
 
-def check_case(case, result, expected):
+def check_case(case, result, expected, K):
     if case.name == "freq_lock":
         for carrier in range(model.CARRIERS):
             trace = result.traces[carrier]
@@ -179,8 +179,8 @@ def check_case(case, result, expected):
         assert words_0 == words_5 and len(words_0) > 1000
         third = [entry["mu"] for entry in result.traces[3][-1000:] if entry["output"] and entry["mu"] >> 14 == 2]
         assert len(third) == 200 and set(third) == {0xBFFE}, set(third)
-    if case.name == "fill_d8112":
-        first_signal_hop = (case.quiet + 8112 + 1 + 7) // 8
+    if case.name == "fill_dmax":
+        first_signal_hop = (case.quiet + 8192 - 16 * K - 16 + 1 + 7) // 8
         early = [word for word, hop in zip(result.words, result.word_hops) if hop < first_signal_hop]
         late = [word for word, hop in zip(result.words, result.word_hops) if hop >= first_signal_hop + 4]
         assert all(word[1] == 0 and word[2] == 0 for word in early)
@@ -231,7 +231,7 @@ def write_case(case, expected, locks, directory):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--K", type=int, default=4, choices=(3, 4))
+    parser.add_argument("--K", type=int, default=3, choices=(3, 4))
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
@@ -250,7 +250,7 @@ def main():
             assert case.expected(late) == expected, f"{case.name}: words depend on the time of the register writes"
             assert lock_word(case, late) == locks, f"{case.name}: lock bits depend on the time of the register writes"
 
-        check_case(case, result, expected)
+        check_case(case, result, expected, arguments.K)
         write_case(case, expected, locks, CASES / case.name)
         print(f"{case.name:13s} N={case.length:6d} E={len(expected):6d} Q={case.quiet:5d} "
               f"W={len(case.writes):2d} saturated={result.saturated} locks={locks:08X} {time.time() - started:5.1f} s")

@@ -1,6 +1,6 @@
 // Fronthaul carrier deaggregation receiver, top level.
 module ddc_rx #(
-  parameter int K = 4
+  parameter int K = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -7,7 +7,7 @@ module ddc_rx_tb;
   localparam logic [31:0] ID_VALUE = 32'hDDC00001;
   localparam int CARRIERS = 6;
   localparam int DELAY_MIN = 16;
-  localparam int DELAY_MAX = 8112;
+  localparam int DELAY_MAX = 8128;            // 8192 - 16K - 16 with K = 3
   localparam int FILL_MAX = 8192;
   localparam int LATENCY_MARGIN = 128;        // samples from a hop to its words at the port, with room
   localparam int LOCK_TAIL = 1024;            // quiet samples after a case over which its lock bits are known
@@ -1252,7 +1252,7 @@ module ddc_rx_tb;
     logic [31:0] data;
     logic [31:0] patterns [0:3];
     logic [7:0]  addr;
-    int          delays [0:11];
+    int          delays [0:14];
     int          bin_values [0:5];
     stim_mode = STIM_QUIET;
 
@@ -1272,7 +1272,7 @@ module ddc_rx_tb;
           check_write(8'(a), patterns[p] ^ {24'h0, 8'(a)}, written_value(8'(a), patterns[p] ^ {24'h0, 8'(a)}), "RW field");
 
     // clamps
-    delays = '{0, 15, 16, 17, 4097, 8111, 8112, 8113, 8191, 32'h2005, 32'hFFFF_E000, 32'hFFFF_FFFF};
+    delays = '{0, 15, 16, 17, 4097, 8111, 8112, 8113, 8127, 8128, 8129, 8191, 32'h2005, 32'hFFFF_E000, 32'hFFFF_FFFF};
     foreach (delays[d])
       check_write(A_DELAY, 32'(delays[d]), written_value(A_DELAY, 32'(delays[d])), "DELAY clamp");
     bin_values = '{0, 8, 1, 7, 32'hFFFF_FFF8, 3};
@@ -1425,9 +1425,9 @@ module ddc_rx_tb;
     for (int c = 0; c < CARRIERS; c++)
       if (words_nonzero[c] == 0)
         fail($sformatf("carrier %0d gave no nonzero word before the DELAY change", c));
-    check_write(A_DELAY, 32'd8112, 32'd8112, "DELAY raised");
+    check_write(A_DELAY, 32'(DELAY_MAX), 32'(DELAY_MAX), "DELAY raised");
     change = now_sample;
-    $display("DELAY 8112 written at sample %0d, FILL %0d", change, data);
+    $display("DELAY %0d written at sample %0d, FILL %0d", DELAY_MAX, change, data);
 
     // all taps unwritten until hop 1015
     zero_from = change + LATENCY_MARGIN;
@@ -1595,7 +1595,7 @@ module ddc_rx_tb;
       "regmap": test_regmap();
       "delay": test_delay();
       "fill": test_fill();
-      "fill_d8112": run_case("fill_d8112");
+      "fill_dmax": run_case("fill_dmax");
       "strobe_770": test_strobe_770();
       "strobe_800": run_case("strobe_800");
       "freq_lock": test_freq_lock();
