@@ -1,0 +1,87 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+K ?= 3
+
+# FLOW
+# Every stage runs in OpenROAD-flow-scripts with the project's config, the
+# work area under build/flow and a pinned thread count. K = 4, the overlap
+# not chosen, builds in a variant of its own.
+WORK_HOME := $(CURDIR)/build/flow
+VARIANT := $(if $(filter 3,$(K)),base,k$(K))
+RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/$(VARIANT)
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
+SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+.PHONY: synth floorplan place cts grt route final ci-place images model cases test-model test-banks bench ci-signoff ci-early ci-floorplan ci-scan ci
+
+$(SRAM_VIEWS): flow/kit/sram_views.py
+	python3 flow/kit/sram_views.py $(WORK_HOME)/kit
+
+synth: $(SRAM_VIEWS)
+	$(ORFS) synth
+
+floorplan: $(SRAM_VIEWS)
+	$(ORFS) floorplan
+
+place: $(SRAM_VIEWS)
+	$(ORFS) place
+
+cts: $(SRAM_VIEWS)
+	$(ORFS) cts
+
+grt: $(SRAM_VIEWS)
+	$(ORFS) grt
+
+route: $(SRAM_VIEWS)
+	$(ORFS) route
+
+final: $(SRAM_VIEWS)
+	$(ORFS) finish
+
+# Synthesis, floorplan and global placement with its checks.
+ci-place: $(SRAM_VIEWS)
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+# LAYOUT IMAGE
+# The latest database of the variant, drawn by OpenROAD without a display.
+STAGES := 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final
+images:
+	QT_QPA_PLATFORM=offscreen IMAGE=$(WORK_HOME)/ddc_rx_$(VARIANT).png \
+	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb))) \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/image.tcl
+
+# MODEL AND CASES
+# The bench's cases are generated files, committed with model/cases.py.
+cases:
+	python3 model/cases.py
+
+test-model:
+	python3 tests/test_model.py
+
+test-banks:
+	BUILD_DIR=build/tests/bank_schedule bash tests/bank_schedule/run.sh
+
+# SIGN-OFF BY GROUP
+# Each group that CI runs writes to a folder of its own, since a run empties it.
+SIGNOFF = signoff run signoff/ddc_rx.toml -j $(NUM_CORES)
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+ci-early:
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+ci-floorplan:
+	ODB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+
+ci-scan:
+	bash tests/scan/run.sh $(RESULTS)/3_place.odb build/tests/scan
+
+# CI
+# Function first, then the flow through placement and the checks on its
+# database.
+ci: test-model test-banks ci-signoff place ci-early ci-floorplan ci-scan
