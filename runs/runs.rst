@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is the flow's own report at the
+slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.4 ns setup
+uncertainty, on placement parasitics unless the stage says otherwise. Area is
+standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - K = 4 trial
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 511,047
+     - trial_synthesis.rst
+   * - K = 3 trial
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 494,897
+     - trial_synthesis.rst
+   * - place-1 (K = 3)
+     - detailed placement
+     - -5.21 (-1.59 without the test-pin artefact)
+     - -10,389
+     - not judged
+     - 0 (global route without a clock tree)
+     - not run
+     - 656,324
+     - place_1.rst

@@ -1,0 +1,69 @@
+# ddc_rx
+
+`ddc_rx` is the fronthaul carrier deaggregation receiver of a fiber-fed remote
+radio head. It takes the photodetected composite from the ADC at 76.8 MS/s,
+delays it by up to 106 us in a fiber-delay line held in eight
+512 x 32 SRAMs, splits it into seven 4.8 MHz bins with a 2x oversampled
+WOLA filterbank, and recovers up to six carriers in one time-shared carrier
+lane (derotation, cubic Farrow resampler, AGC, pilot frequency loop and
+frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
+7.68 MS/s on a valid/ready stream. It is built on sky130hd with
+OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
+scripts.
+
+![Placed layout, run place-1](runs/layout_placed.png)
+
+The design is not signed off yet: it has been placed, but not routed, and
+`signoff` has not given SIGNOFF PASS. The table shows where each target
+stands.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
+| Core clock, setup at ss | 13.0208 ns, WNS >= 0 | -1.59 ns at placement (three lane stages) | place-1 |
+| Cells | about 38,000 planned | 47,247 at synthesis (K = 3) | trial synthesis |
+| Outline | about 4:3 at 45% | 2990 x 2244 um core, 48.6% placed | place-1 |
+| Keep-out | southwest tenth, met5 only | 945 x 710 um, empty, met1-met4 blocked | place-1 |
+| Scan | 8 chains within 5% | 949 to 950 flops, 0.11% spread | place-1 |
+| Routing overflow | none | 0 at a trial global route | place-1 |
+| Hold at ff, IR drop, DRC, LVS | clean, 3% per rail | not run yet | |
+
+## Using it
+
+Tools that the project needs: `signoff` (the sign-off command installed on
+the machine), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK with its
+SRAM macros.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model and bank-schedule tests, bench with coverage and mutants, flow through placement, early sign-off, floorplan and scan checks |
+| `make bench` | the bench runs on the RTL under `signoff` |
+| `make cases` | regenerates the bench's cases from the model |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
+| `make images` | a layout picture of the latest database |
+
+`build/` is the work area; nothing in it is committed.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with numerics, pipeline, clocking,
+  floorplan and power grid.
+- `doc/interface.rst`: ports, registers, resets and handshakes.
+- `doc/design_review.rst`: the review cases and what covers each.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Verification
+
+The bit-exact model (`model/`) is checked against a direct mix-and-filter
+reference and an independent timing reference (`tests/test_model.py`, 12
+tests). The self-checking bench (`tb/ddc_rx_tb.sv`, 12 runs) compares the
+RTL word for word with the model's cases in `tests/cases/` and checks
+resets, crossings, registers and back-pressure. Mutants: 30 of 30 caught over
+all modules and 19 of 20 in control logic. The one left, the load enable of
+`rfft16`'s strobe offset, changed no output in a 200,000-cycle differential
+run and is taken to be equivalent, though no proof of that was run. Coverage
+is 97.9% of lines and 97.3% of branches.
+
+Not run yet: gate-level simulation, equivalence, crossings, the clock tree,
+routing, and every layout and deck check of `signoff`.
