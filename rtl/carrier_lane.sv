@@ -49,49 +49,49 @@ module carrier_lane (
 
   // Timing T stays below 1.32 hops, so its bit 31 is not kept. The step S
   // is kept as 0x50000000 - G - trim, with trim the last d >> (kpt + 8).
-  lane_ring #(.WIDTH(32), .WRITE(5)) u_phase (
+  lane_ring #(.WIDTH(32), .WRITE(7)) u_phase (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (phase_next),
     .entry      (phase)
   );
 
-  lane_ring #(.WIDTH(31), .WRITE(5)) u_timing (
+  lane_ring #(.WIDTH(31), .WRITE(6)) u_timing (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (timing_next),
     .entry      (timing)
   );
 
-  lane_ring #(.WIDTH(32), .WRITE(5)) u_frequency (
+  lane_ring #(.WIDTH(32), .WRITE(6)) u_frequency (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (frequency_next),
     .entry      (frequency)
   );
 
-  lane_ring #(.WIDTH(28), .WRITE(5)) u_integrator (
+  lane_ring #(.WIDTH(28), .WRITE(6)) u_integrator (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (integrator_next),
     .entry      (integrator)
   );
 
-  lane_ring #(.WIDTH(23), .WRITE(5)) u_trim (
+  lane_ring #(.WIDTH(23), .WRITE(6)) u_trim (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (trim_next),
     .entry      (trim)
   );
 
-  lane_ring #(.WIDTH(16), .RESET(16'd4096), .WRITE(5)) u_gain (
+  lane_ring #(.WIDTH(16), .RESET(16'd4096), .WRITE(6)) u_gain (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (gain_next),
     .entry      (gain)
   );
 
-  lane_ring #(.WIDTH(48), .WRITE(4)) u_correlator (
+  lane_ring #(.WIDTH(48), .WRITE(5)) u_correlator (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (correlator_next),
@@ -101,10 +101,10 @@ module carrier_lane (
   // SLOT PIPELINE
   logic              live_1;
   logic              emit_1;
-  logic [12:2]       live;               // slot enabled
-  logic [12:2]       emit;               // enabled and T < 1
-  logic [12:2]       strobe;             // enabled and strobe tag
-  logic [12:2][2:0]  carrier;
+  logic [14:2]       live;               // slot enabled
+  logic [13:2]       emit;               // enabled and T < 1
+  logic [13:2]       strobe;             // enabled and strobe tag
+  logic [13:2][2:0]  carrier;
   logic [10:2][2:0]  offset;
 
   assign live_1 = slot_valid & slot_enable;
@@ -117,10 +117,10 @@ module carrier_lane (
       strobe <= '0;
       carrier <= '0;
     end else begin
-      live <= {live[11:2], live_1};
-      emit <= {emit[11:2], emit_1};
-      strobe <= {strobe[11:2], live_1 & slot_strobe};
-      carrier <= {carrier[11:2], slot};
+      live <= {live[13:2], live_1};
+      emit <= {emit[12:2], emit_1};
+      strobe <= {strobe[12:2], live_1 & slot_strobe};
+      carrier <= {carrier[12:2], slot};
     end
   end
 
@@ -227,86 +227,53 @@ module carrier_lane (
   assign word_q = o_q_11;
   assign sat_event = (emit[11] && clipped_11) ? 6'(1 << carrier[11]) : 6'd0;
 
-  // STAGE 11: PILOT CORRELATOR
+  // STAGE 11: CORRELATOR DIFFERENCE
   logic signed [23:0] correlator_i_11;
   logic signed [23:0] correlator_q_11;
-  logic signed [24:0] difference_i;
-  logic signed [24:0] difference_q;
-  logic signed [24:0] update_i;
-  logic signed [24:0] update_q;
-  logic signed [24:0] average_i;
-  logic signed [24:0] average_q;
+  logic signed [24:0] difference_i_12;
+  logic signed [24:0] difference_q_12;
+  logic [3:0]         kc_12;
 
   assign {correlator_q_11, correlator_i_11} = correlator[3];
-  assign difference_i = $signed({o_i_11, 8'd0}) - correlator_i_11;
-  assign difference_q = $signed({o_q_11, 8'd0}) - correlator_q_11;
-  assign update_i = difference_i >>> kc_11;
-  assign update_q = difference_q >>> kc_11;
-  assign average_i = correlator_i_11 + update_i;
-  assign average_q = correlator_q_11 + update_q;
-
-  always_comb begin
-    if (!live[11]) begin
-      correlator_next = '0;
-    end else if (emit[11]) begin
-      correlator_next = {average_q[23:0], average_i[23:0]};
-    end else begin
-      correlator_next = correlator[3];
-    end
-  end
-
-  // STAGE 11: AGC ERROR
-  logic [15:0]        magnitude_i;
-  logic [15:0]        magnitude_q;
-  logic [15:0]        larger;
-  logic [15:0]        smaller;
-  logic signed [16:0] agc_error_12;
-
-  assign magnitude_i = o_i_11[15] ? 16'(-o_i_11) : o_i_11;
-  assign magnitude_q = o_q_11[15] ? 16'(-o_q_11) : o_q_11;
-  assign larger = (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
-  assign smaller = (magnitude_i > magnitude_q) ? magnitude_q : magnitude_i;
 
   always_ff @(posedge clk) begin
-    agc_error_12 <= $signed({2'b0, agc_target_11}) - $signed({1'b0, larger}) - $signed({2'b0, smaller[15:1]});
+    difference_i_12 <= $signed({o_i_11, 8'd0}) - correlator_i_11;
+    difference_q_12 <= $signed({o_q_11, 8'd0}) - correlator_q_11;
+    kc_12 <= kc_11;
   end
 
-  // STAGE 11: DELAY ERROR
+  // STAGE 11: OUTPUT MAGNITUDE
+  logic [15:0] magnitude_i_12;
+  logic [15:0] magnitude_q_12;
+  logic [14:0] agc_target_12;
+
+  always_ff @(posedge clk) begin
+    magnitude_i_12 <= o_i_11[15] ? 16'(-o_i_11) : o_i_11;
+    magnitude_q_12 <= o_q_11[15] ? 16'(-o_q_11) : o_q_11;
+    agc_target_12 <= agc_target_11;
+  end
+
+  // STAGE 11: TIMING LEAD
   // T in entry 3 is T(k+1), the timing of the hop after this one.
-  logic signed [32:0] lead;
-  logic signed [32:0] lead_folded;
-  logic signed [30:0] delay_error_12;
-
-  assign lead = delay_target_11 + $signed({2'b0, timing[3]});
-
-  always_comb begin
-    if (lead >= 33'sh0_2800_0000) begin
-      lead_folded = lead - 33'sh0_5000_0000;
-    end else if (lead < -33'sh0_2800_0000) begin
-      lead_folded = lead + 33'sh0_5000_0000;
-    end else begin
-      lead_folded = lead;
-    end
-  end
+  logic signed [32:0] lead_12;
 
   always_ff @(posedge clk) begin
-    delay_error_12 <= lead_folded[30:0];
+    lead_12 <= delay_target_11 + $signed({2'b0, timing[3]});
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n && strobe[11]) begin
-      assert (lead_folded >= -33'sh0_2800_0000 && lead_folded < 33'sh0_2800_0000)
-        else $error("carrier_lane: delay error outside half a step");
-    end
-  end
-
-  // STAGE 11: SETTINGS FOR STAGE 12
+  // STAGE 11: SETTINGS FOR STAGES 12 AND 13
   logic [31:0] freq_12;
   logic [3:0]  agc_rate_12;
   logic [3:0]  kpf_12;
   logic [3:0]  kif_12;
   logic [3:0]  kpt_12;
   logic [3:0]  kit_12;
+  logic [31:0] freq_13;
+  logic [3:0]  agc_rate_13;
+  logic [3:0]  kpf_13;
+  logic [3:0]  kif_13;
+  logic [3:0]  kpt_13;
+  logic [3:0]  kit_13;
 
   always_ff @(posedge clk) begin
     freq_12 <= freq_table[carrier[11]];
@@ -315,66 +282,140 @@ module carrier_lane (
     kif_12 <= kif_table[carrier[11]];
     kpt_12 <= kpt_table[carrier[11]];
     kit_12 <= kit_table[carrier[11]];
+    freq_13 <= freq_12;
+    agc_rate_13 <= agc_rate_12;
+    kpf_13 <= kpf_12;
+    kif_13 <= kif_12;
+    kpt_13 <= kpt_12;
+    kit_13 <= kit_12;
   end
 
-  // STAGE 12: FREQUENCY LOOP
+  // STAGE 12: PILOT CORRELATOR
   logic signed [23:0] correlator_i_12;
   logic signed [23:0] correlator_q_12;
+  logic signed [24:0] average_i;
+  logic signed [24:0] average_q;
+
+  assign {correlator_q_12, correlator_i_12} = correlator[4];
+  assign average_i = correlator_i_12 + (difference_i_12 >>> kc_12);
+  assign average_q = correlator_q_12 + (difference_q_12 >>> kc_12);
+
+  always_comb begin
+    if (!live[12]) begin
+      correlator_next = '0;
+    end else if (emit[12]) begin
+      correlator_next = {average_q[23:0], average_i[23:0]};
+    end else begin
+      correlator_next = correlator[4];
+    end
+  end
+
+  // STAGE 12: AGC ERROR
+  // Both orderings of the magnitudes are summed while they are compared.
+  logic signed [16:0] error_i_larger;
+  logic signed [16:0] error_q_larger;
+  logic signed [16:0] agc_error_13;
+
+  assign error_i_larger = $signed({2'b0, agc_target_12}) - $signed({1'b0, magnitude_i_12})
+                          - $signed({2'b0, magnitude_q_12[15:1]});
+  assign error_q_larger = $signed({2'b0, agc_target_12}) - $signed({1'b0, magnitude_q_12})
+                          - $signed({2'b0, magnitude_i_12[15:1]});
+
+  always_ff @(posedge clk) begin
+    agc_error_13 <= (magnitude_i_12 > magnitude_q_12) ? error_i_larger : error_q_larger;
+  end
+
+  // STAGE 12: DELAY ERROR
+  logic signed [32:0] lead_folded;
+  logic signed [30:0] delay_error_13;
+
+  always_comb begin
+    if (lead_12 >= 33'sh0_2800_0000) begin
+      lead_folded = lead_12 - 33'sh0_5000_0000;
+    end else if (lead_12 < -33'sh0_2800_0000) begin
+      lead_folded = lead_12 + 33'sh0_5000_0000;
+    end else begin
+      lead_folded = lead_12;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_error_13 <= lead_folded[30:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && strobe[12]) begin
+      assert (lead_folded >= -33'sh0_2800_0000 && lead_folded < 33'sh0_2800_0000)
+        else $error("carrier_lane: delay error outside half a step");
+    end
+  end
+
+  // STAGE 12: TIMING STEP
+  // S - 1 = 0x10000000 - G - trim, taken as held before this hop.
+  logic [31:0] timing_step_13;
+
+  always_ff @(posedge clk) begin
+    timing_step_13 <= 32'h1000_0000 - 32'(signed'(integrator[4])) - 32'(signed'(trim[4]));
+  end
+
+  // STAGE 13: FREQUENCY LOOP
+  logic signed [23:0] correlator_i_13;
+  logic signed [23:0] correlator_q_13;
   logic signed [31:0] error_wide;
   logic [31:0]        integral_step;
   logic [31:0]        proportional_step;
   logic [31:0]        frequency_new;
 
-  assign {correlator_q_12, correlator_i_12} = correlator[4];
-  assign error_wide = 32'(correlator_q_12);
-  assign integral_step = error_wide >>> kif_12;
-  assign proportional_step = $signed({correlator_q_12, 8'd0}) >>> kpf_12;
-  assign frequency_new = frequency[4] + integral_step;
+  assign {correlator_q_13, correlator_i_13} = correlator[5];
+  assign error_wide = 32'(correlator_q_13);
+  assign integral_step = error_wide >>> kif_13;
+  assign proportional_step = $signed({correlator_q_13, 8'd0}) >>> kpf_13;
+  assign frequency_new = frequency[5] + integral_step;
 
-  // STAGE 12: PHASE ACCUMULATE
-  // Five operands in three 3:2 levels, then one carry-propagate add.
+  // STAGE 13: PHASE OPERANDS
+  // Five operands, one 3:2 level here and two with the carry-propagate add
+  // in stage 14.
   logic [31:0] sum_a;
   logic [31:0] carry_a;
-  logic [31:0] sum_b;
-  logic [31:0] carry_b;
-  logic [31:0] sum_c;
-  logic [31:0] carry_c;
-  logic [31:0] phase_new;
+  logic [31:0] sum_a_14;
+  logic [31:0] carry_a_14;
+  logic [31:0] integral_step_14;
+  logic [31:0] proportional_step_14;
 
-  assign sum_a = phase[4] ^ freq_12 ^ frequency[4];
-  assign carry_a = ((phase[4] & freq_12) | (phase[4] & frequency[4]) | (freq_12 & frequency[4])) << 1;
-  assign sum_b = sum_a ^ carry_a ^ integral_step;
-  assign carry_b = ((sum_a & carry_a) | (sum_a & integral_step) | (carry_a & integral_step)) << 1;
-  assign sum_c = sum_b ^ carry_b ^ proportional_step;
-  assign carry_c = ((sum_b & carry_b) | (sum_b & proportional_step) | (carry_b & proportional_step)) << 1;
-  assign phase_new = sum_c + carry_c;
+  assign sum_a = phase[5] ^ freq_13 ^ frequency[5];
+  assign carry_a = ((phase[5] & freq_13) | (phase[5] & frequency[5]) | (freq_13 & frequency[5])) << 1;
 
-  // STAGE 12: TIMING ACCUMULATE
+  always_ff @(posedge clk) begin
+    sum_a_14 <= sum_a;
+    carry_a_14 <= carry_a;
+    integral_step_14 <= integral_step;
+    proportional_step_14 <= proportional_step;
+  end
+
+  // STAGE 13: TIMING ACCUMULATE
   // T(k+2) = T(k+1) - 1 + S below one hop, with S as held before this hop.
   logic [31:0] timing_new;
 
-  assign timing_new = timing[4][30] ? {1'b0, timing[4]} - 32'h4000_0000
-                                    : {1'b0, timing[4]} + 32'h1000_0000 - 32'(signed'(integrator[4]))
-                                      - 32'(signed'(trim[4]));
+  assign timing_new = timing[5][30] ? {1'b0, timing[5]} - 32'h4000_0000 : {1'b0, timing[5]} + timing_step_13;
 
   always_ff @(posedge clk) begin
-    if (rst_n && live[12]) begin
+    if (rst_n && live[13]) begin
       assert (!timing_new[31])
         else $error("carrier_lane: timing beyond two hops");
     end
   end
 
-  // STAGE 12: DELAY LOOP
+  // STAGE 13: DELAY LOOP
   logic signed [22:0] error_coarse;
   logic signed [22:0] integral_delay;
   logic signed [28:0] integrator_sum;
   logic signed [27:0] integrator_new;
   logic signed [22:0] trim_new;
 
-  assign error_coarse = delay_error_12[30:8];
-  assign integral_delay = error_coarse >>> kit_12;
-  assign trim_new = error_coarse >>> kpt_12;
-  assign integrator_sum = 29'($signed(integrator[4])) + 29'(integral_delay);
+  assign error_coarse = delay_error_13[30:8];
+  assign integral_delay = error_coarse >>> kit_13;
+  assign trim_new = error_coarse >>> kpt_13;
+  assign integrator_sum = 29'($signed(integrator[5])) + 29'(integral_delay);
 
   always_comb begin
     if (integrator_sum > 29'sh0400_0000) begin
@@ -386,36 +427,34 @@ module carrier_lane (
     end
   end
 
-  // STAGE 12: AGC GAIN
+  // STAGE 13: AGC GAIN
   // The gain cannot fall below zero: |o| <= 8 A, so mag <= 12 A and the step
   // is at least -(12 A) / 16. Only the upper clamp is built.
   logic signed [12:0] gain_step;
   logic signed [17:0] gain_sum;
   logic [15:0]        gain_new;
 
-  assign gain_step = $signed(agc_error_12[16:4]) >>> agc_rate_12;
-  assign gain_sum = $signed({2'b0, gain[4]}) + 18'(gain_step);
+  assign gain_step = $signed(agc_error_13[16:4]) >>> agc_rate_13;
+  assign gain_sum = $signed({2'b0, gain[5]}) + 18'(gain_step);
   assign gain_new = gain_sum[16] ? 16'hFFFF : gain_sum[15:0];
 
   always_ff @(posedge clk) begin
-    if (rst_n && emit[12]) begin
+    if (rst_n && emit[13]) begin
       assert (!gain_sum[17])
         else $error("carrier_lane: AGC gain below zero");
     end
   end
 
-  // STAGE 12: WRITE BACK
+  // STAGE 13: WRITE BACK
   // A disabled slot returns to the reset state.
   always_comb begin
-    if (live[12]) begin
-      phase_next = phase_new;
+    if (live[13]) begin
       timing_next = timing_new[30:0];
       frequency_next = frequency_new;
-      integrator_next = strobe[12] ? integrator_new : integrator[4];
-      trim_next = strobe[12] ? trim_new : trim[4];
-      gain_next = emit[12] ? gain_new : gain[4];
+      integrator_next = strobe[13] ? integrator_new : integrator[5];
+      trim_next = strobe[13] ? trim_new : trim[5];
+      gain_next = emit[13] ? gain_new : gain[5];
     end else begin
-      phase_next = '0;
       timing_next = '0;
       frequency_next = '0;
       integrator_next = '0;
@@ -424,15 +463,19 @@ module carrier_lane (
     end
   end
 
-  // STAGE 12: LOCK INDICATORS
+  // STAGE 13: LOCK INDICATORS
+  // |C_Q| < C_I >> 3 is read from the signs of two sums taken side by side.
   logic signed [23:0] lock_limit;
+  logic signed [24:0] lock_above;
+  logic signed [24:0] lock_below;
   logic               phase_locked;
   logic               timing_locked;
 
-  assign lock_limit = correlator_i_12 >>> 3;
-  assign phase_locked = (correlator_i_12 > 24'sd0) && (correlator_q_12 < lock_limit)
-                        && (correlator_q_12 > -lock_limit);
-  assign timing_locked = (delay_error_12 < 31'sh100_0000) && (delay_error_12 > -31'sh100_0000);
+  assign lock_limit = correlator_i_13 >>> 3;
+  assign lock_above = 25'(correlator_q_13) - 25'(lock_limit);
+  assign lock_below = 25'(correlator_q_13) + 25'(lock_limit);
+  assign phase_locked = (correlator_i_13 > 24'sd0) && lock_above[24] && !lock_below[24] && (lock_below != 25'sd0);
+  assign timing_locked = (delay_error_13 < 31'sh100_0000) && (delay_error_13 > -31'sh100_0000);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -440,16 +483,28 @@ module carrier_lane (
       timing_lock <= '0;
     end else begin
       for (int c = 0; c < 6; c++) begin
-        if (carrier[12] == 3'(c)) begin
-          phase_lock[c] <= live[12] & phase_locked;
-          if (!live[12]) begin
+        if (carrier[13] == 3'(c)) begin
+          phase_lock[c] <= live[13] & phase_locked;
+          if (!live[13]) begin
             timing_lock[c] <= 1'b0;
-          end else if (strobe[12]) begin
+          end else if (strobe[13]) begin
             timing_lock[c] <= timing_locked;
           end
         end
       end
     end
   end
+
+  // STAGE 14: PHASE ACCUMULATE
+  logic [31:0] sum_b;
+  logic [31:0] carry_b;
+  logic [31:0] sum_c;
+  logic [31:0] carry_c;
+
+  assign sum_b = sum_a_14 ^ carry_a_14 ^ integral_step_14;
+  assign carry_b = ((sum_a_14 & carry_a_14) | (sum_a_14 & integral_step_14) | (carry_a_14 & integral_step_14)) << 1;
+  assign sum_c = sum_b ^ carry_b ^ proportional_step_14;
+  assign carry_c = ((sum_b & carry_b) | (sum_b & proportional_step_14) | (carry_b & proportional_step_14)) << 1;
+  assign phase_next = live[14] ? sum_c + carry_c : '0;
 
 endmodule

@@ -63,12 +63,30 @@ module lane_derotate (
   assign sine_term = {1'b0, sine_magnitude_2} ^ {16{sine_negative_2}};
   assign cosine_term = {1'b0, cosine_magnitude_2} ^ {16{cosine_negative_2}};
 
+  // S - C = sine_term + sine_negative + ~cosine_term + ~cosine_negative, one
+  // 3:2 level with the single bits in the lowest places, then one add.
+  logic [16:0] sine_wide;
+  logic [16:0] cosine_wide;
+  logic [16:0] cosine_inverted;
+  logic [16:0] difference_sum;
+  logic [16:0] difference_carry;
+  logic [16:0] sum_sum;
+  logic [16:0] sum_carry;
+
+  assign sine_wide = 17'($signed(sine_term));
+  assign cosine_wide = 17'($signed(cosine_term));
+  assign cosine_inverted = ~cosine_wide;
+  assign difference_sum = sine_wide ^ cosine_inverted ^ 17'(sine_negative_2);
+  assign difference_carry = {sine_wide[15:0] & cosine_inverted[15:0], ~cosine_negative_2}
+                            | {15'd0, sine_negative_2 & (sine_wide[0] | cosine_inverted[0]), 1'b0};
+  assign sum_sum = sine_wide ^ cosine_wide ^ 17'(sine_negative_2);
+  assign sum_carry = {sine_wide[15:0] & cosine_wide[15:0], cosine_negative_2}
+                     | {15'd0, sine_negative_2 & (sine_wide[0] | cosine_wide[0]), 1'b0};
+
   always_ff @(posedge clk) begin
     cosine_3 <= $signed(cosine_term) + $signed({15'd0, cosine_negative_2});
-    difference_3 <= 17'($signed(sine_term)) - 17'($signed(cosine_term))
-                    + $signed({16'd0, sine_negative_2}) - $signed({16'd0, cosine_negative_2});
-    sum_3 <= 17'($signed(sine_term)) + 17'($signed(cosine_term))
-             + $signed({16'd0, sine_negative_2}) + $signed({16'd0, cosine_negative_2});
+    difference_3 <= difference_sum + difference_carry;
+    sum_3 <= sum_sum + sum_carry;
     x_sum_3 <= 19'(x_i_2) + 19'(x_q_2);
     x_i_3 <= x_i_2;
     x_q_3 <= x_q_2;
@@ -120,30 +138,53 @@ module lane_derotate (
   end
 
   // STAGE 4: SUMS AND CLIP
+  // Two 3:2 levels and one carry-propagate add per part. The q part adds the
+  // inverted k3 rows, and their two +1 ride on the free carry bits.
+  logic [34:0]        partial_i;
+  logic [34:0]        partial_carry_i;
+  logic [34:0]        sum_i;
+  logic [34:0]        sum_carry_i;
+  logic [34:0]        partial_q;
+  logic [34:0]        partial_carry_q;
+  logic [34:0]        sum_q;
+  logic [34:0]        sum_carry_q;
+  logic [34:0]        k3_sum_inverted;
+  logic [34:0]        k3_carry_inverted;
   logic [34:0]        full_i;
   logic [34:0]        full_q;
   logic signed [19:0] scaled_i;
   logic signed [19:0] scaled_q;
 
-  assign full_i = k1_sum_4 + k1_carry_4 + k2_sum_4 + k2_carry_4;
-  assign full_q = k1_sum_4 + k1_carry_4 - k3_sum_4 - k3_carry_4;
+  assign partial_i = k1_sum_4 ^ k1_carry_4 ^ k2_sum_4;
+  assign partial_carry_i = ((k1_sum_4 & k1_carry_4) | (k1_sum_4 & k2_sum_4) | (k1_carry_4 & k2_sum_4)) << 1;
+  assign sum_i = partial_i ^ partial_carry_i ^ k2_carry_4;
+  assign sum_carry_i = ((partial_i & partial_carry_i) | (partial_i & k2_carry_4) | (partial_carry_i & k2_carry_4)) << 1;
+  assign full_i = sum_i + sum_carry_i;
+
+  assign k3_sum_inverted = ~k3_sum_4;
+  assign k3_carry_inverted = ~k3_carry_4;
+  assign partial_q = k1_sum_4 ^ k1_carry_4 ^ k3_sum_inverted;
+  assign partial_carry_q = {((k1_sum_4 & k1_carry_4) | (k1_sum_4 & k3_sum_inverted) | (k1_carry_4 & k3_sum_inverted)) << 1}
+                           | 35'd1;
+  assign sum_q = partial_q ^ partial_carry_q ^ k3_carry_inverted;
+  assign sum_carry_q = {((partial_q & partial_carry_q) | (partial_q & k3_carry_inverted)
+                         | (partial_carry_q & k3_carry_inverted)) << 1} | 35'd1;
+  assign full_q = sum_q + sum_carry_q;
+
   assign scaled_i = full_i[34:15];
   assign scaled_q = full_q[34:15];
 
+  // A part fits in 18 bits exactly when bits 19 to 17 agree.
   always_ff @(posedge clk) begin
-    if (scaled_i > 20'sh1FFFF) begin
-      z_i <= 18'h1FFFF;
-    end else if (scaled_i < -20'sh20000) begin
-      z_i <= 18'h20000;
-    end else begin
+    if (scaled_i[19:17] == {3{scaled_i[19]}}) begin
       z_i <= scaled_i[17:0];
-    end
-    if (scaled_q > 20'sh1FFFF) begin
-      z_q <= 18'h1FFFF;
-    end else if (scaled_q < -20'sh20000) begin
-      z_q <= 18'h20000;
     end else begin
+      z_i <= scaled_i[19] ? 18'h20000 : 18'h1FFFF;
+    end
+    if (scaled_q[19:17] == {3{scaled_q[19]}}) begin
       z_q <= scaled_q[17:0];
+    end else begin
+      z_q <= scaled_q[19] ? 18'h20000 : 18'h1FFFF;
     end
   end
 

@@ -1,4 +1,4 @@
-// Cubic Farrow resampler with the per-slot sample history, lane stages 5 to 8.
+// Cubic Farrow resampler with the per-slot sample history, lane stages 4 to 8.
 module lane_farrow (
   input  logic                clk,
   input  logic                rst_n,
@@ -36,6 +36,64 @@ module lane_farrow (
     .entry      (history)
   );
 
+  // STAGE 4: HISTORY TERMS
+  // The history of a slot is written back in stage 5 of its previous hop, so
+  // it is already in the ring in stage 4. The terms without z0 are summed
+  // here: w1 = a1 - z0, w2 and w3 = z0 - a3.
+  function automatic logic [21:0] tree_sum(input logic [21:0] t0, input logic [21:0] t1,
+                                           input logic [21:0] t2, input logic [21:0] t3,
+                                           input logic [21:0] t4, input logic [21:0] t5,
+                                           input logic [3:0] ones);
+    logic [21:0] s1;
+    logic [21:0] c1;
+    logic [21:0] s2;
+    logic [21:0] c2;
+    logic [21:0] s3;
+    logic [21:0] c3;
+    logic [21:0] s4;
+    logic [21:0] c4;
+
+    s1 = t0 ^ t1 ^ t2;
+    c1 = {((t0 & t1) | (t0 & t2) | (t1 & t2)) << 1} | 22'(ones[0]);
+    s2 = t3 ^ t4 ^ t5;
+    c2 = {((t3 & t4) | (t3 & t5) | (t4 & t5)) << 1} | 22'(ones[1]);
+    s3 = s1 ^ c1 ^ s2;
+    c3 = {((s1 & c1) | (s1 & s2) | (c1 & s2)) << 1} | 22'(ones[2]);
+    s4 = s3 ^ c3 ^ c2;
+    c4 = {((s3 & c3) | (s3 & c2) | (c3 & c2)) << 1} | 22'(ones[3]);
+    return s4 + c4;
+  endfunction
+
+  logic [21:0]        z1_i_4;
+  logic [21:0]        z1_q_4;
+  logic [21:0]        z2_i_4;
+  logic [21:0]        z2_q_4;
+  logic [21:0]        z3_i_4;
+  logic [21:0]        z3_q_4;
+  logic signed [21:0] a1_i_5;
+  logic signed [21:0] w2_i_5;
+  logic signed [21:0] a3_i_5;
+  logic signed [21:0] a1_q_5;
+  logic signed [21:0] w2_q_5;
+  logic signed [21:0] a3_q_5;
+
+  assign z1_i_4 = 22'($signed(history[4][0 +: 18]));
+  assign z1_q_4 = 22'($signed(history[4][18 +: 18]));
+  assign z2_i_4 = 22'($signed(history[4][36 +: 18]));
+  assign z2_q_4 = 22'($signed(history[4][54 +: 18]));
+  assign z3_i_4 = 22'($signed(history[4][72 +: 18]));
+  assign z3_q_4 = 22'($signed(history[4][90 +: 18]));
+
+  // Negated terms are inverted, and their +1 rides on the free carry bits.
+  always_ff @(posedge clk) begin
+    a1_i_5 <= tree_sum(z1_i_4 << 2, z1_i_4 << 1, ~(z2_i_4 << 1), ~z2_i_4, ~(z3_i_4 << 1), 22'd0, 4'b0111);
+    w2_i_5 <= tree_sum(z3_i_4 << 1, z3_i_4, ~(z2_i_4 << 2), ~(z2_i_4 << 1), z1_i_4 << 1, z1_i_4, 4'b0011);
+    a3_i_5 <= tree_sum(z3_i_4, ~(z2_i_4 << 1), ~z2_i_4, z1_i_4 << 1, z1_i_4, 22'd0, 4'b0011);
+    a1_q_5 <= tree_sum(z1_q_4 << 2, z1_q_4 << 1, ~(z2_q_4 << 1), ~z2_q_4, ~(z3_q_4 << 1), 22'd0, 4'b0111);
+    w2_q_5 <= tree_sum(z3_q_4 << 1, z3_q_4, ~(z2_q_4 << 2), ~(z2_q_4 << 1), z1_q_4 << 1, z1_q_4, 4'b0011);
+    a3_q_5 <= tree_sum(z3_q_4, ~(z2_q_4 << 1), ~z2_q_4, z1_q_4 << 1, z1_q_4, 22'd0, 4'b0011);
+  end
+
   // STAGE 5: FARROW SUMS
   logic signed [21:0] w1_i_6;
   logic signed [21:0] w2_i_6;
@@ -48,12 +106,12 @@ module lane_farrow (
   logic [13:0]        m3_6;
 
   always_ff @(posedge clk) begin
-    w1_i_6 <= 22'sd6 * z1_i - 22'sd3 * z2_i - 22'sd2 * z3_i - 22'(z_i);
-    w2_i_6 <= 22'sd3 * z3_i - 22'sd6 * z2_i + 22'sd3 * z1_i;
-    w3_i_6 <= 21'sd3 * z2_i - 21'sd3 * z1_i - 21'(z3_i) + 21'(z_i);
-    w1_q_6 <= 22'sd6 * z1_q - 22'sd3 * z2_q - 22'sd2 * z3_q - 22'(z_q);
-    w2_q_6 <= 22'sd3 * z3_q - 22'sd6 * z2_q + 22'sd3 * z1_q;
-    w3_q_6 <= 21'sd3 * z2_q - 21'sd3 * z1_q - 21'(z3_q) + 21'(z_q);
+    w1_i_6 <= a1_i_5 - 22'(z_i);
+    w2_i_6 <= w2_i_5;
+    w3_i_6 <= 21'(z_i) - 21'(a3_i_5);
+    w1_q_6 <= a1_q_5 - 22'(z_q);
+    w2_q_6 <= w2_q_5;
+    w3_q_6 <= 21'(z_q) - 21'(a3_q_5);
     m1_6 <= m1;
     m2_6 <= m2;
     m3_6 <= m3;
@@ -176,30 +234,47 @@ module lane_farrow (
 
   // STAGE 8: FARROW SUM AND CLIP
   // After the history shift in stage 5 the old z2 sits in the z3 field.
-  logic signed [17:0] base_i;
-  logic signed [17:0] base_q;
-  logic signed [21:0] sum_i;
-  logic signed [21:0] sum_q;
+  logic [21:0]        base_i;
+  logic [21:0]        base_q;
+  logic [21:0]        partial_i;
+  logic [21:0]        partial_q;
+  logic [21:0]        partial_carry_i;
+  logic [21:0]        partial_carry_q;
+  logic [21:0]        term_i;
+  logic [21:0]        term_q;
+  logic [21:0]        sum_i;
+  logic [21:0]        sum_q;
+  logic [21:0]        sum_carry_i;
+  logic [21:0]        sum_carry_q;
+  logic signed [21:0] total_i;
+  logic signed [21:0] total_q;
 
-  assign base_i = history[0][72 +: 18];
-  assign base_q = history[0][90 +: 18];
-  assign sum_i = 22'(base_i) + 22'(t1_i_8) + 22'(t2_i_8) + 22'(t3_i_8);
-  assign sum_q = 22'(base_q) + 22'(t1_q_8) + 22'(t2_q_8) + 22'(t3_q_8);
+  assign base_i = 22'($signed(history[0][72 +: 18]));
+  assign base_q = 22'($signed(history[0][90 +: 18]));
+  assign term_i = 22'(t3_i_8);
+  assign term_q = 22'(t3_q_8);
+  assign partial_i = base_i ^ 22'(t1_i_8) ^ 22'(t2_i_8);
+  assign partial_q = base_q ^ 22'(t1_q_8) ^ 22'(t2_q_8);
+  assign partial_carry_i = ((base_i & 22'(t1_i_8)) | (base_i & 22'(t2_i_8)) | (22'(t1_i_8) & 22'(t2_i_8))) << 1;
+  assign partial_carry_q = ((base_q & 22'(t1_q_8)) | (base_q & 22'(t2_q_8)) | (22'(t1_q_8) & 22'(t2_q_8))) << 1;
+  assign sum_i = partial_i ^ partial_carry_i ^ term_i;
+  assign sum_q = partial_q ^ partial_carry_q ^ term_q;
+  assign sum_carry_i = ((partial_i & partial_carry_i) | (partial_i & term_i) | (partial_carry_i & term_i)) << 1;
+  assign sum_carry_q = ((partial_q & partial_carry_q) | (partial_q & term_q) | (partial_carry_q & term_q)) << 1;
+  assign total_i = sum_i + sum_carry_i;
+  assign total_q = sum_q + sum_carry_q;
 
+  // The sum fits in 18 bits exactly when bits 21 to 17 agree.
   always_ff @(posedge clk) begin
-    if (sum_i > 22'sh1FFFF) begin
-      y_i <= 18'h1FFFF;
-    end else if (sum_i < -22'sh20000) begin
-      y_i <= 18'h20000;
+    if (total_i[21:17] == {5{total_i[21]}}) begin
+      y_i <= total_i[17:0];
     end else begin
-      y_i <= sum_i[17:0];
+      y_i <= total_i[21] ? 18'h20000 : 18'h1FFFF;
     end
-    if (sum_q > 22'sh1FFFF) begin
-      y_q <= 18'h1FFFF;
-    end else if (sum_q < -22'sh20000) begin
-      y_q <= 18'h20000;
+    if (total_q[21:17] == {5{total_q[21]}}) begin
+      y_q <= total_q[17:0];
     end else begin
-      y_q <= sum_q[17:0];
+      y_q <= total_q[21] ? 18'h20000 : 18'h1FFFF;
     end
   end
 
