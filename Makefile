@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
 SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth floorplan place cts grt route final ci-place images model cases test-model test-banks bench ci-signoff ci-early ci-floorplan ci-scan ci
+.PHONY: synth floorplan place cts grt route final ci-place images model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
 	python3 flow/kit/sram_views.py $(WORK_HOME)/kit
@@ -62,6 +62,11 @@ test-model:
 test-banks:
 	BUILD_DIR=build/tests/bank_schedule bash tests/bank_schedule/run.sh
 
+# Four-state start-up on the RTL; XCHECK_DESIGN=NETLIST.v runs it on a netlist.
+XCHECK_DESIGN ?= rtl
+test-xcheck:
+	BUILD_DIR=build/tests/xcheck bash tests/xcheck/run.sh $(XCHECK_DESIGN)
+
 # SIGN-OFF BY GROUP
 # Each group that CI runs writes to a folder of its own, since a run empties it.
 SIGNOFF = signoff run signoff/ddc_rx.toml -j $(NUM_CORES)
@@ -84,4 +89,4 @@ ci-scan:
 # CI
 # Function first, then the flow through placement and the checks on its
 # database.
-ci: test-model test-banks ci-signoff place ci-early ci-floorplan ci-scan
+ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan
