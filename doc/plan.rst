@@ -261,7 +261,7 @@ Slot state
      - 0
      - resampler history, newest first
 
-The loops close in stage 12 of the lane. A slot is revisited every eight
+The loops close in stages 12 to 14 of the lane. A slot is revisited every eight
 cycles, so the datapath of hop ``k`` sees ``P`` and ``T`` as they were written
 by hop ``k-2``, and the loop update of hop ``k`` reads them as written by hop
 ``k-1``. We therefore store in ``P`` and ``T`` the values that hop ``k+2``
@@ -344,30 +344,50 @@ Pipeline
      - read slot state (``P``, ``T``, enable, bin), select the bin sample
    * - 1 to 2
      - phase to sine and cosine, ``m1``, ``mu2``
-   * - 3 to 4
-     - derotation products and sums, ``m2``, ``m3``
+   * - 3
+     - derotation products, ``m2`` and ``m3`` products, history differences
+       ``d1 = z1 - z2``, ``d2 = z1 - 2 z2 + z3`` and ``t1 = 3 z1 - 2 z3``
+   * - 4
+     - derotation sums, ``m2``, ``m3``, history terms ``a1 = 3 d1 + t1``,
+       ``w2 = 3 d2`` and ``a3 = z3 + 3 d1``
    * - 5
-     - Farrow sums ``w1``, ``w2``, ``w3`` over the current and three held
-       samples
+     - Farrow sums ``w1 = a1 - z0`` and ``w3 = z0 - a3``, history write-back
    * - 6 to 7
      - products of ``w1``, ``w2``, ``w3`` with ``m1``, ``m2``, ``m3``
    * - 8
-     - Farrow sum, output strobe known
+     - Farrow sum and clip
    * - 9 to 10
-     - AGC product and clip
+     - AGC product and clip, settings for stage 11
    * - 11
-     - word to ``tx_stream``, correlator update and phase error, delay error,
-       slot state read for stage 12
+     - word to ``tx_stream``, correlator step ``((o << 8) - C) >> kc``,
+       output magnitudes, delay lead, settings for stages 12 to 14
    * - 12
-     - loop filters, phase and timing accumulate, write back
+     - correlator update and write-back, AGC error, delay error fold,
+       ``S - 1`` for the timing accumulate
+   * - 13
+     - ``T`` accumulate and write-back, loop steps shifted by ``kif``, ``kpf``,
+       ``kit``, ``kpt`` and ``rate``, first 3:2 level of the phase sum, lock
+       indicators
+   * - 14
+     - ``F``, ``G``, ``S`` and ``A`` update and write-back, rest of the phase
+       sum, ``P`` write-back
 
-The slot state that stage 12 updates is read in stage 11. That is exact
-because a slot is written only every eight cycles, so stage 12 has no read
-mux. Each update is a read-modify-write of the slot, so no update is lost. In
-stage 12 the phase sum has five operands (``P``, ``FREQ``, ``F``,
-``e32 >> (kif + 8)``, ``e32 >> kpf``) in carry-save form and one 32-bit
-carry-propagate add. From entry to write-back a sample takes 13 stages; the
-budget of 16 cycles leaves three spare.
+A write in stage ``w`` of one hop is seen by the next hop of the same slot
+from stage ``w - 7`` on, because a slot is revisited every eight cycles. The
+datapath takes ``P`` and ``T`` at entry, before the writes of stages 13 and
+14 of the previous hop arrive, and so sees hop ``k-2``. Every other read of
+the slot state, including the history in stage 3 and ``A`` in stage 9, sees
+the previous hop. Each update is a read-modify-write of its own slot, so no
+update is lost and no read needs a bypass mux.
+
+Every shift by a carrier setting is registered in the stage before the sum
+that takes it, because a shift by a register is four mux levels deep. The
+phase sum has five operands (``P``, ``FREQ``, ``F``, ``e32 >> (kif + 8)``,
+``e32 >> kpf``). One 3:2 level is taken in stage 13 and two more ahead of a
+single 32-bit carry-propagate add in stage 14. The ``G`` clamp is decided by
+the signs of ``G + step - 2^26 - 1`` and ``G + step + 2^26``, formed beside
+the sum. From entry to the last write-back a sample takes 15 stages, and the
+budget of 16 cycles leaves one spare.
 
 Timing plan
 -----------

@@ -1,10 +1,7 @@
 source [file join [file dirname [info script]] checks.tcl]
 
-# check_placement returns the number of violations, or nothing when clean.
-set violations [check_placement -verbose]
-if { $violations ne "" && $violations > 0 } {
-  utl::error FLW 841 "detailed placement has $violations violations"
-}
+# check_placement stops the flow itself (DPL-0033) on any violation.
+check_placement -verbose
 global_connect
 check_macros
 check_supplies

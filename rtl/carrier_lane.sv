@@ -63,28 +63,28 @@ module carrier_lane (
     .entry      (timing)
   );
 
-  lane_ring #(.WIDTH(32), .WRITE(6)) u_frequency (
+  lane_ring #(.WIDTH(32), .WRITE(7)) u_frequency (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (frequency_next),
     .entry      (frequency)
   );
 
-  lane_ring #(.WIDTH(28), .WRITE(6)) u_integrator (
+  lane_ring #(.WIDTH(28), .WRITE(7)) u_integrator (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (integrator_next),
     .entry      (integrator)
   );
 
-  lane_ring #(.WIDTH(23), .WRITE(6)) u_trim (
+  lane_ring #(.WIDTH(23), .WRITE(7)) u_trim (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (trim_next),
     .entry      (trim)
   );
 
-  lane_ring #(.WIDTH(16), .RESET(16'd4096), .WRITE(6)) u_gain (
+  lane_ring #(.WIDTH(16), .RESET(16'd4096), .WRITE(7)) u_gain (
     .clk        (clk),
     .rst_n      (rst_n),
     .write_data (gain_next),
@@ -102,8 +102,8 @@ module carrier_lane (
   logic              live_1;
   logic              emit_1;
   logic [14:2]       live;               // slot enabled
-  logic [13:2]       emit;               // enabled and T < 1
-  logic [13:2]       strobe;             // enabled and strobe tag
+  logic [14:2]       emit;               // enabled and T < 1
+  logic [14:2]       strobe;             // enabled and strobe tag
   logic [13:2][2:0]  carrier;
   logic [10:2][2:0]  offset;
 
@@ -118,8 +118,8 @@ module carrier_lane (
       carrier <= '0;
     end else begin
       live <= {live[13:2], live_1};
-      emit <= {emit[12:2], emit_1};
-      strobe <= {strobe[12:2], live_1 & slot_strobe};
+      emit <= {emit[13:2], emit_1};
+      strobe <= {strobe[13:2], live_1 & slot_strobe};
       carrier <= {carrier[12:2], slot};
     end
   end
@@ -227,19 +227,21 @@ module carrier_lane (
   assign word_q = o_q_11;
   assign sat_event = (emit[11] && clipped_11) ? 6'(1 << carrier[11]) : 6'd0;
 
-  // STAGE 11: CORRELATOR DIFFERENCE
+  // STAGE 11: CORRELATOR STEP
   logic signed [23:0] correlator_i_11;
   logic signed [23:0] correlator_q_11;
-  logic signed [24:0] difference_i_12;
-  logic signed [24:0] difference_q_12;
-  logic [3:0]         kc_12;
+  logic signed [24:0] difference_i;
+  logic signed [24:0] difference_q;
+  logic signed [24:0] correlator_step_i_12;
+  logic signed [24:0] correlator_step_q_12;
 
   assign {correlator_q_11, correlator_i_11} = correlator[3];
+  assign difference_i = $signed({o_i_11, 8'd0}) - correlator_i_11;
+  assign difference_q = $signed({o_q_11, 8'd0}) - correlator_q_11;
 
   always_ff @(posedge clk) begin
-    difference_i_12 <= $signed({o_i_11, 8'd0}) - correlator_i_11;
-    difference_q_12 <= $signed({o_q_11, 8'd0}) - correlator_q_11;
-    kc_12 <= kc_11;
+    correlator_step_i_12 <= difference_i >>> kc_11;
+    correlator_step_q_12 <= difference_q >>> kc_11;
   end
 
   // STAGE 11: OUTPUT MAGNITUDE
@@ -297,8 +299,8 @@ module carrier_lane (
   logic signed [24:0] average_q;
 
   assign {correlator_q_12, correlator_i_12} = correlator[4];
-  assign average_i = correlator_i_12 + (difference_i_12 >>> kc_12);
-  assign average_q = correlator_q_12 + (difference_q_12 >>> kc_12);
+  assign average_i = correlator_i_12 + correlator_step_i_12;
+  assign average_q = correlator_q_12 + correlator_step_q_12;
 
   always_comb begin
     if (!live[12]) begin
@@ -358,19 +360,28 @@ module carrier_lane (
     timing_step_13 <= 32'h1000_0000 - 32'(signed'(integrator[4])) - 32'(signed'(trim[4]));
   end
 
-  // STAGE 13: FREQUENCY LOOP
+  // STAGE 13: LOOP STEPS
+  // The shifts by loop settings are registered here and added in stage 14,
+  // because a shift by a register is too deep to share a stage with a sum.
   logic signed [23:0] correlator_i_13;
   logic signed [23:0] correlator_q_13;
-  logic signed [31:0] error_wide;
-  logic [31:0]        integral_step;
-  logic [31:0]        proportional_step;
-  logic [31:0]        frequency_new;
+  logic signed [22:0] error_coarse;
+  logic [31:0]        integral_step_14;
+  logic [31:0]        proportional_step_14;
+  logic signed [22:0] integral_delay_14;
+  logic signed [22:0] trim_new_14;
+  logic signed [12:0] gain_step_14;
 
   assign {correlator_q_13, correlator_i_13} = correlator[5];
-  assign error_wide = 32'(correlator_q_13);
-  assign integral_step = error_wide >>> kif_13;
-  assign proportional_step = $signed({correlator_q_13, 8'd0}) >>> kpf_13;
-  assign frequency_new = frequency[5] + integral_step;
+  assign error_coarse = delay_error_13[30:8];
+
+  always_ff @(posedge clk) begin
+    integral_step_14 <= 32'(correlator_q_13) >>> kif_13;
+    proportional_step_14 <= $signed({correlator_q_13, 8'd0}) >>> kpf_13;
+    integral_delay_14 <= error_coarse >>> kit_13;
+    trim_new_14 <= error_coarse >>> kpt_13;
+    gain_step_14 <= $signed(agc_error_13[16:4]) >>> agc_rate_13;
+  end
 
   // STAGE 13: PHASE OPERANDS
   // Five operands, one 3:2 level here and two with the carry-propagate add
@@ -379,8 +390,6 @@ module carrier_lane (
   logic [31:0] carry_a;
   logic [31:0] sum_a_14;
   logic [31:0] carry_a_14;
-  logic [31:0] integral_step_14;
-  logic [31:0] proportional_step_14;
 
   assign sum_a = phase[5] ^ freq_13 ^ frequency[5];
   assign carry_a = ((phase[5] & freq_13) | (phase[5] & frequency[5]) | (freq_13 & frequency[5])) << 1;
@@ -388,8 +397,6 @@ module carrier_lane (
   always_ff @(posedge clk) begin
     sum_a_14 <= sum_a;
     carry_a_14 <= carry_a;
-    integral_step_14 <= integral_step;
-    proportional_step_14 <= proportional_step;
   end
 
   // STAGE 13: TIMING ACCUMULATE
@@ -397,69 +404,12 @@ module carrier_lane (
   logic [31:0] timing_new;
 
   assign timing_new = timing[5][30] ? {1'b0, timing[5]} - 32'h4000_0000 : {1'b0, timing[5]} + timing_step_13;
+  assign timing_next = live[13] ? timing_new[30:0] : '0;
 
   always_ff @(posedge clk) begin
     if (rst_n && live[13]) begin
       assert (!timing_new[31])
         else $error("carrier_lane: timing beyond two hops");
-    end
-  end
-
-  // STAGE 13: DELAY LOOP
-  logic signed [22:0] error_coarse;
-  logic signed [22:0] integral_delay;
-  logic signed [28:0] integrator_sum;
-  logic signed [27:0] integrator_new;
-  logic signed [22:0] trim_new;
-
-  assign error_coarse = delay_error_13[30:8];
-  assign integral_delay = error_coarse >>> kit_13;
-  assign trim_new = error_coarse >>> kpt_13;
-  assign integrator_sum = 29'($signed(integrator[5])) + 29'(integral_delay);
-
-  always_comb begin
-    if (integrator_sum > 29'sh0400_0000) begin
-      integrator_new = 28'sh400_0000;
-    end else if (integrator_sum < -29'sh0400_0000) begin
-      integrator_new = -28'sh400_0000;
-    end else begin
-      integrator_new = integrator_sum[27:0];
-    end
-  end
-
-  // STAGE 13: AGC GAIN
-  // The gain cannot fall below zero: |o| <= 8 A, so mag <= 12 A and the step
-  // is at least -(12 A) / 16. Only the upper clamp is built.
-  logic signed [12:0] gain_step;
-  logic signed [17:0] gain_sum;
-  logic [15:0]        gain_new;
-
-  assign gain_step = $signed(agc_error_13[16:4]) >>> agc_rate_13;
-  assign gain_sum = $signed({2'b0, gain[5]}) + 18'(gain_step);
-  assign gain_new = gain_sum[16] ? 16'hFFFF : gain_sum[15:0];
-
-  always_ff @(posedge clk) begin
-    if (rst_n && emit[13]) begin
-      assert (!gain_sum[17])
-        else $error("carrier_lane: AGC gain below zero");
-    end
-  end
-
-  // STAGE 13: WRITE BACK
-  // A disabled slot returns to the reset state.
-  always_comb begin
-    if (live[13]) begin
-      timing_next = timing_new[30:0];
-      frequency_next = frequency_new;
-      integrator_next = strobe[13] ? integrator_new : integrator[5];
-      trim_next = strobe[13] ? trim_new : trim[5];
-      gain_next = emit[13] ? gain_new : gain[5];
-    end else begin
-      timing_next = '0;
-      frequency_next = '0;
-      integrator_next = '0;
-      trim_next = '0;
-      gain_next = 16'd4096;
     end
   end
 
@@ -492,6 +442,80 @@ module carrier_lane (
           end
         end
       end
+    end
+  end
+
+  // STAGE 14: FREQUENCY LOOP
+  logic [31:0] frequency_new;
+
+  assign frequency_new = frequency[6] + integral_step_14;
+
+  // STAGE 14: DELAY LOOP
+  // The clamp tests are the signs of G + step - 2^26 - 1 and G + step + 2^26,
+  // each formed beside the sum so that no compare follows the adder.
+  function automatic logic sum_negative(input logic [28:0] x, input logic [28:0] y, input logic [28:0] z);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    logic [28:0] total;
+
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    total = sum + carry;
+    return total[28];
+  endfunction
+
+  logic [28:0]        integrator_wide;
+  logic [28:0]        delay_step_wide;
+  logic [28:0]        integrator_sum;
+  logic               integrator_high;
+  logic               integrator_low;
+  logic signed [27:0] integrator_new;
+
+  assign integrator_wide = 29'($signed(integrator[6]));
+  assign delay_step_wide = 29'(integral_delay_14);
+  assign integrator_sum = integrator_wide + delay_step_wide;
+  assign integrator_high = !sum_negative(integrator_wide, delay_step_wide, ~29'h0400_0000);
+  assign integrator_low = sum_negative(integrator_wide, delay_step_wide, 29'h0400_0000);
+
+  always_comb begin
+    if (integrator_high) begin
+      integrator_new = 28'sh400_0000;
+    end else if (integrator_low) begin
+      integrator_new = -28'sh400_0000;
+    end else begin
+      integrator_new = integrator_sum[27:0];
+    end
+  end
+
+  // STAGE 14: AGC GAIN
+  // The gain cannot fall below zero: |o| <= 8 A, so mag <= 12 A and the step
+  // is at least -(12 A) / 16. Only the upper clamp is built.
+  logic signed [17:0] gain_sum;
+  logic [15:0]        gain_new;
+
+  assign gain_sum = $signed({2'b0, gain[6]}) + 18'(gain_step_14);
+  assign gain_new = gain_sum[16] ? 16'hFFFF : gain_sum[15:0];
+
+  always_ff @(posedge clk) begin
+    if (rst_n && emit[14]) begin
+      assert (!gain_sum[17])
+        else $error("carrier_lane: AGC gain below zero");
+    end
+  end
+
+  // STAGE 14: WRITE BACK
+  // A disabled slot returns to the reset state.
+  always_comb begin
+    if (live[14]) begin
+      frequency_next = frequency_new;
+      integrator_next = strobe[14] ? integrator_new : integrator[6];
+      trim_next = strobe[14] ? trim_new_14 : trim[6];
+      gain_next = emit[14] ? gain_new : gain[6];
+    end else begin
+      frequency_next = '0;
+      integrator_next = '0;
+      trim_next = '0;
+      gain_next = 16'd4096;
     end
   end
 

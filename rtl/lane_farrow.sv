@@ -1,4 +1,4 @@
-// Cubic Farrow resampler with the per-slot sample history, lane stages 4 to 8.
+// Cubic Farrow resampler with the per-slot sample history, lane stages 3 to 8.
 module lane_farrow (
   input  logic                clk,
   input  logic                rst_n,
@@ -36,40 +36,65 @@ module lane_farrow (
     .entry      (history)
   );
 
-  // STAGE 4: HISTORY TERMS
+  // STAGE 3: HISTORY DIFFERENCES
   // The history of a slot is written back in stage 5 of its previous hop, so
-  // it is already in the ring in stage 4. The terms without z0 are summed
-  // here: w1 = a1 - z0, w2 and w3 = z0 - a3.
-  function automatic logic [21:0] tree_sum(input logic [21:0] t0, input logic [21:0] t1,
-                                           input logic [21:0] t2, input logic [21:0] t3,
-                                           input logic [21:0] t4, input logic [21:0] t5,
-                                           input logic [3:0] ones);
-    logic [21:0] s1;
-    logic [21:0] c1;
-    logic [21:0] s2;
-    logic [21:0] c2;
-    logic [21:0] s3;
-    logic [21:0] c3;
-    logic [21:0] s4;
-    logic [21:0] c4;
+  // it is already in the ring in stage 3. The terms without z0 come from
+  // d1 = z1 - z2, d2 = z1 - 2 z2 + z3 and t1 = 3 z1 - 2 z3 as a1 = 3 d1 + t1,
+  // w2 = 3 d2 and a3 = z3 + 3 d1, giving w1 = a1 - z0 and w3 = z0 - a3.
+  function automatic logic [21:0] add_three(input logic [21:0] x, input logic [21:0] y,
+                                            input logic [21:0] z, input logic one);
+    logic [21:0] sum;
+    logic [21:0] carry;
 
-    s1 = t0 ^ t1 ^ t2;
-    c1 = {((t0 & t1) | (t0 & t2) | (t1 & t2)) << 1} | 22'(ones[0]);
-    s2 = t3 ^ t4 ^ t5;
-    c2 = {((t3 & t4) | (t3 & t5) | (t4 & t5)) << 1} | 22'(ones[1]);
-    s3 = s1 ^ c1 ^ s2;
-    c3 = {((s1 & c1) | (s1 & s2) | (c1 & s2)) << 1} | 22'(ones[2]);
-    s4 = s3 ^ c3 ^ c2;
-    c4 = {((s3 & c3) | (s3 & c2) | (c3 & c2)) << 1} | 22'(ones[3]);
-    return s4 + c4;
+    sum = x ^ y ^ z;
+    carry = {((x & y) | (x & z) | (y & z)) << 1} | 22'(one);
+    return sum + carry;
   endfunction
 
-  logic [21:0]        z1_i_4;
-  logic [21:0]        z1_q_4;
-  logic [21:0]        z2_i_4;
-  logic [21:0]        z2_q_4;
-  logic [21:0]        z3_i_4;
-  logic [21:0]        z3_q_4;
+  logic [21:0]        z1_i_3;
+  logic [21:0]        z1_q_3;
+  logic [21:0]        z2_i_3;
+  logic [21:0]        z2_q_3;
+  logic [21:0]        z3_i_3;
+  logic [21:0]        z3_q_3;
+  logic [21:0]        d2_i_3;
+  logic [21:0]        d2_q_3;
+  logic [21:0]        t1_i_3;
+  logic [21:0]        t1_q_3;
+  logic signed [18:0] d1_i_4;
+  logic signed [18:0] d1_q_4;
+  logic signed [19:0] d2_i_4;
+  logic signed [19:0] d2_q_4;
+  logic signed [20:0] t1_i_4;
+  logic signed [20:0] t1_q_4;
+
+  assign z1_i_3 = 22'($signed(history[3][0 +: 18]));
+  assign z1_q_3 = 22'($signed(history[3][18 +: 18]));
+  assign z2_i_3 = 22'($signed(history[3][36 +: 18]));
+  assign z2_q_3 = 22'($signed(history[3][54 +: 18]));
+  assign z3_i_3 = 22'($signed(history[3][72 +: 18]));
+  assign z3_q_3 = 22'($signed(history[3][90 +: 18]));
+
+  // Negated terms are inverted, and their +1 rides on the free carry bit.
+  assign d2_i_3 = add_three(z1_i_3, z3_i_3, ~(z2_i_3 << 1), 1'b1);
+  assign d2_q_3 = add_three(z1_q_3, z3_q_3, ~(z2_q_3 << 1), 1'b1);
+  assign t1_i_3 = add_three(z1_i_3 << 1, z1_i_3, ~(z3_i_3 << 1), 1'b1);
+  assign t1_q_3 = add_three(z1_q_3 << 1, z1_q_3, ~(z3_q_3 << 1), 1'b1);
+
+  always_ff @(posedge clk) begin
+    d1_i_4 <= 19'(z1_i_3 - z2_i_3);
+    d1_q_4 <= 19'(z1_q_3 - z2_q_3);
+    d2_i_4 <= d2_i_3[19:0];
+    d2_q_4 <= d2_q_3[19:0];
+    t1_i_4 <= t1_i_3[20:0];
+    t1_q_4 <= t1_q_3[20:0];
+  end
+
+  // STAGE 4: HISTORY TERMS
+  logic [21:0]        d1_i_wide;
+  logic [21:0]        d1_q_wide;
+  logic [21:0]        d2_i_wide;
+  logic [21:0]        d2_q_wide;
   logic signed [21:0] a1_i_5;
   logic signed [21:0] w2_i_5;
   logic signed [21:0] a3_i_5;
@@ -77,21 +102,18 @@ module lane_farrow (
   logic signed [21:0] w2_q_5;
   logic signed [21:0] a3_q_5;
 
-  assign z1_i_4 = 22'($signed(history[4][0 +: 18]));
-  assign z1_q_4 = 22'($signed(history[4][18 +: 18]));
-  assign z2_i_4 = 22'($signed(history[4][36 +: 18]));
-  assign z2_q_4 = 22'($signed(history[4][54 +: 18]));
-  assign z3_i_4 = 22'($signed(history[4][72 +: 18]));
-  assign z3_q_4 = 22'($signed(history[4][90 +: 18]));
+  assign d1_i_wide = 22'(d1_i_4);
+  assign d1_q_wide = 22'(d1_q_4);
+  assign d2_i_wide = 22'(d2_i_4);
+  assign d2_q_wide = 22'(d2_q_4);
 
-  // Negated terms are inverted, and their +1 rides on the free carry bits.
   always_ff @(posedge clk) begin
-    a1_i_5 <= tree_sum(z1_i_4 << 2, z1_i_4 << 1, ~(z2_i_4 << 1), ~z2_i_4, ~(z3_i_4 << 1), 22'd0, 4'b0111);
-    w2_i_5 <= tree_sum(z3_i_4 << 1, z3_i_4, ~(z2_i_4 << 2), ~(z2_i_4 << 1), z1_i_4 << 1, z1_i_4, 4'b0011);
-    a3_i_5 <= tree_sum(z3_i_4, ~(z2_i_4 << 1), ~z2_i_4, z1_i_4 << 1, z1_i_4, 22'd0, 4'b0011);
-    a1_q_5 <= tree_sum(z1_q_4 << 2, z1_q_4 << 1, ~(z2_q_4 << 1), ~z2_q_4, ~(z3_q_4 << 1), 22'd0, 4'b0111);
-    w2_q_5 <= tree_sum(z3_q_4 << 1, z3_q_4, ~(z2_q_4 << 2), ~(z2_q_4 << 1), z1_q_4 << 1, z1_q_4, 4'b0011);
-    a3_q_5 <= tree_sum(z3_q_4, ~(z2_q_4 << 1), ~z2_q_4, z1_q_4 << 1, z1_q_4, 22'd0, 4'b0011);
+    a1_i_5 <= add_three(d1_i_wide << 1, d1_i_wide, 22'(t1_i_4), 1'b0);
+    w2_i_5 <= (d2_i_wide << 1) + d2_i_wide;
+    a3_i_5 <= add_three(d1_i_wide << 1, d1_i_wide, 22'($signed(history[4][72 +: 18])), 1'b0);
+    a1_q_5 <= add_three(d1_q_wide << 1, d1_q_wide, 22'(t1_q_4), 1'b0);
+    w2_q_5 <= (d2_q_wide << 1) + d2_q_wide;
+    a3_q_5 <= add_three(d1_q_wide << 1, d1_q_wide, 22'($signed(history[4][90 +: 18])), 1'b0);
   end
 
   // STAGE 5: FARROW SUMS
