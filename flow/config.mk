@@ -53,8 +53,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
-export CORE_WIDTH = 2990
-export CORE_HEIGHT = 2243
+# Outline fixed from the synthesized area of the frozen RTL (506,740 um2 of
+# cells and 2,276,308 um2 of SRAM at 45% of the core less the keep-out, 4:3),
+# as flow/outline.tcl measures it.
+export CORE_WIDTH = 3027.0
+export CORE_HEIGHT = 2270.2
 export UTILIZATION = 0.45
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4

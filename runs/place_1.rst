@@ -52,3 +52,13 @@ where, and OpenROAD's routing-congestion heat map could not be drawn headless
 was not read in this run. Before this route, a last blanket adjustment of
 0.2 in ``flow/pre_global_route.tcl``, which overrode the per-layer values, was
 removed; the route above ran without it.
+
+Estimated congestion map. The same placement at K = 4 (same floorplan, two
+more weighting lanes) was read on the placer's routing-demand estimate:
+corridor mean 0.35 and peak 1.18 at (1180, 1210) um, on bank 1's read edge;
+the macro gaps average 0.03 to 0.10 and stay under 0.6; the south region
+averages 0.16. So the read edges of the south row at the corridor centre are
+where routing will be tightest, as the plan expected, and the gaps are not.
+A throwaway floorplan-only top, with the same macros and pins, overflowed at
+global route in exactly the cell row along the south read edges
+(y 1193.7 to 1200.6 um); the real design did not.
