@@ -483,8 +483,12 @@ east-face read-address pins: 2972 um. The 90 um gap carries the lane input
 and the register bus south. Where 45% would give a 4:3 core narrower than
 that, the core keeps the 45% area and its aspect moves toward 1.4.
 
-With about 0.44 mm2 of cells and 2.276 mm2 of SRAM the core is about
-2990 x 2243 um.
+The plan assumed about 0.44 mm2 of cells, which gave a core of about
+2990 x 2243 um. The synthesized netlist of the frozen RTL has 0.507 mm2 of
+cells and 2.276 mm2 of SRAM, so the outline is fixed at a core of
+3027 x 2271 um (die 3047.5 x 2293.0 um) in ``flow/config.mk``. The drawing
+and table below show the planned outline; the floorplan script scales the
+keep-out and row heights with the core.
 
 .. code-block:: text
 

@@ -45,3 +45,12 @@ standard-cell area without the SRAMs.
      - not run
      - 656,324
      - place_1.rst
+   * - place-3 (K = 3, fixed outline)
+     - detailed placement
+     - +1.21 (func; -1.20 in the flow SDC, all from scan_en)
+     - 0 (func)
+     - +0.27 (ss, ideal clocks)
+     - not rerun
+     - not run
+     - 672,076
+     - place_3.rst

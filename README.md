@@ -11,7 +11,7 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Placed layout, run place-1](runs/layout_placed.png)
+![Placed layout, run place-3](runs/layout_placed.png)
 
 The design is not signed off yet: it has been placed, but not routed, and
 `signoff` has not given SIGNOFF PASS. The table shows where each target
@@ -20,11 +20,11 @@ stands.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Core clock, setup at ss | 13.0208 ns, WNS >= 0 | -1.59 ns at placement (three lane stages) | place-1 |
-| Cells | about 38,000 planned | 47,247 at synthesis (K = 3) | trial synthesis |
-| Outline | about 4:3 at 45% | 2990 x 2244 um core, 48.6% placed | place-1 |
-| Keep-out | southwest tenth, met5 only | 945 x 710 um, empty, met1-met4 blocked | place-1 |
-| Scan | 8 chains within 5% | 949 to 950 flops, 0.11% spread | place-1 |
+| Core clock, setup at ss | 13.0208 ns, WNS >= 0 | +1.21 ns at placement in mode func, before repair | place-3 |
+| Cells | about 38,000 planned | 48,252 at synthesis (K = 3); plan corrected to about 47,000 | place-3 |
+| Outline | about 4:3 at 45% | 3027 x 2271 um core, 45.0% at synthesis, 47.6% placed | place-3 |
+| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | place-3 |
+| Scan | 8 chains within 5% | 1022 flops each | place-3 |
 | Routing overflow | none | 0 at a trial global route | place-1 |
 | Hold at ff, IR drop, DRC, LVS | clean, 3% per rail | not run yet | |
 
