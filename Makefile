@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# The system Python, whose NumPy comes from the distribution.
+PYTHON ?= /usr/bin/python3
 K ?= 3
 
 # FLOW
@@ -16,7 +18,7 @@ SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 .PHONY: synth floorplan place cts grt route final ci-place images model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
-	python3 flow/kit/sram_views.py $(WORK_HOME)/kit
+	$(PYTHON) flow/kit/sram_views.py $(WORK_HOME)/kit
 
 synth: $(SRAM_VIEWS)
 	$(ORFS) synth
@@ -54,10 +56,10 @@ images:
 # MODEL AND CASES
 # The bench's cases are generated files, committed with model/cases.py.
 cases:
-	python3 model/cases.py
+	$(PYTHON) model/cases.py
 
 test-model:
-	python3 tests/test_model.py
+	$(PYTHON) tests/test_model.py
 
 test-banks:
 	BUILD_DIR=build/tests/bank_schedule bash tests/bank_schedule/run.sh
