@@ -3,6 +3,7 @@
 # the stock step. The SDC sees ::clock_tree_built and so takes its
 # post-tree form (propagated clocks, no ideal latency).
 set ::clock_tree_built 1
+set ::sdc_reread 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper

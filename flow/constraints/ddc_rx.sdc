@@ -15,9 +15,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
-set_load 0.010 [get_ports *]
-set_load 0.020 [get_ports tx_*]
+# OpenROAD 26Q2 crashes in set_load when the ports' loads are set a second
+# time in one session, so the flow's re-read after the clock tree, which sets
+# ::sdc_reread, keeps the drivers and loads it already has.
+if { ![info exists ::sdc_reread] } {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+  set_load 0.010 [get_ports *]
+  set_load 0.020 [get_ports tx_*]
+}
 
 # The SRAM view limits its address and mask pins to 0.04 ns, its
 # characterised range, which no driver meets. Every pin is held to 0.5 ns
