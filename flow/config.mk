@@ -80,6 +80,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# The gcell row along the south row's read edges holds the macros' top 0.8 um,
+# so the global router sees no vertical capacity in it and leaves about 150
+# overflows of at most 4 there. The detailed router is left to resolve them;
+# the run record says whether it did.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
 # SCAN

@@ -1,0 +1,60 @@
+# CLOCK TREE FIGURES
+# Insertion delay, skew and clock-pin slew of every register and SRAM clock
+# pin, per clock, at one corner. Usage:
+#   ODB=db.odb CORNER=ss|ff [SPEF=file] openroad -exit scripts/clock_report.tcl
+set libs [dict create \
+  ss /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  ff /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set corner $::env(CORNER)
+read_db $::env(ODB)
+read_liberty [dict get $libs $corner]
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+if { [info exists ::env(SPEF)] } {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# The register port's flops are the only ones on reg_clk in func.
+set groups [dict create clk {} reg_clk {}]
+set slews [dict create clk 0.0 reg_clk 0.0]
+foreach pin [get_pins -hierarchical */CLK] {
+  if { ![get_property $pin is_register_clock] } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival eq "" } {
+    continue
+  }
+  set group [expr {[string match u_reg_front/* [get_full_name $pin]] ? "reg_clk" : "clk"}]
+  dict lappend groups $group $arrival
+  set slew [get_property $pin slew_max_rise]
+  if { $slew > [dict get $slews $group] } {
+    dict set slews $group $slew
+  }
+}
+
+set found 0
+dict for {name latencies} $groups {
+  set count [llength $latencies]
+  if { $count == 0 } {
+    continue
+  }
+  set sorted [lsort -real $latencies]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
+  puts [format "%s %s: %d register clock pins, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, worst clock-pin slew %.3f ns" \
+    $corner $name $count $low $high $mean [expr {$high - $low}] [dict get $slews $name]]
+  incr found
+}
+foreach pin [get_pins -hierarchical u_bank*/u_macro/clk*] {
+  puts [format "%s SRAM %s: insertion %.3f ns" $corner [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+if { $found < 2 } {
+  puts "clock_report: no register clock pin found"
+  exit 1
+}
