@@ -89,6 +89,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
 
+# CROSSINGS
+# In shift every flop runs on clk and the reset synchronizers are bypassed;
+# the resets are held inactive while the chains shift.
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the synchronizers are bypassed in shift and both resets stay inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop synchronizers, the core reset also through one on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.req_level"]
+modes = ["func"]
+reason = "the request level crosses to clk through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.ack_level"]
+modes = ["func"]
+gated_by = ["u_reg_front.core_reset_sync"]
+reason = "the acknowledge level crosses to reg_clk through two flops that the synchronized core reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.req_write", "u_reg_front.req_addr", "u_reg_front.req_wdata"]
+modes = ["func"]
+reason = "held words, loaded only when a request starts and read by the core only after the request level has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.ack_rdata"]
+modes = ["func"]
+reason = "held read word, loaded before the acknowledge level rises and taken on reg_clk only after that level has passed its synchronizer"
+
 # POWER
 
 [power]
