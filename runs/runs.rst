@@ -54,3 +54,12 @@ standard-cell area without the SRAMs.
      - not run
      - 672,076
      - place_3.rst
+   * - cts-1
+     - global route
+     - -0.07 (flow SDC, after repair)
+     - not read
+     - +0.05 (after repair)
+     - 150, at most 4
+     - not run
+     - not read
+     - cts_1.rst

@@ -1,0 +1,59 @@
+cts-1: first clock tree and global route of place-3
+===================================================
+
+Run: ``make final`` from place-3, 8 threads. The clock tree is the stock
+``clock_tree_synthesis`` (``clkbuf_16`` characterization, sink clustering);
+``flow/post_cts.tcl`` reads the flow SDC again with the tree built and
+repairs setup and hold at the slow and fast corners.
+
+The first attempt stopped in ``flow/post_cts.tcl`` with signal 11 inside
+``sta::Sta::delaysInvalidFromFanin(Port)``. Replaying the SDC one command at a
+time in a second read found ``set_load`` on the ports. The flow's re-read now
+keeps the drivers and loads it already has (``::sdc_reread``), and the second
+attempt passed.
+
+Repair after the tree (flow SDC, slow and fast corners)::
+
+   [INFO RSZ-0094] Found 1853 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 479 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 532 hold buffers.
+   worst slack max -0.07
+   worst slack min 0.05
+
+Clock tree, from ``scripts/clock_report.tcl`` on ``4_cts.odb`` (mode func,
+placement parasitics)::
+
+   ss clk: 8097 register clock pins, insertion 2.502 to 7.835 ns (mean 7.353), skew 5.333 ns, worst clock-pin slew 0.734 ns
+   ss reg_clk: 79 register clock pins, insertion 2.502 to 2.594 ns (mean 2.573), skew 0.092 ns, worst clock-pin slew 0.114 ns
+   ff clk: 8097 register clock pins, insertion 0.931 to 3.085 ns (mean 2.840), skew 2.153 ns, worst clock-pin slew 0.523 ns
+   ff reg_clk: 79 register clock pins, insertion 0.931 to 0.963 ns (mean 0.954), skew 0.032 ns, worst clock-pin slew 0.058 ns
+
+At ss, 81 register clock pins arrive below 3 ns (79 of them the register
+port's, on ``reg_clk``; the other two were not traced), 560 between 6 and
+7 ns and 7,535 between 7 and 8 ns. That tree
+is too slow and too soft: an insertion of over 6 ns across a 3 mm die and a
+clock-pin slew of 0.73 ns at ss break the design's 0.5 ns transition limit,
+and sign-off wants 150 ps at the typical corner. The clock gates are
+``sdlclkp_1`` and drive 35 flops each in the stream. The tree is the next
+thing to rebuild: a trunk from the west pin on the corridor, larger gate
+drive, and a slew target for the tree builder.
+
+Clock-domain crossings and netlist structure were judged by ``signoff`` on
+this database (a copy of the configuration pointed at ``4_cts.odb``):
+``crossings`` 8 of 8 and ``structure`` 6 of 6 passed.
+
+Global route (``5_1_grt``)::
+
+   met1   613735   184592   30.08%   1 / 1 /   2
+   met2   654234   161081   24.62%   0 / 1 / 104
+   met3   699260   122774   17.56%   2 / 1 /  28
+   met4   443286    28527    6.44%   1 / 1 /  16
+   Total 2410515   496974   20.62%   4 / 4 / 150
+
+All 121 congested gcells lie in one row, y 1193.7 to 1200.6 um, which holds
+the top 0.8 um of the south macros: the read-data nets ``rd_word`` and
+``captured`` meet there, and the router sees no vertical capacity where the
+macro covers part of the gcell. The flow now lets global route finish with
+this congestion and leaves it to the detailed router; moving the south row so
+that its read edge falls on a gcell boundary is the cure to try next.

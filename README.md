@@ -13,9 +13,14 @@ scripts.
 
 ![Placed layout, run place-3](runs/layout_placed.png)
 
-The design is not signed off yet: it has been placed, but not routed, and
-`signoff` has not given SIGNOFF PASS. The table shows where each target
-stands.
+The design is not signed off yet: it has been placed and given a first clock
+tree, but not routed, and `signoff` has not given SIGNOFF PASS. The table
+shows where each target stands; the runs named there used the RTL of commit
+80222d3 and are described in `runs/`.
+
+The RTL is frozen at commit 80222d3, and the outline is fixed from its
+synthesized area. A later RTL change needs a reason from a report, a review
+case or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +30,9 @@ stands.
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 45.0% at synthesis, 47.6% placed | place-3 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | place-3 |
 | Scan | 8 chains within 5% | 1022 flops each | place-3 |
-| Routing overflow | none | 0 at a trial global route | place-1 |
+| Routing overflow | none | 150 (at most 4) at global route after the tree, all along the south read edges | cts-1 |
+| Clock tree | slew 150 ps at tt, 0.5 ns limit | 0.73 ns clock-pin slew and 6 to 7.8 ns insertion at ss: to be rebuilt | cts-1 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 on the clock-tree database | cts-1 |
 | Hold at ff, IR drop, DRC, LVS | clean, 3% per rail | not run yet | |
 
 ## Using it
