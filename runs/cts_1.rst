@@ -35,9 +35,21 @@ port's, on ``reg_clk``; the other two were not traced), 560 between 6 and
 is too slow and too soft: an insertion of over 6 ns across a 3 mm die and a
 clock-pin slew of 0.73 ns at ss break the design's 0.5 ns transition limit,
 and sign-off wants 150 ps at the typical corner. The clock gates are
-``sdlclkp_1`` and drive 35 flops each in the stream. The tree is the next
-thing to rebuild: a trunk from the west pin on the corridor, larger gate
-drive, and a slew target for the tree builder.
+``sdlclkp_1`` and drive 35 flops each in the stream. A clock path to a corridor flop shows where the time goes::
+
+   2    0.487    3.643    2.748    2.748 ^ clk (in)
+   1    0.013    0.141    1.070    3.818 ^ clkbuf_regs_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   ...  seven more clkbuf_16 levels of 0.39 to 0.47 ns ...
+  11    0.036    0.089    0.318    7.094 ^ clkbuf_leaf_219_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+
+The port itself, driven by the specification's ``buf_2``, carries 0.49 pF of
+wire to the tree's root buffer, which the tree builder placed far from the
+pin: 2.75 ns and a 3.6 ns slew before the first buffer. The fix to make next
+is a root buffer placed at the ``clk`` pin on the west edge before the tree is
+built, so that the port drives a short net; the tree below it (eight levels,
+about 3.3 ns at ss) then dominates. The worst clock-pin slews (0.73, 0.53 and
+0.48 ns) are on three ``u_history_read/rd_row`` flops and were not traced
+further in this run.
 
 Clock-domain crossings and netlist structure were judged by ``signoff`` on
 this database (a copy of the configuration pointed at ``4_cts.odb``):
