@@ -69,3 +69,19 @@ the top 0.8 um of the south macros: the read-data nets ``rd_word`` and
 macro covers part of the gcell. The flow now lets global route finish with
 this congestion and leaves it to the detailed router; moving the south row so
 that its read edge falls on a gcell boundary is the cure to try next.
+
+A trial of that fix in a scratch session (``flow/pre_cts.tcl`` on place-3's
+database, then the same ``clock_tree_synthesis`` without repair) gave::
+
+   ss clk: 8097 register clock pins, insertion 2.770 to 5.938 ns (mean 5.484), skew 3.168 ns, worst clock-pin slew 0.566 ns
+
+so the mean insertion falls by about 1.9 ns, and the worst clock-pin slew is
+still above 0.5 ns. The hook is now the flow's pre-tree step; the tree's own
+depth and the slow leaves are still open.
+
+Detailed routing did not start: after global route, the flow's
+``repair_design`` (1,072 slew and 63 capacitance violations with routed
+parasitics, 745 buffers inserted) was followed by an incremental global route
+that stopped with ``[ERROR GRT-0232] Routing congestion too high``, since the
+incremental step does not take ``-allow_congestion``. The south read-edge row
+has to be relieved before the next route.
