@@ -534,8 +534,10 @@ keep-out and row heights with the core.
   sit on each macro's east face and ``addr1[8:7]`` on its write edge, so 56
   read-address nets wrap through the gaps. Soft blockages keep logic out of
   the gaps.
-- Macro top edges sit about 0.8 um above a multiple of 6.9 um, which lines
-  the macro pins up with the routing grid.
+- Each read edge sits just inside a boundary of the 6.9 um global-routing
+  cells, so the row of cells in front of the read pins is free of the macro.
+  With the edge 0.8 um past a boundary, global routing found no vertical
+  capacity in that row and overflowed along it (runs/cts_1.rst).
 - The keep-out for the ADC's PLL is 946 x 709 um at the southwest corner, a
   tenth of the outline. It has a hard placement blockage and routing
   blockages on met1 to met4, so only met5 straps cross it.

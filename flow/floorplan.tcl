@@ -38,21 +38,26 @@ foreach gap {30 90 30 0} {
 }
 
 # MACRO ROWS
-# The read edges face the corridor. Each lies 0.8 um past a 6.9 um boundary
-# (the global-routing cell of 15 met2 pitches), which routed best, so a row
-# moves by up to twelve placement rows from its nominal height.
-proc row_bottom { nominal edge } {
+# Each read edge sits just inside a 6.9 um global-routing cell boundary, so
+# the cell row in front of the pins is free of the macro. With the south read
+# edges 0.8 um past a boundary, the router saw no vertical capacity in that row
+# and overflowed along it (runs/cts_1.rst); 0.04 um short of it, the same
+# placement routed globally with no overflow. A row moves by up to twelve
+# placement rows from its nominal height to find such a spot; the south row
+# only moves up, so the write channel keeps its planned height.
+proc row_bottom { nominal edge lowest } {
   upvar core core row_height row_height macro_height macro_height
+  set gcell [um 6.9]
   set step [expr {round(double($nominal - [$core yMin]) / $row_height)}]
   set best_cost ""
-  for { set offset -12 } { $offset <= 12 } { incr offset } {
+  for { set offset $lowest } { $offset <= 12 } { incr offset } {
     set bottom [expr {[$core yMin] + ($step + $offset) * $row_height}]
     if { $edge eq "top" } {
-      set miss [expr {fmod($bottom + $macro_height - [um 0.8], [um 6.9])}]
+      set gap [expr {fmod($gcell - fmod($bottom + $macro_height, $gcell), $gcell)}]
     } else {
-      set miss [expr {fmod($bottom + [um 0.8], [um 6.9])}]
+      set gap [expr {fmod($bottom, $gcell)}]
     }
-    set cost [expr {min($miss, [um 6.9] - $miss) + [um 0.01] * abs($offset)}]
+    set cost [expr {$gap + [um 0.01] * abs($offset)}]
     if { $best_cost eq "" || $cost < $best_cost } {
       set best $bottom
       set best_cost $cost
@@ -63,8 +68,8 @@ proc row_bottom { nominal edge } {
 
 # South row R0 above a 61 um write channel, north row MX across a 400 um
 # corridor.
-set south_y [row_bottom [expr {$keepout_y + [um 61]}] top]
-set north_y [row_bottom [expr {$south_y + $macro_height + [um 400]}] bottom]
+set south_y [row_bottom [expr {$keepout_y + [um 61]}] top 0]
+set north_y [row_bottom [expr {$south_y + $macro_height + [um 400]}] bottom -12]
 
 # BANKS
 # Banks run round the corridor as a ring, 0 to 3 west to east in the south

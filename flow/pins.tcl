@@ -70,7 +70,13 @@ set north_middle [expr {$core_x0 + [ord::dbu_to_microns [$core dx]] / 2}]
 # Clock and reset enter in the write channel just above the keep-out, the
 # ADC port at corridor height, the stream in the south region, and the
 # register and test ports along the middle of the north edge.
-place_side {clk rst_n} west [expr {$south_bottom - 45}] [expr {$south_bottom - 15}]
+set keepout_top $core_y0
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set keepout_top [ord::dbu_to_microns [[$blockage getBBox] yMax]]
+  }
+}
+place_side {clk rst_n} west [expr {$keepout_top + 5}] [expr {min($keepout_top + 35, $south_bottom - 5)}]
 place_side {adc_data* adc_valid frame_strobe} west \
   [expr {$corridor_middle - 80}] [expr {$corridor_middle + 80}]
 place_side {tx_*} east [expr {$core_y0 + 150}] [expr {$south_bottom - 150}]

@@ -85,3 +85,31 @@ parasitics, 745 buffers inserted) was followed by an incremental global route
 that stopped with ``[ERROR GRT-0232] Routing congestion too high``, since the
 incremental step does not take ``-allow_congestion``. The south read-edge row
 has to be relieved before the next route.
+
+Read-edge experiments. The congested row holds the south macros' top
+0.8 um. Two scratch runs tested the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - South read edge against the 6.9 um cell boundary
+     - Global route overflow (total, max H / V)
+   * - cts-1 as built
+     - 0.80 um past it
+     - 150, 4 / 4
+   * - cts-1's database, the four south macros moved down 0.8 um
+     - 0.04 um short of it
+     - 0, 0 / 0
+   * - place-4 (floorplan rule changed, south row moved down eight rows),
+       tree with the pin root buffer
+     - 0.30 um short of it
+     - 22, 3 / 2
+
+The floorplan script now puts each read edge just inside a cell boundary
+(``flow/floorplan.tcl``, MACRO ROWS). place-4 also moved the south row down
+by eight placement rows, which narrowed the write channel to 27 um and pushed
+``clk`` to y 718.4 um, level with the keep-out, which the floorplan check
+caught (``pins off their planned side 1``). The south row now only moves up,
+and the clock and reset pins are placed from the keep-out's top edge. Where
+place-4's 22 remaining overflows lie was not reported by that scratch run.
