@@ -63,3 +63,12 @@ standard-cell area without the SRAMs.
      - not run
      - not read
      - cts_1.rst
+   * - place-5 (read edges on cell boundaries)
+     - detailed placement
+     - +1.29 (func)
+     - 0 (func)
+     - +0.22 (ss, ideal clocks)
+     - see cts_1.rst
+     - not run
+     - 671,967
+     - place_5.rst

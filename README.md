@@ -11,7 +11,7 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Placed layout, run place-3](runs/layout_placed.png)
+![Placed layout, run place-5](runs/layout_placed.png)
 
 The design is not signed off yet: it has been placed and given a first clock
 tree, but not routed, and `signoff` has not given SIGNOFF PASS. The table
@@ -25,12 +25,12 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Core clock, setup at ss | 13.0208 ns, WNS >= 0 | +1.21 ns at placement in mode func, before repair | place-3 |
+| Core clock, setup at ss | 13.0208 ns, WNS >= 0 | +1.29 ns at placement in mode func, before repair | place-5 |
 | Cells | about 38,000 planned | 48,252 at synthesis (K = 3); plan corrected to about 47,000 | place-3 |
-| Outline | about 4:3 at 45% | 3027 x 2271 um core, 45.0% at synthesis, 47.6% placed | place-3 |
-| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | place-3 |
-| Scan | 8 chains within 5% | 1022 flops each | place-3 |
-| Routing overflow | none | 150 (at most 4) at global route after the tree, all along the south read edges | cts-1 |
+| Outline | about 4:3 at 45% | 3027 x 2271 um core, 45.0% at synthesis, 47.6% placed | place-5 |
+| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | place-5 |
+| Scan | 8 chains within 5% | 1022 flops each | place-5 |
+| Routing overflow | none | 150 (at most 4) after cts-1's tree; 0 with the read edges moved to a cell boundary (scratch trial) | cts-1 |
 | Clock tree | slew 150 ps at tt, 0.5 ns limit | 0.73 ns clock-pin slew and 6 to 7.8 ns insertion at ss: to be rebuilt | cts-1 |
 | Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 on the clock-tree database | cts-1 |
 | Hold at ff, IR drop, DRC, LVS | clean, 3% per rail | not run yet | |
