@@ -25,11 +25,13 @@ Timing at ss in mode ``func`` (placement parasitics, before repair)::
 
 Clock tree and global route, scratch session (``flow/pre_cts.tcl``, stock
 ``clock_tree_synthesis``, no timing repair, then the flow's routing-layer
-settings): the first global route ended with 87 overflows (at most 3 / 2),
-and a second pass from that route left one congested cell, at y 2007 um by
-the north row's write edge::
+settings): the global route ended with 42 overflows (at most 2 / 2); a
+repeat of the route in the same session ended with 87 (at most 3 / 2), and the
+congestion report of that repeat lists one region, at y 2007 um by the north
+row's write edge::
 
+   Total          2419942        474941           19.63%             2 /  2 / 42
    Total          2419942        476816           19.70%             3 /  2 / 87
 
-None lies along the read edges any more. The flow's own clock tree, repair,
+The first route's regions were not reported. No region in the report lies along the read edges. The flow's own clock tree, repair,
 detailed route and GDS were not run on this placement in this session.

@@ -30,7 +30,7 @@ case or a failing test.
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 45.0% at synthesis, 47.6% placed | place-5 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | place-5 |
 | Scan | 8 chains within 5% | 1022 flops each | place-5 |
-| Routing overflow | none | 150 (at most 4) after cts-1's tree; 0 with the read edges moved to a cell boundary (scratch trial) | cts-1 |
+| Routing overflow | none | 150 (at most 4) after cts-1's tree; 0 with cts-1's south read edges moved to a cell boundary, 42 on place-5 (scratch trials) | cts-1, place-5 |
 | Clock tree | slew 150 ps at tt, 0.5 ns limit | 0.73 ns clock-pin slew and 6 to 7.8 ns insertion at ss: to be rebuilt | cts-1 |
 | Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 on the clock-tree database | cts-1 |
 | Hold at ff, IR drop, DRC, LVS | clean, 3% per rail | not run yet | |
