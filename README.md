@@ -72,5 +72,15 @@ all modules and 19 of 20 in control logic. The one left, the load enable of
 run and is taken to be equivalent, though no proof of that was run. Coverage
 is 97.9% of lines and 97.3% of branches.
 
-Not run yet: gate-level simulation, equivalence, crossings, the clock tree,
-routing, and every layout and deck check of `signoff`.
+Weaknesses found so far and not yet answered by a test:
+
+- A one-LSB error in the derotation rounding was caught by only one of the
+  lane's unit cases, and an off-by-one in the lower clamp of the delay-loop
+  integrator by none, since no bench case drives the integrator to its bound.
+- The bench's check that overlapping resets withdraw a request depends on the
+  core counting as in reset until sample 0, as the interface now states.
+- `scripts/clock_report.tcl` has not yet been seen to fail on a bad input.
+
+Not run yet: gate-level simulation, equivalence, the final clock tree,
+detailed routing, and every layout and deck check of `signoff`.
+`crossings` and `structure` were run on the clock-tree database of cts-1.
