@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
 SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth floorplan place cts grt route final ci-place images model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci
+.PHONY: synth floorplan place cts grt route final ci-place images model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
 	$(PYTHON) flow/kit/sram_views.py $(WORK_HOME)/kit
@@ -92,3 +92,36 @@ ci-scan:
 # Function first, then the flow through placement and the checks on its
 # database.
 ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan
+
+# SIGN-OFF
+# The whole of signoff on the final layout, then the project's own checks:
+# a scan shift through every chain of the final netlist, four-state start-up
+# of the final netlist, the floorplan rules on the final layout, and
+# clock-pin slew at every corner and mode from signoff's extracted
+# parasitics (the SDC's 0.5 ns at ss and ff, signoff's 150 ps at tt).
+FINAL_ODB := $(RESULTS)/6_final.odb
+SIGNOFF_OUT := build/signoff/ddc_rx
+OWN := build/tests/final
+CLOCK_SLEW := ss:0.5 tt:0.15 ff:0.5
+
+signoff: signoff-run signoff-own
+
+signoff-run:
+	$(SIGNOFF)
+
+signoff-own:
+	mkdir -p $(OWN)
+	bash tests/scan/run.sh $(FINAL_ODB) $(OWN)/scan
+	echo "read_db $(FINAL_ODB)" > $(OWN)/netlist.tcl
+	echo "write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_2} $(OWN)/final.v" >> $(OWN)/netlist.tcl
+	openroad -no_init -no_splash -exit $(OWN)/netlist.tcl > $(OWN)/netlist.log
+	BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v
+	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
+	set -e; for mode in func shift; do for item in $(CLOCK_SLEW); do \
+	  corner=$${item%%:*}; \
+	  ODB=$(FINAL_ODB) CORNER=$$corner SLEW_LIMIT=$${item#*:} SDC=flow/constraints/$$mode.sdc \
+	    SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef | head -1) \
+	    openroad -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+	    > $(OWN)/clock_$${mode}_$$corner.log; \
+	  grep -E "register clock pins|over|clock_report" $(OWN)/clock_$${mode}_$$corner.log; \
+	done; done

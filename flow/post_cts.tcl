@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # TIMING REPAIR
 # Repair runs here, with the tree built and the SDC read again, in place of
 # the stock step. The SDC sees ::clock_tree_built and so takes its

@@ -19,5 +19,20 @@ foreach iterm [$port_net getITerms] {
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 $root setLocation [expr {[$pin_box xMax] + [ord::microns_to_dbu 5]}] [$pin_box yMin]
 $root setPlacementStatus PLACED
+
+# CLOCK GATES
+# The RTL's gates are sdlclkp_1; each drives its own subtree, and the
+# stronger sdlclkp_4 took 0.5 ns off the mean insertion at ss in a trial tree
+# on place-5 (4.98 ns against 5.50), with the same function and pins.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1" } {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates resized to sdlclkp_4: $gates"
+
 global_connect
 detailed_placement

@@ -1,16 +1,19 @@
 # CLOCK TREE FIGURES
 # Insertion delay, skew and clock-pin slew of every register and SRAM clock
 # pin, per clock, at one corner. Usage:
-#   ODB=db.odb CORNER=ss|ff [SPEF=file] openroad -exit scripts/clock_report.tcl
+#   ODB=db.odb CORNER=ss|tt|ff [SPEF=file] [SLEW_LIMIT=ns] [SDC=file]
+#     openroad -exit scripts/clock_report.tcl
+# With SLEW_LIMIT, any register clock pin slower than it fails the run.
 set libs [dict create \
-  ss /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-  ff /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+  ss $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  tt $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  ff $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set corner $::env(CORNER)
 read_db $::env(ODB)
 read_liberty [dict get $libs $corner]
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/constraints/func.sdc"}]
 if { [info exists ::env(SPEF)] } {
   read_spef $::env(SPEF)
 } else {
@@ -21,6 +24,7 @@ if { [info exists ::env(SPEF)] } {
 # The register port's flops are the only ones on reg_clk in func.
 set groups [dict create clk {} reg_clk {}]
 set slews [dict create clk 0.0 reg_clk 0.0]
+set all_slews {}
 foreach pin [get_pins -hierarchical */CLK] {
   if { ![get_property $pin is_register_clock] } {
     continue
@@ -32,6 +36,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   set group [expr {[string match u_reg_front/* [get_full_name $pin]] ? "reg_clk" : "clk"}]
   dict lappend groups $group $arrival
   set slew [get_property $pin slew_max_rise]
+  lappend all_slews [list $slew [get_full_name $pin]]
   if { $slew > [dict get $slews $group] } {
     dict set slews $group $slew
   }
@@ -51,10 +56,31 @@ dict for {name latencies} $groups {
     $corner $name $count $low $high $mean [expr {$high - $low}] [dict get $slews $name]]
   incr found
 }
+# The five slowest clock edges, and how many pins exceed SLEW_LIMIT (ns)
+# where it is given.
+set all_slews [lsort -real -decreasing -index 0 $all_slews]
+foreach item [lrange $all_slews 0 4] {
+  puts [format "%s slow clock pin: %.3f ns %s" $corner {*}$item]
+}
+set over 0
+if { [info exists ::env(SLEW_LIMIT)] } {
+  foreach item $all_slews {
+    if { [lindex $item 0] > $::env(SLEW_LIMIT) } {
+      incr over
+    }
+  }
+  puts [format "%s register clock pins over %.3f ns: %d" $corner $::env(SLEW_LIMIT) $over]
+}
 foreach pin [get_pins -hierarchical u_bank*/u_macro/clk*] {
   puts [format "%s SRAM %s: insertion %.3f ns" $corner [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 if { $found < 2 } {
-  puts "clock_report: no register clock pin found"
+  puts "clock_report: FAIL, no register clock pin found"
   exit 1
 }
+if { $over > 0 } {
+  puts "clock_report: FAIL, clock-pin slew over the limit"
+  exit 1
+}
+puts "clock_report: PASS"
+
