@@ -43,15 +43,17 @@ Repair after the tree (flow log ``4_1_cts.log``)::
 Clock tree on ``4_cts.odb`` (``scripts/clock_report.tcl``, mode func,
 placement parasitics)::
 
-   ss clk: 8097 register clock pins, insertion 2.626 to 5.541 ns (mean 4.979), worst clock-pin slew 0.185 ns
-   tt clk: 8097 register clock pins, insertion 1.448 to 3.237 ns (mean 2.903), worst clock-pin slew 0.123 ns
-   ff clk: 8097 register clock pins, insertion 0.980 to 2.244 ns (mean 2.015), worst clock-pin slew 0.096 ns
-   ss reg_clk: 79 register clock pins, insertion 2.613 to 2.706 ns, worst clock-pin slew 0.103 ns
+   ss clk: 8095 register clock pins, insertion 4.135 to 5.541 ns (mean 4.979), worst clock-pin slew 0.185 ns
+   tt clk: 8097 register clock pins, insertion 1.448 to 3.237 ns (mean 2.903), worst clock-pin slew 0.123 ns (*)
+   ff clk: 8097 register clock pins, insertion 0.980 to 2.244 ns (mean 2.015), worst clock-pin slew 0.096 ns (*)
+   ss reg_clk: 81 register clock pins, insertion 2.613 to 2.706 ns, worst clock-pin slew 0.103 ns
    SRAM clock pins at ss: 4.375 to 6.000 ns
 
-The report counts ``u_reg_reset`` (two flops on ``reg_clk``) under ``clk``,
-which is where the 2.626 ns low end comes from; the ``clk`` registers
-themselves arrive from 4.135 ns (``tx_stream``) to 5.541 ns.
+(*) from the first version of the report, which counted ``u_reg_reset`` (two
+flops on ``reg_clk``) under ``clk``; that gave the low ends of 1.448 and
+0.980 ns. The script now puts them under ``reg_clk``, and the ss line above
+is from that version; the ``clk`` registers arrive from 4.135 ns
+(``tx_stream``) to 5.541 ns at ss.
 
 Registers on port paths at ss (report_checks, placement parasitics; the
 flow's mean arrival, its reference pin, is 4.831 ns): ``tx_*`` output

@@ -21,7 +21,8 @@ if { [info exists ::env(SPEF)] } {
   estimate_parasitics -placement
 }
 
-# The register port's flops are the only ones on reg_clk in func.
+# The register port and its reset synchronizer are the only flops on reg_clk
+# in func.
 set groups [dict create clk {} reg_clk {}]
 set slews [dict create clk 0.0 reg_clk 0.0]
 set all_slews {}
@@ -33,7 +34,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   if { $arrival eq "" } {
     continue
   }
-  set group [expr {[string match u_reg_front/* [get_full_name $pin]] ? "reg_clk" : "clk"}]
+  set group [expr {[regexp {^u_reg_(front|reset)/} [get_full_name $pin]] ? "reg_clk" : "clk"}]
   dict lappend groups $group $arrival
   set slew [get_property $pin slew_max_rise]
   lappend all_slews [list $slew [get_full_name $pin]]
