@@ -34,5 +34,49 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates resized to sdlclkp_4: $gates"
 
+# NORTH WRITE EDGE
+# The north row's write edge (its top, with din0 and wmask0) lies 2.56 um into
+# a 6.9 um global-routing cell, since the read edge below took the boundary.
+# Repair buffers placed in that cell row left 28 overflows there after cts-2's
+# global route (all on bank 5's top edge), and the incremental route after
+# repair then stopped (GRT-0232). No cell is placed from that edge to the
+# second cell boundary above it. The blockages stop short of the tap cells,
+# which the placement check would otherwise count as inside them.
+set gcell [ord::microns_to_dbu 6.9]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst getOrient] eq "MX" } {
+    set edge [[$inst getBBox] yMax]
+  }
+}
+set band_top [expr {(int($edge / $gcell) + 2) * $gcell}]
+set taps {}
+foreach inst [$block getInsts] {
+  if { [string match TAP_* [$inst getName]] } {
+    set box [$inst getBBox]
+    if { [$box yMax] > $edge && [$box yMin] < $band_top } {
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set pieces 0
+dict for {row_bottom cells} $taps {
+  set x [$core xMin]
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell tap_left tap_right row_top
+    if { $tap_left > $x } {
+      odb::dbBlockage_create $block $x [expr {max($row_bottom, $edge)}] $tap_left [expr {min($row_top, $band_top)}]
+      incr pieces
+    }
+    set x $tap_right
+  }
+  if { $x < [$core xMax] } {
+    odb::dbBlockage_create $block $x [expr {max($row_bottom, $edge)}] [$core xMax] [expr {min($row_top, $band_top)}]
+    incr pieces
+  }
+}
+puts [format "north write-edge band %.2f to %.2f um, %d blockages" \
+  [ord::dbu_to_microns $edge] [ord::dbu_to_microns $band_top] $pieces]
+
 global_connect
 detailed_placement
