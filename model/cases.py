@@ -14,6 +14,8 @@ CASES = ROOT / "tests" / "cases"
 SAMPLE_RATE = 76.8e6
 LANE_LATENCY = 64  # cycles, upper bound from a hop's last sample to its words
 LOOP_FAST = 0x20444  # kpt 0, kit 2, others at reset
+LOOP_PULL = 0x10FF4  # kpt 0, kit 1, kpf and kif 15, kc at reset
+LOOP_STILL = 0xDAFF4  # kpf and kif 15, others at reset
 LOCK_HOPS = 300  # a lock bit is compared only if it holds over the last hops of the case
 LOCK_TAIL = 1024  # quiet samples after a case, enough for the testbench's CSTATUS reads
 PILOT_OFFSETS = (12e3, -18e3, 25e3, -7e3, 20e3, -28e3)
@@ -59,9 +61,21 @@ def strobe_train(length, period, first):
     return strobe
 
 
+def drifting_strobes(length, first, start_period, end_period, strobes):
+    """Period moving linearly from start_period to end_period over the first strobes, then held."""
+    strobe = np.zeros(length, dtype=bool)
+    time = float(first)
+    count = 0
+    while round(time) < length:
+        strobe[int(round(time))] = True
+        time += start_period + (end_period - start_period) * min(count, strobes) / strobes
+        count += 1
+    return strobe
+
+
 class Case:
     def __init__(self, name, length, quiet, samples, valid=None, strobe_period=0, first_strobe=0,
-                 writes=(), mask=0x3F):
+                 writes=(), mask=0x3F, strobe=None):
         self.name = name
         self.length = length
         self.quiet = quiet
@@ -69,7 +83,7 @@ class Case:
         self.valid = np.ones(length, dtype=bool) if valid is None else valid
         self.strobe_period = strobe_period
         self.first_strobe = first_strobe
-        self.strobe = strobe_train(length, strobe_period, first_strobe)
+        self.strobe = strobe_train(length, strobe_period, first_strobe) if strobe is None else strobe
         self.writes = list(writes)
         self.mask = mask
         assert len(samples) == length
@@ -131,6 +145,23 @@ def strobe_800(K):
                 strobe_period=800, first_strobe=quiet + 400, writes=writes)
 
 
+# The integrator G is pulled to its lower bound and held there. The strobe period
+# drifts from 100 to 105.1 cycles, beyond the 105 cycles (ten outputs of 1.3125
+# hops) that G = -2^26 allows, and kpt 0 holds the last 0.1 cycle. Each carrier
+# has its own target, so the low bits of T differ between carriers.
+def strobe_drift(K):
+    length, quiet = 32000, 2000
+    writes = []
+    for c in range(6):
+        writes.append((carrier_register(c, 0x2), 0x3000))
+        writes.append((carrier_register(c, 0x3), LOOP_PULL))
+        writes.append((carrier_register(c, 0x4), 0x800 * c))
+    pilots = [1.9e6 * (-1) ** c for c in range(6)]
+    return Case("strobe_drift", length, quiet, composite(length, quiet, seed=19, pilots=pilots, modulated=False),
+                strobe_period=100, first_strobe=quiet + 357, writes=writes,
+                strobe=drifting_strobes(length, quiet + 357, 100, 105.1, 150))
+
+
 def fill_dmax(K):
     length, quiet = 12000, 2000
     return Case("fill_dmax", length, quiet, composite(length, quiet, seed=15),
@@ -152,16 +183,49 @@ def gaps(K):
     return Case("gaps", length, 0, composite(length, 0, seed=17), valid=valid)
 
 
+# An input of a few LSB keeps the bin samples within a few units of zero. With
+# the frequency loops slowed the phase stays next to zero, where COS is 32767,
+# so a bin sample of 1 or j leaves a derotation sum one below a multiple of 2^15.
+def faint(K):
+    length, quiet = 8000, 2000
+    rng = np.random.default_rng(18)
+    samples = np.zeros(length, dtype=np.int64)
+    live = rng.random(length - quiet) < 0.05
+    samples[quiet:][live] = rng.choice((-1, 1), np.count_nonzero(live))
+    writes = [(carrier_register(c, 0x3), LOOP_STILL) for c in range(6)]
+    return Case("faint", length, quiet, samples, writes=writes)
+
+
 def backpressure(K):
     length, quiet = 12000, 2000
     return Case("backpressure", length, quiet, composite(length, quiet, seed=11),
                 strobe_period=7680, first_strobe=quiet + 1235)
 
 
-BUILDERS = (workload, freq_lock, strobe_770, strobe_800, fill_dmax, fill_d16, gaps, backpressure)
+BUILDERS = (workload, freq_lock, strobe_770, strobe_800, strobe_drift, fill_dmax, fill_d16, gaps, faint,
+            backpressure)
 
 
 # CHECKS ON THE MODEL
+
+def derotation_edges(case, result, K):
+    """Hops per carrier whose derotation sum, I or Q, is one below a multiple of 2^15."""
+    timeline = model.register_timeline([(0, address, data) for address, data in case.writes], result.hops, K)
+    counts = []
+    for carrier in range(model.CARRIERS):
+        count_i = count_q = 0
+        for hop, entry in enumerate(result.traces[carrier]):
+            if entry is None:
+                continue
+            b = timeline[hop][1][carrier]["bin"]
+            x_i, x_q = int(result.bank["bin_i"][hop, b]), int(result.bank["bin_q"][hop, b])
+            q = entry["P"] >> 22
+            sine, cosine = model.SINE[q], model.SINE[(q + 256) & 1023]
+            count_i += (x_i * cosine + x_q * sine) & 0x7FFF == 0x7FFF
+            count_q += (x_q * cosine - x_i * sine) & 0x7FFF == 0x7FFF
+        counts.append((count_i, count_q))
+    return counts
+
 
 def check_case(case, result, expected, K):
     if case.name == "freq_lock":
@@ -186,6 +250,17 @@ def check_case(case, result, expected, K):
         assert all(word[1] == 0 and word[2] == 0 for word in early)
         assert sum(1 for word in late if word[1] or word[2]) > 0.9 * len(late)
         assert len([word for word in expected if word in late]) > 500
+    if case.name == "strobe_drift":
+        low = -(1 << 26)
+        for carrier in range(model.CARRIERS):
+            trace = result.traces[carrier]
+            held = [h for h, entry in enumerate(trace) if entry["G"] == low]
+            assert len(held) > 1500 and held[-1] == result.hops - 1, (carrier, len(held))
+            assert all(entry["G"] < 1 << 26 for entry in trace)
+    if case.name == "faint":
+        edges = derotation_edges(case, result, K)
+        assert all(count_i >= 12 and count_q >= 12 for count_i, count_q in edges), edges
+        assert sum(1 for word in expected if word[1] or word[2]) > 0.5 * len(expected)
     if case.name == "gaps":
         assert not np.all(case.valid) and np.any(case.samples[~case.valid] != 0)
 

@@ -1489,6 +1489,15 @@ module ddc_rx_tb;
     if (carrier < 0)
       fatal("freq_lock: no compared carrier on bin 2");
     check_locks(32'h1, 6'(1 << carrier), "CSTATUS.phase_lock");
+
+    // bin samples of a few units, derotation sums on the rounding edge
+    run_case("faint");
+  endtask
+
+  // A strobe period that drifts beyond the delay loop's pull holds G at its lower bound.
+  task automatic test_strobe_800();
+    run_case("strobe_800");
+    run_case("strobe_drift");
   endtask
 
   // TEST: BACKPRESSURE
@@ -1597,7 +1606,7 @@ module ddc_rx_tb;
       "fill": test_fill();
       "fill_dmax": run_case("fill_dmax");
       "strobe_770": test_strobe_770();
-      "strobe_800": run_case("strobe_800");
+      "strobe_800": test_strobe_800();
       "freq_lock": test_freq_lock();
       "backpressure": test_backpressure();
       "gaps_enable": test_gaps_enable();
