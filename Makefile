@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 # The system Python, whose NumPy comes from the distribution.
@@ -102,7 +103,7 @@ ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-
 FINAL_ODB := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/ddc_rx
 OWN := build/tests/final
-CLOCK_SLEW := ss:0.5 tt:0.15 ff:0.5
+CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
 
 signoff: signoff-run signoff-own
 
@@ -118,10 +119,12 @@ signoff-own:
 	BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v
 	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
 	set -e; for mode in func shift; do for item in $(CLOCK_SLEW); do \
-	  corner=$${item%%:*}; \
-	  ODB=$(FINAL_ODB) CORNER=$$corner SLEW_LIMIT=$${item#*:} SDC=flow/constraints/$$mode.sdc \
-	    SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef | head -1) \
+	  IFS=: read corner spef limit <<< "$$item"; \
+	  test -f $(SIGNOFF_OUT)/parasitics/$$spef.spef || { echo "missing $(SIGNOFF_OUT)/parasitics/$$spef.spef"; exit 1; }; \
+	  ODB=$(FINAL_ODB) CORNER=$$corner SLEW_LIMIT=$$limit SDC=flow/constraints/$$mode.sdc \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    openroad -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
-	    > $(OWN)/clock_$${mode}_$$corner.log; \
-	  grep -E "register clock pins|over|clock_report" $(OWN)/clock_$${mode}_$$corner.log; \
+	    > $(OWN)/clock_$${mode}_$$corner.log && status=0 || status=$$?; \
+	  grep -E "register clock pins|over|clock_report" $(OWN)/clock_$${mode}_$$corner.log | sed "s/^/$$mode /"; \
+	  test $$status -eq 0; \
 	done; done
