@@ -105,7 +105,9 @@ SIGNOFF_OUT := build/signoff/ddc_rx
 OWN := build/tests/final
 CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
 
-signoff: signoff-run signoff-own
+signoff:
+	$(MAKE) final
+	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-own; own=$$?; test $$run -eq 0 -a $$own -eq 0
 
 signoff-run:
 	$(SIGNOFF)
