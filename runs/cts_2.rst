@@ -28,36 +28,58 @@ database is the bad input on which the clock report was seen to fail::
    clock_report: FAIL, clock-pin slew over the limit       (exit 1)
 
 ``flow/clock_leaves.tcl`` now gives each register or clock gate more than
-150 um from its tree driver a ``clkbuf_4`` of its own: 11 in this run
-(three ``tx_stream`` entry gates, four register-file flops, two
-``history_read`` row flops, one lane flop, one capture flop).
+150 um from its tree driver a ``clkbuf_4`` of its own.
 
-Repair after the tree (flow log ``4_1_cts.log``)::
+First run and its global route
+------------------------------
 
+The first ``make final`` from this tree (11 leaf buffers, 340 hold buffers,
+worst slack +0.03 / +0.05 after repair) ended in global route::
+
+   Total          2419907        477050           19.71%             1 /  2 / 28
+   [INFO RSZ-0034] Found 966 slew violations.
+   [INFO RSZ-0038] Inserted 601 buffers in 987 nets.
+   [ERROR GRT-0232] Routing congestion too high.
+
+The first pass allows congestion; the incremental pass after repair does not.
+All nine congested cells lay in the row from y 2007.9 to 2014.8 um along bank
+5's top edge. In the north row (MX) that edge is the write edge, with
+``din0`` and ``wmask0``; it lies 2.56 um into its routing cell, because the
+read edge 416.54 um below takes the cell boundary. The nets there were
+repair buffers placed inside that row (one at y 2012) and the write-data
+chain along it. The fix keeps cells out of the band from the write edge up to
+the second cell boundary above it (2010.46 to 2021.70 um), as placement
+blockages set between the tap cells, from the tree step on.
+
+Second run
+----------
+
+The same tree with the band (``4_1_cts.log``)::
+
+   clock leaf buffers inserted: 9
    [INFO RSZ-0098] No setup violations found
-   [INFO RSZ-0046] Found 393 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 340 hold buffers.
-   worst slack max 0.03
+   [INFO RSZ-0046] Found 481 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 465 hold buffers.
+   worst slack max 0.20
    worst slack min 0.05
+
+Global route, first pass::
+
+   Total          2419898        479437           19.81%             0 /  0 /  0
 
 Clock tree on ``4_cts.odb`` (``scripts/clock_report.tcl``, mode func,
 placement parasitics)::
 
-   ss clk: 8095 register clock pins, insertion 4.135 to 5.541 ns (mean 4.979), worst clock-pin slew 0.185 ns
-   tt clk: 8097 register clock pins, insertion 1.448 to 3.237 ns (mean 2.903), worst clock-pin slew 0.123 ns (*)
-   ff clk: 8097 register clock pins, insertion 0.980 to 2.244 ns (mean 2.015), worst clock-pin slew 0.096 ns (*)
-   ss reg_clk: 81 register clock pins, insertion 2.613 to 2.706 ns, worst clock-pin slew 0.103 ns
-   SRAM clock pins at ss: 4.375 to 6.000 ns
+   ss clk: 8095 register clock pins, insertion 4.385 to 5.874 ns (mean 5.042), skew 1.489 ns, worst clock-pin slew 0.185 ns
+   tt clk: 8095 register clock pins, insertion 2.517 to 3.379 ns (mean 2.940), skew 0.862 ns, worst clock-pin slew 0.123 ns
+   ff clk: 8095 register clock pins, insertion 1.737 to 2.322 ns (mean 2.040), skew 0.585 ns, worst clock-pin slew 0.096 ns
+   ss reg_clk: 81 register clock pins, insertion 2.613 to 2.706 ns (mean 2.661), worst clock-pin slew 0.103 ns
+   SRAM clock pins at ss: 4.375 to 6.000 ns (first run)
 
-(*) from the first version of the report, which counted ``u_reg_reset`` (two
-flops on ``reg_clk``) under ``clk``; that gave the low ends of 1.448 and
-0.980 ns. The script now puts them under ``reg_clk``, and the ss line above
-is from that version; the ``clk`` registers arrive from 4.135 ns
-(``tx_stream``) to 5.541 ns at ss.
-
-Registers on port paths at ss (report_checks, placement parasitics; the
-flow's mean arrival, its reference pin, is 4.831 ns): ``tx_*`` output
-registers 4.92 to 4.96 ns; ``tx_ready`` endpoints in ``tx_stream`` 4.45 to
-4.47 ns; ``adc_capture`` input registers 4.29 to 4.62 ns. The two earliest,
-``u_adc_capture/gap`` and ``strobe``, lie 0.55 and 0.52 ns before the mean,
-past the 0.5 ns that signoff allows with macros; the routed figures decide.
+Registers on port paths in the first run, at ss (report_checks, placement
+parasitics; the flow's mean arrival, its reference pin, is 4.831 ns): ``tx_*``
+output registers 4.92 to 4.96 ns; ``tx_ready`` endpoints in ``tx_stream``
+4.45 to 4.47 ns; ``adc_capture`` input registers 4.29 to 4.62 ns. The two
+earliest, ``u_adc_capture/gap`` and ``strobe``, lay 0.55 and 0.52 ns before
+the mean, past the 0.5 ns that signoff allows with macros; the routed figures
+decide.
