@@ -16,7 +16,6 @@ LANE_LATENCY = 64  # cycles, upper bound from a hop's last sample to its words
 LOOP_FAST = 0x20444  # kpt 0, kit 2, others at reset
 LOOP_PULL = 0x10FF4  # kpt 0, kit 1, kpf and kif 15, kc at reset
 LOOP_STILL = 0xDAFF4  # kpf and kif 15, others at reset
-LOCK_HOPS = 300  # a lock bit is compared only if it holds over the last hops of the case
 LOCK_TAIL = 1024  # quiet samples after a case, enough for the testbench's CSTATUS reads
 PILOT_OFFSETS = (12e3, -18e3, 25e3, -7e3, 20e3, -28e3)
 
@@ -267,19 +266,17 @@ def check_case(case, result, expected, K):
 
 # LOCK BITS
 
-def lock_word(case, result):
-    """Lock bits that hold from LOCK_HOPS before the end of the case to the end of the tail.
-
-    Bits 13:8 and 5:0 hold timing_lock and phase_lock, bits 29:24 and 21:16 mark which are stable.
-    """
-    first = case.length // 8 - LOCK_HOPS
-    word = 0
-    for carrier in range(model.CARRIERS):
-        for name, position in (("phase_lock", carrier), ("timing_lock", 8 + carrier)):
-            values = {entry[name] if entry else 0 for entry in result.traces[carrier][first:]}
-            if len(values) == 1:
-                word |= 1 << (16 + position) | values.pop() << position
-    return word
+def lock_history(result):
+    """CSTATUS lock bits after every hop, phase_lock in bits 5:0 and timing_lock in bits 13:8."""
+    history = []
+    for hop in range(result.hops):
+        word = 0
+        for carrier in range(model.CARRIERS):
+            entry = result.traces[carrier][hop]
+            if entry:
+                word |= entry["phase_lock"] << carrier | entry["timing_lock"] << (8 + carrier)
+        history.append(word)
+    return history
 
 
 # FILES
@@ -291,8 +288,9 @@ def write_lines(path, lines):
 def write_case(case, expected, locks, directory):
     directory.mkdir(parents=True, exist_ok=True)
     meta = [len(case.samples), len(expected), case.quiet, len(case.writes), case.mask,
-            case.strobe_period, case.first_strobe if case.strobe_period else 0, locks]
+            case.strobe_period, case.first_strobe if case.strobe_period else 0, len(locks)]
     write_lines(directory / "meta.hex", [f"{value:08X}" for value in meta])
+    write_lines(directory / "locks.hex", [f"{value:04X}" for value in locks])
 
     stimulus = (case.strobe.astype(np.int64) << 15) | (case.valid.astype(np.int64) << 14) | (case.samples & 0x3FFF)
     write_lines(directory / "stim.hex", [f"{value:04X}" for value in stimulus])
@@ -317,18 +315,20 @@ def main():
         case = builder(arguments.K)
         result = case.run(0, arguments.K)
         expected = case.expected(result)
-        locks = lock_word(case, case.run(0, arguments.K, tail=LOCK_TAIL))
+        locks = lock_history(case.run(0, arguments.K, tail=LOCK_TAIL))
 
         # Write time must not matter, since the testbench writes somewhere in the quiet cycles
         if case.writes:
             late = case.run(case.quiet - 1, arguments.K, tail=LOCK_TAIL)
             assert case.expected(late) == expected, f"{case.name}: words depend on the time of the register writes"
-            assert lock_word(case, late) == locks, f"{case.name}: lock bits depend on the time of the register writes"
+            assert lock_history(late) == locks, f"{case.name}: lock bits depend on the time of the register writes"
 
         check_case(case, result, expected, arguments.K)
         write_case(case, expected, locks, CASES / case.name)
+        changes = sum(1 for before, after in zip(locks, locks[1:]) if before != after)
         print(f"{case.name:13s} N={case.length:6d} E={len(expected):6d} Q={case.quiet:5d} "
-              f"W={len(case.writes):2d} saturated={result.saturated} locks={locks:08X} {time.time() - started:5.1f} s")
+              f"W={len(case.writes):2d} saturated={result.saturated} lock changes={changes:4d} "
+              f"{time.time() - started:5.1f} s")
 
 
 if __name__ == "__main__":

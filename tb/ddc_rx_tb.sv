@@ -10,7 +10,7 @@ module ddc_rx_tb;
   localparam int DELAY_MAX = 8128;            // 8192 - 16K - 16 with K = 3
   localparam int FILL_MAX = 8192;
   localparam int LATENCY_MARGIN = 128;        // samples from a hop to its words at the port, with room
-  localparam int LOCK_TAIL = 1024;            // quiet samples after a case over which its lock bits are known
+  localparam int LOCK_HOPS_MAX = 8448;        // lock history of a case and its quiet tail
   localparam real RESET_NS = 200.0;
   localparam real REG_HALF_NS = 20.0;
 
@@ -116,13 +116,17 @@ module ddc_rx_tb;
   logic [15:0] stim_mem [0:65535];
   logic [39:0] config_mem [0:255];
   logic [35:0] expect_mem [0:65535];
+  logic [15:0] lock_mem [0:LOCK_HOPS_MAX-1];  // model's CSTATUS lock bits after each hop
   string       case_name = "";
   int          case_n = 0;
   int          case_e = 0;
   int          case_q = 0;
   int          case_w = 0;
   logic [5:0]  case_mask = '0;
-  logic [31:0] case_locks = '0;
+  int          case_hops = 0;
+  int          lock_reads = 0;
+  int          lock_bits_compared = 0;
+  int          lock_bits_set = 0;
   bit          case_gap_any = 1'b0;
   bit          case_strobe_any = 1'b0;
 
@@ -775,20 +779,25 @@ module ddc_rx_tb;
     for (int k = 0; k < 8; k++)
       meta_mem[k] = 32'hFFFF_FFFF;
     $readmemh({dir, "meta.hex"}, meta_mem);
-    if ((meta_mem[7] & 32'hC0C0_C0C0) != 32'h0)
+    if (meta_mem[7] == 32'hFFFF_FFFF)
       fatal($sformatf("case %s not found, or its meta.hex is not 8 lines", name));
     case_n = int'(meta_mem[0]);
     case_e = int'(meta_mem[1]);
     case_q = int'(meta_mem[2]);
     case_w = int'(meta_mem[3]);
     case_mask = meta_mem[4][5:0];
-    case_locks = meta_mem[7];
-    if (case_n < 1 || case_n > 65536 || case_e < 1 || case_e > 65536 || case_w > 256 || case_q > case_n)
-      fatal($sformatf("case %s: bad meta.hex (N %0d, E %0d, Q %0d, W %0d)", name, case_n, case_e, case_q, case_w));
+    case_hops = int'(meta_mem[7]);
+    if (case_n < 1 || case_n > 65536 || case_e < 1 || case_e > 65536 || case_w > 256 || case_q > case_n ||
+        case_hops < case_n / 8 || case_hops > LOCK_HOPS_MAX)
+      fatal($sformatf("case %s: bad meta.hex (N %0d, E %0d, Q %0d, W %0d, hops %0d)", name, case_n, case_e, case_q,
+                      case_w, case_hops));
     $readmemh({dir, "stim.hex"}, stim_mem, 0, case_n - 1);
     if (case_w > 0)
       $readmemh({dir, "config.hex"}, config_mem, 0, case_w - 1);
     $readmemh({dir, "expect.hex"}, expect_mem, 0, case_e - 1);
+    for (int h = 0; h < case_hops; h++)
+      lock_mem[h] = 16'hFFFF;
+    $readmemh({dir, "locks.hex"}, lock_mem, 0, case_hops - 1);
 
     case_gap_any = 1'b0;
     case_strobe_any = 1'b0;
@@ -804,8 +813,14 @@ module ddc_rx_tb;
     for (int k = 0; k < case_e; k++)
       if (!case_mask[expect_mem[k][34:32]] || expect_mem[k][35])
         fatal($sformatf("case %s: expected word %0d is %h, outside the mask %h", name, k, expect_mem[k], case_mask));
-    $display("case %s: N %0d, E %0d, Q %0d, W %0d, mask %h, locks %h", name, case_n, case_e, case_q, case_w,
-             case_mask, case_locks);
+    for (int h = 0; h < case_hops; h++)
+      if (lock_mem[h] & 16'hC0C0)
+        fatal($sformatf("case %s: lock history line %0d is %h", name, h, lock_mem[h]));
+    lock_reads = 0;
+    lock_bits_compared = 0;
+    lock_bits_set = 0;
+    $display("case %s: N %0d, E %0d, Q %0d, W %0d, mask %h, %0d hops of lock bits", name, case_n, case_e, case_q,
+             case_w, case_mask, case_hops);
   endtask
 
   // Both resets, release with the case's sample 0 at the third edge, a request in the first reg_clk cycle
@@ -858,29 +873,66 @@ module ddc_rx_tb;
     cmp_mode = CMP_OFF;
   endtask
 
-  // Lock bits that the model found stable at the end of the case, skipped carriers aside
+  // LOCK BITS
+
+  // A CSTATUS read is taken somewhere between the request and the acknowledge, and shows the lock bits of
+  // a hop that ended up to LATENCY_MARGIN samples before. A lock bit is compared only if the model holds
+  // it over every hop that the read can show.
+  task automatic read_locks(input int c, output logic [31:0] data);
+    int          first;
+    int          last;
+    logic [15:0] ones;
+    logic [15:0] zeros;
+    logic [1:0]  stable;
+    logic [1:0]  expected;
+    first = (now_sample - LATENCY_MARGIN) / 8;
+    if (first < 0)
+      first = 0;
+    reg_read(carrier_addr(c, O_CSTATUS), data);
+    last = now_sample / 8;
+    if (last >= case_hops)
+      fail($sformatf("case %s: CSTATUS read at sample %0d, later than the model covers", case_name, now_sample));
+    lock_reads = lock_reads + 1;
+    if (skip_mask[c] || last >= case_hops)
+      return;
+
+    ones = 16'hFFFF;
+    zeros = 16'hFFFF;
+    for (int h = first; h <= last; h++) begin
+      ones = ones & lock_mem[h];
+      zeros = zeros & ~lock_mem[h];
+    end
+    stable = {ones[8 + c] | zeros[8 + c], ones[c] | zeros[c]};
+    expected = {ones[8 + c], ones[c]};
+    lock_bits_compared = lock_bits_compared + $countones(stable);
+    lock_bits_set = lock_bits_set + $countones(expected & stable);
+    if ((data[1:0] & stable) != (expected & stable))
+      fail($sformatf("case %s: CSTATUS of carrier %0d = %h at sample %0d, model %b (stable %b) in hops %0d to %0d",
+                     case_name, c, data, now_sample, expected, stable, first, last));
+  endtask
+
+  // CSTATUS of every carrier in turn until sample s
+  task automatic watch_locks(input int s);
+    logic [31:0] data;
+    int          c;
+    c = 0;
+    while (now_sample < s) begin
+      read_locks(c, data);
+      c = (c + 1) % CARRIERS;
+    end
+  endtask
+
   task automatic check_case_locks(input bit drops_allowed);
     logic [31:0] data;
-    logic [31:0] mask;
-    logic [31:0] expected;
-    int          compared;
-    compared = 0;
     for (int c = 0; c < CARRIERS; c++) begin
-      reg_read(carrier_addr(c, O_CSTATUS), data);
+      read_locks(c, data);
       if (!drops_allowed && data[9])
         fail($sformatf("CSTATUS.drop of carrier %0d set after case %s", c, case_name));
-      if (skip_mask[c])
-        continue;
-      mask = {30'h0, case_locks[24 + c], case_locks[16 + c]};
-      expected = {30'h0, case_locks[8 + c], case_locks[c]};
-      compared = compared + $countones(mask);
-      if ((data & mask) != (expected & mask))
-        fail($sformatf("case %s: CSTATUS of carrier %0d = %h, model lock bits %b (stable %b)",
-                       case_name, c, data, expected[1:0], mask[1:0]));
     end
-    if (now_sample > case_n + LOCK_TAIL - LATENCY_MARGIN)
-      fail($sformatf("case %s: lock bits read at sample %0d, later than the model covers", case_name, now_sample));
-    $display("case %s: %0d lock bits compared by sample N + %0d", case_name, compared, now_sample - case_n);
+    $display("case %s: %0d CSTATUS reads, %0d lock bits compared, %0d of them set", case_name, lock_reads,
+             lock_bits_compared, lock_bits_set);
+    if (lock_bits_compared == 0)
+      fail($sformatf("case %s: no lock bit compared", case_name));
   endtask
 
   // Status after a case with the sink always ready
@@ -893,6 +945,7 @@ module ddc_rx_tb;
   task automatic run_case(input string name);
     case_load(name);
     case_start();
+    watch_locks(case_n);
     case_wait_end();
     case_end_checks(1'b0);
   endtask
@@ -938,6 +991,7 @@ module ddc_rx_tb;
     case_start();
     window_start = 8000;
     window_end = 8000 + 8 * hops;
+    watch_locks(case_n);
     case_wait_end();
     case_end_checks(1'b0);
 
@@ -963,7 +1017,7 @@ module ddc_rx_tb;
     // register-port reset in mid-traffic, the stream compared throughout
     case_load("gaps");
     case_start();
-    wait_sample(case_n / 3);
+    watch_locks(case_n / 3);
     read_rw(values);
     reg_port_reset();
     reg_read(A_ID, data, 1'b1);
@@ -1512,7 +1566,7 @@ module ddc_rx_tb;
     wait_sample(case_q);
     ready_mode = READY_STOPS;
     stop = case_n * 2 / 3;
-    wait_sample(stop - 400);
+    watch_locks(stop - 400);
     ready_mode = READY_HIGH;
     $display("%0d stops of up to %0d cycles, %0d words compared", ready_stops, ready_longest, exp_ptr);
     if (ready_stops < 50)
@@ -1571,7 +1625,7 @@ module ddc_rx_tb;
       fatal($sformatf("gaps: cannot choose carriers (ENABLE %h, mask %h)", enabled, case_mask));
     $display("carrier %0d disabled and enabled again, carrier %0d moved to another bin", off, moved);
 
-    wait_sample(case_n / 2);
+    watch_locks(case_n / 2);
     skip_mask = 6'(1 << off) | 6'(1 << moved);
     check_write(A_ENABLE, enabled & ~32'(1 << off), enabled & ~32'(1 << off), "carrier disabled");
     forbid_from = now_sample + LATENCY_MARGIN;
