@@ -64,22 +64,28 @@ SRAM macros.
 
 The bit-exact model (`model/`) is checked against a direct mix-and-filter
 reference and an independent timing reference (`tests/test_model.py`, 12
-tests). The self-checking bench (`tb/ddc_rx_tb.sv`, 12 runs) compares the
-RTL word for word with the model's cases in `tests/cases/` and checks
-resets, crossings, registers and back-pressure. Mutants: 30 of 30 caught over
-all modules and 19 of 20 in control logic. The one left, the load enable of
-`rfft16`'s strobe offset, changed no output in a 200,000-cycle differential
-run and is taken to be equivalent, though no proof of that was run. Coverage
-is 97.9% of lines and 97.3% of branches.
+tests). The self-checking bench (`tb/ddc_rx_tb.sv`, 12 runs over ten cases)
+compares the RTL word for word with the model's cases in `tests/cases/`,
+reads every carrier's lock bits all through each case against the model's
+hop-by-hop history, and checks resets, crossings, registers and
+back-pressure. Case `faint` puts derotation sums on the rounding edge, and
+case `strobe_drift` holds the delay-loop integrator at its lower clamp; a
+one-LSB rounding error and an off-by-one lower clamp, planted in copies of the
+RTL, fail them. Mutants: 30 of 30 caught over all modules and 19 of 20 in
+control logic. The one left, the load enable of `rfft16`'s strobe offset,
+changed no output in a 200,000-cycle differential run and is taken to be
+equivalent, though no proof of that was run. Coverage is 98.9% of lines and
+96.7% of branches.
 
 Weaknesses found so far and not yet answered by a test:
 
-- A one-LSB error in the derotation rounding was caught by only one of the
-  lane's unit cases, and an off-by-one in the lower clamp of the delay-loop
-  integrator by none, since no bench case drives the integrator to its bound.
+- The delay-loop integrator's upper clamp is not reached by any case.
+- A change of the integrator's clamp decision threshold alone, by one, is
+  not caught; it differs only when the sum lands exactly one past the bound.
 - The bench's check that overlapping resets withdraw a request depends on the
   core counting as in reset until sample 0, as the interface now states.
-- `scripts/clock_report.tcl` has not yet been seen to fail on a bad input.
+- The bench allows a hop's lock bits 128 samples to reach `CSTATUS`; the
+  interface gives no bound.
 
 Not run yet: gate-level simulation, equivalence, the final clock tree,
 detailed routing, and every layout and deck check of `signoff`.
