@@ -85,8 +85,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # overflows of at most 4 there. The detailed router is left to resolve them;
 # the run record says whether it did.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair after global route runs in the hook, which lets the incremental
-# routes finish with congestion and report it.
+# No repair on global-route parasitics. In cts-2 the stock step's repair
+# buffers overflowed the incremental route (GRT-0232, then GRT-0116), and the
+# same repair in the hook stopped at its first parasitics estimate (EST-0104).
+# The slew and capacitance misses that global routing shows are left to a
+# repair on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
