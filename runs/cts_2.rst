@@ -83,3 +83,31 @@ output registers 4.92 to 4.96 ns; ``tx_ready`` endpoints in ``tx_stream``
 earliest, ``u_adc_capture/gap`` and ``strobe``, lay 0.55 and 0.52 ns before
 the mean, past the 0.5 ns that signoff allows with macros; the routed figures
 decide.
+
+Repair after global route
+-------------------------
+
+Every attempt to repair on global-route parasitics stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What ran
+     - Where it stopped
+   * - make_final_3
+     - stock step; repair found 958 slew and 34 capacitance misses and
+       inserted 611 buffers in 978 nets
+     - ``GRT-0116`` in the incremental route after ``repair_design``
+   * - make_final_4
+     - ``repair_design -slew_margin 25 -cap_margin 25`` added after the tree
+     - signal 11 inside ``repair_design``, in the tree step
+   * - make_final_5
+     - stock repair skipped, the same repair in the post-route hook with
+       congestion allowed
+     - ``EST-0104 inconsistent parasitics state`` at the hook's first
+       ``estimate_parasitics -global_routing``, after the stock antenna repair
+
+The flow now routes without that repair (``SKIP_INCREMENTAL_REPAIR = 1``).
+The slew and capacitance misses that it would have taken are left to a repair
+on the routed database, with extracted parasitics.
