@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
 SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth floorplan place cts grt route final ci-place images model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
+.PHONY: synth floorplan place cts grt route final eco ci-place images model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
 	$(PYTHON) flow/kit/sram_views.py $(WORK_HOME)/kit
@@ -41,6 +41,20 @@ route: $(SRAM_VIEWS)
 
 final: $(SRAM_VIEWS)
 	$(ORFS) finish
+
+# ECO
+# Repair on the routed database of the base variant, in a variant of its own,
+# then the stock fill, final report and GDS steps on it.
+ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/eco
+ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco K=$(K) NUM_CORES=$(NUM_CORES)
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.
 ci-place: $(SRAM_VIEWS)

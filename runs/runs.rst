@@ -72,3 +72,12 @@ standard-cell area without the SRAMs.
      - not run
      - 671,967
      - place_5.rst
+   * - cts-2 (tree on place-5, routed without repair)
+     - global route, detailed route running
+     - -0.57 (flow SDC, global-route parasitics, no repair)
+     - -8.13
+     - +0.05 (after repair at the tree)
+     - 0 (first pass); 28 before the write-edge band
+     - see route-1
+     - not read
+     - cts_2.rst

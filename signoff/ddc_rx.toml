@@ -2,10 +2,14 @@ include = "signoff/ddc_rx.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's variant: base, or eco for the repair on the routed database.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/ddc_rx/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ddc_rx/base/6_final.odb"
-gds = "build/flow/results/sky130hd/ddc_rx/base/6_final.gds"
+synth = "build/flow/results/sky130hd/ddc_rx/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/ddc_rx/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/ddc_rx/$variant/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
