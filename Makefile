@@ -54,6 +54,7 @@ eco: final
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=5_5_names
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

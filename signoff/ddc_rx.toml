@@ -93,6 +93,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement"
 
+[[retimed]]
+registers = ["u_wola_weight.product_carry*"]
+reason = "synthesis keeps 26 of the 31 carry bits of each Booth lane (bits 0, 1, 2, 4 and 30 are removed), and the proof from a free start state finds the kept bits and the fold sums apart from the RTL; the random runs from reset judge them"
+
 # CROSSINGS
 # In shift every flop runs on clk and the reset synchronizers are bypassed;
 # the resets are held inactive while the chains shift.
