@@ -1,7 +1,7 @@
 # REPAIR ON THE ROUTED DATABASE
 # The flow routes without repair on global-route parasitics (see config.mk),
 # so slew, capacitance and timing are repaired here on the extracted routed
-# design. Only the nets of new, resized or moved cells are routed again.
+# design, and the design is routed again from new guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route_base.sdc
 set_propagated_clock [all_clocks]
@@ -91,9 +91,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $nets {
+# Destroying the wires of only those nets left the router with
+# non-orthogonal segments in 162 nets after the repair (DRT-1010), so every
+# signal wire is routed again from the new guides.
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if { $wire ne "NULL" } {
+  if { ![$net isSpecial] && $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
