@@ -73,11 +73,20 @@ standard-cell area without the SRAMs.
      - 671,967
      - place_5.rst
    * - cts-2 (tree on place-5, routed without repair)
-     - global route, detailed route running
+     - global route
      - -0.57 (flow SDC, global-route parasitics, no repair)
      - -8.13
      - +0.05 (after repair at the tree)
      - 0 (first pass); 28 before the write-edge band
      - see route-1
-     - not read
+     - 671,967 before the tree
      - cts_2.rst
+   * - route-1
+     - GDS, full signoff
+     - -0.113 (signoff, func, ss)
+     - -0.61 (6 endpoints)
+     - -0.555 (signoff, func, ss); -0.259 at ff
+     - 0
+     - 1 short in the router's report; signoff drc and routing clean
+     - 730,996 (signoff's cell area)
+     - route_1.rst
