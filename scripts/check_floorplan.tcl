@@ -122,9 +122,11 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if { [$master isBlock] } {
+  if { [$master isFiller] } {
+    continue
+  } elseif { [$master isBlock] } {
     set macro_area [expr {$macro_area + $area}]
-  } elseif { [regexp {tap|decap|fill} [$master getName]] } {
+  } elseif { [regexp {tap|decap} [$master getName]] } {
     set tap_area [expr {$tap_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
