@@ -89,3 +89,24 @@ Causes and what followed:
 - clocks: four registers on port paths in the lane (for example
   ``u_carrier_lane/u_phase/entry[68]``, at 5.43 ns against a mean of 4.645)
   arrive late; not yet traced to their port.
+
+Project checks
+--------------
+
+``make signoff-own`` on this layout, with signoff's extracted parasitics:
+the scan shift through the final netlist passed (eight chains of 1,022), the
+four-state start-up on the final netlist passed (289 s), and the floorplan
+check found 0 misses once it left filler cells out of its area sums (its
+first run counted them as taps and reported 88.9% signoff utilization; 44.7%
+without them, 48.6% by the plan's rule). Clock tree, from
+``scripts/clock_report.tcl``::
+
+   func ss clk: 8095 register clock pins, insertion 4.299 to 6.244 ns (mean 4.877), skew 1.945 ns, worst clock-pin slew 0.195 ns
+   func tt clk: 8095 register clock pins, insertion 2.441 to 3.519 ns (mean 2.749), skew 1.078 ns, worst clock-pin slew 0.121 ns
+   func ff clk: 8095 register clock pins, insertion 1.590 to 2.296 ns (mean 1.824), skew 0.706 ns, worst clock-pin slew 0.088 ns
+   func ss reg_clk: 81 register clock pins, insertion 2.441 to 2.530 ns (mean 2.487), worst clock-pin slew 0.101 ns
+
+Every mode and corner passed its slew limit (0.5 ns at ss and ff, 150 ps at
+tt). The four late port registers of ``clocks`` are scan chain ends, whose
+outputs drive ``scan_out`` (``u_carrier_lane/u_phase/entry[68]`` ends chain
+5); the scan ports keep their budgets in mode func too.
