@@ -100,7 +100,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed new, resized or moved cells, [dict size $nets] nets routed again"
+puts "eco: $changed new, resized or moved cells on [dict size $nets] nets"
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
