@@ -62,11 +62,12 @@ ci-place: $(SRAM_VIEWS)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 # LAYOUT IMAGE
-# The latest database of the variant, drawn by OpenROAD without a display.
+# The latest database of the variant, or the ECO's final one, drawn by
+# OpenROAD without a display.
 STAGES := 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final
 images:
 	QT_QPA_PLATFORM=offscreen IMAGE=$(WORK_HOME)/ddc_rx_$(VARIANT).png \
-	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb))) \
+	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb) $(ECO_RESULTS)/6_final.odb)) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/image.tcl
 
 # MODEL AND CASES
@@ -110,18 +111,18 @@ ci-scan:
 ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan
 
 # SIGN-OFF
-# The whole of signoff on the final layout, then the project's own checks:
+# The whole of signoff on the ECO's final layout, then the project's own checks:
 # a scan shift through every chain of the final netlist, four-state start-up
 # of the final netlist, the floorplan rules on the final layout, and
 # clock-pin slew at every corner and mode from signoff's extracted
 # parasitics (the SDC's 0.5 ns at ss and ff, signoff's 150 ps at tt).
-FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/ddc_rx
 OWN := build/tests/final
 CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
 
 signoff:
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-own; own=$$?; test $$run -eq 0 -a $$own -eq 0
 
 signoff-run:

@@ -2,9 +2,9 @@ include = "signoff/ddc_rx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant: base, or eco for the repair on the routed database.
+# The flow's variant: eco, the repair on the routed database, or base.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/sky130hd/ddc_rx/$variant/1_2_yosys.v"
