@@ -110,3 +110,27 @@ Every mode and corner passed its slew limit (0.5 ns at ss and ff, 150 ps at
 tt). The four late port registers of ``clocks`` are scan chain ends, whose
 outputs drive ``scan_out`` (``u_carrier_lane/u_phase/entry[68]`` ends chain
 5); the scan ports keep their budgets in mode func too.
+
+Each project check was then run once on a bad input made from these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``tests/scan/run.sh``
+     - final netlist with one flop's ``SCD`` tied low (chain 1 cut)
+     - ``chain 1: FAIL, scan_out[1] never repeats scan_in[1]``, exit 1
+   * - ``tests/xcheck/run.sh``
+     - final netlist with the ``tx_valid`` flop's reset tied off and its
+       ``D`` on its own ``Q``
+     - ``XCHECK FAIL: 6937 errors`` (``tx_valid is x`` from 208 ns), exit 1
+   * - ``tests/xcheck/run.sh``
+     - final netlist with only the ``tx_valid`` flop's reset tied off
+     - ``XCHECK PASS``: the clock runs during reset, so the flop takes a
+       known value from its ``D`` before release; the check cannot see a
+       missing reset on such a flop
+   * - ``scripts/check_floorplan.tcl``
+     - eco-1's layout against settings with ``UTILIZATION = 0.30``
+     - ``utilization (plan) 48.9% at most 34.5% MISS``, exit 1

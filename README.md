@@ -11,12 +11,14 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Placed layout, run place-5](runs/layout_placed.png)
+![Routed layout after the repair ECO, run eco-1](runs/layout_routed.png)
 
-The design is not signed off yet: it has been placed and given a first clock
-tree, but not routed, and `signoff` has not given SIGNOFF PASS. The table
-shows where each target stands; the runs named there used the RTL of commit
-80222d3 and are described in `runs/`.
+The design is not signed off. It has been taken through every stage to GDS
+(route-1), repaired on its routed database (eco-1), and run through the
+whole of `signoff` in both modes; the last run, on eco-1, ends SIGNOFF FAIL
+with the misses listed in `signoff/pending`. The table shows where each
+target stands; the runs named there used the RTL of commit 80222d3 and are
+described in `runs/`.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -25,15 +27,19 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Core clock, setup at ss | 13.0208 ns, WNS >= 0 | +1.29 ns at placement in mode func, before repair | place-5 |
-| Cells | about 38,000 planned | 48,252 at synthesis (K = 3); plan corrected to about 47,000 | place-3 |
-| Outline | about 4:3 at 45% | 3027 x 2271 um core, 45.0% at synthesis, 47.6% placed | place-5 |
-| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | place-5 |
-| Scan | 8 chains within 5% | 1022 flops each | place-5 |
-| Routing overflow | none | 150 (at most 4) after cts-1's tree; 0 with cts-1's south read edges moved to a cell boundary, 42 on place-5 (scratch trials) | cts-1, place-5 |
-| Clock tree | slew 150 ps at tt, 0.5 ns limit | 0.73 ns clock-pin slew and 6 to 7.8 ns insertion at ss: to be rebuilt | cts-1 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 on the clock-tree database | cts-1 |
-| Hold at ff, IR drop, DRC, LVS | clean, 3% per rail | not run yet | |
+| Setup, 13.0208 ns | no negative slack | met in both modes at ss, tt and ff (signoff) | eco-1 |
+| Hold | no negative slack | -0.257 ns at ss (2 endpoints), -0.128 ns at ff (9) | eco-1 |
+| Slew and capacitance | Liberty's and 0.5 ns | 2516 pins over the slew limit and 9 SRAM `dout1` pins over their capacitance at ss | eco-1 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | 0.121 ns worst at tt; four scan chain ends 0.72 ns late (route-1 figures for slew) | route-1, eco-1 |
+| Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
+| Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
+| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
+| Scan | 8 chains within 5% | 1022 flops each, shift simulation of the final netlist passes | route-1 |
+| Routing | no overflow, no DRC | 0 overflow; `routing` passes; 11 nets over the antenna ratio | eco-1 |
+| IR drop | 3% per rail | 0.66% on VDD and on VSS, supplies ideal at the met5 strap ends | eco-1 |
+| Power | | 211 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | eco-1 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | eco-1 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | eco-1 |
 
 ## Using it
 
@@ -48,6 +54,8 @@ SRAM macros.
 | `make bench` | the bench runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
+| `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
+| `make signoff` | builds through the ECO, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
 | `make images` | a layout picture of the latest database |
 
 `build/` is the work area; nothing in it is committed.
@@ -86,7 +94,22 @@ Weaknesses found so far and not yet answered by a test:
   core counting as in reset until sample 0, as the interface now states.
 - The bench allows a hop's lock bits 128 samples to reach `CSTATUS`; the
   interface gives no bound.
+- The four-state start-up check cannot see a missing reset on a flop whose
+  input is known while the core is in reset, since the clock runs during
+  reset (shown with `tx_valid`, `runs/route_1.rst`).
 
-Not run yet: gate-level simulation, equivalence, the final clock tree,
-detailed routing, and every layout and deck check of `signoff`.
-`crossings` and `structure` were run on the clock-tree database of cts-1.
+Sign-off runs every check on the ECO's final layout (`make signoff`); CI runs
+the function group and the flow through placement (`make ci`). Timing, power
+and IR figures that involve the SRAMs rest on the kit's typical-only Liberty
+view and are estimates. `rtl` proves all but 36 compare points; those, the
+fold sums and Booth carry registers of `wola_weight` that synthesis
+reshaped, rest on signoff's random runs from reset (`[[retimed]]` in
+`signoff/ddc_rx.toml`).
+
+The project's own checks (`make signoff-own`): a scan shift through every
+chain of the final netlist (`tests/scan`), a four-state start-up of the final
+netlist in Icarus (`tests/xcheck`), the floorplan rules on the final layout
+(`scripts/check_floorplan.tcl`) and clock-pin slew at every corner and mode
+from signoff's extracted parasitics (`scripts/clock_report.tcl`). Each has
+been seen to fail on a bad input; for the clock report that was a trial tree
+with one register clock pin at 0.261 ns at tt (`runs/cts_2.rst`).
