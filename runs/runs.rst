@@ -90,3 +90,12 @@ standard-cell area without the SRAMs.
      - 1 short in the router's report; signoff drc and routing clean
      - 730,996 (signoff's cell area)
      - route_1.rst
+   * - eco-1 (repair on route-1)
+     - GDS, full signoff
+     - +0.323 (signoff, every mode and corner)
+     - 0
+     - -0.257 (signoff, func, ss); -0.128 at ff
+     - 0
+     - signoff drc and routing clean; 11 antenna nets
+     - 749,210 (signoff's cell area)
+     - eco_1.rst

@@ -27,7 +27,7 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Setup, 13.0208 ns | no negative slack | met in both modes at ss, tt and ff (signoff) | eco-1 |
+| Setup, 13.0208 ns | no negative slack | +0.323 ns worst over both modes at ss, tt and ff | eco-1 |
 | Hold | no negative slack | -0.257 ns at ss (2 endpoints), -0.128 ns at ff (9) | eco-1 |
 | Slew and capacitance | Liberty's and 0.5 ns | 2516 pins over the slew limit and 9 SRAM `dout1` pins over their capacitance at ss | eco-1 |
 | Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | 0.121 ns worst at tt; four scan chain ends 0.72 ns late (route-1 figures for slew) | route-1, eco-1 |
@@ -35,7 +35,7 @@ case or a failing test.
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
 | Scan | 8 chains within 5% | 1022 flops each, shift simulation of the final netlist passes | route-1 |
-| Routing | no overflow, no DRC | 0 overflow; `routing` passes; 11 nets over the antenna ratio | eco-1 |
+| Routing, DRC, LVS | no overflow, clean | 0 overflow; `routing`, `drc` and `lvs` pass; 11 nets over the antenna ratio | eco-1 |
 | IR drop | 3% per rail | 0.66% on VDD and on VSS, supplies ideal at the met5 strap ends | eco-1 |
 | Power | | 211 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | eco-1 |
 | Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | eco-1 |
