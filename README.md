@@ -15,8 +15,10 @@ scripts.
 
 The design is not signed off. It has been taken through every stage to GDS
 (route-1), repaired on its routed database (eco-1), and run through the
-whole of `signoff` in both modes; the last run, on eco-1, ends SIGNOFF FAIL
-with the misses listed in `signoff/pending`. The table shows where each
+whole of `signoff` in both modes. The last full run, on eco-1, passed 25
+checks and failed `antenna`, `slack` (hold only), `clocks` and `electrical`;
+those misses stand in `signoff/pending` with their figures and causes, so a
+run now ends SIGNOFF OPEN, not PASS. The table shows where each
 target stands; the runs named there used the RTL of commit 80222d3 and are
 described in `runs/`.
 
