@@ -96,3 +96,17 @@ The misses stand in ``signoff/pending``. Next: run the antenna repair in
 rounds, repair slew and hold on the extracted parasitics rather than the
 global route's, buffer the SRAM ``dout1`` pins beside the macros, and take
 the scan chain ends off the late lane leaves.
+
+Project checks
+--------------
+
+``make signoff-own`` on eco-1's layout, with the parasitics of the signoff
+run above: scan shift through the final netlist passed (eight chains of
+1,022), four-state start-up of the final netlist passed, the floorplan check
+found 0 misses (48.9% by the plan's rule, 44.9% by signoff's), and the clock
+report passed in both modes at every corner::
+
+   func ss clk: 8095 register clock pins, insertion 4.335 to 6.018 ns (mean 4.873), skew 1.683 ns, worst clock-pin slew 0.204 ns
+   func tt clk: 8095 register clock pins, insertion 2.454 to 3.387 ns (mean 2.744), skew 0.934 ns, worst clock-pin slew 0.125 ns
+   func ff clk: 8095 register clock pins, insertion 1.606 to 2.204 ns (mean 1.823), skew 0.598 ns, worst clock-pin slew 0.091 ns
+   func ss reg_clk: 81 register clock pins, insertion 2.399 to 2.477 ns (mean 2.442), skew 0.078 ns, worst clock-pin slew 0.098 ns

@@ -32,7 +32,7 @@ case or a failing test.
 | Setup, 13.0208 ns | no negative slack | +0.323 ns worst over both modes at ss, tt and ff | eco-1 |
 | Hold | no negative slack | -0.257 ns at ss (2 endpoints), -0.128 ns at ff (9) | eco-1 |
 | Slew and capacitance | Liberty's and 0.5 ns | 2516 pins over the slew limit and 9 SRAM `dout1` pins over their capacitance at ss | eco-1 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | 0.121 ns worst at tt; four scan chain ends 0.72 ns late (route-1 figures for slew) | route-1, eco-1 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | 0.125 ns worst at tt, insertion 4.34 to 6.02 ns at ss; four scan chain ends 0.72 ns late | eco-1 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
