@@ -69,3 +69,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_carrier_rate_pct"
 min = 99.9
+
+# OUTLINE
+# Fixed at RTL freeze from the synthesized area at 45% utilization:
+# die 3047.50 x 2292.96 um (core 3027.26 x 2270.20 um).
+
+[[goal]]
+figure = "die_area_um2"
+max = 6990000
