@@ -440,3 +440,106 @@ Where requests meet
      - Not performed until the reset ends.
    * - ``FILL``, ``CSTATUS`` lock bits read while they change
      - The value of one cycle is returned; the order is free.
+
+Revision B
+----------
+
+In revision B a new fiber delay takes effect only at a frame strobe. The core
+holds an active delay of 13 bits, which every frame strobe loads from
+``DELAY``, and the window of each hop takes D from the active delay instead
+of from ``DELAY``. The ports, the register map and all other behaviour are
+those of revision A. The revision is chosen by the top-level parameter
+``REVISION``, which is 0 for revision A (the default) and 1 for revision B.
+
+Active delay
+~~~~~~~~~~~~
+
+Below, edge ``i`` is the rising edge of ``clk`` that takes sample ``i`` and
+the frame strobe beside it, and a ``DELAY`` write takes effect, clamped, on
+one edge of ``clk``. In these terms revision A's hop ``h`` sees every write
+that takes effect on an edge ``t <= 8h``.
+
+- A frame strobe taken on edge ``i`` loads the active delay on edge
+  ``i + 1`` with the value that ``DELAY`` holds between edges ``i`` and
+  ``i + 1``. It therefore takes every write that takes effect on an edge
+  ``t <= i``.
+- Hop ``h`` uses the value loaded by the last strobe in samples 0 to
+  ``8h - 1``, or 16 if no strobe has been taken since the core reset. A
+  strobe in hop ``g`` changes the window from hop ``g + 1`` on, at every
+  offset 0 to 7, and a window never mixes two delays.
+- The zero rule of the delay line uses the same D, so ``xw[n] = 0`` wherever
+  ``D + n`` is not below the fill count ``F`` of the hop.
+- Every strobe loads, whether or not ``DELAY`` has changed. Of two strobes in
+  one hop, the later one's load stands.
+
+``DELAY`` reads back the last written setting after the clamp, as in
+revision A, and not the active delay. The active delay has no register
+address. Software that must know when a setting has become active can clear
+``STATUS.strobe_seen`` after the write is acknowledged and wait for the bit to
+be set again. The hop after that strobe uses the new setting.
+
+Where requests meet in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``DELAY`` written between two strobes
+     - The hops keep the previous active delay up to and including the hop
+       of the next strobe. The new setting is used from the hop after it.
+   * - ``DELAY`` write that takes effect on edge ``i``, the edge that takes
+       the strobe
+     - The strobe loads the new setting.
+   * - ``DELAY`` write in the same core cycle as the registered strobe, so
+       that it takes effect on edge ``i + 1`` together with the load
+     - The strobe loads the previous setting. The new setting waits for the
+       next strobe.
+   * - ``reg_ack`` of a ``DELAY`` write seen high before edge ``i``
+     - The strobe loads the new setting.
+   * - ``reg_req`` of a ``DELAY`` write raised after edge ``i``
+     - The strobe loads the previous setting.
+   * - ``reg_req`` raised before edge ``i`` and ``reg_ack`` seen after it
+     - Either setting, depending on the crossing from ``reg_clk``.
+   * - Core reset
+     - The active delay is set to 16 when ``rst_n`` falls, like ``DELAY``.
+       A strobe presented while the core is in reset is dropped and loads
+       nothing.
+   * - Register-port reset
+     - The active delay is not disturbed.
+   * - No strobe after a core reset
+     - Every hop uses D = 16, whatever ``DELAY`` holds.
+
+Timing inside the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For a testbench that probes the read address, the table gives the edges
+after a strobe taken on edge ``i`` at offset ``o = i mod 8``. The registered
+strobe (``strobe`` out of ``u_adc_capture``) rises on edge ``i`` itself, so
+counts from the port and from the registered strobe are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - ``i``
+     - ``frame_strobe`` taken into the input register
+   * - ``i + 1``
+     - Active delay loaded
+   * - ``i - o + 9``
+     - Hop-start registers of hop ``g + 1`` loaded with ``8(g + 1) - 1 - D``
+       and ``F - D``
+   * - ``i - o + 11``
+     - First read address of hop ``g + 1`` (lane 0, tap 0) on ``rd_row``
+       out of ``u_history_read``, at the macros' ``addr1`` pins
+   * - ``i - o + 12``
+     - That address latched by the macros
+
+The new offset thus reaches the read address 11 - ``o`` cycles after the
+strobe is taken (4 to 11 cycles), and 10 - ``o`` cycles after the active
+delay is loaded. The last of the eight reads of hop ``g + 1`` leaves on edge
+``i - o + 18``.

@@ -557,3 +557,43 @@ the 8 mW to each SRAM's own Liberty power (about 4 mW), so the drop is judged
 at 8 mW or more per SRAM, which is stricter than the requirement. The
 analysis feeds VDD and VSS only at the ends of the met5 straps on the die
 edge, since the chip grid continues through them.
+
+Revision B
+----------
+
+Revision B is a functional ECO after netlist freeze. A new fiber delay takes
+effect only at the next frame strobe, so the timing unit can move the delay
+at a known point of the frame. We add a 13-bit shadow register, loaded from
+``DELAY`` by the registered frame strobe, and it replaces ``DELAY`` as the
+delay line's read offset. Its behaviour at the ports and registers is in the
+interface specification (Interface of ddc_rx, section Revision B).
+
+- The shadow sits in ``history_read``, in the read-address path between the
+  macro rows. It feeds the two hop-start registers (the base index
+  ``8h - 1 - D`` and the written count ``F - D``) in place of ``DELAY``, so
+  the window and the zero rule keep a single D per hop.
+- Its load enable is ``strobe``, the output of the frame strobe's input
+  register in ``adc_capture``. ``history_read`` already takes that net for the
+  strobe tag, so no new net crosses between units.
+- The shadow resets with the core to 16, the reset value of ``DELAY``, so no
+  window is read from an unknown offset before the first strobe (design
+  review case R6). It is built from resettable flops with a 2:1 load mux in
+  front (``sdfrtp`` after scan replacement, and ``sdfstp`` for bit 4), since
+  the enable scan flop ``sedfxtp`` has no reset.
+- ``DELAY`` keeps its register and clock gate in ``reg_file`` and reads back
+  the written setting. The active delay gets no register address, which keeps
+  the read mux as it is.
+- The 13 flops are on the ungated ``clk`` and join the clock leaves that
+  already serve the hop-start flops of ``history_read`` in the corridor. No
+  clock buffer or gate is added, and the tree is not rebuilt.
+- The 13 flops join the scan chain that passes the hop-start flops. A chain
+  of 1,022 flops grows to 1,035, 1.3% longer than the others, within the 5%
+  that the chains may differ.
+- The specification's limits are 150 added cells and 300 moved cells. The
+  shadow is 13 flops and 13 muxes, 26 cells, and the strobe net gains 13
+  loads, which may cost a buffer in the physical ECO.
+
+The revision is chosen by the parameter ``REVISION`` of ``ddc_rx``, passed
+down to ``history_read`` (0 for revision A, the default, and 1 for revision
+B). The frozen RTL stays as it is. Revision B's RTL is a patch applied to a
+copy of it, and with the default parameter the copy gives revision A's logic.
