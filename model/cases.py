@@ -1,4 +1,5 @@
 import argparse
+import copy
 import pathlib
 import sys
 import time
@@ -205,6 +206,159 @@ BUILDERS = (workload, freq_lock, strobe_770, strobe_800, strobe_drift, fill_dmax
             backpressure)
 
 
+# REVISION B CASES
+# A timed write takes effect on the edge that takes its sample. A case runs in
+# segments with a core reset between them. Each segment counts its samples from
+# 0 and starts with every register at its reset value, and the configuration
+# writes belong to the first.
+
+DELAY = 0x02
+EVENT_WRITE = 0x1
+EVENT_RESET = 0x2
+EVENT_END = 0xF
+SHIFT_MIDFRAME = 100
+
+
+class Segment:
+    def __init__(self, samples, strobes, timed=()):
+        self.samples = samples
+        self.length = len(samples)
+        self.strobe = np.zeros(self.length, dtype=bool)
+        self.strobe[list(strobes)] = True
+        self.timed = [(sample, DELAY, data) for sample, data in timed]
+
+
+class SegmentedCase:
+    def __init__(self, name, quiet, segments, writes=()):
+        self.name = name
+        self.quiet = quiet
+        self.segments = segments
+        self.writes = list(writes)
+        self.mask = 0x3F
+        self.strobe_period = 0
+        self.first_strobe = 0
+        self.samples = np.concatenate([segment.samples for segment in segments])
+        self.strobe = np.concatenate([segment.strobe for segment in segments])
+        self.valid = np.ones(len(self.samples), dtype=bool)
+        self.length = len(self.samples)
+        assert np.all(segments[0].samples[:quiet] == 0) and not np.any(segments[0].strobe[:quiet])
+
+        # The testbench needs room around each timed write for its transfer.
+        for index, segment in enumerate(segments):
+            times = [sample for sample, _, _ in segment.timed]
+            earliest = quiet + 100 if index == 0 else 200
+            assert all(time >= earliest for time in times[:1]), (name, index)
+            assert all(later - earlier >= 200 for earlier, later in zip(times, times[1:])), (name, index)
+            assert all(time < segment.length - 200 for time in times[-1:]), (name, index)
+
+    def run(self, write_time, K, revision="B", tail=0):
+        results = []
+        for index, segment in enumerate(self.segments):
+            writes = list(segment.timed)
+            if index == 0:
+                writes += [(write_time, address, data) for address, data in self.writes]
+            extra = tail if index == len(self.segments) - 1 else 0
+            samples = np.concatenate([segment.samples, np.zeros(extra, dtype=np.int64)])
+            strobe = np.concatenate([segment.strobe, np.zeros(extra, dtype=bool)])
+            valid = np.ones(len(samples), dtype=bool)
+            results.append(model.simulate(samples, valid, strobe, writes, K=K, revision=revision))
+        return results
+
+    def expected(self, results):
+        """Expected words, and the index of the first word of each later segment."""
+        words = []
+        boundaries = []
+        for segment, result in zip(self.segments, results):
+            last_hop = (segment.length - LANE_LATENCY - 8) // 8
+            words += [word for word, hop in zip(result.words, result.word_hops)
+                      if hop <= last_hop and self.mask >> word[0] & 1]
+            boundaries.append(len(words))
+        return words, boundaries[:-1]
+
+    def moved(self, segment, write, offset):
+        """The same case with one timed write moved by offset samples."""
+        other = copy.deepcopy(self)
+        sample, address, data = other.segments[segment].timed[write]
+        other.segments[segment].timed[write] = (sample + offset, address, data)
+        return other
+
+
+# Settings written between strobes at several offsets in the hop. The last one
+# has no strobe after it, so it must never act.
+def revb_midframe(K):
+    quiet = 2000
+    segment = Segment(composite(14000, quiet, seed=21), strobes=(3005, 6407, 9600, 10404),
+                      timed=((4500, 1200), (7800, 300), (11500, 5000)))
+    return SegmentedCase("revb_midframe", quiet, [segment])
+
+
+# A write on the strobe's edge is loaded and one on the next edge waits a frame.
+# Two strobes in hop 1250 have a write between them, and the later load stands.
+def revb_strobe_edge(K):
+    quiet = 2000
+    segment = Segment(composite(12000, quiet, seed=22), strobes=(4000, 6403, 8806, 10001, 10006),
+                      timed=((4000, 700), (6404, 2000), (10003, 40)))
+    return SegmentedCase("revb_strobe_edge", quiet, [segment])
+
+
+# A core reset between a write and the next strobe. After it the offset is 16
+# until a strobe, and the first strobe loads DELAY's reset value.
+def revb_reset(K):
+    quiet = 2000
+    before = Segment(composite(8000, quiet, seed=23), strobes=(3003,), timed=((5000, 1500),))
+    after = Segment(composite(8000, 0, seed=24), strobes=(2004, 5006, 7000), timed=((3500, 900),))
+    return SegmentedCase("revb_reset", quiet, [before, after], writes=[(DELAY, 600)])
+
+
+# DELAY raised to its maximum in the quiet part acts only from the first strobe.
+def revb_first_strobe(K):
+    quiet = 2000
+    segment = Segment(composite(14000, quiet, seed=25), strobes=(4005, 9000, 12000))
+    return SegmentedCase("revb_first_strobe", quiet, [segment], writes=[(DELAY, 8192 - 16 * K - 16)])
+
+
+REVISION_B_BUILDERS = (revb_midframe, revb_strobe_edge, revb_reset, revb_first_strobe)
+
+
+def delay_steps(result):
+    """(first hop, offset) for every change of the read offset."""
+    delays = result.delays.tolist()
+    return [(0, delays[0])] + [(hop, delays[hop]) for hop in range(1, len(delays)) if delays[hop] != delays[hop - 1]]
+
+
+def check_revision_b(case, results, expected, K):
+    words = expected[0]
+    steps = [delay_steps(result) for result in results]
+    if case.name == "revb_midframe":
+        assert steps == [[(0, 16), (801, 1200), (1201, 300)]], steps
+        for write in range(len(case.segments[0].timed)):
+            for offset in (-SHIFT_MIDFRAME, SHIFT_MIDFRAME):
+                other = case.moved(0, write, offset)
+                assert other.expected(other.run(0, K))[0] == words, (write, offset)
+    if case.name == "revb_strobe_edge":
+        assert steps == [[(0, 16), (501, 700), (1101, 2000), (1251, 40)]], steps
+
+        # Each write sits on the boundary of the strobe that it must meet or miss.
+        for write, same, differs in ((0, -1, 1), (1, 1, -1), (2, 3, 4)):
+            other = case.moved(0, write, same)
+            assert other.expected(other.run(0, K))[0] == words, (write, same)
+            other = case.moved(0, write, differs)
+            assert other.expected(other.run(0, K))[0] != words, (write, differs)
+    if case.name == "revb_reset":
+        assert steps == [[(0, 16), (376, 600)], [(0, 16), (626, 900)]], steps
+    if case.name == "revb_first_strobe":
+        assert steps == [[(0, 16), (501, 8192 - 16 * K - 16)]], steps
+        result = results[0]
+        signal_back = (case.quiet + 8192 - 16 * K - 16 + 1 + 7) // 8
+        held = [word for word, hop in zip(result.words, result.word_hops) if 505 <= hop < signal_back]
+        before = [word for word, hop in zip(result.words, result.word_hops) if 300 <= hop <= 500]
+        assert held and all(word[1] == 0 and word[2] == 0 for word in held)
+        assert sum(1 for word in before if word[1] or word[2]) > 0.9 * len(before)
+
+    # Revision A must give other words, or the case cannot tell the revisions apart.
+    assert case.expected(case.run(0, K, revision="A"))[0] != words, case.name
+
+
 # CHECKS ON THE MODEL
 
 def derotation_edges(case, result, K):
@@ -302,11 +456,47 @@ def write_case(case, expected, locks, directory):
     write_lines(directory / "expect.hex", words)
 
 
+def write_events(case, boundaries, directory):
+    lines = []
+    for index, segment in enumerate(case.segments):
+        for sample, address, data in segment.timed:
+            lines.append(f"{EVENT_WRITE:X}{sample:05X}{address:02X}{data:08X}")
+        if index < len(boundaries):
+            lines.append(f"{EVENT_RESET:X}{segment.length - 1:05X}00{boundaries[index]:08X}")
+    lines.append(f"{EVENT_END:X}{0:015X}")
+    write_lines(directory / "events.hex", lines)
+
+
+def build_revision_b(builder, K):
+    started = time.time()
+    case = builder(K)
+    results = case.run(0, K)
+    expected, boundaries = case.expected(results)
+    locks = lock_history(case.run(0, K, tail=LOCK_TAIL)[-1])
+    late = case.run(case.quiet - 1, K, tail=LOCK_TAIL)
+    assert case.expected(late)[0] == expected, f"{case.name}: words depend on the time of the register writes"
+    assert lock_history(late[-1]) == locks, f"{case.name}: lock bits depend on the time of the register writes"
+
+    check_revision_b(case, results, (expected, boundaries), K)
+    write_case(case, expected, locks, CASES / case.name)
+    write_events(case, boundaries, CASES / case.name)
+    steps = " ".join(f"{hop}:{delay}" for result in results for hop, delay in delay_steps(result))
+    print(f"{case.name:17s} N={case.length:6d} E={len(expected):6d} Q={case.quiet:5d} "
+          f"segments={len(case.segments)} offsets from hop {steps} {time.time() - started:5.1f} s")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--K", type=int, default=3, choices=(3, 4))
+    parser.add_argument("--revision", default="A", choices=("A", "B"))
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
+
+    if arguments.revision == "B":
+        for builder in REVISION_B_BUILDERS:
+            if not arguments.cases or builder.__name__ in arguments.cases:
+                build_revision_b(builder, arguments.K)
+        return
 
     for builder in BUILDERS:
         if arguments.cases and builder.__name__ not in arguments.cases:

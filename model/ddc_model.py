@@ -112,6 +112,21 @@ def register_timeline(writes, hops, K):
     return timeline
 
 
+def active_delays(writes, strobe, hops, K):
+    """Revision B's read offset per hop. A strobe in sample i takes the writes at t <= i and acts from hop i // 8 + 1."""
+    registers = Registers(K)
+    pending = sorted((write for write in writes if write[1] == 0x02), key=lambda write: write[0])
+    delays = np.full(hops, registers.global_fields["delay"], dtype=np.int64)
+    position = 0
+    for index in np.flatnonzero(np.asarray(strobe[:8 * hops])):
+        while position < len(pending) and pending[position][0] <= index:
+            _, address, data = pending[position]
+            registers.write(address, data)
+            position += 1
+        delays[index // 8 + 1:] = registers.global_fields["delay"]
+    return delays
+
+
 # ANALYSIS BANK
 
 def window_indices(hops, delays, K):
@@ -293,10 +308,11 @@ def strobe_tags(strobe, hops):
     return tags
 
 
-def simulate(samples, valid, strobe, writes=(), K=4, hops=None, keep_traces=True):
+def simulate(samples, valid, strobe, writes=(), K=4, hops=None, keep_traces=True, revision="A"):
     """Run the block on per-sample inputs from sample 0.
 
-    writes holds (sample, address, data) register writes.
+    writes holds (sample, address, data) register writes, each taking effect on the edge that takes
+    that sample. Revision B reads the delay line at the offset that the last frame strobe loaded.
     """
     samples = np.asarray(samples, dtype=np.int64)
     valid = np.asarray(valid, dtype=bool)
@@ -307,7 +323,11 @@ def simulate(samples, valid, strobe, writes=(), K=4, hops=None, keep_traces=True
         hops = len(x) // 8
 
     timeline = register_timeline(writes, hops, K)
-    delays = np.array([globals_["delay"] for globals_, _ in timeline], dtype=np.int64)
+    assert revision in ("A", "B"), revision
+    if revision == "B":
+        delays = active_delays(writes, strobe, hops, K)
+    else:
+        delays = np.array([globals_["delay"] for globals_, _ in timeline], dtype=np.int64)
     bank = analysis_bank(x, delays, K)
     tags = strobe_tags(strobe, hops)
 
