@@ -472,8 +472,12 @@ def build_revision_b(builder, K):
     case = builder(K)
     results = case.run(0, K)
     expected, boundaries = case.expected(results)
-    locks = lock_history(case.run(0, K, tail=LOCK_TAIL)[-1])
-    late = case.run(case.quiet - 1, K, tail=LOCK_TAIL)
+
+    # The lock history runs in the last segment's count, and the testbench wants it to cover the
+    # whole stimulus, so the quiet tail is longer by the earlier segments.
+    tail = LOCK_TAIL + case.length - case.segments[-1].length
+    locks = lock_history(case.run(0, K, tail=tail)[-1])
+    late = case.run(case.quiet - 1, K, tail=tail)
     assert case.expected(late)[0] == expected, f"{case.name}: words depend on the time of the register writes"
     assert lock_history(late[-1]) == locks, f"{case.name}: lock bits depend on the time of the register writes"
 
