@@ -1,7 +1,8 @@
 #!/bin/bash
-# Usage: tests/xcheck/run.sh [rtl|NETLIST.v]
+# Usage: tests/xcheck/run.sh [rtl|NETLIST.v] [STARTUP_CYCLES]
 cd "$(dirname "$0")/../.." || exit 2
 design=${1:-rtl}
+startup=${2:-}
 build=${BUILD_DIR:-build/xcheck}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -21,6 +22,19 @@ if ! grep -q 'parameter VERBOSE = 0' "$build/sram_model.v" ||
   exit 1
 fi
 
+# START-UP CHECK ALONE
+# A cycle count runs only the start-up with no frame strobe, which also checks the
+# read pins of the macros by their RTL instance names.
+defines=()
+if [ -n "$startup" ]; then
+  if ! [[ "$startup" =~ ^[1-9][0-9]*$ ]]; then
+    echo "start-up cycle count '$startup' is not a positive number"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  defines=(-DSTARTUP_CYCLES="$startup")
+fi
+
 # DESIGN FILES
 if [ "$design" = rtl ]; then
   sources=(rtl/*.sv)
@@ -29,7 +43,7 @@ else
 fi
 
 start=$(date +%s)
-if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s xcheck_tb -o "$build/xcheck" \
+if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 "${defines[@]}" -s xcheck_tb -o "$build/xcheck" \
      tests/xcheck/xcheck_tb.sv "${sources[@]}" "$build/sram_model.v" \
      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/compile.log" 2>&1; then
   grep -m 10 -i error "$build/compile.log"

@@ -12,6 +12,16 @@ module xcheck_tb;
   localparam logic [7:0] ADDR_FILL = 8'h04;
   localparam int DELAY_MAX = 8128;
 
+  // STARTUP_CYCLES runs the start-up check alone: no frame strobe at all, the
+  // macros' read pins checked as well, and a timeout to match.
+`ifdef STARTUP_CYCLES
+  localparam bit STROBES = 1'b0;
+  localparam real TIMEOUT_NS = (`STARTUP_CYCLES + 10000) * 2.0 * CLK_HALF;
+`else
+  localparam bit STROBES = 1'b1;
+  localparam real TIMEOUT_NS = 150000.0;
+`endif
+
   // PORTS
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -53,7 +63,7 @@ module xcheck_tb;
   always @(negedge clk) begin
     cycle <= cycle + 1;
     adc_data <= tone[cycle % 8];
-    frame_strobe <= (cycle % STROBE_PERIOD) == STROBE_PERIOD - 1;
+    frame_strobe <= STROBES && (cycle % STROBE_PERIOD) == STROBE_PERIOD - 1;
   end
 
   // OUTPUT CHECKS
@@ -164,6 +174,72 @@ module xcheck_tb;
       report_error($sformatf("%0d nonzero words where zero was expected", nonzero_words));
   endtask
 
+`ifdef STARTUP_CYCLES
+  // READ PINS OF THE MACROS
+  // The chip selects must be known in every cycle once the core reset has been
+  // released, and the read addresses from the first read of any bank on, whether
+  // or not their port is selected. Before that first read the hop-start registers,
+  // which have no reset, are still unloaded, so an unknown address there is only
+  // counted.
+  bit pins_armed = 1'b0;
+  bit reads_started = 1'b0;
+  int pin_checks = 0;
+  int early_unknown = 0;
+
+  task automatic check_read_pins(input int bank, input logic [8:0] addr, input logic csb);
+    if ($isunknown(csb))
+      report_error($sformatf("bank %0d csb1 unknown", bank));
+    else if ($isunknown(addr) && (reads_started || !csb))
+      report_error($sformatf("bank %0d addr1 unknown: %b (csb1 %b)", bank, addr, csb));
+    else if ($isunknown(addr))
+      early_unknown++;
+  endtask
+
+  always @(negedge clk) begin
+    if (pins_armed) begin
+      pin_checks++;
+      check_read_pins(0, dut.u_bank0.u_macro.addr1, dut.u_bank0.u_macro.csb1);
+      check_read_pins(1, dut.u_bank1.u_macro.addr1, dut.u_bank1.u_macro.csb1);
+      check_read_pins(2, dut.u_bank2.u_macro.addr1, dut.u_bank2.u_macro.csb1);
+      check_read_pins(3, dut.u_bank3.u_macro.addr1, dut.u_bank3.u_macro.csb1);
+      check_read_pins(4, dut.u_bank4.u_macro.addr1, dut.u_bank4.u_macro.csb1);
+      check_read_pins(5, dut.u_bank5.u_macro.addr1, dut.u_bank5.u_macro.csb1);
+      check_read_pins(6, dut.u_bank6.u_macro.addr1, dut.u_bank6.u_macro.csb1);
+      check_read_pins(7, dut.u_bank7.u_macro.addr1, dut.u_bank7.u_macro.csb1);
+      if ({dut.u_bank0.u_macro.csb1, dut.u_bank1.u_macro.csb1, dut.u_bank2.u_macro.csb1,
+           dut.u_bank3.u_macro.csb1, dut.u_bank4.u_macro.csb1, dut.u_bank5.u_macro.csb1,
+           dut.u_bank6.u_macro.csb1, dut.u_bank7.u_macro.csb1} !== 8'hFF)
+        reads_started = 1'b1;
+    end
+  end
+
+  // DELAY is raised at once and no strobe follows, so the offset stays at 16 and
+  // nearly every word carries the tone. The run ends here.
+  task automatic startup();
+    logic [31:0] data;
+    @(posedge clk);
+    pins_armed = 1'b1;
+    start_phase("startup");
+    reg_access(1'b1, ADDR_DELAY, DELAY_MAX, data);
+    if (data !== DELAY_MAX)
+      report_error($sformatf("DELAY returned %0d", data));
+    wait_cycles(`STARTUP_CYCLES);
+    expect_words(`STARTUP_CYCLES / 2, 1'b1);
+    if (nonzero_words < words * 9 / 10)
+      report_error($sformatf("only %0d of %0d words carry the tone", nonzero_words, words));
+    $display("[%s] %0d cycles with no frame strobe, read pins of 8 banks checked in %0d cycles",
+             phase, `STARTUP_CYCLES, pin_checks);
+    $display("[%s] %0d bank-cycles with an unknown address before the first read", phase, early_unknown);
+    if (!reads_started)
+      report_error("no bank was ever read");
+    if (errors == 0)
+      $display("XCHECK PASS");
+    else
+      $display("XCHECK FAIL: %0d errors", errors);
+    $finish;
+  endtask
+`endif
+
   // CASES
   logic [31:0] rdata;
   int fill;
@@ -174,6 +250,9 @@ module xcheck_tb;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     armed = 1'b1;
+`ifdef STARTUP_CYCLES
+    startup();
+`endif
 
     // Reset defaults, D = 16
     start_phase("d16");
@@ -228,7 +307,7 @@ module xcheck_tb;
   end
 
   initial begin
-    #150us;
+    #(TIMEOUT_NS);
     $display("XCHECK FAIL: timeout in phase %s", phase);
     $finish;
   end
