@@ -146,3 +146,42 @@ signoff-own:
 	  grep -E "register clock pins|over|clock_report" $(OWN)/clock_$${mode}_$$corner.log | sed "s/^/$$mode /"; \
 	  test $$status -eq 0; \
 	done; done
+
+# REVISION B RTL
+# The frozen RTL is never edited. Revision B is eco/revision_b.patch on a
+# copy of it, where REVISION = 1 selects the strobe-loaded read offset and the
+# default builds revision A. A patch that needs an offset or fuzz to apply
+# stops the build, since it was made against other RTL.
+REVB_HOME := $(CURDIR)/build/revb
+REVB_RTL := $(REVB_HOME)/rtl
+REVB_PATCH ?= eco/revision_b.patch
+REVB_VARIANT := $(if $(filter 3,$(K)),revb,revb_k$(K))
+REVB_FILES = $(patsubst rtl/%,$(REVB_RTL)/%,$(sort $(wildcard rtl/*.sv)))
+REVB_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVB_VARIANT) K=$(K) NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(REVB_FILES)" VERILOG_TOP_PARAMS="K $(K) REVISION 1"
+
+.PHONY: revb-rtl revb-synth revb-equiv
+
+revb-rtl:
+	rm -rf $(REVB_RTL)
+	mkdir -p $(REVB_HOME)
+	cp -r rtl $(REVB_RTL)
+	set -o pipefail; patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REVB_HOME) \
+	  < $(REVB_PATCH) | tee $(REVB_HOME)/patch.log
+	! grep -iE "offset|fuzz|fail|reject" $(REVB_HOME)/patch.log
+
+revb-synth: revb-rtl $(SRAM_VIEWS)
+	$(REVB_SYNTH) synth
+
+# The copy at the default REVISION must prove equal to the frozen RTL. Revision
+# B must leave unproven points, which shows that the check sees the change.
+revb-equiv: revb-rtl
+	mkdir -p $(REVB_HOME)/equiv
+	GATE_RTL=$(REVB_RTL) K=$(K) GATE_REVISION=0 \
+	  yosys -q -l $(REVB_HOME)/equiv/revision_a.log -c eco/frozen_equiv.tcl > /dev/null 2>&1 \
+	  || { grep -E "^ERROR|Of those cells" $(REVB_HOME)/equiv/revision_a.log; false; }
+	grep -E "Of those cells|successfully proven" $(REVB_HOME)/equiv/revision_a.log
+	! GATE_RTL=$(REVB_RTL) K=$(K) GATE_REVISION=1 \
+	  yosys -q -l $(REVB_HOME)/equiv/revision_b.log -c eco/frozen_equiv.tcl > /dev/null 2>&1
+	grep -E "Of those cells|unproven .equiv cells in .equiv_status -assert" $(REVB_HOME)/equiv/revision_b.log

@@ -589,11 +589,66 @@ interface specification (Interface of ddc_rx, section Revision B).
 - The 13 flops join the scan chain that passes the hop-start flops. A chain
   of 1,022 flops grows to 1,035, 1.3% longer than the others, within the 5%
   that the chains may differ.
-- The specification's limits are 150 added cells and 300 moved cells. The
-  shadow is 13 flops and 13 muxes, 26 cells, and the strobe net gains 13
-  loads, which may cost a buffer in the physical ECO.
 
 The revision is chosen by the parameter ``REVISION`` of ``ddc_rx``, passed
 down to ``history_read`` (0 for revision A, the default, and 1 for revision
 B). The frozen RTL stays as it is. Revision B's RTL is a patch applied to a
-copy of it, and with the default parameter the copy gives revision A's logic.
+copy of it (``make revb-rtl``), and ``make revb-synth`` synthesizes that copy
+at ``REVISION = 1`` in the flow variant ``revb``.
+
+Equivalence at the default
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make revb-equiv`` reads the frozen RTL and the patched copy into Yosys,
+flattens both and runs its equivalence passes on them (``equiv_make``,
+``equiv_struct``, ``equiv_simple``, ``equiv_induct``). The clock gates, the
+clock mux and the SRAMs are kept as blackboxes. With the copy at
+``REVISION = 0`` all 20,513 matched points are proven. The same target then
+runs the copy at ``REVISION = 1`` and requires it to fail. It leaves 28 points
+unproven, the 13 bits of the base index and the 15 bits of the written count,
+which shows that the check sees the change.
+
+Cell budget
+~~~~~~~~~~~
+
+The specification's limits are 150 added cells and 300 moved cells. The
+shadow needs 13 flops and 13 muxes, 26 cells, and the strobe net gains 13
+loads, which may cost a buffer. Synthesis gives these counts (Yosys's
+statistics, each including the eight SRAMs in ``ddc_rx``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - ``ddc_rx``
+     - ``history_read``
+     - ``reg_file``
+   * - Revision A, frozen (variant ``base``)
+     - 48,252
+     - 1,279
+     - 1,394
+   * - Patched copy at ``REVISION = 0``
+     - 47,926
+     - 1,280
+     - 1,394
+   * - Revision B (variant ``revb``)
+     - 48,388
+     - 1,317
+     - 1,398
+
+Revision B's ``history_read`` gains 13 flops (12 ``dfrtp_1`` and a
+``dfstp_1`` for bit 4), named ``g_strobe_delay.delay_shadow[0]`` to ``[12]``
+with Yosys's suffix ``$_DFFE_PN0P_`` (``$_DFFE_PN1P_`` for bit 4). Synthesis
+builds each bit's load mux from an ``o21ai_0`` and a ``nand2_1`` that share
+the offset adder's inverters, so the unit grows by 38 cells against the
+frozen netlist and by 37 against the copy.
+The RTL of ``reg_file`` did not change, and its 4 cells are synthesis noise.
+
+A new synthesis cannot be the ECO's netlist. It repeats exactly on the same
+input, but the patched copy at revision A's setting, which is the same logic,
+comes out 326 cells smaller than the frozen netlist, with 114 fewer in each of
+three lane multipliers. Revision B against that copy differs by 462 cells,
+nearly all of them outside ``history_read``. The ECO must therefore add the
+shadow to the frozen netlist as edits: 13 resettable flops and 13 ``mux2``
+cells, with the 17 loads of ``delay`` in the synthesized ``history_read``
+moved to the shadow's outputs.
