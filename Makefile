@@ -108,7 +108,7 @@ ci-scan:
 # CI
 # Function first, then the flow through placement and the checks on its
 # database.
-ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan
+ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
 
 # SIGN-OFF
 # The whole of signoff on the ECO's final layout, then the project's own checks:
@@ -185,3 +185,56 @@ revb-equiv: revb-rtl
 	! GATE_RTL=$(REVB_RTL) K=$(K) GATE_REVISION=1 \
 	  yosys -q -l $(REVB_HOME)/equiv/revision_b.log -c eco/frozen_equiv.tcl > /dev/null 2>&1
 	grep -E "Of those cells|unproven .equiv cells in .equiv_status -assert" $(REVB_HOME)/equiv/revision_b.log
+
+# REVISION B BENCH
+# Revision A's bench with eco/revision_b_tb.patch, built by Verilator as
+# signoff builds the bench, on the revision B copy of the RTL. It runs the
+# revision B cases and every revision A run except fill and fill_dmax. Those
+# two write DELAY with no frame strobe after it, so revision B keeps the read
+# offset at 16 and the zero words that they expect never come. fill_d16, the
+# first half of fill, runs on its own. REVB_BENCH_REVISION=0 builds the same
+# bench on the copy's revision A logic, where the revision B cases must fail.
+REVB_BENCH := build/tests/revb
+REVB_BENCH_REVISION ?= 1
+REVB_BENCH_BIN := $(REVB_BENCH)/obj$(REVB_BENCH_REVISION)/ddc_rx_tb
+REVB_CASES := revb_midframe revb_strobe_edge revb_reset revb_first_strobe
+REVB_RUNS := $(filter-out test=fill test=fill_dmax,$(patsubst +%,%,$(shell cat tb/runs.txt))) \
+  test=case,case=fill_d16 $(REVB_CASES:%=test=events,case=%)
+REVB_NETLIST := $(WORK_HOME)/results/sky130hd/ddc_rx/$(REVB_VARIANT)/1_2_yosys.v
+KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CLK_PERIOD_NS := 13.0208
+
+.PHONY: cases-revb bench-revb xcheck-revb
+
+cases-revb:
+	$(PYTHON) model/cases.py --revision B
+
+bench-revb: revb-rtl
+	rm -rf $(REVB_BENCH)/tb
+	mkdir -p $(REVB_BENCH)/tb
+	cp tb/ddc_rx_tb.sv $(REVB_BENCH)/tb/
+	set -o pipefail; patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(REVB_BENCH) \
+	  < eco/revision_b_tb.patch | tee $(REVB_BENCH)/tb/patch.log
+	! grep -iE "offset|fuzz|fail|reject" $(REVB_BENCH)/tb/patch.log
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -DFUNCTIONAL -DUNIT_DELAY= -GREVISION=$(REVB_BENCH_REVISION) --top-module ddc_rx_tb \
+	  -Mdir $(dir $(REVB_BENCH_BIN)) -o ddc_rx_tb $(KIT_MODELS) $(REVB_RTL)/*.sv $(REVB_BENCH)/tb/ddc_rx_tb.sv \
+	  > $(REVB_BENCH)/build$(REVB_BENCH_REVISION).log 2>&1 \
+	  || { tail -20 $(REVB_BENCH)/build$(REVB_BENCH_REVISION).log; false; }
+	failed=0; for run in $(REVB_RUNS); do \
+	  log=$(REVB_BENCH)/run$(REVB_BENCH_REVISION)_$${run//[=,]/_}.log; \
+	  timeout 120 $(REVB_BENCH_BIN) +$${run//,/ +} +period_ns=$(CLK_PERIOD_NS) 2>&1 \
+	    | grep -v " Reading \| Writing " > $$log; \
+	  verdict=$$(grep -v "^- " $$log | tail -1); \
+	  echo "$$run: $$verdict"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$failed of $(words $(REVB_RUNS)) runs failed"; test $$failed -eq 0
+
+# Four-state start-up of revision B's netlist with no frame strobe for 20,000
+# cycles (design review case R6). The netlist comes from make revb-synth.
+xcheck-revb:
+	test -f $(REVB_NETLIST) || { echo "missing $(REVB_NETLIST), run make revb-synth"; false; }
+	BUILD_DIR=$(REVB_BENCH)/xcheck bash tests/xcheck/run.sh $(REVB_NETLIST) 20000
