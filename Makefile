@@ -186,6 +186,95 @@ revb-equiv: revb-rtl
 	  yosys -q -l $(REVB_HOME)/equiv/revision_b.log -c eco/frozen_equiv.tcl > /dev/null 2>&1
 	grep -E "Of those cells|unproven .equiv cells in .equiv_status -assert" $(REVB_HOME)/equiv/revision_b.log
 
+# HAND-OFF
+# Views of a revision's final layout for the chip team, in
+# build/handoff/REVISION, with a manifest of every file. Each corner is
+# extracted with the PDK's rules for its RC corner, and its timing model is
+# written in a session of its own, since a model written with several corners
+# loaded takes the slow corner's clock-to-output into the fast view.
+REVISION ?= a
+HANDOFF_VARIANT_a := eco
+HANDOFF_VARIANT_b := revb_eco
+HANDOFF_VARIANT ?= $(HANDOFF_VARIANT_$(REVISION))
+HANDOFF_RESULTS = $(WORK_HOME)/results/sky130hd/ddc_rx/$(HANDOFF_VARIANT)
+HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF := build/handoff/$(REVISION)
+HANDOFF_LOG := build/handoff/log/$(REVISION)
+HANDOFF_THREADS := 4
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+HANDOFF_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+HANDOFF_SRAM_LIB := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+HANDOFF_MODES := func shift flow
+SDC_func := flow/constraints/func.sdc
+SDC_shift := flow/constraints/shift.sdc
+SDC_flow := flow/constraints/ddc_rx.sdc
+
+HANDOFF_VIEWS := $(HANDOFF)/ddc_rx.gds $(HANDOFF)/ddc_rx.lef $(HANDOFF)/ddc_rx.v $(HANDOFF)/ddc_rx_pg.v \
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/ddc_rx_%.spef) $(HANDOFF_CORNERS:%=$(HANDOFF)/ddc_rx_%.lib) \
+  $(HANDOFF_MODES:%=$(HANDOFF)/ddc_rx_%.sdc)
+
+.PHONY: handoff handoff-variant
+
+handoff: handoff-variant $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/handoff/check.py --views $(HANDOFF) --odb $(HANDOFF_ODB) --gds $(HANDOFF_GDS) \
+	  --logs $(HANDOFF_LOG)/check --sram-lib $(HANDOFF_SRAM_LIB) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner):$(call HANDOFF_CELL_LIB,$(corner))) \
+	  $(HANDOFF_MODES:%=--mode %)
+	$(PYTHON) scripts/handoff/manifest.py $(HANDOFF)
+
+handoff-variant:
+	@test -n "$(HANDOFF_VARIANT)" || { echo "REVISION is a or b, not $(REVISION)"; exit 1; }
+	@test -f $(HANDOFF_ODB) || { echo "no final database $(HANDOFF_ODB)"; exit 1; }
+
+$(HANDOFF)/ddc_rx.gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@.part && mv $@.part $@
+
+$(HANDOFF)/ddc_rx.lef: $(HANDOFF_ODB) scripts/handoff/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_LOG)
+	ODB=$< LEF=$@.part $(HANDOFF_OPENROAD) scripts/handoff/abstract.tcl > $(HANDOFF_LOG)/abstract.log 2>&1
+	mv $@.part $@
+
+# Both netlists come from one session.
+$(HANDOFF)/ddc_rx.v $(HANDOFF)/ddc_rx_pg.v &: $(HANDOFF_ODB) scripts/handoff/netlist.tcl
+	mkdir -p $(@D) $(HANDOFF_LOG)
+	ODB=$< NETLIST=$(HANDOFF)/ddc_rx.v.part POWERED=$(HANDOFF)/ddc_rx_pg.v.part \
+	  $(HANDOFF_OPENROAD) scripts/handoff/netlist.tcl > $(HANDOFF_LOG)/netlist.log 2>&1
+	mv $(HANDOFF)/ddc_rx.v.part $(HANDOFF)/ddc_rx.v
+	mv $(HANDOFF)/ddc_rx_pg.v.part $(HANDOFF)/ddc_rx_pg.v
+
+$(HANDOFF)/ddc_rx_%.spef: $(HANDOFF_ODB) scripts/handoff/parasitics.tcl
+	mkdir -p $(@D) $(HANDOFF_LOG)
+	test -n "$(RC_$*)"
+	ODB=$< CORNER=$* SPEF=$@.part \
+	  RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(RC_$*).calibre \
+	  $(HANDOFF_OPENROAD) scripts/handoff/parasitics.tcl > $(HANDOFF_LOG)/parasitics_$*.log 2>&1
+	mv $@.part $@
+
+$(HANDOFF)/ddc_rx_%.lib: $(HANDOFF)/ddc_rx_%.spef $(SRAM_VIEWS) scripts/handoff/timing_model.tcl \
+    $(SDC_func) $(SDC_flow)
+	mkdir -p $(HANDOFF_LOG)
+	PROJECT=$(CURDIR) ODB=$(HANDOFF_ODB) CORNER=$* SPEF=$< LIB=$@.part \
+	  CELL_LIB=$(call HANDOFF_CELL_LIB,$*) SRAM_LIB=$(HANDOFF_SRAM_LIB) \
+	  $(HANDOFF_OPENROAD) scripts/handoff/timing_model.tcl > $(HANDOFF_LOG)/timing_model_$*.log 2>&1
+	mv $@.part $@
+
+$(HANDOFF)/ddc_rx_%.sdc: $(HANDOFF_CORNERS:%=$(HANDOFF)/ddc_rx_%.spef) $(SRAM_VIEWS) \
+    scripts/handoff/constraints.tcl $(SDC_func) $(SDC_shift) $(SDC_flow)
+	mkdir -p $(HANDOFF_LOG)
+	test -n "$(SDC_$*)"
+	PROJECT=$(CURDIR) ODB=$(HANDOFF_ODB) SDC=$(SDC_$*) OUT=$@.part SRAM_LIB=$(HANDOFF_SRAM_LIB) \
+	  CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner):$(call HANDOFF_CELL_LIB,$(corner)):$(HANDOFF)/ddc_rx_$(corner).spef)" \
+	  $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $(HANDOFF_LOG)/constraints_$*.log 2>&1
+	mv $@.part $@
+
 # REVISION B BENCH
 # Revision A's bench with eco/revision_b_tb.patch, built by Verilator as
 # signoff builds the bench, on the revision B copy of the RTL. It runs the
