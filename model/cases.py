@@ -283,8 +283,8 @@ class SegmentedCase:
         return other
 
 
-# Settings written between strobes at several offsets in the hop. The last one
-# has no strobe after it, so it must never act.
+# Settings written between strobes, which fall at several offsets in the hop.
+# The last setting has no strobe after it, so it must never act.
 def revb_midframe(K):
     quiet = 2000
     segment = Segment(composite(14000, quiet, seed=21), strobes=(3005, 6407, 9600, 10404),
