@@ -1,0 +1,437 @@
+Integration notes for ddc_rx
+============================
+
+``ddc_rx`` is a hard block on sky130hd: one flat level of standard cells
+with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
+3047.50 x 2292.96 um and a core inset by 10.12 um (x) and 10.88 um (y). It
+runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
+one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are built
+from the final database of run eco-1. Revision B will get its own views from
+its own final database.
+
+The block is not signed off. The last full sign-off run, on eco-1's layout,
+failed antenna, hold, clock port skew and electrical checks (see
+Weaknesses). Figures below name the run that made them. The eco-1 figures
+will be replaced after the closing run.
+
+Pins
+----
+
+Signal pins are placed by the floorplan script on routing tracks, as the
+plan lays them out (plan, section Floorplan). The table is taken from the
+final database of eco-1 by query. Positions are pin centres in um from the
+die origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 12 34
+
+   * - Pins
+     - Side
+     - Layer
+     - Count
+     - Position (um)
+   * - ``clk``, ``rst_n``
+     - west
+     - met3
+     - 2
+     - y 741.5 and 756.5
+   * - ``adc_data[13:0]``, ``adc_valid``, ``frame_strobe``
+     - west
+     - met3
+     - 16
+     - y 1328.4 to 1478.7
+   * - ``tx_carrier[2:0]``, ``tx_i[15:0]``, ``tx_q[15:0]``, ``tx_ready``,
+       ``tx_valid``
+     - east
+     - met3
+     - 37
+     - y 167.6 to 640.2
+   * - ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - north
+     - met2
+     - 95
+     - x 1227.1 to 1820.5
+   * - ``VDD``
+     - west and east
+     - met5
+     - 83 each side
+     - y 38.1 to 2268.5, every 27.2
+   * - ``VSS``
+     - west and east
+     - met5
+     - 84 each side
+     - y 24.5 to 2282.1, every 27.2
+
+West and east signal pins are 1.0 x 0.3 um, north pins 0.14 x 1.0 um. The
+north group is ordered by name (``reg_ack``, ``reg_addr``, ``reg_clk``,
+``reg_rdata``, ``reg_req``, ``reg_rst_n``, ``reg_wdata``, ``reg_write``,
+``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``). Nothing is placed on
+the south edge. The block has 152 pins: 150 signal pins and the two supply
+nets, each of which has its 1.6 x 1.6 um strap ends as pin shapes.
+
+The eight SRAMs sit in two rows of four, banks 0 to 3 in R0 with their
+bottom edge at y = 796.96 um and banks 4 to 7 in MX with their bottom edge
+at y = 1593.92 um.
+
+Keep-out
+--------
+
+The southwest corner of the block is kept free for the ADC's PLL. The hard
+blockage runs from the die origin to (967.38, 728.96) um, which is 957 x 718
+um of core. It holds no cells, and met1 to met4 are blocked over it by the
+block's own obstructions (met1 stops 1 um short so the rails of the first
+rows outside survive). Only the block's met5 supply straps cross it, as they
+cross the whole block. ``clk`` and ``rst_n`` enter on the west edge just
+above it.
+
+Note that the LEF abstract obstructs every layer over the whole outline,
+keep-out included (see Hand-off views). The top therefore routes nothing
+over the keep-out, which keeps the rule that only met5 straps cross it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Mode
+     - Period (ns)
+     - Reaches
+   * - ``clk``
+     - func
+     - 13.0208
+     - every core flop and the SRAMs (8095 register clock pins)
+   * - ``reg_clk``
+     - func
+     - 40.0
+     - ``reg_front`` and its reset synchronizer (81 register clock pins),
+       through the clock mux
+   * - ``clk``
+     - shift
+     - 50.0
+     - every flop, ``reg_front`` included through the clock mux
+
+``reg_clk`` is asynchronous to ``clk``. The two domains exchange levels
+through two-flop synchronizers and held words (plan, section Clocks, resets
+and modes), so the top needs no timing relation between the clocks.
+
+Insertion delay at the register clock pins in mode func, from the project's
+clock report on eco-1's layout with sign-off's extracted parasitics, the
+SDC's 5% derates and a ``buf_2`` driving the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (ns)
+     - Mean (ns)
+     - Skew (ns)
+     - Worst clock-pin slew (ns)
+   * - ``clk``, ss
+     - 4.335 to 6.018
+     - 4.873
+     - 1.683
+     - 0.204
+   * - ``clk``, tt
+     - 2.454 to 3.387
+     - 2.744
+     - 0.934
+     - 0.125
+   * - ``clk``, ff
+     - 1.606 to 2.204
+     - 1.823
+     - 0.598
+     - 0.091
+   * - ``reg_clk``, ss
+     - 2.399 to 2.477
+     - 2.442
+     - 0.078
+     - 0.098
+
+eco-1 recorded ``reg_clk`` at ss only. The Liberty views carry the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. They differ from
+the table because they have no derate and no port driver, and because they
+include the SRAM clock pins, which are the latest sinks of ``clk`` (6.349 ns
+at ss on ``u_bank1/u_macro/clk1``). In the revision A views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``clk`` (ns)
+     - ``reg_clk`` (ns)
+   * - ss_100C_1v60
+     - 3.938 to 6.349
+     - 1.732 to 1.808
+   * - tt_025C_1v80
+     - 2.229 to 3.536
+     - 0.921 to 0.965
+   * - ff_n40C_1v95
+     - 1.457 to 2.300
+     - 0.608 to 0.644
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The SDCs express this with ``-reference_pin`` on a
+register clock pin that sits near the mean at every corner. The budgets
+themselves are the plan's (section Timing plan). Four scan chain ends in the
+lane arrive up to 0.72 ns after the mean at ss (eco-1), over the 0.5 ns that
+sign-off allows for port registers. They drive ``scan_out``, whose budget
+holds in func too.
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low. Both are
+asserted asynchronously and released through synchronizers, ``rst_n`` also
+through a second synchronizer on ``reg_clk`` that clears ``reg_ack``. The
+rules for the top are the interface's (section Resets):
+
+- Each reset is held low for at least 200 ns.
+- Both clocks run during reset.
+- Sample 0 is taken at the third rising edge of ``clk`` after ``rst_n``
+  rises, with ``rst_n`` rising at least 1 ns before the first of those edges.
+- With ``test_mode`` high the synchronizers are bypassed, so the resets
+  reach every clear pin directly and must stay inactive while the chains
+  shift.
+
+The SDCs bound each reset from its port by one period of its mode's clock,
+with no hold check. The Liberty views therefore give ``rst_n`` setup arcs to
+``clk`` and ``reg_clk``, ``reg_rst_n`` a setup arc to ``reg_clk``, and
+neither a hold arc.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static pins, tied low in normal operation.
+Mode shift holds both high. ``clk`` then runs at 20 MHz, the clock mux hands
+``reg_front`` to ``clk``, every flop loads its scan input and the SRAMs are
+deselected. The scan ports get 40% of the shift period on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Length
+     - Run
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 8
+     - 1,022 flops each (8,176 in all)
+     - route-1 and eco-1, shift simulation of the final netlist
+
+Every clock gate is ``sdlclkp`` with its test enable on ``scan_en``. In the
+Liberty views (mode func) ``test_mode`` and ``scan_en`` carry no arcs,
+because case analysis holds them.
+
+Supply
+------
+
+The block's grid has met1 rails (0.48 um) on the cell rows, met4 straps
+(1.6 um, pitch 27.14 um) over the standard cells and met5 straps (1.6 um,
+pitch 27.2 um, ``VDD`` and ``VSS`` alternating every 13.6 um) over the
+whole block. The met5 straps drop onto the met4 rings of the SRAMs
+(``vccd1`` and ``vssd1``) and run to the west and east die edges. Their ends
+there are the block's supply pins, 166 for ``VDD`` and 168 for ``VSS``. The
+chip grid must meet the straps at both edges.
+
+IR drop is judged by sign-off with the supplies ideal at every strap end on
+met5 and nowhere else. A top that feeds fewer ends, or one edge only, will
+see more drop than the figures here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - eco-1
+     - Assumptions
+   * - Static IR drop, worst
+     - 11.8 mV (0.66%) on each rail
+     - Supplies ideal at the 166 ``VDD`` and 168 ``VSS`` strap ends, at the
+       power below. The specification's limit is 3% per rail.
+   * - Power
+     - 211 mW (estimate)
+     - Workload bench run at tt. Each SRAM is given the specification's 8
+       mW, which sign-off adds to the SRAM Liberty's own power (about 4 mW).
+
+Timing
+------
+
+The SRAM kit has a typical Liberty view only, and the same view is used at
+every corner. The SDCs derate the SRAM cell delays by 10% (0.90 early, 1.10
+late) against 5% for the rest. Every figure that rests on SRAM timing is an
+estimate.
+
+Sign-off on eco-1 found a worst setup slack of +0.323 ns over both modes and
+all three corners (at ss in func) and these hold misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold slack, worst (ns)
+     - Endpoints, func
+     - Endpoints, shift
+   * - ss_100C_1v60
+     - -0.257
+     - 2
+     - 2
+   * - tt_025C_1v80
+     - -0.211
+     - 6
+     - 6
+   * - ff_n40C_1v95
+     - -0.128
+     - 9
+     - 10
+
+The worst setup path runs from ``tx_ready`` to the stream's count register
+and touches no SRAM. The worst setup path through an SRAM read (``dout1`` to
+``u_history_read``) has +1.712 ns at ss, and the worst into an SRAM pin
++3.111 ns (revision A hand-off build, func, on its own ss parasitics). Those
+two are estimates. No port path enters or leaves an SRAM, so the Liberty views
+do not rest on the SRAM's timing, only on its clock pin load.
+
+Hand-off views
+--------------
+
+``make handoff REVISION=a`` (or ``b``) builds the views into
+``build/handoff/a`` from the final database of the flow variant ``eco``
+(``revb_eco`` for revision B). ``HANDOFF_ODB`` and ``HANDOFF_VARIANT`` point
+it at another database. Every OpenROAD session runs with four threads. The
+views are checked after they are built, and ``MANIFEST.tsv`` then lists every
+file with its size and SHA-256. The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content and how it is made
+   * - ``ddc_rx.gds``
+     - copy of the flow's final GDS
+   * - ``ddc_rx.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: size, all 152 pins,
+       and every layer from the wells to met5 obstructed over the outline
+   * - ``ddc_rx_CORNER.lib``
+     - ``write_timing_model`` at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, mode func, one corner loaded per session
+   * - ``ddc_rx.v``
+     - ``write_verilog`` without supplies and without fill, tap, decap and
+       diode cells
+   * - ``ddc_rx_pg.v``
+     - ``write_verilog -include_pwr_gnd``, every instance
+   * - ``ddc_rx_CORNER.spef``
+     - ``extract_parasitics`` on the final database with the PDK's OpenRCX
+       rules, max at ss, nom at tt and min at ff
+   * - ``ddc_rx_MODE.sdc``
+     - the mode's SDC (func, shift and the flow's), read with all three
+       corners and their SPEF loaded and written back by ``write_sdc``. The
+       flow's SDC leaves the test pins free and is there for reference.
+       func and shift are the sign-off modes.
+
+Choices behind the views:
+
+- The abstract is bloated. Without the option its shapes still cover 98%
+  of the block on met1, met3, met4 and met5 and 77% on met2, so the top
+  would gain no useful routing, and the file is 23.6 MB of mostly well
+  shapes against 38 kB.
+- Each timing model is written in a session with one corner. With all three
+  loaded, the fast view came out with slow-corner clock-to-output delays
+  (``tx_valid`` 5.30 ns, against 1.89 ns written alone and 5.20 ns in the ss
+  view).
+- The models are written without driving cells on any port, because
+  ``write_timing_model`` counts a port's driver into its arcs. On the data
+  ports a ``buf_2`` took 0.04 to 0.26 ns off the hold arcs at ss, which
+  would hide hold misses at the top. The models hold no derate and no clock
+  uncertainty. A model written after removing the SDC's derates came out
+  identical. The top applies its own.
+- The SPEF uses the rules that sign-off uses for its corners (max RC at the
+  slow corner, min at the fast one), not the flow's single nominal rule
+  file, with the PDK's nominal via resistances in place of the flow's (via3
+  3.41 ohm, via4 0.38 ohm). Read with the written func SDC, the three SPEFs
+  give eco-1's sign-off slacks (setup +0.323 ns at ss, hold -0.257, -0.211
+  and -0.128 ns at ss, tt and ff).
+- The SDCs are written out rather than copied, so they need neither the
+  sign-off helper that the project's SDCs source nor the flow's variables,
+  and their reference pins are fixed for this layout.
+
+The check after the build reads every view back and fails the target on
+any miss. On revision A all 58 items passed:
+
+- The GDS is identical to the flow's.
+- The LEF, read by OpenROAD, has the die size and the design's 152 pins,
+  each with a shape and the right use.
+- Each Liberty view reads into OpenROAD and has all 152 pins, ``clk`` and
+  ``reg_clk`` as clocks with a tree inside the period, setup and hold arcs
+  on every data input (setup only on the resets, none on the held test
+  pins), a clock-to-output arc on every output, and every constraint within
+  its clock's period.
+- Clock-to-output and tree delays grow from ff to tt to ss.
+- Both netlists read into Yosys with ``hierarchy -check``. The powered one
+  has the database's 531,373 instances and 152 port bits, the other 61,840
+  instances (531,373 less 469,533 fill, tap and diode cells) and 150.
+- Each SPEF holds all 67,666 nets with two or more terminals. The 381 other
+  signal nets have one terminal and no wire.
+- Each mode's SDC reads with each corner's SPEF, with unmatched names as
+  errors and no partly annotated driver.
+
+The check was run once on a folder of bad views: a LEF without
+``scan_out[3]``, an ss view without the hold arc of ``adc_valid``, an ff view
+written with all three corners loaded, a tt SPEF without one net and a
+powered netlist without one tap cell. It reported all five and exited 1. A
+truncated netlist, given to the check's Yosys step, stopped it with Yosys's
+syntax error and exit 1.
+
+Known limits of the views:
+
+- ``VDD`` and ``VSS`` appear in the Liberty views as plain input pins with no
+  capacitance, not as supply pins.
+- The check arcs are single values, so they do not vary with the slew at the
+  pin, and the ports were ideal edges when they were written.
+- The SPEF carries a date, so its hash changes from build to build.
+
+Weaknesses
+----------
+
+From the project's list of weaknesses not yet answered by a test:
+
+- The delay-loop integrator's upper clamp is not reached by any case.
+- A change of the integrator's clamp decision threshold alone, by one, is not
+  caught; it differs only when the sum lands exactly one past the bound.
+- The bench's check that overlapping resets withdraw a request depends on the
+  core counting as in reset until sample 0, as the interface now states.
+- The bench allows a hop's lock bits 128 samples to reach ``CSTATUS``; the
+  interface gives no bound.
+- The four-state start-up check cannot see a missing reset on a flop whose
+  input is known while the core is in reset, since the clock runs during
+  reset (shown with ``tx_valid`` in route-1).
+
+From the project's status and the run records:
+
+- One mutant, the load enable of ``rfft16``'s strobe offset, is taken to be
+  equivalent after a 200,000-cycle differential run, without a proof.
+- 36 compare points of ``wola_weight`` that synthesis reshaped rest on
+  sign-off's random runs from reset, not on the proof.
+- Timing, power and IR figures that involve the SRAMs rest on the kit's
+  typical-only view and are estimates.
+- 11 nets are over the antenna ratio on eco-1's layout (worst
+  ``u_carrier_lane/u_farrow/w3_q_6[3]``, 602.5 against 400). The ECO runs
+  one antenna round where the flow's route step needed four in route-1.
+- 2516 pins are over the 0.5 ns slew limit at ss (worst 2.654 ns in
+  ``u_carrier_lane/u_powers``), with 1245 at tt and 818 at ff, and 9 SRAM
+  ``dout1`` pins are over their 27.56 fF Liberty capacitance at ss (eco-1).
+  The repair ran on global-route parasitics, and the extracted wires are
+  longer.
+- Hold misses 2 to 10 endpoints per mode and corner, worst -0.257 ns at ss
+  on scan-data pins between ``u_powers`` registers (eco-1).
+- Four scan chain ends arrive up to 0.72 ns after the mean clock at ss, over
+  the 0.5 ns port skew limit (eco-1).
+- Sign-off's DRC did not check density (route-1 and eco-1).
+- In route-1 the detailed router reported one met1 short on the ground rail
+  of the first row above the keep-out, which neither ``routing`` nor ``drc``
+  reported. eco-1's route ended with no router violation.
