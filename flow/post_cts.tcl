@@ -11,12 +11,16 @@ set ::clock_tree_built 1
 set ::sdc_reread 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical clk*] -filter "direction == output"]]
+set clock_nets [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical clk*] -filter "direction == output"]]
+set_dont_touch $clock_nets
 
 repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# The mark would stop antenna repair from adding diodes to the clock nets.
+unset_dont_touch $clock_nets
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/4_post_cts_electrical.rpt
