@@ -123,6 +123,8 @@ seen in cts-2. With a slew margin of 70% it stopped with signal 11 (exit
 139) on the same database. It reported no violation on the Booth select
 nets of the lane multipliers (u_m2/_0288_: a nor2b_1 driving 15 loads at
 2.48 ns), which sit in modules that the hierarchical netlist uses more than
-once. ``flow/repair_shared.tcl`` mends those nets with direct database edits:
-on cts-3's database, 127 nets over the limits became 25 in two rounds
-(41 buffers, 51 drivers resized).
+once. A trial script that mended those nets by direct database edits took
+cts-3's database from 127 nets over the limits to 25 in two rounds (41
+buffers, 51 drivers resized). It was not kept: on extracted parasitics in
+the post-route stage, ``repair_design`` with margins did see and repair the
+same class (eco-2), and the nets it left are buffered at their drivers there.
