@@ -327,3 +327,50 @@ bench-revb: revb-rtl
 xcheck-revb:
 	test -f $(REVB_NETLIST) || { echo "missing $(REVB_NETLIST), run make revb-synth"; false; }
 	BUILD_DIR=$(REVB_BENCH)/xcheck bash tests/xcheck/run.sh $(REVB_NETLIST) 20000
+
+# REVISION B ECO
+# Revision B's delay shadow is edited into revision A's final routed database
+# (REVB_START, the ECO's by default) in the variant revb_eco. The start is
+# extracted at each corner first. The detailed route may take several
+# sessions, each of which routes the nets that the one before found in its
+# way (flow/eco_revb_route.tcl). The stock fill, final report and GDS steps
+# follow. The variant keeps revision B's synthesized netlist
+# beside the layout, which sign-off compares against.
+REVB_START ?= $(ECO_RESULTS)/6_final
+REVB_ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/revb_eco
+REVB_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=revb_eco K=$(K) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-revb revb-design
+
+eco-revb:
+	test -f $(REVB_START).odb || { echo "missing $(REVB_START).odb"; false; }
+	test -f $(REVB_NETLIST) || { echo "missing $(REVB_NETLIST), run make revb-synth"; false; }
+	rm -rf $(REVB_ECO_RESULTS)
+	mkdir -p $(REVB_ECO_RESULTS)
+	cp $(REVB_START).odb $(REVB_ECO_RESULTS)/6_final_reva.odb
+	cp $(REVB_START).sdc $(REVB_ECO_RESULTS)/6_final_reva.sdc
+	cp $(REVB_NETLIST) $(REVB_NETLIST:.v=.sdc) $(REVB_ECO_RESULTS)/
+	$(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_extract.tcl RUN_LOG_NAME_STEM=5_4_revb_extract
+	$(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_4_revb_eco
+	for session in 1 2 3 4 5 6; do \
+	  rm -f $(REVB_ECO_RESULTS)/revb_retry; \
+	  $(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_4_revb_route_$$session \
+	    && break; \
+	  test -f $(REVB_ECO_RESULTS)/revb_retry -a $$session -lt 6 || exit 1; \
+	done
+	$(REVB_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# A design file sets no parameters, so sign-off reads revision B from a copy
+# of the patched RTL whose top defaults to REVISION = 1. Its bench is
+# revision A's without fill and fill_dmax, as in bench-revb.
+REVB_DESIGN := build/revb/signoff
+
+revb-design: revb-rtl
+	rm -rf $(REVB_DESIGN)
+	mkdir -p $(REVB_DESIGN)
+	cp -r $(REVB_RTL) $(REVB_DESIGN)/rtl
+	sed -i 's/^\(  parameter int REVISION = \)0 /\11 /' $(REVB_DESIGN)/rtl/ddc_rx.sv
+	grep -q "^  parameter int REVISION = 1 " $(REVB_DESIGN)/rtl/ddc_rx.sv
+	jq '.files = ["$(REVB_DESIGN)/rtl/*.sv"] | .bench.plusargs -= ["+test=fill", "+test=fill_dmax"]' \
+	  design.json > $(REVB_DESIGN)/design.json

@@ -1,0 +1,229 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_revb_grt.odb 5_1_revb_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc revb_step { name } {
+  puts "revb: $name at [expr { [clock seconds] - $::start }] s"
+}
+
+proc revb_read_list { name } {
+  set path $::env(RESULTS_DIR)/$name
+  if { ![file exists $path] } {
+    return {}
+  }
+  set file [open $path]
+  set items [split [string trim [read $file]] "\n"]
+  close $file
+  return $items
+}
+
+proc revb_wire { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while { [set opcode [$decoder next]] != 12 } {
+    lappend shapes $opcode [$decoder getPoint]
+  }
+  return $shapes
+}
+
+# ECO NETS AND CELLS
+# The nets that the edit routes again, the cells that it added or changed,
+# and the nets that earlier route sessions gave up to violations.
+set routed [dict create]
+foreach name [revb_read_list revb_nets.txt] {
+  dict set routed $name 1
+}
+set changed_cells [dict create]
+foreach name [revb_read_list revb_cells.txt] {
+  dict set changed_cells $name 1
+}
+set taken_up [revb_read_list revb_taken_up.txt]
+foreach name $taken_up {
+  set net [$block findNet $name]
+  if { [llength [$net getGuides]] == 0 } {
+    error "revb: $name has no route guides"
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set routed $name 1
+}
+puts "revb: [dict size $routed] nets to route, [llength $taken_up] of them given up by earlier sessions"
+
+set clock_nets [sta::find_all_clk_nets]
+set clock_wires [dict create]
+foreach net $clock_nets {
+  dict set clock_wires [$net getName] [revb_wire $net]
+}
+
+# Violations as {type layer sources} from the router's report.
+proc revb_violations { drc } {
+  set violations {}
+  if { ![file exists $drc] } {
+    return $violations
+  }
+  set file [open $drc]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {srcs:\s*(.*)} $line -> text] } {
+      set sources [split [string trim $text]]
+    } elseif { [regexp {on Layer (\S+)} $line -> layer] } {
+      lappend violations [list $layer $sources]
+    }
+  }
+  close $file
+  return $violations
+}
+
+# DETAILED ROUTE
+# The router can stop (DRT-1231) on a pin without an access point on a net
+# that the ECO did not touch, u_reg_file/g_carrier[0].target[4] on eco-1's
+# database. That net loses its wires, and the route runs again in the same
+# session.
+#
+# The router keeps its own copy of the wiring from its first run in a
+# session, so nets whose wires are removed after that are not routed again.
+# In the first trials it left the shadow's nets, the scan enable and reset
+# nets that gained flops and the new buffers shorted to the wires of nets
+# that it was not given (145 violations from the fourth iteration on, too
+# many for its final repair passes, which start at 100). The signal nets that
+# such violations name are therefore handed to a new session, which
+# make eco-revb starts. Clock nets are never taken up this way.
+proc revb_route { round } {
+  revb_step "detailed route $round"
+  set block [ord::get_db_block]
+  set drc $::env(REPORTS_DIR)/eco_revb_route_drc_$round.rpt
+  for { set attempt 1 } { 1 } { incr attempt } {
+    file delete -force $drc
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1 } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] } {
+      error $message
+    }
+    set net [[$block findITerm $pin] getNet]
+    if { [llength [$net getGuides]] == 0 } {
+      error "revb: [$net getName] of $pin has no route guides"
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::routed [$net getName] 1
+    lappend ::access_nets [$net getName]
+    puts "revb: [$net getName] of $pin loses its wires"
+  }
+
+  set violations [revb_violations $drc]
+  set eco_violations 0
+  set neighbours {}
+  foreach violation $violations {
+    set ours 0
+    set others {}
+    foreach source [lindex $violation 1] {
+      lassign [split $source :] kind name
+      if { ($kind eq "net" && [dict exists $::routed $name])
+           || ($kind eq "inst" && [dict exists $::changed_cells $name]) } {
+        set ours 1
+      } elseif { $kind eq "net" } {
+        lappend others $name
+      }
+    }
+    if { !$ours } {
+      continue
+    }
+    incr eco_violations
+    foreach name $others {
+      set net [$block findNet $name]
+      if { ![$net isSpecial] && [$net getSigType] ne "CLOCK" && $name ni $neighbours } {
+        lappend neighbours $name
+      }
+    }
+  }
+  puts "revb: detailed route $round left [llength $violations] violations,\
+    $eco_violations of them on the ECO's nets and cells"
+  list [llength $violations] $eco_violations $neighbours
+}
+
+# The nets beside violations, and those that lost their wires for pin
+# access, are routed from the start in the next session.
+proc revb_give_up { neighbours } {
+  set file [open $::env(RESULTS_DIR)/revb_taken_up.txt a]
+  foreach name [concat $neighbours $::access_nets] {
+    puts $file $name
+  }
+  close $file
+  close [open $::env(RESULTS_DIR)/revb_retry w]
+  puts "revb: [llength $neighbours] nets beside violations go to the next session: $neighbours"
+  exit 1
+}
+
+set access_nets {}
+lassign [revb_route 0] markers eco_markers neighbours
+if { $eco_markers > 0 && [llength $neighbours] > 0 } {
+  revb_give_up $neighbours
+}
+
+# ANTENNAS
+set diodes 0
+set round 0
+set antennas [check_antennas]
+puts "revb: antenna round $round, $antennas nets"
+while { $antennas > 0 && $round < 5 } {
+  incr round
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_antennas
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] } {
+      incr diodes
+      dict set changed_cells [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+          dict set routed [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  lassign [revb_route $round] markers eco_markers neighbours
+  if { $eco_markers > 0 && [llength $neighbours] > 0 } {
+    revb_give_up $neighbours
+  }
+  set antennas [check_antennas]
+  puts "revb: antenna round $round, $antennas nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_revb_antennas.log
+if { $eco_markers > 0 } {
+  error "revb: $eco_markers routing violations on the ECO's nets and cells"
+}
+
+# CLOCK WIRES
+set changed_clocks {}
+dict for {name wire} $clock_wires {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [revb_wire $net] ne $wire } {
+    lappend changed_clocks $name
+  }
+}
+puts "revb: [llength $changed_clocks] of [dict size $clock_wires] clock nets have new wires"
+set report [open $::env(REPORTS_DIR)/eco_revb_changes.rpt a]
+puts $report "routing violations left $markers, on the ECO's nets and cells $eco_markers"
+puts $report "antenna rounds $round, diodes added $diodes, nets left $antennas"
+puts $report "nets routed for their neighbours [llength $taken_up]: $taken_up"
+puts $report "nets routed for pin access [llength $access_nets]: $access_nets"
+puts $report "clock nets with new wires [llength $changed_clocks]: $changed_clocks"
+close $report
+revb_step "done"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
