@@ -682,3 +682,51 @@ nearly all of them outside ``history_read``. The ECO must therefore add the
 shadow to the frozen netlist as edits: 13 resettable flops and 13 ``mux2``
 cells, with the 17 loads of ``delay`` in the synthesized ``history_read``
 moved to the shadow's outputs.
+
+Applying the ECO
+~~~~~~~~~~~~~~~~
+
+``make eco-revb`` edits the shadow into revision A's final routed database in
+the flow variant ``revb_eco``. The start is the ECO variant's ``6_final``
+unless ``REVB_START`` names another. The script finds its way by the RTL's
+register names (``u_reg_file/delay``, ``u_adc_capture/strobe``) and by the
+flow's stable names, so a new revision A database needs no change to it.
+``make revb-synth`` must have run, since the variant keeps revision B's
+synthesized netlist for sign-off, and ``make revb-design`` builds the RTL copy
+at ``REVISION = 1`` and the design file that sign-off reads for revision B.
+
+The steps are these:
+
+- The start is extracted at the slow, typical and fast corners. These
+  parasitics stand for every net that the ECO leaves alone.
+- Each ``DELAY`` bit is followed from its register, past repair buffers, to
+  its loads in ``history_read``. The loads move to a new ``sdfrtp_1``
+  (``sdfstp_1`` for bit 4, set as ``DELAY`` is) with revision B's register
+  name, loaded through a ``mux2_1`` selected by the registered strobe.
+- The new cells start at the centre of their loads and are legalized with
+  every other cell locked.
+- Each flop takes the clock leaf, scan enable and core reset of its nearest
+  ``history_read`` flop. It enters the scan chain just ahead of the nearest
+  chain flop whose chain can grow and stay within 5% of the shortest.
+- Repair (slew and capacitance with 20% margins, setup with 0.05 ns and hold
+  with 0.08 ns) works only on the nets that the edit changed and on the cells
+  on them. The misses of revision A's database are left to that database.
+- Only the nets whose pins changed or moved lose their wires. They get new
+  global routes, are routed in detail, and antenna repair and routing repeat
+  until no antenna violation is left. The stock fill, final report and GDS
+  steps follow.
+
+The detailed router keeps its own copy of the wiring from its first run in a
+session, so wires removed after that run are not routed again in it. In the
+first trial it left 145 violations. Of these, 56 were shorts between the
+ECO's nets or cells and wires of nets that it had not been given, for example
+a ``met1`` wire of an SRAM data net over the new flop of bit 8. A route
+session therefore writes the nets named beside these violations to a list
+and ends, and a new session routes them together with the ECO's nets. On eco-1's database the second
+session routed with no violation. The router also stopped once (DRT-1231) on
+a pin of a net that the ECO does not touch, and that net is routed again too.
+
+On eco-1's database the ECO added 31 cells (13 flops, 13 muxes, 2 buffers on
+the core reset branch of the new flops and 3 hold delay cells) and 25 antenna
+diodes, resized one buffer and moved no cell. Twelve flops joined chain 2,
+which grew to 1,034 flops, and one joined chain 1.
