@@ -44,31 +44,17 @@ final: $(SRAM_VIEWS)
 
 # ECO
 # Repair on the routed database of the base variant, in a variant of its own,
-# then the stock fill, final report and GDS steps on it. eco-steps runs the
-# stages on a database already copied in, for example in a trial variant
-# (make eco-steps ECO_VARIANT=NAME).
-ECO_VARIANT ?= eco
-ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/$(ECO_VARIANT)
+# then the stock fill, final report and GDS steps on it.
+ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/eco
 ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
-.PHONY: eco-steps
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco K=$(K) NUM_CORES=$(NUM_CORES)
 eco: final
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	$(MAKE) eco-steps
-
-# Extraction of the base at each corner in a session of its own, the repair
-# and incremental route, the port buffer names, extraction of the result,
-# then fill, final report and GDS.
-eco-steps:
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	  ECO_STAGE=base ECO_ODB=5_route_base.odb ECO_SDC=5_route_base.sdc
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=5_6_names
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract \
-	  ECO_STAGE=routed ECO_ODB=5_2_route.odb ECO_SDC=5_1_grt.sdc
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=5_5_names
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

@@ -460,29 +460,21 @@ Clock tree
 ``clk`` has about 7,000 ungated register pins, 50 clock gates with 1,200
 registers behind them, and 16 SRAM clock pins. The SRAMs block met1 to met4,
 so a clock wire between the corridor, the north strip and the south region
-must pass through the gaps between macros or the west strip. The tree is
-built in four steps.
+must pass through the gaps between macros or the west strip.
 
-- A clkbuf_16 is placed at the ``clk`` pin, and the stock tree builder
-  grows the register tree from its output. The 50 RTL gates are resized to
-  ``sdlclkp_4``.
-- Gates within 150 um of each other share one clkbuf_16 at their centre.
-  That buffer joins the register-tree branch whose arrival, plus the gates'
-  own subtree latency, meets the median register arrival.
-- SRAM clock pins, and registers that the clustering left more than 150 um
-  from their branch, join a leaf within 150 um that arrives at the median,
-  or get a clkbuf_8 of their own that is balanced the same way.
-- The loads of a branch that lie across a macro row from it get a clkbuf_16
-  at their centre, balanced like a gate group. The stock tree's separate
-  macro tree and its delay chains are removed once nothing hangs on them.
+- A clkbuf_16 is placed at the ``clk`` pin, and the stock tree builder grows
+  the tree from its output. The 50 RTL gates are resized to ``sdlclkp_4``.
+- Any register clock pin more than 150 um from its driver gets a clkbuf_4
+  beside it (``flow/clock_leaves.tcl``).
 
 The goals at ss are a skew of at most 0.5 ns over every ``clk`` register and
 SRAM clock pin, an insertion of at most 4 ns, and clock-pin slew within the
 SDC's 0.5 ns at ss and ff and 150 ps at tt. ``scripts/clock_report.tcl``
-measures them on the final layout with sign-off's parasitics. The tree
-trials and their figures are in the run records (cts-3). On extracted
-parasitics, the post-route stage splits any clock net whose slew is over
-0.45 ns, by the same rule as the loads across a macro row.
+measures them on the final layout with sign-off's parasitics. This tree
+meets the slew goals and misses the other two (eco-1: 4.34 to 6.02 ns at
+ss). A balanced tree and a post-route stage that repairs on extracted
+parasitics were tried in cts-3, route-2 and eco-2 and are not in the flow,
+since eco-2 signed off worse than eco-1 (run records).
 
 DFT
 ---

@@ -99,3 +99,30 @@ standard-cell area without the SRAMs.
      - signoff drc and routing clean; 11 antenna nets
      - 749,210 (signoff's cell area)
      - eco_1.rst
+   * - cts-3 (tree trials on place-5)
+     - clock tree, some global-routed alone
+     - not read
+     - not read
+     - not read
+     - see cts_3.rst
+     - not run
+     - 671,967 before the tree
+     - cts_3.rst
+   * - route-2 (balanced tree, repair after the tree)
+     - GDS, flow's report only
+     - -0.37 (flow's report, both corners)
+     - -0.86
+     - 54 endpoints (flow's report)
+     - 0
+     - 0 after detailed route, 0 antenna nets
+     - not read
+     - route_2.rst
+   * - eco-2 (new post-route stage on route-2)
+     - GDS, signoff without drc, lvs, power and ir
+     - -2.866 (signoff, func, ss)
+     - 26 endpoints
+     - -0.968 (signoff, shift, ss), 352 endpoints
+     - not read
+     - 77 antenna nets; drc not run
+     - not read
+     - eco_2.rst
