@@ -13,14 +13,18 @@ scripts.
 
 ![Routed layout after the repair ECO, run eco-1](runs/layout_routed.png)
 
-The design is not signed off. It has been taken through every stage to GDS
-(route-1), repaired on its routed database (eco-1), and run through the
-whole of `signoff` in both modes. The last full run, on eco-1, passed 25
+The design is not signed off. Revision A has been taken through every stage
+to GDS (route-1), repaired on its routed database (eco-1), and run through
+the whole of `signoff` in both modes. The last full run, on eco-1, passed 25
 checks and failed `antenna`, `slack` (hold only), `clocks` and `electrical`;
 those misses stand in `signoff/pending` with their figures and causes, so a
-run now ends SIGNOFF OPEN, not PASS. The table shows where each
-target stands; the runs named there used the RTL of commit 80222d3 and are
-described in `runs/`.
+run now ends SIGNOFF OPEN, not PASS. A balanced clock tree with a new
+post-route stage (route-2, eco-2) signed off worse and is kept on the branch
+`closure-2`, not in the flow. Revision B, the frame-strobe delay shadow, is
+built as a scripted ECO on eco-1's routed database (`make eco-revb`: 31
+cells added, none moved); its full sign-off has not been run, and release
+1.0 has not been made. The table shows where each target stands; the runs
+named there used the RTL of commit 80222d3 and are described in `runs/`.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -42,6 +46,9 @@ case or a failing test.
 | Power | | 211 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | eco-1 |
 | Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | eco-1 |
 | Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | eco-1 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 31 added, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034 | ECO on eco-1 |
+| Revision B timing | as revision A | setup +0.321 ns; hold and slew misses as eco-1, one new slew miss (`din0[21]` of bank 5, 0.530 ns) | ECO on eco-1, timing groups only |
+| Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
 ## Using it
 
@@ -59,6 +66,10 @@ SRAM macros.
 | `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
 | `make signoff` | builds through the ECO, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
 | `make images` | a layout picture of the latest database |
+| `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
+| `make bench-revb`, `xcheck-revb` | revision B's bench runs (in CI) and its 20,000-cycle start-up with no strobe |
+| `make eco-revb` | revision B's ECO on revision A's final database, in the flow variant `revb_eco`; `signoff/ddc_rx_revb.toml` judges it after `make revb-design` |
+| `make handoff REVISION=a` or `b` | the hand-off views (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC per mode) with their checks and `MANIFEST.tsv` |
 
 `build/` is the work area; nothing in it is committed.
 
@@ -68,6 +79,9 @@ SRAM macros.
   floorplan and power grid.
 - `doc/interface.rst`: ports, registers, resets and handshakes.
 - `doc/design_review.rst`: the review cases and what covers each.
+- `doc/integration.rst`: pins, keep-out, clocks, resets, scan, supplies,
+  power and IR, and the hand-off views, for chip integration.
+- `doc/revision_b.rst`: the revision B ECO note.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Verification
@@ -99,6 +113,14 @@ Weaknesses found so far and not yet answered by a test:
 - The four-state start-up check cannot see a missing reset on a flop whose
   input is known while the core is in reset, since the clock runs during
   reset (shown with `tx_valid`, `runs/route_1.rst`).
+- Revision B: the read address is unknown for five cycles after the core
+  reset is released, with the read port deselected, as in revision A; no
+  case covers a register-port reset leaving the active delay alone, or a
+  write in the window where either setting may be taken. The bench's write
+  probe uses the internal name `u_reg_file.delay`. `equiv` and `rtl` on
+  revision B compare with `scan_en` at 0. `xcheck-revb` takes about 15
+  minutes and is not in CI.
+- The hand-off Liberty views carry `VDD` and `VSS` as plain input pins.
 
 Sign-off runs every check on the ECO's final layout (`make signoff`); CI runs
 the function group and the flow through placement (`make ci`). Timing, power
@@ -112,6 +134,9 @@ The project's own checks (`make signoff-own`): a scan shift through every
 chain of the final netlist (`tests/scan`), a four-state start-up of the final
 netlist in Icarus (`tests/xcheck`), the floorplan rules on the final layout
 (`scripts/check_floorplan.tcl`) and clock-pin slew at every corner and mode
-from signoff's extracted parasitics (`scripts/clock_report.tcl`). Each has
-been seen to fail on a bad input; for the clock report that was a trial tree
-with one register clock pin at 0.261 ns at tt (`runs/cts_2.rst`).
+from signoff's extracted parasitics (`scripts/clock_report.tcl`), and the
+settling of `scan_en` and `test_mode` at every pin they reach, at ss, within
+one 50 ns shift cycle (`scripts/test_enable_report.tcl`). Each has been seen
+to fail on a bad input; for the clock report that was a trial tree with one
+register clock pin at 0.261 ns at tt (`runs/cts_2.rst`), and the settling
+report failed with a 15 ns cycle on eco-1.
