@@ -22,8 +22,9 @@ run now ends SIGNOFF OPEN, not PASS. A balanced clock tree with a new
 post-route stage (route-2, eco-2) signed off worse and is kept on the branch
 `closure-2`, not in the flow. Revision B, the frame-strobe delay shadow, is
 built as a scripted ECO on eco-1's routed database (`make eco-revb`: 31
-cells added, none moved); its full sign-off has not been run, and release
-1.0 has not been made. The table shows where each target stands; the runs
+cells added, none moved); its full sign-off has not been run. The hand-off
+views of both revisions are built and checked (`runs/handoff_1.rst`), and
+release 1.0 has not been made. The table shows where each target stands; the runs
 named there used the RTL of commit 80222d3 and are described in `runs/`.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
