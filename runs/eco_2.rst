@@ -101,6 +101,23 @@ Diagnosis
   comes from route-2's tree and how much from the split buffers is not
   known.
 
+Further findings from trials of the same stage on route-1 (variant
+``eco2dev``, not carried to sign-off):
+
+- The reroute set is large because of DRT-1231: in its first three passes
+  the router stopped on untouched nets whose pin lies across one of its tile
+  edges from its access points (first ``net30734``, ``emit[5]/RESET_B``). The
+  stage therefore also reroutes those nets, about 10,200 of them.
+- ``repair_antennas`` without ``-allow_congestion`` turns the global
+  router's congestion allowance off, which is the likely source of DRT-0352.
+  Adding the flag was not tried end to end.
+- About 570 of the slew pins left at ss sit on gates fed only by tie cells
+  (for example ``u_powers/u_m1/_1077_`` at 2.31 ns). ``repair_design`` skips
+  constant drivers; the cause lies in synthesis.
+- DRT-1010 in eco-1's first try came from extraction in the routing
+  session, which rewrote 1,022 nets' wires with a turn into an extended
+  point; extraction now runs in a session of its own.
+
 What follows
 ------------
 
