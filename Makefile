@@ -57,6 +57,54 @@ eco: final
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=5_5_names
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# POST-ROUTE REPAIR ROUNDS
+# Two rounds on the ECO's final layout, in the variant round. Each extracts
+# its start at every corner (flow/eco_extract.tcl), repairs on those
+# parasitics with unchanged cells locked and routes globally only the nets
+# whose pins changed or moved (flow/eco_round.tcl), then routes them in
+# detail with antenna rounds (flow/eco_route.tcl), over as many sessions as
+# the router needs. The first round also makes the edits that eco-1's
+# sign-off called for; the second repairs on the first one's extracted
+# wires. The stock fill, final report and GDS steps follow.
+ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/round
+ROUND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=round K=$(K) NUM_CORES=$(NUM_CORES)
+
+# $(call eco_routes,MAKE,RESULTS,NAME,LOG_STEM): detailed route sessions.
+define eco_routes
+	for session in 1 2 3 4 5 6; do \
+	  rm -f $(2)/$(3)_retry; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_$$session \
+	    ECO_NAME=$(3) && break; \
+	  test -f $(2)/$(3)_retry -a $$session -lt 6 || exit 1; \
+	done
+endef
+
+# $(call repair_round,NAME,EDITS): one round on NAME_start.odb.
+define repair_round
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_$(1)_extract \
+	  ECO_NAME=$(1) ECO_START=$(1)_start
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_$(1)_repair \
+	  ECO_NAME=$(1) ECO_START=$(1)_start ECO_EDITS=$(2)
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),$(1),5_6_$(1)_route)
+endef
+
+.PHONY: round round-steps
+round: eco
+	rm -rf $(ROUND_RESULTS)
+	mkdir -p $(ROUND_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/round1_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ROUND_RESULTS)/round1_start.sdc
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
+	$(MAKE) round-steps
+
+round-steps:
+	$(call repair_round,round1,1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/round2_start.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/round2_start.sdc
+	$(call repair_round,round2,0)
+	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Synthesis, floorplan and global placement with its checks.
 ci-place: $(SRAM_VIEWS)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -338,7 +386,7 @@ xcheck-revb:
 # (REVB_START, the ECO's by default) in the variant revb_eco. The start is
 # extracted at each corner first. The detailed route may take several
 # sessions, each of which routes the nets that the one before found in its
-# way (flow/eco_revb_route.tcl). The stock fill, final report and GDS steps
+# way (flow/eco_route.tcl). The stock fill, final report and GDS steps
 # follow. The variant keeps revision B's synthesized netlist
 # beside the layout, which sign-off compares against.
 REVB_START ?= $(ECO_RESULTS)/6_final
@@ -356,11 +404,13 @@ eco-revb:
 	cp $(REVB_START).odb $(REVB_ECO_RESULTS)/6_final_reva.odb
 	cp $(REVB_START).sdc $(REVB_ECO_RESULTS)/6_final_reva.sdc
 	cp $(REVB_NETLIST) $(REVB_NETLIST:.v=.sdc) $(REVB_ECO_RESULTS)/
-	$(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_extract.tcl RUN_LOG_NAME_STEM=5_4_revb_extract
+	$(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_revb_extract \
+	  ECO_NAME=revb ECO_START=6_final_reva
 	$(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=5_4_revb_eco
 	for session in 1 2 3 4 5 6; do \
 	  rm -f $(REVB_ECO_RESULTS)/revb_retry; \
-	  $(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb_route.tcl RUN_LOG_NAME_STEM=5_4_revb_route_$$session \
+	  $(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_revb_route_$$session \
+	    ECO_NAME=revb \
 	    && break; \
 	  test -f $(REVB_ECO_RESULTS)/revb_retry -a $$session -lt 6 || exit 1; \
 	done

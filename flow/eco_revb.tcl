@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_revb_corners.tcl]
+source [file join [file dirname [info script]] eco_corners.tcl]
 load_design 6_final_reva.odb 6_final_reva.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
@@ -123,7 +123,7 @@ proc revb_report { stage } {
 # PARASITICS
 # Every net that the ECO leaves alone keeps the extraction of revision A's
 # wires. A net that it changes is estimated from its Steiner tree.
-dict for {corner rules} $revb_rules {
+dict for {corner rules} $eco_rules {
   read_spef -corner $corner $::env(RESULTS_DIR)/revb_start_$corner.spef
 }
 est::set_parasitics_src placement

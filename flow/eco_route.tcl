@@ -1,70 +1,48 @@
+# DETAILED ROUTE OF A POST-ROUTE ECO
+# Routes the nets that the ECO named ECO_NAME changed (its repair session
+# wrote 5_1_ECO_NAME_grt.odb and the lists ECO_NAME_nets.txt and
+# ECO_NAME_cells.txt), repairs antennas in rounds, and writes 5_2_route.odb.
+set ::eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_revb_grt.odb 5_1_revb_grt.sdc
+load_design 5_1_${::eco}_grt.odb 5_1_${::eco}_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set start [clock seconds]
 
-proc revb_step { name } {
-  puts "revb: $name at [expr { [clock seconds] - $::start }] s"
-}
-
-proc revb_read_list { name } {
-  set path $::env(RESULTS_DIR)/$name
-  if { ![file exists $path] } {
-    return {}
-  }
-  set file [open $path]
-  set items [split [string trim [read $file]] "\n"]
-  close $file
-  return $items
-}
-
-proc revb_wire { net } {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return {}
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes {}
-  while { [set opcode [$decoder next]] != 12 } {
-    lappend shapes $opcode [$decoder getPoint]
-  }
-  return $shapes
-}
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 # ECO NETS AND CELLS
 # The nets that the edit routes again, the cells that it added or changed,
 # and the nets that earlier route sessions gave up to violations.
 set routed [dict create]
-foreach name [revb_read_list revb_nets.txt] {
+foreach name [eco_read_list ${::eco}_nets.txt] {
   dict set routed $name 1
 }
 set changed_cells [dict create]
-foreach name [revb_read_list revb_cells.txt] {
+foreach name [eco_read_list ${::eco}_cells.txt] {
   dict set changed_cells $name 1
 }
-set taken_up [revb_read_list revb_taken_up.txt]
+set taken_up [eco_read_list ${::eco}_taken_up.txt]
 foreach name $taken_up {
   set net [$block findNet $name]
   if { [llength [$net getGuides]] == 0 } {
-    error "revb: $name has no route guides"
+    error "$::eco: $name has no route guides"
   }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
   dict set routed $name 1
 }
-puts "revb: [dict size $routed] nets to route, [llength $taken_up] of them given up by earlier sessions"
+puts "$::eco: [dict size $routed] nets to route, [llength $taken_up] of them given up by earlier sessions"
 
 set clock_nets [sta::find_all_clk_nets]
 set clock_wires [dict create]
 foreach net $clock_nets {
-  dict set clock_wires [$net getName] [revb_wire $net]
+  dict set clock_wires [$net getName] [eco_wire $net]
 }
 
 # Violations as {type layer sources} from the router's report.
-proc revb_violations { drc } {
+proc eco_violations { drc } {
   set violations {}
   if { ![file exists $drc] } {
     return $violations
@@ -94,11 +72,11 @@ proc revb_violations { drc } {
 # that it was not given (145 violations from the fourth iteration on, too
 # many for its final repair passes, which start at 100). The signal nets that
 # such violations name are therefore handed to a new session, which
-# make eco-revb starts. Clock nets are never taken up this way.
-proc revb_route { round } {
-  revb_step "detailed route $round"
+# the make target starts. Clock nets are never taken up this way.
+proc eco_route { round } {
+  eco_step "detailed route $round"
   set block [ord::get_db_block]
-  set drc $::env(REPORTS_DIR)/eco_revb_route_drc_$round.rpt
+  set drc $::env(REPORTS_DIR)/eco_${::eco}_route_drc_$round.rpt
   for { set attempt 1 } { 1 } { incr attempt } {
     file delete -force $drc
     utl::teeStringBegin
@@ -112,17 +90,17 @@ proc revb_route { round } {
     }
     set net [[$block findITerm $pin] getNet]
     if { [llength [$net getGuides]] == 0 } {
-      error "revb: [$net getName] of $pin has no route guides"
+      error "$::eco: [$net getName] of $pin has no route guides"
     }
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
     dict set ::routed [$net getName] 1
     lappend ::access_nets [$net getName]
-    puts "revb: [$net getName] of $pin loses its wires"
+    puts "$::eco: [$net getName] of $pin loses its wires"
   }
 
-  set violations [revb_violations $drc]
+  set violations [eco_violations $drc]
   set eco_violations 0
   set neighbours {}
   foreach violation $violations {
@@ -148,35 +126,35 @@ proc revb_route { round } {
       }
     }
   }
-  puts "revb: detailed route $round left [llength $violations] violations,\
+  puts "$::eco: detailed route $round left [llength $violations] violations,\
     $eco_violations of them on the ECO's nets and cells"
   list [llength $violations] $eco_violations $neighbours
 }
 
 # The nets beside violations, and those that lost their wires for pin
 # access, are routed from the start in the next session.
-proc revb_give_up { neighbours } {
-  set file [open $::env(RESULTS_DIR)/revb_taken_up.txt a]
+proc eco_give_up { neighbours } {
+  set file [open $::env(RESULTS_DIR)/${::eco}_taken_up.txt a]
   foreach name [concat $neighbours $::access_nets] {
     puts $file $name
   }
   close $file
-  close [open $::env(RESULTS_DIR)/revb_retry w]
-  puts "revb: [llength $neighbours] nets beside violations go to the next session: $neighbours"
+  close [open $::env(RESULTS_DIR)/${::eco}_retry w]
+  puts "$::eco: [llength $neighbours] nets beside violations go to the next session: $neighbours"
   exit 1
 }
 
 set access_nets {}
-lassign [revb_route 0] markers eco_markers neighbours
+lassign [eco_route 0] markers eco_markers neighbours
 if { $eco_markers > 0 && [llength $neighbours] > 0 } {
-  revb_give_up $neighbours
+  eco_give_up $neighbours
 }
 
 # ANTENNAS
 set diodes 0
 set round 0
 set antennas [check_antennas]
-puts "revb: antenna round $round, $antennas nets"
+puts "$::eco: antenna round $round, $antennas nets"
 while { $antennas > 0 && $round < 5 } {
   incr round
   set before [dict create]
@@ -195,35 +173,35 @@ while { $antennas > 0 && $round < 5 } {
       }
     }
   }
-  lassign [revb_route $round] markers eco_markers neighbours
+  lassign [eco_route $round] markers eco_markers neighbours
   if { $eco_markers > 0 && [llength $neighbours] > 0 } {
-    revb_give_up $neighbours
+    eco_give_up $neighbours
   }
   set antennas [check_antennas]
-  puts "revb: antenna round $round, $antennas nets"
+  puts "$::eco: antenna round $round, $antennas nets"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_revb_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${::eco}_antennas.log
 if { $eco_markers > 0 } {
-  error "revb: $eco_markers routing violations on the ECO's nets and cells"
+  error "$::eco: $eco_markers routing violations on the ECO's nets and cells"
 }
 
 # CLOCK WIRES
 set changed_clocks {}
 dict for {name wire} $clock_wires {
   set net [$block findNet $name]
-  if { $net eq "NULL" || [revb_wire $net] ne $wire } {
+  if { $net eq "NULL" || [eco_wire $net] ne $wire } {
     lappend changed_clocks $name
   }
 }
-puts "revb: [llength $changed_clocks] of [dict size $clock_wires] clock nets have new wires"
-set report [open $::env(REPORTS_DIR)/eco_revb_changes.rpt a]
+puts "$::eco: [llength $changed_clocks] of [dict size $clock_wires] clock nets have new wires"
+set report [open $::env(REPORTS_DIR)/eco_${::eco}_changes.rpt a]
 puts $report "routing violations left $markers, on the ECO's nets and cells $eco_markers"
 puts $report "antenna rounds $round, diodes added $diodes, nets left $antennas"
 puts $report "nets routed for their neighbours [llength $taken_up]: $taken_up"
 puts $report "nets routed for pin access [llength $access_nets]: $access_nets"
 puts $report "clock nets with new wires [llength $changed_clocks]: $changed_clocks"
 close $report
-revb_step "done"
+eco_step "done"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

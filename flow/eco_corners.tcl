@@ -11,11 +11,11 @@ set ::env(TYPICAL_LIB_FILES) [list \
 # minimum at the fast one, as sign-off extracts. The flow's own rule file has
 # a single nominal model.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set revb_rules [dict create \
+set eco_rules [dict create \
   slow $rules_dir/rules.openrcx.sky130A.max.calibre \
   typical $rules_dir/rules.openrcx.sky130A.nom.calibre \
   fast $rules_dir/rules.openrcx.sky130A.min.calibre]
 
 # Cut resistances in ohms from the kit's magic technology file. setRC.tcl
 # gives via3 a tenth of its value, and extraction reads the database's.
-set revb_cut_resistance [dict create mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38]
+set eco_cut_resistance [dict create mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38]

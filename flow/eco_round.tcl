@@ -1,0 +1,403 @@
+# POST-ROUTE REPAIR ROUND
+# One round of repair on a routed database (ECO_START, a stem in the
+# results folder) with the parasitics that flow/eco_extract.tcl extracted
+# from it at each sign-off corner. With ECO_EDITS = 1 the round first makes
+# the edits that eco-1's sign-off run called for (long wires, SRAM read
+# data, clock net slew); every round then moves port registers whose clock
+# is off the mean to another clock leaf (flow/eco_scan_ends.tcl), repairs slew,
+# capacitance, setup and hold with the clock tree held, legalizes with every
+# unchanged cell locked, removes the wires of the nets whose pins changed or
+# moved, and routes them globally. flow/eco_route.tcl routes them in detail.
+set ::eco $::env(ECO_NAME)
+set edits [expr { [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) == 1 }]
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_corners.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set start [clock seconds]
+remove_fillers
+
+# PARASITICS
+# Every net that the round leaves alone keeps the extraction of its routed
+# wires; a net that it changes is estimated from its Steiner tree.
+dict for {corner rules} $eco_rules {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${::eco}_start_$corner.spef
+}
+est::set_parasitics_src placement
+eco_report before
+
+# SNAPSHOT
+set cells_before [eco_cells $block]
+set pins_before [eco_net_pins $block]
+set clock_nets [sta::find_all_clk_nets]
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+set long_nets 0
+set long_diodes 0
+set long_resized 0
+set long_buffers 0
+set read_buffers 0
+if { $edits } {
+  # LONG WIRES
+  # eco-1 carried 7,708 antenna diodes, 6,685 of them on 403 signal nets
+  # with five or more each (up to 78): long wires, most between repair
+  # buffers, that end on one or two small gates. The antenna side-area
+  # limit grows with diode area by about 400 per um2 beyond 2,609, so a
+  # wire of a millimetre into a buf_4 input (0.2475 um2 of gate) needs some
+  # twenty diodes, and each later antenna round added more. The diodes and
+  # their branches made these nets the slowest of the design (0.4 pF and
+  # 1.2 ns of slew on net38349). Their diodes go; each load that is a
+  # buffer becomes a buf_16 (1.485 um2 of gate, so one diode then serves
+  # up to about 2.4 mm of met4), and any other load gets a buf_8 beside it.
+  # The antenna rounds after the route add the diodes still needed.
+  eco_step "long wires"
+  set diode_nets [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" } {
+      set net [[$inst findITerm DIODE] getNet]
+      if { $net ne "NULL" } {
+        dict lappend diode_nets [$net getName] $inst
+      }
+    }
+  }
+  dict for {name diodes} $diode_nets {
+    set net [$block findNet $name]
+    if { [llength $diodes] < 5 || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    incr long_nets
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+      incr long_diodes
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master] } {
+        if { $master ne "sky130_fd_sc_hd__buf_16" } {
+          replace_cell [$inst getName] sky130_fd_sc_hd__buf_16
+          incr long_resized
+        }
+        continue
+      }
+      lassign [eco_center $inst] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+        -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name long_wire_buffer -net_name long_wire_net
+      incr long_buffers
+    }
+  }
+  puts "$::eco: $long_nets long nets lost $long_diodes diodes; $long_resized load buffers\
+    became buf_16 and $long_buffers other loads got a buf_8"
+
+  # SRAM READ DATA
+  # A read data pin whose load at the slow corner is within the capacitance
+  # margin of its Liberty limit gets a buffer just outside the macro edge
+  # that holds the pin, so the long wire hangs on the buffer. The buffer
+  # goes just past the blockages along that edge, such as the soft band
+  # that keeps logic off each macro row. eco-1 had nine dout1 pins over
+  # their 27.56 fF (39.61 fF on bank 5's bit 6).
+  set cap_margin 20
+  eco_step "read data buffers"
+  foreach pin [get_pins u_bank*/u_macro/dout1*] {
+    set pin_name [get_full_name $pin]
+    set net [get_nets -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    sta::redirect_string_begin
+    report_check_types -scenes slow -max_capacitance -digits 5 -net [get_full_name $net]
+    set text [sta::redirect_string_end]
+    set pattern "[string map {[ \\[ ] \\]} $pin_name]\\s+(\\S+)\\s+(\\S+)"
+    if { ![regexp $pattern $text -> limit load] } {
+      error "$::eco: no capacitance check found for $pin_name"
+    }
+    if { $load <= $limit * (1 - $cap_margin / 100.0) } {
+      continue
+    }
+
+    set iterm [$block findITerm $pin_name]
+    set macro [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set offset [expr { 2 * $dbu }]
+    set gaps [dict create \
+      left [expr { $x - [$macro xMin] }] right [expr { [$macro xMax] - $x }] \
+      bottom [expr { $y - [$macro yMin] }] top [expr { [$macro yMax] - $y }]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    set outer $macro
+    set inside 1
+    while { $inside } {
+      switch $edge {
+        left { set x [expr { [$outer xMin] - $offset }] }
+        right { set x [expr { [$outer xMax] + $offset }] }
+        bottom { set y [expr { [$outer yMin] - $offset }] }
+        top { set y [expr { [$outer yMax] + $offset }] }
+      }
+      set inside 0
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if { [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] } {
+          set outer $box
+          set inside 1
+        }
+      }
+    }
+    set core [$block getCoreArea]
+    if { $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] } {
+      error "$::eco: no room in the core beside $pin_name"
+    }
+    regexp {u_bank([0-9]+)/u_macro/dout1\[([0-9]+)\]} $pin_name -> bank bit
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_full_name $net] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name bank${bank}_dout1_${bit}_buffer -net_name bank${bank}_dout1_$bit
+    puts "$::eco: $pin_name [format %.1f [expr { $load * 1e3 }]] fF of\
+      [format %.1f [expr { $limit * 1e3 }]], buffered on its $edge edge"
+    incr read_buffers
+  }
+  puts "$::eco: $read_buffers SRAM read data pins buffered"
+
+  # CLOCK NET SLEW
+  eco_step "clock nets"
+  source [file join [file dirname [info script]] eco_clock_nets.tcl]
+}
+
+# SCAN CHAIN ENDS AND PORT REGISTERS
+# Every round, since the clock nets split in the first one move arrivals.
+eco_step "scan chain ends and port registers"
+source [file join [file dirname [info script]] eco_scan_ends.tcl]
+
+# CLOCK TREE
+# Clock nets and the tree's buffers and inverters are held during repair.
+# Registers and clock gates cannot be held, because repair_design stops
+# (RSZ-3006) on a net with a held load, so every size of their masters is
+# set dont_use instead: a resized register would move its clock pin. The
+# holds come off before the database is written, since a held clock net
+# stops a later antenna repair (ODB-0373).
+set clock_nets [sta::find_all_clk_nets]
+set held_cells {}
+set sink_masters [dict create]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    set inst [$driver getInst]
+    set tree_cell 1
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]) } {
+        set tree_cell 0
+      }
+    }
+    if { $tree_cell && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [$master isSequential] } {
+      dict set sink_masters [regsub {_[0-9]+$} [$master getName] {_*}] 1
+    }
+  }
+}
+set_dont_use [dict keys $sink_masters]
+puts "$::eco: [llength $clock_nets] clock nets and [llength $held_cells] tree cells held,\
+  [dict size $sink_masters] register and clock gate families dont_use"
+
+# REPAIR
+eco_step "repair_design"
+repair_design -slew_margin 20 -cap_margin 20
+
+# CONSTANT NETS
+# repair_design passes over a net whose driver the timer holds constant,
+# such as the gates fed only by tie cells in u_powers, but sign-off judges
+# their slew all the same. A net still over a slew or capacitance limit at
+# any corner, clock nets aside, gets the largest size of its driver, or a
+# strong buffer at the driver once the driver has no larger size. Three
+# rounds reach the gates behind the first ones.
+proc eco_over_limits { block } {
+  set nets [dict create]
+  foreach corner {slow typical fast} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      if { ![regexp {^(\S+)\s.*VIOLATED} $line -> pin_name] } {
+        continue
+      }
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if { ![$net isDoNotTouch] && $driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] } {
+        dict set nets [$net getName] $driver
+      }
+    }
+  }
+  return $nets
+}
+
+set dont_use_patterns [concat $::env(DONT_USE_CELLS) [dict keys $sink_masters]]
+set drive_upsized 0
+set drive_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set over [eco_over_limits $block]
+  if { [dict size $over] == 0 } {
+    break
+  }
+  dict for {name driver} $over {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set largest $master
+    if { [regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+      foreach cell [get_lib_cells -quiet */${family}_*] {
+        set candidate [get_name $cell]
+        set held 0
+        foreach pattern $dont_use_patterns {
+          if { [string match $pattern $candidate] } {
+            set held 1
+          }
+        }
+        if { !$held && [regexp {_([0-9]+)$} $candidate -> other] && $other > [regsub {^.*_} $largest {}] } {
+          set largest $candidate
+        }
+      }
+    }
+    if { $largest ne $master && [replace_cell [$inst getName] $largest] } {
+      incr drive_upsized
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name -location [list $x $y] \
+      -buffer_name drive_buffer -net_name drive_net
+    incr drive_buffers
+  }
+  puts "$::eco: round $round, [dict size $over] nets over their limits"
+}
+puts "$::eco: $drive_upsized drivers upsized and $drive_buffers buffered for their limits"
+
+eco_step "setup repair"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+eco_step "hold repair"
+repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
+eco_report repaired
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+
+# LEGALIZATION
+eco_step "legalization"
+eco_legalize $block $cells_before
+global_connect
+
+# CHANGES
+set cells_after [eco_cells $block]
+set added 0
+set resized 0
+set moved 0
+set changed_cells [dict create]
+dict for {name state} $cells_after {
+  if { ![dict exists $cells_before $name] } {
+    incr added
+    dict set changed_cells $name 1
+    continue
+  }
+  set old [dict get $cells_before $name]
+  if { [lindex $old 0] ne [lindex $state 0] } {
+    incr resized
+    dict set changed_cells $name 1
+  }
+  if { [lrange $old 1 end] ne [lrange $state 1 end] } {
+    incr moved
+    dict set changed_cells $name 1
+  }
+}
+set removed [expr { [dict size $cells_before] + $added - [dict size $cells_after] }]
+
+# A net is routed again when its pins or a cell on it changed.
+set pins_after [eco_net_pins $block]
+set reroute {}
+dict for {name pins} $pins_after {
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins }]
+  foreach pin $pins {
+    if { [dict exists $changed_cells [file dirname $pin]] } {
+      set changed 1
+    }
+  }
+  if { $changed } {
+    lappend reroute [$block findNet $name]
+  }
+}
+set clock_rerouted 0
+foreach net $reroute {
+  if { [$net getSigType] eq "CLOCK" } {
+    incr clock_rerouted
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/eco_${::eco}_changes.rpt w]
+foreach line [list "cells added $added" "resized $resized" "moved $moved" "removed $removed" \
+    "nets rerouted [llength $reroute], clock nets among them $clock_rerouted" \
+    "long nets $long_nets, diodes removed $long_diodes, load buffers resized $long_resized,\
+      load buffers added $long_buffers" \
+    "read data buffers $read_buffers" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] {
+  puts "$::eco: $line"
+  puts $report $line
+}
+foreach name [lsort [dict keys $changed_cells]] {
+  set state [dict get $cells_after $name]
+  if { [dict exists $cells_before $name] } {
+    set old [dict get $cells_before $name]
+    puts $report "changed $name [lindex $old 0] -> [lindex $state 0] at [lrange $state 1 2]"
+  } else {
+    puts $report "added $name [lindex $state 0] at [lrange $state 1 2]"
+  }
+}
+foreach net $reroute {
+  puts $report "rerouted [$net getName]"
+}
+close $report
+
+# GLOBAL ROUTE
+eco_step "incremental global route"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_${::eco}_congestion.rpt
+foreach net $reroute {
+  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+    error "$::eco: net [$net getName] has no route guides"
+  }
+}
+
+# HAND-OVER
+set names {}
+foreach net $reroute {
+  lappend names [$net getName]
+}
+eco_write_list ${::eco}_nets.txt $names
+eco_write_list ${::eco}_cells.txt [dict keys $changed_cells]
+eco_step "done"
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_${::eco}_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_${::eco}_grt.sdc
