@@ -64,11 +64,15 @@ eco: final
 # whose pins changed or moved (flow/eco_round.tcl), then routes them in
 # detail with antenna rounds (flow/eco_route.tcl), over as many sessions as
 # the router needs. The first round also makes the edits that eco-1's
-# sign-off called for; the second repairs on the first one's extracted
-# wires. The stock fill, final report and GDS steps follow.
+# sign-off called for and, having changed cells all over the die, routes
+# every signal net again; the second repairs on the first one's extracted
+# wires and routes only what it changed. The stock fill, final report and GDS steps follow.
 ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/round
+# The rounds run on 12 threads, a count of their own, pinned so that they
+# repeat exactly.
+ROUND_CORES := 12
 ROUND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=round K=$(K) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=round K=$(K) NUM_CORES=$(ROUND_CORES)
 
 # $(call eco_routes,MAKE,RESULTS,NAME,LOG_STEM): detailed route sessions.
 define eco_routes
@@ -80,12 +84,12 @@ define eco_routes
 	done
 endef
 
-# $(call repair_round,NAME,EDITS): one round on NAME_start.odb.
+# $(call repair_round,NAME,EDITS,FULL): one round on NAME_start.odb.
 define repair_round
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_$(1)_extract \
 	  ECO_NAME=$(1) ECO_START=$(1)_start
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_$(1)_repair \
-	  ECO_NAME=$(1) ECO_START=$(1)_start ECO_EDITS=$(2)
+	  ECO_NAME=$(1) ECO_START=$(1)_start ECO_EDITS=$(2) ECO_FULL=$(3)
 	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),$(1),5_6_$(1)_route)
 endef
 
@@ -99,10 +103,10 @@ round: eco
 	$(MAKE) round-steps
 
 round-steps:
-	$(call repair_round,round1,1)
+	$(call repair_round,round1,1,1)
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/round2_start.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/round2_start.sdc
-	$(call repair_round,round2,0)
+	$(call repair_round,round2,0,0)
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.
@@ -110,12 +114,12 @@ ci-place: $(SRAM_VIEWS)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 # LAYOUT IMAGE
-# The latest database of the variant, or the ECO's final one, drawn by
+# The latest database of the variant, or the ECO's or the rounds' final one, drawn by
 # OpenROAD without a display.
 STAGES := 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final
 images:
 	QT_QPA_PLATFORM=offscreen IMAGE=$(WORK_HOME)/ddc_rx_$(VARIANT).png \
-	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb) $(ECO_RESULTS)/6_final.odb)) \
+	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb) $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/6_final.odb)) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/image.tcl
 
 # MODEL AND CASES
@@ -159,18 +163,19 @@ ci-scan:
 ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
 
 # SIGN-OFF
-# The whole of signoff on the ECO's final layout, then the project's own checks:
+# The whole of signoff on the final layout of the repair rounds, then the
+# project's own checks:
 # a scan shift through every chain of the final netlist, four-state start-up
 # of the final netlist, the floorplan rules on the final layout, and
 # clock-pin slew at every corner and mode from signoff's extracted
 # parasitics (the SDC's 0.5 ns at ss and ff, signoff's 150 ps at tt).
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_ODB := $(ROUND_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/ddc_rx
 OWN := build/tests/final
 CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
 
 signoff:
-	$(MAKE) eco
+	$(MAKE) round
 	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-own; own=$$?; test $$run -eq 0 -a $$own -eq 0
 
 signoff-run:
@@ -246,7 +251,7 @@ revb-equiv: revb-rtl
 # written in a session of its own, since a model written with several corners
 # loaded takes the slow corner's clock-to-output into the fast view.
 REVISION ?= a
-HANDOFF_VARIANT_a := eco
+HANDOFF_VARIANT_a := round
 HANDOFF_VARIANT_b := revb_eco
 HANDOFF_VARIANT ?= $(HANDOFF_VARIANT_$(REVISION))
 HANDOFF_RESULTS = $(WORK_HOME)/results/sky130hd/ddc_rx/$(HANDOFF_VARIANT)
@@ -383,13 +388,13 @@ xcheck-revb:
 
 # REVISION B ECO
 # Revision B's delay shadow is edited into revision A's final routed database
-# (REVB_START, the ECO's by default) in the variant revb_eco. The start is
+# (REVB_START, the repair rounds' by default) in the variant revb_eco. The start is
 # extracted at each corner first. The detailed route may take several
 # sessions, each of which routes the nets that the one before found in its
 # way (flow/eco_route.tcl). The stock fill, final report and GDS steps
 # follow. The variant keeps revision B's synthesized netlist
 # beside the layout, which sign-off compares against.
-REVB_START ?= $(ECO_RESULTS)/6_final
+REVB_START ?= $(ROUND_RESULTS)/6_final
 REVB_ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/revb_eco
 REVB_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=revb_eco K=$(K) NUM_CORES=$(NUM_CORES)

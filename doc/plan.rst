@@ -476,6 +476,38 @@ ss). A balanced tree and a post-route stage that repairs on extracted
 parasitics were tried in cts-3, route-2 and eco-2 and are not in the flow,
 since eco-2 signed off worse than eco-1 (run records).
 
+Post-route repair rounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the ECO (eco-1), two repair rounds run on the routed layout
+(``make round``, variant ``round``). Each round reads the layout's own
+extraction at ss, tt and ff, so unchanged nets are timed on their real wires
+and only changed nets on Steiner estimates.
+
+- Round 1 removes the antenna diodes from nets with five or more (403 nets
+  in eco-1, up to 78 diodes each). These nets are long wires into small
+  gates, and their diodes made them the slowest nets of the design. Each
+  buffer load on such a net becomes a buf_16, whose gate area covers about
+  2.4 mm of met4 with one diode. Any other load gets a buf_8 beside it.
+- Round 1 also buffers SRAM ``dout1`` pins within 20% of their 27.56 fF
+  limit just outside the macro edge.
+- Each round splits clock nets over 0.45 ns of slew. The far part of the
+  net gets a clkbuf_16 at its centre, or half way to it when it lies more
+  than 700 um from the driver.
+- Each round moves a port register whose clock arrives more than 0.3 ns
+  (0.35 ns for other port registers) from the mean over all ``clk``
+  registers. It goes to the clock leaf of a flop within 1 mm whose clock
+  arrives within 0.3 ns of the mean and comes from the same gate or the
+  ungated root. Failing that, a chain end changes places with an on-time
+  flop of its chain within 300 um of the port's buffer.
+- Each round then repairs with the tree held: slew and capacitance with
+  20% margins, drivers that the timer holds constant upsized, setup with a
+  0.05 ns margin and hold with 0.1 ns.
+- Each round legalizes with every unchanged cell locked. Round 1 routes
+  every signal net again. Round 2 routes only the nets whose pins changed or
+  moved (``flow/eco_route.tcl``), over as many sessions as the router
+  needs, with antenna repair in rounds after each detailed route.
+
 DFT
 ---
 

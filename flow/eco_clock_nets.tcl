@@ -103,7 +103,11 @@ foreach item $slow_nets {
       incr sum_x $x
       incr sum_y $y
     }
-    set index [llength $::eco_clock_buffers]
+    # The first free number, so that a later round adds to an earlier one's.
+    set index 0
+    while { [$clock_block findInst eco_clock_buffer_$index] ne "NULL" } {
+      incr index
+    }
     set buffer [odb::dbInst_create $clock_block $clock_master eco_clock_buffer_$index]
     set output [odb::dbNet_create $clock_block eco_clock_$index]
     $output setSigType CLOCK

@@ -1,6 +1,8 @@
 # Procedures shared by the post-route ECO sessions (flow/eco_round.tcl,
-# flow/eco_route.tcl). ::eco holds the ECO's name, which prefixes its
-# messages, lists and reports; ::start the session's start time.
+# flow/eco_revb.tcl, flow/eco_route.tcl). ::eco holds the ECO's name, which
+# prefixes its messages, lists and reports; ::start the session's start
+# time; ::eco_full is 1 where every net is routed again.
+set ::eco_full 0
 
 proc eco_step { name } {
   puts "$::eco: $name at [expr { [clock seconds] - $::start }] s"
@@ -133,4 +135,119 @@ proc eco_report { stage } {
     puts $report $line
   }
   close $report
+}
+
+# What changed between two snapshots of eco_cells: sets the caller's
+# added, resized, moved and removed counts and its changed_cells dict.
+proc eco_changes { cells_before cells_after } {
+  upvar added added resized resized moved moved removed removed changed_cells changed_cells
+  set added 0
+  set resized 0
+  set moved 0
+  set changed_cells [dict create]
+  dict for {name state} $cells_after {
+    if { ![dict exists $cells_before $name] } {
+      incr added
+      dict set changed_cells $name 1
+      continue
+    }
+    set old [dict get $cells_before $name]
+    if { [lindex $old 0] ne [lindex $state 0] } {
+      incr resized
+      dict set changed_cells $name 1
+    }
+    if { [lrange $old 1 end] ne [lrange $state 1 end] } {
+      incr moved
+      dict set changed_cells $name 1
+    }
+  }
+  set removed [expr { [dict size $cells_before] + $added - [dict size $cells_after] }]
+}
+
+# The nets to route again: those whose pins changed, or with a pin on a
+# changed cell.
+proc eco_reroute_set { block pins_before changed_cells } {
+  set reroute {}
+  dict for {name pins} [eco_net_pins $block] {
+    set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins }]
+    foreach pin $pins {
+      if { [dict exists $changed_cells [file dirname $pin]] } {
+        set changed 1
+      }
+    }
+    if { $changed } {
+      lappend reroute [$block findNet $name]
+    }
+  }
+  return $reroute
+}
+
+# Writes reports/eco_NAME_changes.rpt: the summary LINES, then every added
+# or changed cell and every net routed again.
+proc eco_write_changes { lines cells_before cells_after changed_cells reroute } {
+  set report [open $::env(REPORTS_DIR)/eco_${::eco}_changes.rpt w]
+  foreach line $lines {
+    puts "$::eco: $line"
+    puts $report $line
+  }
+  foreach name [lsort [dict keys $changed_cells]] {
+    set state [dict get $cells_after $name]
+    if { [dict exists $cells_before $name] } {
+      set old [dict get $cells_before $name]
+      puts $report "changed $name [lindex $old 0] -> [lindex $state 0] at [lrange $state 1 2]"
+    } else {
+      puts $report "added $name [lindex $state 0] at [lrange $state 1 2]"
+    }
+  }
+  foreach net $reroute {
+    puts $report "rerouted [$net getName]"
+  }
+  close $report
+}
+
+# Ends the incremental global route (or, with ::eco_full, routes every net
+# globally again), checks that every net to route has guides, and writes the
+# lists that flow/eco_route.tcl reads.
+proc eco_hand_over { reroute changed_cells } {
+  if { $::eco_full } {
+    eco_step "global route"
+    global_route -allow_congestion -congestion_iterations 30 \
+      -congestion_report_file $::env(REPORTS_DIR)/eco_${::eco}_congestion.rpt
+  } else {
+    eco_step "incremental global route"
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/eco_${::eco}_congestion.rpt
+  }
+  set names {}
+  foreach net $reroute {
+    if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+      error "$::eco: net [$net getName] has no route guides"
+    }
+    lappend names [$net getName]
+  }
+  eco_write_list ${::eco}_nets.txt $names
+  eco_write_list ${::eco}_cells.txt [dict keys $changed_cells]
+}
+
+# The start of an ECO's edit session: the extraction of the start at each
+# corner for every net that the ECO leaves alone (a net that it changes is
+# estimated from its Steiner tree), a report, the snapshots cells_before and
+# pins_before and the clock nets in the caller, and the incremental global
+# route opened (unless ::eco_full asks for a full route).
+proc eco_open {} {
+  upvar cells_before cells_before pins_before pins_before clock_nets clock_nets
+  dict for {corner rules} $::eco_rules {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${::eco}_start_$corner.spef
+  }
+  est::set_parasitics_src placement
+  eco_report before
+  set block [ord::get_db_block]
+  set cells_before [eco_cells $block]
+  set pins_before [eco_net_pins $block]
+  set clock_nets [sta::find_all_clk_nets]
+  uplevel #0 { source $::env(PRE_GLOBAL_ROUTE_TCL) }
+  if { !$::eco_full } {
+    global_route -start_incremental
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
 }

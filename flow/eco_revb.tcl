@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_corners.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+set ::eco revb
 load_design 6_final_reva.odb 6_final_reva.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
@@ -7,36 +9,8 @@ set block [ord::get_db_block]
 set start [clock seconds]
 remove_fillers
 
-proc revb_step { name } {
-  puts "revb: $name at [expr { [clock seconds] - $::start }] s"
-}
 
-proc revb_cells { block } {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] \
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
 
-proc revb_net_pins { block } {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
 
 proc revb_is_buffer { inst } {
   set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
@@ -52,10 +26,6 @@ proc revb_output { inst } {
   return NULL
 }
 
-proc revb_center { inst } {
-  set box [$inst getBBox]
-  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
-}
 
 proc revb_distance { a b } {
   expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
@@ -84,59 +54,9 @@ proc revb_fanout { net } {
   return $loads
 }
 
-# Slack, slew and capacitance at each corner, printed and written to
-# reports/eco_revb_STAGE.rpt.
-proc revb_report { stage } {
-  set lines [list [format "%-8s %10s %10s %10s %10s %6s %6s" \
-    corner setup_ns tns_ns hold_ns hold_tns slew cap]]
-  foreach corner {slow typical fast} {
-    sta::redirect_string_begin
-    report_check_types -scenes $corner -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set section ""
-    set count [dict create slew 0 capacitance 0]
-    foreach line [split $text "\n"] {
-      if { [regexp {^max (slew|capacitance)} $line -> section] } {
-        continue
-      }
-      if { $section ne "" && [string match "*VIOLATED*" $line] } {
-        dict incr count $section
-      }
-    }
-    lappend lines [format "%-8s %10.3f %10.3f %10.3f %10.3f %6d %6d" $corner \
-      [expr { [sta::worst_slack_scene $corner max] * 1e9 }] \
-      [expr { [sta::total_negative_slack_scene_cmd $corner max] * 1e9 }] \
-      [expr { [sta::worst_slack_scene $corner min] * 1e9 }] \
-      [expr { [sta::total_negative_slack_scene_cmd $corner min] * 1e9 }] \
-      [dict get $count slew] [dict get $count capacitance]]
-  }
-  lappend lines "endpoints failing setup [sta::endpoint_violation_count max],\
-    hold [sta::endpoint_violation_count min] (all corners)"
-  set report [open $::env(REPORTS_DIR)/eco_revb_$stage.rpt w]
-  foreach line $lines {
-    puts "revb $stage: $line"
-    puts $report $line
-  }
-  close $report
-}
 
-# PARASITICS
-# Every net that the ECO leaves alone keeps the extraction of revision A's
-# wires. A net that it changes is estimated from its Steiner tree.
-dict for {corner rules} $eco_rules {
-  read_spef -corner $corner $::env(RESULTS_DIR)/revb_start_$corner.spef
-}
-est::set_parasitics_src placement
-revb_report before
-
-# SNAPSHOT
-set cells_before [revb_cells $block]
-set pins_before [revb_net_pins $block]
-set clock_nets [sta::find_all_clk_nets]
-
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
+# PARASITICS AND SNAPSHOT
+eco_open
 
 # DELAY AND STROBE
 # Found by the RTL's register names, since gate and net names differ from one
@@ -182,7 +102,7 @@ proc revb_nearest { insts point { pin "" } } {
     if { $pin ne "" && ([$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL") } {
       continue
     }
-    set distance [revb_distance [revb_center $inst] $point]
+    set distance [revb_distance [eco_center $inst] $point]
     if { $best eq "NULL" || $distance < $best_distance } {
       set best $inst
       set best_distance $distance
@@ -199,7 +119,7 @@ proc revb_nearest { insts point { pin "" } } {
 # strobe. A bit resets as the DELAY bit that it copies, so bit 4 is set. The
 # flops take revision B's synthesized names, which lets the equivalence
 # checks pair them by name.
-revb_step "shadow register"
+eco_step "shadow register"
 set shadow_flops {}
 set moved_loads 0
 foreach bit [lsort -integer [dict keys $delay_registers]] {
@@ -217,7 +137,7 @@ foreach bit [lsort -integer [dict keys $delay_registers]] {
   set x 0
   set y 0
   foreach iterm $loads {
-    lassign [revb_center [$iterm getInst]] load_x load_y
+    lassign [eco_center [$iterm getInst]] load_x load_y
     incr x $load_x
     incr y $load_y
   }
@@ -225,7 +145,7 @@ foreach bit [lsort -integer [dict keys $delay_registers]] {
   set source [[lindex $loads 0] getNet]
   set source_distance -1
   foreach iterm $loads {
-    set distance [revb_distance [revb_center [$iterm getInst]] $place]
+    set distance [revb_distance [eco_center [$iterm getInst]] $place]
     if { $source_distance < 0 || $distance < $source_distance } {
       set source [$iterm getNet]
       set source_distance $distance
@@ -257,8 +177,8 @@ foreach bit [lsort -integer [dict keys $delay_registers]] {
   [$flop findITerm $reset_pin] connect [[$reset findITerm RESET_B] getNet]
   set strobe [lindex $strobe_loads 0]
   foreach iterm $strobe_loads {
-    if { [revb_distance [revb_center [$iterm getInst]] $place] <
-         [revb_distance [revb_center [$strobe getInst]] $place] } {
+    if { [revb_distance [eco_center [$iterm getInst]] $place] <
+         [revb_distance [eco_center [$strobe getInst]] $place] } {
       set strobe $iterm
     }
   }
@@ -280,38 +200,14 @@ foreach bit [lsort -integer [dict keys $delay_registers]] {
 global_connect
 puts "revb: $moved_loads loads of delay moved to the shadow"
 
-# PLACEMENT
-# Every cell that SNAPSHOT holds with its master is locked, so only new and
-# resized cells move. Revision A's database from eco-1 has a tie cell
-# abutting an antenna diode (u_bank5/u_macro_151), which the padding check
-# flags, so the padding applies while cells move and is taken off for the
-# check.
-proc revb_legalize { block snapshot } {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name]
-         && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  source $::env(PRE_DETAIL_PLACE_TCL)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  check_placement -verbose
-}
-revb_step "shadow placement"
-revb_legalize $block $cells_before
+eco_step "shadow placement"
+eco_legalize $block $cells_before
 
 # CLOCK AND SCAN ENABLE
 # Each flop joins the clock leaf of its nearest flop in history_read, whose
 # flops all run on the ungated clk, and takes that flop's scan enable.
 foreach flop $shadow_flops {
-  set neighbour [revb_nearest $unit_flops [revb_center $flop] CLK]
+  set neighbour [revb_nearest $unit_flops [eco_center $flop] CLK]
   set leaf [[$neighbour findITerm CLK] getNet]
   if { [lsearch -exact $clock_nets $leaf] < 0 } {
     error "revb: [$neighbour getName] is not clocked by a clock net"
@@ -382,11 +278,11 @@ puts "revb: chains before [join $chain_lengths { }]"
 set chain_flops {}
 foreach inst [$block getInsts] {
   if { [dict exists $chain_of [$inst getName]] } {
-    lappend chain_flops [list $inst [revb_center $inst]]
+    lappend chain_flops [list $inst [eco_center $inst]]
   }
 }
 foreach flop $shadow_flops {
-  set place [revb_center $flop]
+  set place [eco_center $flop]
   set candidates {}
   foreach entry $chain_flops {
     lappend candidates [list [revb_distance [lindex $entry 1] $place] [lindex $entry 0]]
@@ -422,7 +318,7 @@ puts "revb: chains after [join $chain_lengths { }]"
 # touch them. Misses elsewhere belong to revision A's database, and fixing
 # them here would add hundreds of cells to this ECO. Everything else is held
 # for the repair and released after it.
-set pins_edited [revb_net_pins $block]
+set pins_edited [eco_net_pins $block]
 set eco_nets [dict create]
 dict for {name pins} $pins_edited {
   if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
@@ -469,13 +365,13 @@ foreach net $clock_nets {
 }
 
 # REPAIR
-revb_report edited
-set cells_placed [revb_cells $block]
-revb_step "repair_design"
+eco_report edited
+set cells_placed [eco_cells $block]
+eco_step "repair_design"
 repair_design -slew_margin 20 -cap_margin 20
-revb_step "setup repair"
+eco_step "setup repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-revb_step "hold repair"
+eco_step "hold repair"
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 
 set restored 0
@@ -495,36 +391,16 @@ foreach net $held_nets {
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
-revb_report repaired
+eco_report repaired
 
 # LEGALIZATION
-revb_step "legalization"
-revb_legalize $block $cells_placed
+eco_step "legalization"
+eco_legalize $block $cells_placed
 global_connect
 
 # CHANGES
-set cells_after [revb_cells $block]
-set added 0
-set resized 0
-set moved 0
-set changed_cells [dict create]
-dict for {name state} $cells_after {
-  if { ![dict exists $cells_before $name] } {
-    incr added
-    dict set changed_cells $name 1
-    continue
-  }
-  set old [dict get $cells_before $name]
-  if { [lindex $old 0] ne [lindex $state 0] } {
-    incr resized
-    dict set changed_cells $name 1
-  }
-  if { [lrange $old 1 end] ne [lrange $state 1 end] } {
-    incr moved
-    dict set changed_cells $name 1
-  }
-}
-set removed [expr { [dict size $cells_before] + $added - [dict size $cells_after] }]
+set cells_after [eco_cells $block]
+eco_changes $cells_before $cells_after
 
 # A net is routed again when its pins or a cell on it changed. Of the clock
 # nets, only the leaves that gained a shadow flop may be.
@@ -532,19 +408,7 @@ set leaves [dict create]
 foreach flop $shadow_flops {
   dict set leaves [[[$flop findITerm CLK] getNet] getName] 1
 }
-set pins_after [revb_net_pins $block]
-set reroute {}
-dict for {name pins} $pins_after {
-  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins }]
-  foreach pin $pins {
-    if { [dict exists $changed_cells [file dirname $pin]] } {
-      set changed 1
-    }
-  }
-  if { $changed } {
-    lappend reroute [$block findNet $name]
-  }
-}
+set reroute [eco_reroute_set $block $pins_before $changed_cells]
 foreach net $reroute {
   if { [lsearch -exact $clock_nets $net] >= 0 && ![dict exists $leaves [$net getName]] } {
     error "revb: clock net [$net getName] changed"
@@ -554,52 +418,16 @@ foreach net $reroute {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/eco_revb_changes.rpt w]
-foreach line [list "cells added $added" "resized $resized" "moved $moved" "removed $removed" \
+eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "removed $removed" \
     "nets rerouted [llength $reroute]" "clock leaves rerouted [dict size $leaves]" \
-    "delay loads moved $moved_loads" "chains [join $chain_lengths { }]"] {
-  puts "revb: $line"
-  puts $report $line
-}
-foreach name [lsort [dict keys $changed_cells]] {
-  set state [dict get $cells_after $name]
-  if { [dict exists $cells_before $name] } {
-    set old [dict get $cells_before $name]
-    puts $report "changed $name [lindex $old 0] -> [lindex $state 0] at [lrange $state 1 2]"
-  } else {
-    puts $report "added $name [lindex $state 0] at [lrange $state 1 2]"
-  }
-}
-foreach net $reroute {
-  puts $report "rerouted [$net getName]"
-}
-close $report
+    "delay loads moved $moved_loads" "chains [join $chain_lengths { }]"] \
+  $cells_before $cells_after $changed_cells $reroute
 
-# GLOBAL ROUTE
-revb_step "incremental global route"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
-foreach net $reroute {
-  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
-    error "revb: net [$net getName] has no route guides"
-  }
-}
-
-# HAND-OVER
-# The detailed route runs in sessions of its own (flow/eco_revb_route.tcl),
+# GLOBAL ROUTE AND HAND-OVER
+# The detailed route runs in sessions of its own (flow/eco_route.tcl),
 # which read what this one changed.
-proc revb_write_list { name items } {
-  set file [open $::env(RESULTS_DIR)/$name w]
-  puts $file [join $items "\n"]
-  close $file
-}
-set names {}
-foreach net $reroute {
-  lappend names [$net getName]
-}
-revb_write_list revb_nets.txt $names
-revb_write_list revb_cells.txt [dict keys $changed_cells]
-revb_step "done"
+eco_hand_over $reroute $changed_cells
+eco_step "done"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_revb_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_revb_grt.sdc

@@ -3,8 +3,9 @@
 # results folder) with the parasitics that flow/eco_extract.tcl extracted
 # from it at each sign-off corner. With ECO_EDITS = 1 the round first makes
 # the edits that eco-1's sign-off run called for (long wires, SRAM read
-# data, clock net slew); every round then moves port registers whose clock
-# is off the mean to another clock leaf (flow/eco_scan_ends.tcl), repairs slew,
+# data); every round then splits clock nets over 0.45 ns of slew
+# (flow/eco_clock_nets.tcl), moves port registers whose clock is off the
+# mean to another clock leaf (flow/eco_scan_ends.tcl), repairs slew,
 # capacitance, setup and hold with the clock tree held, legalizes with every
 # unchanged cell locked, removes the wires of the nets whose pins changed or
 # moved, and routes them globally. flow/eco_route.tcl routes them in detail.
@@ -13,6 +14,12 @@ set edits [expr { [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) == 1 }]
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_corners.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+# ECO_FULL = 1 routes every signal net again, globally and in detail. The
+# first round changes cells all over the die (some 4,000 added and 1,000
+# resized): routed incrementally round the kept wires of the other nets,
+# its detailed route left 26,006 violations after the first pass and still
+# 6,258 after the eighth, and was stopped.
+set ::eco_full [expr { [info exists ::env(ECO_FULL)] && $::env(ECO_FULL) == 1 }]
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -20,23 +27,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set start [clock seconds]
 remove_fillers
 
-# PARASITICS
-# Every net that the round leaves alone keeps the extraction of its routed
-# wires; a net that it changes is estimated from its Steiner tree.
-dict for {corner rules} $eco_rules {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${::eco}_start_$corner.spef
-}
-est::set_parasitics_src placement
-eco_report before
-
-# SNAPSHOT
-set cells_before [eco_cells $block]
-set pins_before [eco_net_pins $block]
-set clock_nets [sta::find_all_clk_nets]
-
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
+# PARASITICS AND SNAPSHOT
+eco_open
 
 set long_nets 0
 set long_diodes 0
@@ -168,13 +160,15 @@ if { $edits } {
   }
   puts "$::eco: $read_buffers SRAM read data pins buffered"
 
-  # CLOCK NET SLEW
-  eco_step "clock nets"
-  source [file join [file dirname [info script]] eco_clock_nets.tcl]
 }
 
+# CLOCK NET SLEW
+# Every round, since a round's own route decides the clock wires.
+eco_step "clock nets"
+source [file join [file dirname [info script]] eco_clock_nets.tcl]
+
 # SCAN CHAIN ENDS AND PORT REGISTERS
-# Every round, since the clock nets split in the first one move arrivals.
+# Every round, since the clock nets split move arrivals.
 eco_step "scan chain ends and port registers"
 source [file join [file dirname [info script]] eco_scan_ends.tcl]
 
@@ -311,40 +305,14 @@ global_connect
 
 # CHANGES
 set cells_after [eco_cells $block]
-set added 0
-set resized 0
-set moved 0
-set changed_cells [dict create]
-dict for {name state} $cells_after {
-  if { ![dict exists $cells_before $name] } {
-    incr added
-    dict set changed_cells $name 1
-    continue
-  }
-  set old [dict get $cells_before $name]
-  if { [lindex $old 0] ne [lindex $state 0] } {
-    incr resized
-    dict set changed_cells $name 1
-  }
-  if { [lrange $old 1 end] ne [lrange $state 1 end] } {
-    incr moved
-    dict set changed_cells $name 1
-  }
-}
-set removed [expr { [dict size $cells_before] + $added - [dict size $cells_after] }]
-
-# A net is routed again when its pins or a cell on it changed.
-set pins_after [eco_net_pins $block]
-set reroute {}
-dict for {name pins} $pins_after {
-  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins }]
-  foreach pin $pins {
-    if { [dict exists $changed_cells [file dirname $pin]] } {
-      set changed 1
+eco_changes $cells_before $cells_after
+set reroute [eco_reroute_set $block $pins_before $changed_cells]
+if { $::eco_full } {
+  set reroute {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getTermCount] > 1 } {
+      lappend reroute $net
     }
-  }
-  if { $changed } {
-    lappend reroute [$block findNet $name]
   }
 }
 set clock_rerouted 0
@@ -357,46 +325,15 @@ foreach net $reroute {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/eco_${::eco}_changes.rpt w]
-foreach line [list "cells added $added" "resized $resized" "moved $moved" "removed $removed" \
+eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "removed $removed" \
     "nets rerouted [llength $reroute], clock nets among them $clock_rerouted" \
     "long nets $long_nets, diodes removed $long_diodes, load buffers resized $long_resized,\
       load buffers added $long_buffers" \
-    "read data buffers $read_buffers" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] {
-  puts "$::eco: $line"
-  puts $report $line
-}
-foreach name [lsort [dict keys $changed_cells]] {
-  set state [dict get $cells_after $name]
-  if { [dict exists $cells_before $name] } {
-    set old [dict get $cells_before $name]
-    puts $report "changed $name [lindex $old 0] -> [lindex $state 0] at [lrange $state 1 2]"
-  } else {
-    puts $report "added $name [lindex $state 0] at [lrange $state 1 2]"
-  }
-}
-foreach net $reroute {
-  puts $report "rerouted [$net getName]"
-}
-close $report
+    "read data buffers $read_buffers" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] \
+  $cells_before $cells_after $changed_cells $reroute
 
-# GLOBAL ROUTE
-eco_step "incremental global route"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_${::eco}_congestion.rpt
-foreach net $reroute {
-  if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
-    error "$::eco: net [$net getName] has no route guides"
-  }
-}
-
-# HAND-OVER
-set names {}
-foreach net $reroute {
-  lappend names [$net getName]
-}
-eco_write_list ${::eco}_nets.txt $names
-eco_write_list ${::eco}_cells.txt [dict keys $changed_cells]
+# GLOBAL ROUTE AND HAND-OVER
+eco_hand_over $reroute $changed_cells
 eco_step "done"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_${::eco}_grt.odb

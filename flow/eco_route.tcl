@@ -161,7 +161,10 @@ while { $antennas > 0 && $round < 5 } {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  repair_antennas
+  # With -allow_congestion the global router keeps the congestion allowance
+  # that the ECO's global route had; without it the second detailed route
+  # of an eco-2 trial stopped on congested guides (DRT-0352).
+  repair_antennas -allow_congestion
   foreach inst [$block getInsts] {
     if { ![dict exists $before [$inst getName]] } {
       incr diodes

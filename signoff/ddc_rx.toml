@@ -2,9 +2,10 @@ include = "signoff/ddc_rx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant: eco, the repair on the routed database, or base.
+# The flow's variant: round, the repair rounds on the ECO's layout; eco, the
+# repair on the routed database; or base.
 [vars]
-variant = "eco"
+variant = "round"
 
 [files]
 synth = "build/flow/results/sky130hd/ddc_rx/$variant/1_2_yosys.v"
