@@ -247,7 +247,20 @@ proc eco_open {} {
   set clock_nets [sta::find_all_clk_nets]
   uplevel #0 { source $::env(PRE_GLOBAL_ROUTE_TCL) }
   if { !$::eco_full } {
+    eco_drop_ndr
     global_route -start_incremental
   }
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The global router met a heap underflow (GRT-0183) on eco_clock_16, a clock
+# net that gained a diode, while the tree's non-default rules were on; an
+# incremental route runs without them. Wires already routed keep their
+# widths.
+proc eco_drop_ndr {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+    }
+  }
 }

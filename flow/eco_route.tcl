@@ -4,7 +4,15 @@
 # ECO_NAME_cells.txt), repairs antennas in rounds, and writes 5_2_route.odb.
 set ::eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_${::eco}_grt.odb 5_1_${::eco}_grt.sdc
+# A session that finds the checkpoint of an earlier one's finished detailed
+# route starts from it, at the antenna rounds.
+set checkpoint $::env(RESULTS_DIR)/5_2_${::eco}_routed.odb
+set resumed [file exists $checkpoint]
+if { $resumed } {
+  load_design 5_2_${::eco}_routed.odb 5_1_${::eco}_grt.sdc
+} else {
+  load_design 5_1_${::eco}_grt.odb 5_1_${::eco}_grt.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -145,12 +153,78 @@ proc eco_give_up { neighbours } {
 }
 
 set access_nets {}
-lassign [eco_route 0] markers eco_markers neighbours
-if { $eco_markers > 0 && [llength $neighbours] > 0 } {
-  eco_give_up $neighbours
+if { $resumed } {
+  puts "$::eco: resumed from the routed checkpoint"
+  set markers 0
+  set eco_markers 0
+} else {
+  lassign [eco_route 0] markers eco_markers neighbours
+  if { $eco_markers > 0 && [llength $neighbours] > 0 } {
+    eco_give_up $neighbours
+  }
+  orfs_write_db $checkpoint
 }
 
 # ANTENNAS
+# Each gate pin over the antenna ratio gets a diode beside its cell, placed
+# by the legalizer with every other cell locked, and the nets with new
+# diodes are routed again. The router's own repair_antennas stopped with
+# signal 11 in dbInst::getBBox, called from RepairAntennas::setDiodeLoc, on
+# round 1's fully routed database (273 nets), after a 32-minute detailed
+# route that that session never wrote; the route is now written before the
+# antenna rounds.
+proc eco_add_diodes { round } {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/eco_${::eco}_antennas_$round.log
+  check_antennas -report_file $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pins [dict create]
+  set pin ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> pin] } {
+      continue
+    }
+    if { $pin ne "" && [string match "*VIOLATED*" $line] } {
+      dict set pins $pin 1
+    }
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set snapshot [eco_cells $block]
+  eco_drop_ndr
+  global_route -start_incremental
+  set added 0
+  set nets {}
+  foreach name [dict keys $pins] {
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "$::eco: antenna pin $name not found"
+    }
+    set inst [$iterm getInst]
+    set index 0
+    while { [$block findInst antenna_${::eco}_${round}_$index] ne "NULL" } {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master antenna_${::eco}_${round}_$index]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    lappend nets [$iterm getNet]
+    incr added
+  }
+  eco_legalize $block $snapshot
+  global_connect
+  foreach net [lsort -unique $nets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "$::eco: antenna round $round, [dict size $pins] pins, $added diodes added"
+}
+
 set diodes 0
 set round 0
 set antennas [check_antennas]
@@ -161,10 +235,7 @@ while { $antennas > 0 && $round < 5 } {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  # With -allow_congestion the global router keeps the congestion allowance
-  # that the ECO's global route had; without it the second detailed route
-  # of an eco-2 trial stopped on congested guides (DRT-0352).
-  repair_antennas -allow_congestion
+  eco_add_diodes $round
   foreach inst [$block getInsts] {
     if { ![dict exists $before [$inst getName]] } {
       incr diodes
