@@ -64,9 +64,9 @@ eco: final
 # whose pins changed or moved (flow/eco_round.tcl), then routes them in
 # detail with antenna rounds (flow/eco_route.tcl), over as many sessions as
 # the router needs. The first round also makes the edits that eco-1's
-# sign-off called for and, having changed cells all over the die, routes
-# every signal net again; the second repairs on the first one's extracted
-# wires and routes only what it changed. The stock fill, final report and GDS steps follow.
+# sign-off called for; the second repairs on the first one's extracted
+# wires. Each changes cells all over the die and routes every signal net
+# again. The stock fill, final report and GDS steps follow.
 ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/round
 # The rounds run on 12 threads, a count of their own, pinned so that they
 # repeat exactly.
@@ -84,12 +84,12 @@ define eco_routes
 	done
 endef
 
-# $(call repair_round,NAME,EDITS,FULL): one round on NAME_start.odb.
+# $(call repair_round,NAME,EDITS,FULL,SRAM_INPUTS): one round on NAME_start.odb.
 define repair_round
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_$(1)_extract \
 	  ECO_NAME=$(1) ECO_START=$(1)_start
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_$(1)_repair \
-	  ECO_NAME=$(1) ECO_START=$(1)_start ECO_EDITS=$(2) ECO_FULL=$(3)
+	  ECO_NAME=$(1) ECO_START=$(1)_start ECO_EDITS=$(2) ECO_FULL=$(3) ECO_SRAM_INPUTS=$(4)
 	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),$(1),5_6_$(1)_route)
 endef
 
@@ -103,10 +103,10 @@ round: eco
 	$(MAKE) round-steps
 
 round-steps:
-	$(call repair_round,round1,1,1)
+	$(call repair_round,round1,1,1,0)
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/round2_start.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/round2_start.sdc
-	$(call repair_round,round2,0,0)
+	$(call repair_round,round2,0,1,1)
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

@@ -491,6 +491,10 @@ and only changed nets on Steiner estimates.
   2.4 mm of met4 with one diode. Any other load gets a buf_8 beside it.
 - Round 1 also buffers SRAM ``dout1`` pins within 20% of their 27.56 fF
   limit just outside the macro edge.
+- Round 2 gives each SRAM input pin whose driver lies more than 150 um away
+  a buf_8 just outside the macro edge beside it. With 0.06 um2 of gate on
+  each SRAM input in the run-time LEF, a long wire into one breaks the
+  antenna rule however many diodes it gets.
 - Each round splits clock nets over 0.45 ns of slew. The far part of the
   net gets a clkbuf_16 at its centre, or half way to it when it lies more
   than 700 um from the driver.
@@ -503,10 +507,11 @@ and only changed nets on Steiner estimates.
 - Each round then repairs with the tree held: slew and capacitance with
   20% margins, drivers that the timer holds constant upsized, setup with a
   0.05 ns margin and hold with 0.1 ns.
-- Each round legalizes with every unchanged cell locked. Round 1 routes
-  every signal net again. Round 2 routes only the nets whose pins changed or
-  moved (``flow/eco_route.tcl``), over as many sessions as the router
-  needs, with antenna repair in rounds after each detailed route.
+- Each round legalizes with every unchanged cell locked and routes every
+  signal net again, since each changes thousands of cells across the die.
+  Antenna repair follows in rounds (``flow/eco_route.tcl``). The revision B
+  ECO uses the same sessions to route only the nets whose pins changed or
+  moved.
 
 DFT
 ---

@@ -27,6 +27,52 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set start [clock seconds]
 remove_fillers
 
+# The point just outside the macro edge nearest PIN_NAME, past the blockages
+# along that edge, such as the soft band that keeps logic off each macro
+# row: {x y edge}.
+proc eco_macro_edge { pin_name } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set iterm [$block findITerm $pin_name]
+  set macro [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
+  set px [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set py [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set offset [expr { 2 * $dbu }]
+  set gaps [dict create \
+    left [expr { $px - [$macro xMin] }] right [expr { [$macro xMax] - $px }] \
+    bottom [expr { $py - [$macro yMin] }] top [expr { [$macro yMax] - $py }]]
+  set core [$block getCoreArea]
+  # The nearest edge first; an edge on the core's boundary gives way to the
+  # next.
+  foreach {edge gap} [lsort -stride 2 -index 1 -integer $gaps] {
+    set x $px
+    set y $py
+    set outer $macro
+    set inside 1
+    while { $inside } {
+      switch $edge {
+        left { set x [expr { [$outer xMin] - $offset }] }
+        right { set x [expr { [$outer xMax] + $offset }] }
+        bottom { set y [expr { [$outer yMin] - $offset }] }
+        top { set y [expr { [$outer yMax] + $offset }] }
+      }
+      set inside 0
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if { [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] } {
+          set outer $box
+          set inside 1
+        }
+      }
+    }
+    if { $x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax] } {
+      return [list $x $y $edge]
+    }
+  }
+  error "$::eco: no room in the core beside $pin_name"
+}
+
 # PARASITICS AND SNAPSHOT
 eco_open
 
@@ -118,38 +164,7 @@ if { $edits } {
       continue
     }
 
-    set iterm [$block findITerm $pin_name]
-    set macro [[$iterm getInst] getBBox]
-    set box [$iterm getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set offset [expr { 2 * $dbu }]
-    set gaps [dict create \
-      left [expr { $x - [$macro xMin] }] right [expr { [$macro xMax] - $x }] \
-      bottom [expr { $y - [$macro yMin] }] top [expr { [$macro yMax] - $y }]]
-    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-    set outer $macro
-    set inside 1
-    while { $inside } {
-      switch $edge {
-        left { set x [expr { [$outer xMin] - $offset }] }
-        right { set x [expr { [$outer xMax] + $offset }] }
-        bottom { set y [expr { [$outer yMin] - $offset }] }
-        top { set y [expr { [$outer yMax] + $offset }] }
-      }
-      set inside 0
-      foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if { [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] } {
-          set outer $box
-          set inside 1
-        }
-      }
-    }
-    set core [$block getCoreArea]
-    if { $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] } {
-      error "$::eco: no room in the core beside $pin_name"
-    }
+    lassign [eco_macro_edge $pin_name] x y edge
     regexp {u_bank([0-9]+)/u_macro/dout1\[([0-9]+)\]} $pin_name -> bank bit
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_full_name $net] \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
@@ -161,6 +176,49 @@ if { $edits } {
   puts "$::eco: $read_buffers SRAM read data pins buffered"
 
 }
+
+# SRAM INPUTS
+# With ECO_SRAM_INPUTS = 1 (round 2; round 1 ran before this step was
+# written, on the cause that its layout showed). An SRAM input pin whose driver lies more than 150 um away gets
+# a buf_8 just outside the macro edge beside it. The run-time LEF gives each
+# SRAM input 0.06 um2 of gate, so a long wire into it breaks the antenna
+# rule however many diodes it gets: on round 1's layout ten such nets
+# (u_bank4/u_macro/csb1 at a ratio of 17,781 against 3,313 with diodes)
+# were fed by the buf_8 that round 1 put beside each non-buffer load of a
+# long net, at the macro's centre, which legalization then moved far from
+# the pin. Those nets were also the slowest (8.2 ns at ss).
+set input_buffers 0
+set sram_inputs [expr { [info exists ::env(ECO_SRAM_INPUTS)] && $::env(ECO_SRAM_INPUTS) == 1 }]
+foreach pin [get_pins -quiet u_bank*/u_macro/*] {
+  if { !$sram_inputs } {
+    break
+  }
+  set pin_name [get_full_name $pin]
+  if { [get_property $pin direction] ne "input" || [regexp {/clk[01]$} $pin_name] } {
+    continue
+  }
+  set iterm [$block findITerm $pin_name]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found px py
+  lassign [$driver getAvgXY] found dx dy
+  if { abs($px - $dx) + abs($py - $dy) <= 150 * $dbu } {
+    continue
+  }
+  lassign [eco_macro_edge $pin_name] x y edge
+  regexp {u_bank([0-9]+)/u_macro/(\w+)(?:\[([0-9]+)\])?} $pin_name -> bank port bit
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $pin] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name bank${bank}_${port}${bit}_buffer -net_name bank${bank}_${port}${bit}
+  incr input_buffers
+}
+puts "$::eco: $input_buffers SRAM input pins buffered beside the macro"
 
 # CLOCK NET SLEW
 # Every round, since a round's own route decides the clock wires.
@@ -329,7 +387,7 @@ eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "
     "nets rerouted [llength $reroute], clock nets among them $clock_rerouted" \
     "long nets $long_nets, diodes removed $long_diodes, load buffers resized $long_resized,\
       load buffers added $long_buffers" \
-    "read data buffers $read_buffers" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] \
+    "read data buffers $read_buffers" "SRAM input buffers $input_buffers" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] \
   $cells_before $cells_after $changed_cells $reroute
 
 # GLOBAL ROUTE AND HAND-OVER
