@@ -6,8 +6,9 @@
 # clock leaf of a flop within 1 mm whose clock arrives within 0.3 ns of
 # the mean and comes from the same clock source.
 # Failing that, it changes places with
-# the flop of its own chain whose clock arrives within 0.15 ns of that mean
-# and that lies nearest the port's buffer, if within 300 um of it: the
+# the flop of its own chain whose clock arrives within 0.25 ns of that mean
+# and that lies nearest the port's buffer, if within 1 mm of it (the port's
+# budget leaves 7.4 ns inside the block, plenty for a buffered millimetre): the
 # chosen flop leaves its
 # place (its successor takes its predecessor's output), is appended after
 # the old end, and drives the port's buffer; the buffers that led from the
@@ -271,7 +272,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if { $previous eq "" } {
       break
     }
-    if { abs([scan_clock_arrival $previous] - $port_mean) < 0.15 } {
+    if { abs([scan_clock_arrival $previous] - $port_mean) < 0.25 } {
       lassign [eco_center $previous] x y
       set distance [expr {abs($x - $rx) + abs($y - $ry)}]
       if { $distance < $best_distance } {
@@ -281,8 +282,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set flop $previous
   }
-  if { $best eq "" || $best_distance > 300000 } {
-    puts [format "eco scan: scan_out\[%d\] end %s is %.3f ns off; no clock leaf nearby, and no flop of its chain on time within 300 um of the port buffer" $chain [$end getName] $error]
+  if { $best eq "" || $best_distance > 1000000 } {
+    puts [format "eco scan: scan_out\[%d\] end %s is %.3f ns off; no clock leaf nearby, and no flop of its chain on time within 1 mm of the port buffer" $chain [$end getName] $error]
     continue
   }
 
@@ -348,7 +349,109 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts "eco scan: $releafed chain ends moved to another clock leaf, $swapped chain ends changed"
 
 # The other port registers of clk more than 0.35 ns off the mean move to
-# another clock leaf in the same way.
+# another clock leaf in the same way. A chain's first flop, which scan_in
+# reaches, that has no such leaf changes places with the on-time flop of its
+# chain (within 0.25 ns of the mean) nearest the buffer that drives it, if
+# within 1 mm: that flop becomes the chain's first and the old first its
+# second. On round 1's layout u_reg_file/g_carrier[4].shifts[6], the first
+# flop of chain 5, sat under a clock gate whose subtree arrives 1.2 ns after
+# the mean, with no leaf of the same gate nearer the mean; the nearest
+# on-time flop of chain 5 lies 912 um from the scan_in[5] buffer.
+
+# The next flop of FLOP's chain: the scan data pin that its output reaches
+# over buffers alone. Only chain links end on SCD pins.
+proc scan_next_flop {flop} {
+  set queue [list [[$flop findITerm Q] getNet]]
+  set seen 0
+  while { [llength $queue] > 0 && [incr seen] < 64 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "SCD" } {
+        return $inst
+      }
+      if { $pin eq "A" && ![[$inst getMaster] isSequential] && [$inst findITerm X] ne "NULL"
+           && [regexp {__(clk)?(buf|dlygate|dlymetal)} [[$inst getMaster] getName]] } {
+        set next [[$inst findITerm X] getNet]
+        if { $next ne "NULL" } {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_swap_start {start} {
+  set start_input [$start findITerm SCD]
+  set in_net [$start_input getNet]
+  if { $in_net eq "NULL" } {
+    return 0
+  }
+  # Only a chain start: the SCD net comes from scan_in over buffers.
+  set driver [$in_net getFirstOutput]
+  set walk $in_net
+  set from_port 0
+  for {set depth 0} {$depth < 8 && $walk ne "NULL"} {incr depth} {
+    foreach bterm [$walk getBTerms] {
+      if { [string match scan_in* [$bterm getName]] } {
+        set from_port 1
+      }
+    }
+    set d [$walk getFirstOutput]
+    if { $from_port || $d eq "NULL" || [[$d getInst] findITerm A] eq "NULL" } {
+      break
+    }
+    set walk [[[$d getInst] findITerm A] getNet]
+  }
+  if { !$from_port || $driver eq "NULL" } {
+    return 0
+  }
+  lassign [eco_center [$driver getInst]] rx ry
+  set best ""
+  set best_distance 1e12
+  set flop $start
+  for {set step 0} {$step < 1100} {incr step} {
+    set next [scan_next_flop $flop]
+    if { $next eq "" } {
+      break
+    }
+    if { abs([scan_clock_arrival $next] - $::port_mean) < 0.25 } {
+      lassign [eco_center $next] x y
+      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+      if { $distance < $best_distance } {
+        set best $next
+        set best_distance $distance
+      }
+    }
+    set flop $next
+  }
+  if { $best eq "" || $best_distance > 1000000 } {
+    return 0
+  }
+  set chosen_input [$best findITerm SCD]
+  set previous_net [$chosen_input getNet]
+  set chosen_output [[$best findITerm Q] getNet]
+  set successor [scan_path_load $chosen_output scan ""]
+  if { $successor ne "" } {
+    $successor disconnect
+    $successor connect $previous_net
+  }
+  $chosen_input disconnect
+  $chosen_input connect $in_net
+  $start_input disconnect
+  $start_input connect $chosen_output
+  puts [format "eco scan: chain start %s (%.3f ns from the mean) gives its place to %s (%.3f ns), %.0f um from the scan_in buffer" \
+    [$start getName] [expr {[scan_clock_arrival $start] - $::port_mean}] [$best getName] \
+    [expr {[scan_clock_arrival $best] - $::port_mean}] [expr {$best_distance / 1000.0}]]
+  return 1
+}
+
+set starts_swapped 0
 set port_moved 0
 set port_left {}
 dict for {name flag} $port_flops {
@@ -363,8 +466,10 @@ dict for {name flag} $port_flops {
   }
   if { [scan_move_leaf $flop "port register"] } {
     incr port_moved
+  } elseif { [scan_swap_start $flop] } {
+    incr starts_swapped
   } else {
     lappend port_left [format "%s (%.3f ns)" $name [expr {[scan_clock_arrival $flop] - $port_mean}]]
   }
 }
-puts "eco scan: $port_moved other port registers moved to another clock leaf; left off the mean: $port_left"
+puts "eco scan: $port_moved other port registers moved to another clock leaf, $starts_swapped chain starts changed; left off the mean: $port_left"
