@@ -58,7 +58,9 @@ eco: final
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # POST-ROUTE REPAIR ROUNDS
-# Two rounds on the ECO's final layout, in the variant round. Each extracts
+# Two rounds on the ECO's final layout, in the variant round. They are not
+# part of make signoff: round 2 signed off worse than eco-1 in setup, hold,
+# removal and port skew (runs/round_2.rst). Each extracts
 # its start at every corner (flow/eco_extract.tcl), repairs on those
 # parasitics with unchanged cells locked and routes globally only the nets
 # whose pins changed or moved (flow/eco_round.tcl), then routes them in
@@ -114,12 +116,12 @@ ci-place: $(SRAM_VIEWS)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 # LAYOUT IMAGE
-# The latest database of the variant, or the ECO's or the rounds' final one, drawn by
+# The latest database of the variant, or the ECO's final one, drawn by
 # OpenROAD without a display.
 STAGES := 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final
 images:
 	QT_QPA_PLATFORM=offscreen IMAGE=$(WORK_HOME)/ddc_rx_$(VARIANT).png \
-	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb) $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/6_final.odb)) \
+	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb) $(ECO_RESULTS)/6_final.odb)) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/image.tcl
 
 # MODEL AND CASES
@@ -163,19 +165,19 @@ ci-scan:
 ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
 
 # SIGN-OFF
-# The whole of signoff on the final layout of the repair rounds, then the
-# project's own checks:
+# The whole of signoff on the ECO's final layout, then the project's own
+# checks:
 # a scan shift through every chain of the final netlist, four-state start-up
 # of the final netlist, the floorplan rules on the final layout, and
 # clock-pin slew at every corner and mode from signoff's extracted
 # parasitics (the SDC's 0.5 ns at ss and ff, signoff's 150 ps at tt).
-FINAL_ODB := $(ROUND_RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/ddc_rx
 OWN := build/tests/final
 CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
 
 signoff:
-	$(MAKE) round
+	$(MAKE) eco
 	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-own; own=$$?; test $$run -eq 0 -a $$own -eq 0
 
 signoff-run:
@@ -251,7 +253,7 @@ revb-equiv: revb-rtl
 # written in a session of its own, since a model written with several corners
 # loaded takes the slow corner's clock-to-output into the fast view.
 REVISION ?= a
-HANDOFF_VARIANT_a := round
+HANDOFF_VARIANT_a := eco
 HANDOFF_VARIANT_b := revb_eco
 HANDOFF_VARIANT ?= $(HANDOFF_VARIANT_$(REVISION))
 HANDOFF_RESULTS = $(WORK_HOME)/results/sky130hd/ddc_rx/$(HANDOFF_VARIANT)
@@ -388,13 +390,13 @@ xcheck-revb:
 
 # REVISION B ECO
 # Revision B's delay shadow is edited into revision A's final routed database
-# (REVB_START, the repair rounds' by default) in the variant revb_eco. The start is
+# (REVB_START, the ECO's by default) in the variant revb_eco. The start is
 # extracted at each corner first. The detailed route may take several
 # sessions, each of which routes the nets that the one before found in its
 # way (flow/eco_route.tcl). The stock fill, final report and GDS steps
 # follow. The variant keeps revision B's synthesized netlist
 # beside the layout, which sign-off compares against.
-REVB_START ?= $(ROUND_RESULTS)/6_final
+REVB_START ?= $(ECO_RESULTS)/6_final
 REVB_ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/revb_eco
 REVB_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=revb_eco K=$(K) NUM_CORES=$(NUM_CORES)

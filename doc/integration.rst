@@ -9,10 +9,11 @@ one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are built
 from the final database of run eco-1. Revision B will get its own views from
 its own final database.
 
-The block is not signed off. The last full sign-off run, on eco-1's layout,
-failed antenna, hold, clock port skew and electrical checks (see
-Weaknesses). Figures below name the run that made them. The eco-1 figures
-will be replaced after the closing run.
+The block is not signed off. The last full sign-off run on the layout that
+the flow signs off, eco-1's, failed antenna, hold, clock port skew and
+electrical checks (see Weaknesses). Figures below name the run that made
+them. The repair rounds tried after eco-1 (run records round-1 and round-2)
+signed off worse in timing, so eco-1 stays the layout of these notes.
 
 Pins
 ----
@@ -177,10 +178,11 @@ at ss on ``u_bank1/u_macro/clk1``). In the revision A views:
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDCs express this with ``-reference_pin`` on a
 register clock pin that sits near the mean at every corner. The budgets
-themselves are the plan's (section Timing plan). Four scan chain ends in the
+themselves are the plan's (section Timing plan). Four port registers in the
 lane arrive up to 0.72 ns after the mean at ss (eco-1), over the 0.5 ns that
-sign-off allows for port registers. They drive ``scan_out``, whose budget
-holds in func too.
+sign-off allows for port registers. The worst, ``u_carrier_lane/emit[12]``,
+is the first flop of chain 7, which ``scan_in[7]`` reaches; the ``scan_in``
+and ``scan_out`` budgets hold in func too.
 
 Resets
 ------
@@ -429,8 +431,9 @@ From the project's status and the run records:
   longer.
 - Hold misses 2 to 10 endpoints per mode and corner, worst -0.257 ns at ss
   on scan-data pins between ``u_powers`` registers (eco-1).
-- Four scan chain ends arrive up to 0.72 ns after the mean clock at ss, over
-  the 0.5 ns port skew limit (eco-1).
+- Four port registers, the worst the first flop of chain 7, arrive up to
+  0.72 ns after the mean clock at ss, over the 0.5 ns port skew limit
+  (eco-1).
 - Sign-off's DRC did not check density (route-1 and eco-1).
 - In route-1 the detailed router reported one met1 short on the ground rail
   of the first row above the keep-out, which neither ``routing`` nor ``drc``

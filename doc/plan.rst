@@ -479,8 +479,12 @@ since eco-2 signed off worse than eco-1 (run records).
 Post-route repair rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the ECO (eco-1), two repair rounds run on the routed layout
-(``make round``, variant ``round``). Each round reads the layout's own
+Two repair rounds were built to run after the ECO (eco-1), on its routed
+layout (``make round``, variant ``round``). They are not part of the
+sign-off flow. Round 2 signed off worse than eco-1 in setup, hold, removal
+and port skew, because its clock-net edits were timed on stale wires
+(run records round-1 and round-2). It was better in antenna (0 nets) and
+slew. Each round reads the layout's own
 extraction at ss, tt and ff, so unchanged nets are timed on their real wires
 and only changed nets on Steiner estimates.
 

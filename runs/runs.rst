@@ -126,3 +126,21 @@ standard-cell area without the SRAMs.
      - 77 antenna nets; drc not run
      - not read
      - eco_2.rst
+   * - round-1 (first repair round on eco-1, full reroute)
+     - GDS, full signoff
+     - -3.147 (signoff, func, ss), 14 endpoints
+     - -18.98 (signoff, func, ss)
+     - -0.430 (signoff, ss); -0.138 at ff; removal -0.077 at ss
+     - congestion report of 20 gcells (full global route of the round)
+     - signoff drc, lvs and routing clean; 10 antenna nets
+     - 767,360 (signoff's cell area)
+     - round_1.rst
+   * - round-2 (second repair round on round-1, full reroute)
+     - GDS, full signoff
+     - -1.928 (signoff, func, ss), 57 endpoints
+     - -36.22 (signoff, func, ss)
+     - -1.703 (signoff, ss); removal -1.084 at ss
+     - not read
+     - 0 antenna nets; signoff routing clean
+     - not read
+     - round_2.rst

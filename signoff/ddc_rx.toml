@@ -2,10 +2,11 @@ include = "signoff/ddc_rx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant: round, the repair rounds on the ECO's layout; eco, the
-# repair on the routed database; or base.
+# The flow's variant: eco, the repair on the routed database; round, the
+# repair rounds tried on the ECO's layout (not signed off, runs/round_2.rst);
+# or base.
 [vars]
-variant = "round"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/sky130hd/ddc_rx/$variant/1_2_yosys.v"

@@ -15,17 +15,28 @@ scripts.
 
 The design is not signed off. Revision A has been taken through every stage
 to GDS (route-1), repaired on its routed database (eco-1), and run through
-the whole of `signoff` in both modes. The last full run, on eco-1, passed 25
-checks and failed `antenna`, `slack` (hold only), `clocks` and `electrical`;
-those misses stand in `signoff/pending` with their figures and causes, so a
-run now ends SIGNOFF OPEN, not PASS. A balanced clock tree with a new
-post-route stage (route-2, eco-2) signed off worse and is kept on the branch
-`closure-2`, not in the flow. Revision B, the frame-strobe delay shadow, is
-built as a scripted ECO on eco-1's routed database (`make eco-revb`: 31
-cells added, none moved); its full sign-off has not been run. The hand-off
-views of both revisions are built and checked (`runs/handoff_1.rst`), and
-release 1.0 has not been made. The table shows where each target stands; the runs
-named there used the RTL of commit 80222d3 and are described in `runs/`.
+the whole of `signoff` in both modes. The last full run on eco-1 passed 25
+checks and failed `antenna`, `slack` (hold only), `clocks` and `electrical`.
+Those misses stand in `signoff/pending` with their figures and causes, so a
+run now ends SIGNOFF OPEN, not PASS.
+
+Two later attempts on top of eco-1 signed off worse, so neither is in the
+sign-off flow:
+
+- A balanced clock tree with a new post-route stage (route-2, eco-2) is kept
+  on the branch `closure-2`.
+- Two post-route repair rounds (`make round`, runs round-1 and round-2)
+  reached 0 antenna nets and cut slew at ss from 2,516 pins to 741. Their
+  clock-net edits were timed on stale wires, and round 2 missed setup
+  (-1.93 ns), hold (-1.70 ns), removal and port skew.
+
+Revision B, the frame-strobe delay shadow, is built as a scripted ECO on
+eco-1's routed database (`make eco-revb`: 31 cells added, none moved). Its
+full sign-off has not been run. The hand-off views of both revisions are
+built and checked (`runs/handoff_1.rst`). Release 1.0 has not been made.
+
+The table shows where each target stands. The runs named there used the RTL
+of commit 80222d3 and are described in `runs/`.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -37,12 +48,13 @@ case or a failing test.
 | Setup, 13.0208 ns | no negative slack | +0.323 ns worst over both modes at ss, tt and ff | eco-1 |
 | Hold | no negative slack | -0.257 ns at ss (2 endpoints), -0.128 ns at ff (9) | eco-1 |
 | Slew and capacitance | Liberty's and 0.5 ns | 2516 pins over the slew limit and 9 SRAM `dout1` pins over their capacitance at ss | eco-1 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | 0.125 ns worst at tt, insertion 4.34 to 6.02 ns at ss; four scan chain ends 0.72 ns late | eco-1 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | 0.125 ns worst at tt, insertion 4.34 to 6.02 ns at ss; four port registers up to 0.72 ns late (the worst the first flop of chain 7) | eco-1 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
 | Scan | 8 chains within 5% | 1022 flops each, shift simulation of the final netlist passes | route-1 |
 | Routing, DRC, LVS | no overflow, clean | 0 overflow; `routing`, `drc` and `lvs` pass; 11 nets over the antenna ratio | eco-1 |
+| Repair rounds (not signed off) | | antenna 0 nets, slew 741 pins at ss; setup -1.928 ns, hold -1.703 ns, removal -1.084 ns, port skew 0.58 ns over 53 registers | round-2 |
 | IR drop | 3% per rail | 0.66% on VDD and on VSS, supplies ideal at the met5 strap ends | eco-1 |
 | Power | | 211 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | eco-1 |
 | Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | eco-1 |
@@ -65,6 +77,7 @@ SRAM macros.
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
 | `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
+| `make round` | two repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_route.tcl`, 12 threads, about 2 hours); not part of `make signoff`, see `runs/round_2.rst` |
 | `make signoff` | builds through the ECO, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
 | `make images` | a layout picture of the latest database |
 | `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
