@@ -55,8 +55,10 @@ Sign-off of round 2
 -------------------
 
 A full ``signoff run`` on round 2's final layout (fill, final report and
-GDS by the stock steps). The table gives the groups that decided it. DRC and
-LVS had not reported when this record was written.
+GDS by the stock steps). It ended ``SIGNOFF FAIL``, with 25 checks passed.
+``slack`` failed. ``antenna`` failed only because the pending row for it no
+longer matched a miss. ``clocks`` and ``electrical`` stayed open. DRC
+(1,348 s) and LVS passed.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,11 @@ LVS had not reported when this record was written.
      - 4 registers, up to 0.72 ns
      - 1 register, 1.19 ns
      - 53 of 79 registers, up to 0.58 ns (mean 5.238 ns; worst ``u_tx_stream/write_ptr[2]`` early at 4.657 ns)
-   * - routing, IR, power, rtl, equiv, gatesim
+   * - power (workload, tt)
+     - 210.8 mW
+     - 216.7 mW
+     - 219.4 mW
+   * - DRC, LVS, routing, IR, power, rtl, equiv, gatesim
      - pass
      - pass
      - pass

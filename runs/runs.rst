@@ -141,6 +141,6 @@ standard-cell area without the SRAMs.
      - -36.22 (signoff, func, ss)
      - -1.703 (signoff, ss); removal -1.084 at ss
      - not read
-     - 0 antenna nets; signoff routing clean
-     - not read
+     - signoff drc, lvs and routing clean; 0 antenna nets
+     - 789,800 (signoff's cell area)
      - round_2.rst
