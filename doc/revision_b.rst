@@ -49,6 +49,16 @@ placement, grid, routing, antenna and timing (``build/signoff/revb_try``).
    * - Clock tree cells changed
      - 0; the 13 flops join two existing leaves
 
+The ECO's edit and route sessions were later changed to share their
+procedures with the repair rounds (``flow/eco_lib.tcl``), and the route
+sessions to place their own antenna diodes. ``make eco-revb`` was then run
+again on eco-1. It added 31 cells, resized 1 and moved 0, as before, and
+routed 57 nets, plus 24 that the second route session took up. After one
+antenna round (14 diodes) no antenna net was left. ``signoff run
+signoff/ddc_rx_revb.toml --only lock,design,frozen`` passed all eight
+``frozen`` items on that layout. The rest of sign-off was not run again.
+The same ECO on round 2's layout (run record round-2) added 36 cells.
+
 Figures of each revision
 ------------------------
 
