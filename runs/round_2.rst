@@ -48,8 +48,8 @@ Routing
 
 Every signal net was routed again. The global route's congestion report
 lists 24 gcells, each with an overflow of 1, all near (2,215 to 2,229 um,
-1,980 to 2,008 um), at the north macro row's bottom edge between banks 5
-and 4. Round 1's report listed 20 gcells with overflows of 1 or 2: 13 along
+1,980 to 2,008 um), at the east edge of bank 5, where the channel between banks 5
+and 4 meets the north row's top edge. Round 1's report listed 20 gcells with overflows of 1 or 2: 13 along
 the north row's top edge (x 1,700 to 2,000 um, y 2,100 um) and 7 at the
 east end of the south region (x 2,700 to 2,900 um, y 500 to 600 um).
 Global routing took about 3 minutes and
