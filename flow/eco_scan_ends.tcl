@@ -217,6 +217,33 @@ proc scan_clock_root {net} {
   return ""
 }
 
+# Walks FLOP's chain back (to its start) or forward (to its end) and returns
+# the flop clocked within 0.25 ns of the mean that lies nearest (RX, RY),
+# with its distance: {flop distance}, or {"" 1e12}.
+proc scan_nearest_on_time {flop direction rx ry} {
+  set best ""
+  set best_distance 1e12
+  for {set step 0} {$step < 1100} {incr step} {
+    if { $direction eq "back" } {
+      set flop [scan_driver_flop [[$flop findITerm SCD] getNet]]
+    } else {
+      set flop [scan_next_flop $flop]
+    }
+    if { $flop eq "" } {
+      break
+    }
+    if { abs([scan_clock_arrival $flop] - $::port_mean) < 0.25 } {
+      lassign [eco_center $flop] x y
+      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+      if { $distance < $best_distance } {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set swapped 0
 set releafed 0
 set ::eco_scan_leaves {}
@@ -264,24 +291,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   # Walk the chain back from its end and keep the on-time flop nearest the
   # port's buffer.
-  set best ""
-  set best_distance 1e12
-  set flop $end
-  for {set step 0} {$step < 1100} {incr step} {
-    set previous [scan_driver_flop [[$flop findITerm SCD] getNet]]
-    if { $previous eq "" } {
-      break
-    }
-    if { abs([scan_clock_arrival $previous] - $port_mean) < 0.25 } {
-      lassign [eco_center $previous] x y
-      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
-      if { $distance < $best_distance } {
-        set best $previous
-        set best_distance $distance
-      }
-    }
-    set flop $previous
-  }
+  lassign [scan_nearest_on_time $end back $rx $ry] best best_distance
   if { $best eq "" || $best_distance > 1000000 } {
     puts [format "eco scan: scan_out\[%d\] end %s is %.3f ns off; no clock leaf nearby, and no flop of its chain on time within 1 mm of the port buffer" $chain [$end getName] $error]
     continue
@@ -412,24 +422,7 @@ proc scan_swap_start {start} {
     return 0
   }
   lassign [eco_center [$driver getInst]] rx ry
-  set best ""
-  set best_distance 1e12
-  set flop $start
-  for {set step 0} {$step < 1100} {incr step} {
-    set next [scan_next_flop $flop]
-    if { $next eq "" } {
-      break
-    }
-    if { abs([scan_clock_arrival $next] - $::port_mean) < 0.25 } {
-      lassign [eco_center $next] x y
-      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
-      if { $distance < $best_distance } {
-        set best $next
-        set best_distance $distance
-      }
-    }
-    set flop $next
-  }
+  lassign [scan_nearest_on_time $start forward $rx $ry] best best_distance
   if { $best eq "" || $best_distance > 1000000 } {
     return 0
   }
