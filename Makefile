@@ -58,17 +58,23 @@ eco: final
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # POST-ROUTE REPAIR ROUNDS
-# Two rounds on the ECO's final layout, in the variant round. They are not
-# part of make signoff: round 2 signed off worse than eco-1 in setup, hold,
-# removal and port skew (runs/round_2.rst). Each extracts
-# its start at every corner (flow/eco_extract.tcl), repairs on those
-# parasitics with unchanged cells locked and routes globally only the nets
-# whose pins changed or moved (flow/eco_round.tcl), then routes them in
-# detail with antenna rounds (flow/eco_route.tcl), over as many sessions as
-# the router needs. The first round also makes the edits that eco-1's
-# sign-off called for; the second repairs on the first one's extracted
-# wires. Each changes cells all over the die and routes every signal net
-# again. The stock fill, final report and GDS steps follow.
+# Three rounds on the ECO's final layout, in the variant round, not part of
+# make signoff until one signs off better than eco-1. Each extracts its
+# start at every corner (flow/eco_extract.tcl), edits and repairs on those
+# parasitics with unchanged cells locked, routes globally the nets whose
+# pins changed or moved (flow/eco_round.tcl), then routes in detail with
+# antenna rounds (flow/eco_route.tcl), over as many sessions as the router
+# needs:
+#   clocks  splits the clock nets over the slew limit, and nothing else;
+#   repair  on the clock round's extraction: the edits that eco-1's sign-off
+#           called for, SRAM input buffers, port registers, repair; every
+#           signal net is routed again in detail along its kept global route;
+#   clocks2 the clock nets that the repair round's route left over the limit;
+#   fixup   on the second clock round's extraction: port registers and repair.
+# Earlier rounds that split clock nets and repaired in one session, and
+# routed every net again globally too, signed off worse than eco-1
+# (runs/round_1.rst, runs/round_2.rst). The stock fill, final report and GDS
+# steps follow.
 ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/round
 # The rounds run on 12 threads, a count of their own, pinned so that they
 # repeat exactly.
@@ -86,29 +92,50 @@ define eco_routes
 	done
 endef
 
-# $(call repair_round,NAME,EDITS,FULL,SRAM_INPUTS): one round on NAME_start.odb.
+# $(call repair_round,NAME,FLAGS): one round on NAME_start.odb, with the
+# flags that flow/eco_round.tcl reads.
 define repair_round
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_$(1)_extract \
 	  ECO_NAME=$(1) ECO_START=$(1)_start
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_$(1)_repair \
-	  ECO_NAME=$(1) ECO_START=$(1)_start ECO_EDITS=$(2) ECO_FULL=$(3) ECO_SRAM_INPUTS=$(4)
+	  ECO_NAME=$(1) ECO_START=$(1)_start $(2)
 	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),$(1),5_6_$(1)_route)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/$(1)_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-fixup round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/round1_start.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(ROUND_RESULTS)/round1_start.sdc
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps:
-	$(call repair_round,round1,1,1,0)
-	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/round2_start.odb
-	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/round2_start.sdc
-	$(call repair_round,round2,0,1,1)
+round-steps: round-clocks round-repair round-clocks2 round-fixup round-finish
+
+round-clocks:
+	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ROUND_RESULTS)/clocks_start.sdc
+	$(call repair_round,clocks,ECO_CLOCK=1 ECO_PORTS=0 ECO_REPAIR=0)
+
+round-repair:
+	cp $(ROUND_RESULTS)/clocks_end.odb $(ROUND_RESULTS)/repair_start.odb
+	cp $(ROUND_RESULTS)/clocks_end.sdc $(ROUND_RESULTS)/repair_start.sdc
+	$(call repair_round,repair,ECO_EDITS=1 ECO_SRAM_INPUTS=1 ECO_DETAIL=all)
+
+round-clocks2:
+	cp $(ROUND_RESULTS)/repair_end.odb $(ROUND_RESULTS)/clocks2_start.odb
+	cp $(ROUND_RESULTS)/repair_end.sdc $(ROUND_RESULTS)/clocks2_start.sdc
+	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_PORTS=0 ECO_REPAIR=0)
+
+round-fixup:
+	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/fixup_start.odb
+	cp $(ROUND_RESULTS)/clocks2_end.sdc $(ROUND_RESULTS)/fixup_start.sdc
+	$(call repair_round,fixup,ECO_DETAIL=auto)
+
+round-finish:
+	cp $(ROUND_RESULTS)/fixup_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/fixup_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

@@ -6,8 +6,14 @@
 # centre, or half way to them when they lie over 700 um from the driver (in
 # eco-1 the driver of clknet_6_52__leaf_clk_root_regs sat in the south
 # region and its eight loads 1.5 mm away in the north). Only the loads moved
-# see the extra stage; the timing repair that follows takes their new
-# arrival.
+# see the extra stage. The split runs in a clock round of its own, which is
+# routed and extracted before the next round repairs on the new arrivals.
+# A net whose loads to move reach over a quarter of the tree's sinks keeps
+# them unless every load moves, so that no large part of the tree gains a
+# stage against the rest. The root net clk_root (1.4 mm from the root
+# buffer at the clk pin to its two loads) moves both loads, which adds one
+# stage in front of every sink. Rounds 1 and 2 split it in the session that
+# then moved port registers, on the arrivals from before the split.
 set clock_block [ord::get_db_block]
 set clock_slew_limit 0.45
 set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -41,7 +47,46 @@ proc eco_clock_region {y} {
   return south
 }
 
+# Sinks (registers, clock gates' register loads and macros) behind an
+# input pin of the tree, through buffers, inverters and gates.
+set ::eco_sinks [dict create]
+proc eco_clock_sinks { iterm } {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if { [dict exists $::eco_sinks $name] } {
+    return [dict get $::eco_sinks $name]
+  }
+  set count 0
+  if { [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL" } {
+    set count 1
+  } else {
+    foreach output [$inst getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if { ![$load isOutputSignal] } {
+          incr count [eco_clock_sinks $load]
+        }
+      }
+    }
+  }
+  dict set ::eco_sinks $name $count
+  return $count
+}
+set all_sinks 0
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] && ([[$inst getMaster] isBlock]
+         || [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL") } {
+      incr all_sinks
+    }
+  }
+}
+
 set slow_nets {}
+set kept_nets {}
 foreach net [sta::find_all_clk_nets] {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
@@ -95,6 +140,20 @@ foreach item $slow_nets {
     }
     dict set groups far $far
   }
+  set reach 0
+  set moving 0
+  dict for {region members} $groups {
+    foreach iterm $members {
+      incr reach [eco_clock_sinks $iterm]
+      incr moving
+    }
+  }
+  if { $reach > $all_sinks / 4 && $moving < [llength $loads] } {
+    lappend kept_nets [$net getName]
+    puts [format "eco clock: %s at %.2f ns kept, its loads to move reach %d of %d sinks" \
+      [$net getName] $worst $reach $all_sinks]
+    continue
+  }
   dict for {region members} $groups {
     set sum_x 0
     set sum_y 0
@@ -132,4 +191,5 @@ foreach item $slow_nets {
   puts [format "eco clock: %s at %.2f ns, %d loads moved to new buffers" [$net getName] $worst \
     [tcl::mathop::+ 0 {*}[lmap {region members} $groups {llength $members}]]]
 }
-puts "eco clock: [llength $slow_nets] clock nets over $clock_slew_limit ns, [llength $::eco_clock_buffers] buffers added"
+puts "eco clock: [llength $slow_nets] clock nets over $clock_slew_limit ns, [llength $::eco_clock_buffers] buffers added,\
+  [llength $kept_nets] nets kept for their reach: $kept_nets"

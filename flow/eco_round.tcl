@@ -1,16 +1,49 @@
 # POST-ROUTE REPAIR ROUND
 # One round of repair on a routed database (ECO_START, a stem in the
 # results folder) with the parasitics that flow/eco_extract.tcl extracted
-# from it at each sign-off corner. With ECO_EDITS = 1 the round first makes
-# the edits that eco-1's sign-off run called for (long wires, SRAM read
-# data); every round then splits clock nets over 0.45 ns of slew
-# (flow/eco_clock_nets.tcl), moves port registers whose clock is off the
-# mean to another clock leaf (flow/eco_scan_ends.tcl), repairs slew,
-# capacitance, setup and hold with the clock tree held, legalizes with every
-# unchanged cell locked, removes the wires of the nets whose pins changed or
-# moved, and routes them globally. flow/eco_route.tcl routes them in detail.
+# from it at each sign-off corner. What a round does is set by its flags
+# (each 0 or 1):
+#   ECO_CLOCK        split clock nets over 0.45 ns of slew
+#                    (flow/eco_clock_nets.tcl), and nothing else;
+#   ECO_EDITS        the edits that eco-1's sign-off run called for (long
+#                    wires, SRAM read data);
+#   ECO_SRAM_INPUTS  buffer far-fed SRAM inputs at the macro edge;
+#   ECO_PORTS        move port registers whose clock is off the mean to
+#                    another clock leaf (flow/eco_scan_ends.tcl), default 1;
+#   ECO_REPAIR       repair slew, capacitance, setup and hold with the clock
+#                    tree held, default 1.
+# The round then legalizes with every unchanged cell locked, removes the
+# wires of the nets whose pins changed or moved, and routes them globally;
+# flow/eco_route.tcl routes them in detail. ECO_DETAIL says which nets that
+# detailed route takes: "changed" (the default), "all" (every signal net
+# loses its wires and keeps its global route) or "auto" (all where over
+# 2,000 nets changed).
+#
+# Clock nets are split in a round of their own, which is routed and
+# extracted before any repair: an edit by odb calls leaves the extraction of
+# a net's old wires in the session, so a round that split clock nets and
+# repaired in the same session timed the old arrivals (runs/round_2.rst).
 set ::eco $::env(ECO_NAME)
-set edits [expr { [info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) == 1 }]
+proc eco_flag { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return [expr { $::env($name) == 1 }]
+  }
+  return $default
+}
+set edits [eco_flag ECO_EDITS 0]
+set clock_split [eco_flag ECO_CLOCK 0]
+set port_moves [eco_flag ECO_PORTS 1]
+set repair [eco_flag ECO_REPAIR 1]
+set detail changed
+if { [info exists ::env(ECO_DETAIL)] && $::env(ECO_DETAIL) ne "" } {
+  set detail $::env(ECO_DETAIL)
+}
+if { $detail ni {changed all auto} } {
+  error "$::env(ECO_NAME): ECO_DETAIL must be changed, all or auto, not $detail"
+}
+if { $clock_split && ($edits || $port_moves || $repair) } {
+  error "$::env(ECO_NAME): a clock round (ECO_CLOCK = 1) makes no other edit"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_corners.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -221,139 +254,177 @@ foreach pin [get_pins -quiet u_bank*/u_macro/*] {
 puts "$::eco: $input_buffers SRAM input pins buffered beside the macro"
 
 # CLOCK NET SLEW
-# Every round, since a round's own route decides the clock wires.
-eco_step "clock nets"
-source [file join [file dirname [info script]] eco_clock_nets.tcl]
+if { $clock_split } {
+  eco_step "clock nets"
+  source [file join [file dirname [info script]] eco_clock_nets.tcl]
+}
 
 # SCAN CHAIN ENDS AND PORT REGISTERS
-# Every round, since the clock nets split move arrivals.
-eco_step "scan chain ends and port registers"
-source [file join [file dirname [info script]] eco_scan_ends.tcl]
-
-# CLOCK TREE
-# Clock nets and the tree's buffers and inverters are held during repair.
-# Registers and clock gates cannot be held, because repair_design stops
-# (RSZ-3006) on a net with a held load, so every size of their masters is
-# set dont_use instead: a resized register would move its clock pin. The
-# holds come off before the database is written, since a held clock net
-# stops a later antenna repair (ODB-0373).
-set clock_nets [sta::find_all_clk_nets]
-set held_cells {}
-set sink_masters [dict create]
-foreach net $clock_nets {
-  $net setDoNotTouch 1
-}
-foreach net $clock_nets {
-  set driver [$net getFirstOutput]
-  if { $driver ne "NULL" } {
-    set inst [$driver getInst]
-    set tree_cell 1
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]) } {
-        set tree_cell 0
-      }
-    }
-    if { $tree_cell && ![$inst isDoNotTouch] } {
-      $inst setDoNotTouch 1
-      lappend held_cells $inst
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$iterm isInputSignal] && [$master isSequential] } {
-      dict set sink_masters [regsub {_[0-9]+$} [$master getName] {_*}] 1
-    }
-  }
-}
-set_dont_use [dict keys $sink_masters]
-puts "$::eco: [llength $clock_nets] clock nets and [llength $held_cells] tree cells held,\
-  [dict size $sink_masters] register and clock gate families dont_use"
-
-# REPAIR
-eco_step "repair_design"
-repair_design -slew_margin 20 -cap_margin 20
-
-# CONSTANT NETS
-# repair_design passes over a net whose driver the timer holds constant,
-# such as the gates fed only by tie cells in u_powers, but sign-off judges
-# their slew all the same. A net still over a slew or capacitance limit at
-# any corner, clock nets aside, gets the largest size of its driver, or a
-# strong buffer at the driver once the driver has no larger size. Three
-# rounds reach the gates behind the first ones.
-proc eco_over_limits { block } {
-  set nets [dict create]
-  foreach corner {slow typical fast} {
-    sta::redirect_string_begin
-    report_check_types -scenes $corner -max_slew -max_capacitance -violators
-    foreach line [split [sta::redirect_string_end] "\n"] {
-      if { ![regexp {^(\S+)\s.*VIOLATED} $line -> pin_name] } {
-        continue
-      }
-      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
-      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-        continue
-      }
-      set net [$iterm getNet]
-      set driver [$net getFirstOutput]
-      if { ![$net isDoNotTouch] && $driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] } {
-        dict set nets [$net getName] $driver
-      }
-    }
-  }
-  return $nets
+# On arrivals extracted after the last clock round.
+if { $port_moves } {
+  eco_step "scan chain ends and port registers"
+  source [file join [file dirname [info script]] eco_scan_ends.tcl]
 }
 
-set dont_use_patterns [concat $::env(DONT_USE_CELLS) [dict keys $sink_masters]]
 set drive_upsized 0
 set drive_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-  set over [eco_over_limits $block]
-  if { [dict size $over] == 0 } {
-    break
+if { $repair } {
+  # CLOCK TREE
+  # Clock nets and the tree's buffers and inverters are held during repair.
+  # Registers and clock gates cannot be held, because repair_design stops
+  # (RSZ-3006) on a net with a held load, so every size of their masters is
+  # set dont_use instead: a resized register would move its clock pin. The
+  # holds come off before the database is written, since a held clock net
+  # stops a later antenna repair (ODB-0373).
+  set clock_nets [sta::find_all_clk_nets]
+  set held_cells {}
+  set sink_masters [dict create]
+  foreach net $clock_nets {
+    $net setDoNotTouch 1
   }
-  dict for {name driver} $over {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set largest $master
-    if { [regexp {^(.*)_([0-9]+)$} $master -> family size] } {
-      foreach cell [get_lib_cells -quiet */${family}_*] {
-        set candidate [get_name $cell]
-        set held 0
-        foreach pattern $dont_use_patterns {
-          if { [string match $pattern $candidate] } {
-            set held 1
-          }
+  foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" } {
+      set inst [$driver getInst]
+      set tree_cell 1
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]) } {
+          set tree_cell 0
         }
-        if { !$held && [regexp {_([0-9]+)$} $candidate -> other] && $other > [regsub {^.*_} $largest {}] } {
-          set largest $candidate
+      }
+      if { $tree_cell && ![$inst isDoNotTouch] } {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [$master isSequential] } {
+        dict set sink_masters [regsub {_[0-9]+$} [$master getName] {_*}] 1
+      }
+    }
+  }
+  set_dont_use [dict keys $sink_masters]
+  puts "$::eco: [llength $clock_nets] clock nets and [llength $held_cells] tree cells held,\
+    [dict size $sink_masters] register and clock gate families dont_use"
+
+  # REPAIR
+  eco_step "repair_design"
+  repair_design -slew_margin 20 -cap_margin 20
+
+  # CONSTANT NETS
+  # repair_design passes over a net whose driver the timer holds constant,
+  # such as the gates fed only by tie cells in u_powers, but sign-off judges
+  # their slew all the same. A net still over a slew or capacitance limit at
+  # any corner, clock nets aside, gets the largest size of its driver. Once
+  # the driver has no larger size, the net gets a buf_2 at the driver, which
+  # later passes size up as its own net needs; but not while one of the
+  # driver's inputs is over its limit too, since an input's slew passes to
+  # the output. In the repair round of round-3 a buf_8 went beside each
+  # a222oi_1 whose output slew came from its select input: the a222oi_1
+  # then drove the buf_8's input at 0.65 ns (48 nets). A net whose only
+  # load is such a buffer, larger than buf_2, gets a buf_2 in its place.
+  # Five rounds reach the gates behind the first ones.
+  proc eco_over_limits { block } {
+    set nets [dict create]
+    foreach corner {slow typical fast} {
+      sta::redirect_string_begin
+      report_check_types -scenes $corner -max_slew -max_capacitance -violators
+      foreach line [split [sta::redirect_string_end] "\n"] {
+        if { ![regexp {^(\S+)\s.*VIOLATED} $line -> pin_name] } {
+          continue
+        }
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+        if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+          continue
+        }
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if { ![$net isDoNotTouch] && $driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] } {
+          dict set nets [$net getName] $driver
         }
       }
     }
-    if { $largest ne $master && [replace_cell [$inst getName] $largest] } {
-      incr drive_upsized
-      continue
-    }
-    set box [$driver getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name -location [list $x $y] \
-      -buffer_name drive_buffer -net_name drive_net
-    incr drive_buffers
+    return $nets
   }
-  puts "$::eco: round $round, [dict size $over] nets over their limits"
-}
-puts "$::eco: $drive_upsized drivers upsized and $drive_buffers buffered for their limits"
 
-eco_step "setup repair"
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-eco_step "hold repair"
-repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
-eco_report repaired
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
+  set dont_use_patterns [concat $::env(DONT_USE_CELLS) [dict keys $sink_masters]]
+  set drive_deferred 0
+  set drive_downsized 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set over [eco_over_limits $block]
+    if { [dict size $over] == 0 } {
+      break
+    }
+    dict for {name driver} $over {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set largest $master
+      if { [regexp {^(.*)_([0-9]+)$} $master -> family size] } {
+        foreach cell [get_lib_cells -quiet */${family}_*] {
+          set candidate [get_name $cell]
+          set held 0
+          foreach pattern $dont_use_patterns {
+            if { [string match $pattern $candidate] } {
+              set held 1
+            }
+          }
+          if { !$held && [regexp {_([0-9]+)$} $candidate -> other] && $other > [regsub {^.*_} $largest {}] } {
+            set largest $candidate
+          }
+        }
+      }
+      if { $largest ne $master && [replace_cell [$inst getName] $largest] } {
+        incr drive_upsized
+        continue
+      }
+      set input_over 0
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $over [[$iterm getNet] getName]] } {
+          set input_over 1
+        }
+      }
+      if { $input_over } {
+        incr drive_deferred
+        continue
+      }
+      set net [$block findNet $name]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if { [llength $loads] == 1 && [string match *drive_buffer* [[lindex $loads 0] getName]]
+           && [[[lindex $loads 0] getMaster] getName] ne "sky130_fd_sc_hd__buf_2" } {
+        replace_cell [[lindex $loads 0] getName] sky130_fd_sc_hd__buf_2
+        incr drive_downsized
+        continue
+      }
+      set box [$driver getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $name -location [list $x $y] \
+        -buffer_name drive_buffer -net_name drive_net
+      incr drive_buffers
+    }
+    puts "$::eco: round $round, [dict size $over] nets over their limits"
+  }
+  puts "$::eco: $drive_deferred nets deferred while an input of their driver was over its limit,\
+    $drive_downsized drive buffers became buf_2"
+  puts "$::eco: $drive_upsized drivers upsized and $drive_buffers buffered for their limits"
+
+  eco_step "setup repair"
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+  eco_step "hold repair"
+  repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
+  eco_report repaired
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
 }
 
 # LEGALIZATION
@@ -392,6 +463,40 @@ eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "
 
 # GLOBAL ROUTE AND HAND-OVER
 eco_hand_over $reroute $changed_cells
+
+# DETAILED ROUTE OF EVERY SIGNAL NET
+# Routed in detail round the kept wires of the other 63,000 nets, round
+# 1's 8,748 changed nets left 6,258 violations after eight passes. With
+# every signal net's wires removed and its global route kept, the detailed
+# route starts from the guides that the extraction's wires followed, and
+# only the changed nets take new paths. Clock nets keep their wires.
+if { $detail eq "all" || ($detail eq "auto" && [llength $reroute] > 2000) } {
+  set names [eco_read_list ${::eco}_nets.txt]
+  set listed [dict create]
+  foreach name $names {
+    dict set listed $name 1
+  }
+  set stripped 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getTermCount] < 2 || [$net getSigType] ne "SIGNAL"
+         || [dict exists $listed [$net getName]] } {
+      continue
+    }
+    if { [llength [$net getGuides]] == 0 } {
+      error "$::eco: net [$net getName] has no route guides"
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+    lappend names [$net getName]
+  }
+  eco_write_list ${::eco}_nets.txt $names
+  set report [open $::env(REPORTS_DIR)/eco_${::eco}_changes.rpt a]
+  puts $report "signal nets that lost their wires and kept their global route $stripped"
+  close $report
+  puts "$::eco: $stripped more signal nets lost their wires and kept their global route"
+}
 eco_step "done"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_${::eco}_grt.odb
