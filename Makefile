@@ -68,7 +68,10 @@ eco: final
 #   clocks  splits the clock nets over the slew limit, and nothing else;
 #   repair  on the clock round's extraction: the edits that eco-1's sign-off
 #           called for, SRAM input buffers, port registers, repair; every
-#           signal net is routed again in detail along its kept global route;
+#           net is routed again, globally and in detail (its 9,446 changed
+#           nets routed globally round the others' kept routes overflowed,
+#           over the macros too, and the detailed route then left 18 shorts
+#           with the macros);
 #   clocks2 the clock nets that the repair round's route left over the limit;
 #   fixup   on the second clock round's extraction: port registers and repair.
 # Earlier rounds that split clock nets and repaired in one session, and
@@ -121,7 +124,7 @@ round-clocks:
 round-repair:
 	cp $(ROUND_RESULTS)/clocks_end.odb $(ROUND_RESULTS)/repair_start.odb
 	cp $(ROUND_RESULTS)/clocks_end.sdc $(ROUND_RESULTS)/repair_start.sdc
-	$(call repair_round,repair,ECO_EDITS=1 ECO_SRAM_INPUTS=1 ECO_DETAIL=all)
+	$(call repair_round,repair,ECO_EDITS=1 ECO_SRAM_INPUTS=1 ECO_FULL=1)
 
 round-clocks2:
 	cp $(ROUND_RESULTS)/repair_end.odb $(ROUND_RESULTS)/clocks2_start.odb

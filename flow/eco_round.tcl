@@ -14,10 +14,9 @@
 #                    tree held, default 1.
 # The round then legalizes with every unchanged cell locked, removes the
 # wires of the nets whose pins changed or moved, and routes them globally;
-# flow/eco_route.tcl routes them in detail. ECO_DETAIL says which nets that
-# detailed route takes: "changed" (the default), "all" (every signal net
-# loses its wires and keeps its global route) or "auto" (all where over
-# 2,000 nets changed).
+# flow/eco_route.tcl routes them in detail. ECO_FULL = 1 routes every net
+# again, globally and in detail; ECO_DETAIL = auto does so where over 2,000
+# nets changed, and "changed" (the default) never.
 #
 # Clock nets are split in a round of their own, which is routed and
 # extracted before any repair: an edit by odb calls leaves the extraction of
@@ -38,8 +37,8 @@ set detail changed
 if { [info exists ::env(ECO_DETAIL)] && $::env(ECO_DETAIL) ne "" } {
   set detail $::env(ECO_DETAIL)
 }
-if { $detail ni {changed all auto} } {
-  error "$::env(ECO_NAME): ECO_DETAIL must be changed, all or auto, not $detail"
+if { $detail ni {changed auto} } {
+  error "$::env(ECO_NAME): ECO_DETAIL must be changed or auto, not $detail"
 }
 if { $clock_split && ($edits || $port_moves || $repair) } {
   error "$::env(ECO_NAME): a clock round (ECO_CLOCK = 1) makes no other edit"
@@ -99,7 +98,19 @@ proc eco_macro_edge { pin_name } {
         }
       }
     }
-    if { $x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax] } {
+    # A point across a channel, inside the next macro, gives way to the
+    # next edge too: in round-3's repair round the buffer of
+    # u_bank3/u_macro/addr0[6], on bank 3's west edge, was aimed into bank 2
+    # and legalized 185 um away below bank 3.
+    foreach other [$block getInsts] {
+      if { [[$other getMaster] isBlock] } {
+        set box [$other getBBox]
+        if { [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] } {
+          set inside 1
+        }
+      }
+    }
+    if { !$inside && $x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax] } {
       return [list $x $y $edge]
     }
   }
@@ -436,6 +447,16 @@ global_connect
 set cells_after [eco_cells $block]
 eco_changes $cells_before $cells_after
 set reroute [eco_reroute_set $block $pins_before $changed_cells]
+# Changed nets routed globally round the others' kept routes: in round-3's
+# repair round 9,446 of them overflowed, over the macros too, and the
+# detailed route left 18 shorts between SRAM input nets and the macros.
+# Past 2,000 changed nets, with ECO_DETAIL = auto, the incremental route is
+# closed and every net is routed again.
+if { !$::eco_full && $detail eq "auto" && [llength $reroute] > 2000 } {
+  puts "$::eco: [llength $reroute] nets changed, so every net is routed again"
+  global_route -end_incremental -allow_congestion
+  set ::eco_full 1
+}
 if { $::eco_full } {
   set reroute {}
   foreach net [$block getNets] {
@@ -464,39 +485,6 @@ eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "
 # GLOBAL ROUTE AND HAND-OVER
 eco_hand_over $reroute $changed_cells
 
-# DETAILED ROUTE OF EVERY SIGNAL NET
-# Routed in detail round the kept wires of the other 63,000 nets, round
-# 1's 8,748 changed nets left 6,258 violations after eight passes. With
-# every signal net's wires removed and its global route kept, the detailed
-# route starts from the guides that the extraction's wires followed, and
-# only the changed nets take new paths. Clock nets keep their wires.
-if { $detail eq "all" || ($detail eq "auto" && [llength $reroute] > 2000) } {
-  set names [eco_read_list ${::eco}_nets.txt]
-  set listed [dict create]
-  foreach name $names {
-    dict set listed $name 1
-  }
-  set stripped 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getTermCount] < 2 || [$net getSigType] ne "SIGNAL"
-         || [dict exists $listed [$net getName]] } {
-      continue
-    }
-    if { [llength [$net getGuides]] == 0 } {
-      error "$::eco: net [$net getName] has no route guides"
-    }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr stripped
-    }
-    lappend names [$net getName]
-  }
-  eco_write_list ${::eco}_nets.txt $names
-  set report [open $::env(REPORTS_DIR)/eco_${::eco}_changes.rpt a]
-  puts $report "signal nets that lost their wires and kept their global route $stripped"
-  close $report
-  puts "$::eco: $stripped more signal nets lost their wires and kept their global route"
-}
 eco_step "done"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_${::eco}_grt.odb
