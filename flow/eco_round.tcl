@@ -277,6 +277,40 @@ if { $port_moves } {
   source [file join [file dirname [info script]] eco_scan_ends.tcl]
 }
 
+# DANGLING CLOCK LEAVES
+# A clock buffer whose last load moved to another leaf goes, with its net.
+# In round-3's repair round the leaf of u_adc_capture/sample[13] kept its
+# driver, its old wire and stale guides, and the detailed route stopped
+# (DRT-0222, clk_leaf_buffer_837852/X not visited by any guide).
+set dangling 1
+set leaves_removed 0
+while { $dangling } {
+  set dangling 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || $driver eq "" || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$driver getMaster] getName]] } {
+      continue
+    }
+    puts "$::eco: clock leaf [$net getName] has no load left; [$driver getName] goes"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr leaves_removed
+    set dangling 1
+    break
+  }
+}
+
 set drive_upsized 0
 set drive_buffers 0
 if { $repair } {
@@ -479,7 +513,7 @@ eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "
     "nets rerouted [llength $reroute], clock nets among them $clock_rerouted" \
     "long nets $long_nets, diodes removed $long_diodes, load buffers resized $long_resized,\
       load buffers added $long_buffers" \
-    "read data buffers $read_buffers" "SRAM input buffers $input_buffers" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] \
+    "read data buffers $read_buffers" "SRAM input buffers $input_buffers" "clock leaves removed $leaves_removed" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] \
   $cells_before $cells_after $changed_cells $reroute
 
 # GLOBAL ROUTE AND HAND-OVER
