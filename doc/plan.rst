@@ -479,43 +479,56 @@ since eco-2 signed off worse than eco-1 (run records).
 Post-route repair rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two repair rounds were built to run after the ECO (eco-1), on its routed
-layout (``make round``, variant ``round``). They are not part of the
-sign-off flow. Round 2 signed off worse than eco-1 in setup, hold, removal
-and port skew, because its clock-net edits were timed on stale wires
-(run records round-1 and round-2). It was better in antenna (0 nets) and
-slew. Each round reads the layout's own
-extraction at ss, tt and ff, so unchanged nets are timed on their real wires
-and only changed nets on Steiner estimates.
+Repair rounds run after the ECO (eco-1), on its routed layout (``make
+round``, variant ``round``). Each round reads the extraction of the layout
+it starts from at ss, tt and ff, so unchanged nets are timed on their real
+wires and only changed nets on Steiner estimates. An edit made by ``odb``
+calls (a clock net split, a diode removed) leaves the old wires' extraction
+on its net for the rest of the session. So clock nets are split in rounds
+of their own, and the rounds that repair start from those rounds'
+extraction. Two earlier rounds that split clock nets and repaired in one
+session signed off worse than eco-1 (run records round-1 and round-2).
 
-- Round 1 removes the antenna diodes from nets with five or more (403 nets
+The rounds, in order:
+
+- **clocks.** Clock nets over 0.45 ns of slew at ss are split. The far part
+  of the net gets a clkbuf_16 at its centre, or half way to it when it lies
+  more than 700 um from the driver. A net whose loads to move reach over a
+  quarter of the tree's sinks is split only when every load moves, so that
+  no large part of the tree gains a stage against the rest.
+- **repair.** The antenna diodes come off nets with five or more (403 nets
   in eco-1, up to 78 diodes each). These nets are long wires into small
   gates, and their diodes made them the slowest nets of the design. Each
   buffer load on such a net becomes a buf_16, whose gate area covers about
   2.4 mm of met4 with one diode. Any other load gets a buf_8 beside it.
-- Round 1 also buffers SRAM ``dout1`` pins within 20% of their 27.56 fF
-  limit just outside the macro edge.
-- Round 2 gives each SRAM input pin whose driver lies more than 150 um away
-  a buf_8 just outside the macro edge beside it. With 0.06 um2 of gate on
-  each SRAM input in the run-time LEF, a long wire into one breaks the
-  antenna rule however many diodes it gets.
-- Each round splits clock nets over 0.45 ns of slew. The far part of the
-  net gets a clkbuf_16 at its centre, or half way to it when it lies more
-  than 700 um from the driver.
-- Each round moves a port register whose clock arrives more than 0.3 ns
-  (0.35 ns for other port registers) from the mean over all ``clk``
-  registers. It goes to the clock leaf of a flop within 1 mm whose clock
-  arrives within 0.3 ns of the mean and comes from the same gate or the
-  ungated root. Failing that, a chain end changes places with an on-time
-  flop of its chain within 300 um of the port's buffer.
-- Each round then repairs with the tree held: slew and capacitance with
-  20% margins, drivers that the timer holds constant upsized, setup with a
-  0.05 ns margin and hold with 0.1 ns.
-- Each round legalizes with every unchanged cell locked and routes every
-  signal net again, since each changes thousands of cells across the die.
-  Antenna repair follows in rounds (``flow/eco_route.tcl``). The revision B
-  ECO uses the same sessions to route only the nets whose pins changed or
-  moved.
+  SRAM ``dout1`` pins within 20% of their 27.56 fF limit get a buffer just
+  outside the macro edge. So does each SRAM input whose driver lies over
+  150 um away: with 0.06 um2 of gate on each SRAM input in the run-time LEF,
+  a long wire into one breaks the antenna rule however many diodes it gets.
+  The port registers move (below), and repair follows.
+- **clocks2.** The clock nets that the repair round's route left over the
+  limit, as in the first clock round.
+- **fixup.** Port registers and repair once more, on the second clock
+  round's extraction.
+
+Port registers: one whose clock arrives more than 0.3 ns (0.35 ns for
+those that are not chain ends) from the mean over all ``clk`` registers moves
+to the clock leaf of a flop within 1 mm whose clock arrives within 0.3 ns
+of the mean and comes from the same gate or the ungated root. Failing that,
+a chain end or start changes places with an on-time flop of its chain
+within 1 mm of the port's buffer. A leaf buffer left without loads goes.
+
+Repair holds the tree: slew and capacitance with 20% margins, drivers that
+the timer holds constant upsized (or given a buffer once at their largest
+size, but not while one of their inputs is over its limit), setup with a
+0.05 ns margin and hold with 0.1 ns. Each round legalizes with every
+unchanged cell locked. A round with over 2,000 changed nets routes every
+net again, globally and in detail, since a global route of thousands of
+changed nets round the kept routes of the rest overflowed and crossed the
+macros. A smaller round routes only the changed nets. Antenna repair
+follows in rounds (``flow/eco_route.tcl``), a diode beside each failing
+pin and one more each time the same pin fails again. The revision B ECO
+uses the same sessions to route only the nets whose pins changed or moved.
 
 DFT
 ---
