@@ -58,13 +58,12 @@ eco: final
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # POST-ROUTE REPAIR ROUNDS
-# Three rounds on the ECO's final layout, in the variant round, not part of
-# make signoff until one signs off better than eco-1. Each extracts its
-# start at every corner (flow/eco_extract.tcl), edits and repairs on those
-# parasitics with unchanged cells locked, routes globally the nets whose
-# pins changed or moved (flow/eco_round.tcl), then routes in detail with
-# antenna rounds (flow/eco_route.tcl), over as many sessions as the router
-# needs:
+# Three rounds on the ECO's final layout, in the variant round. Each
+# extracts its start at every corner (flow/eco_extract.tcl), edits and
+# repairs on those parasitics with unchanged cells locked, routes globally
+# the nets whose pins changed or moved (flow/eco_round.tcl), then routes in
+# detail with antenna rounds (flow/eco_route.tcl), over as many sessions as
+# the router needs:
 #   clocks  splits the clock nets over the slew limit, and nothing else;
 #   repair  on the clock round's extraction: the edits that eco-1's sign-off
 #           called for, SRAM input buffers, port registers, repair; every
@@ -72,11 +71,10 @@ eco: final
 #           nets routed globally round the others' kept routes overflowed,
 #           over the macros too, and the detailed route then left 18 shorts
 #           with the macros);
-#   clocks2 the clock nets that the repair round's route left over the limit;
-#   fixup   on the second clock round's extraction: port registers and repair.
-# Earlier rounds that split clock nets and repaired in one session, and
-# routed every net again globally too, signed off worse than eco-1
-# (runs/round_1.rst, runs/round_2.rst). The stock fill, final report and GDS
+#   clocks2 the clock nets that the repair round's route left over the limit.
+# Earlier rounds that split clock nets and repaired in one session signed
+# off worse than eco-1 (runs/round_1.rst, runs/round_2.rst); these are
+# run round-3 (runs/round_3.rst). The stock fill, final report and GDS
 # steps follow.
 ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/round
 # The rounds run on 12 threads, a count of their own, pinned so that they
@@ -107,14 +105,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-fixup round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-fixup round-finish
+round-steps: round-clocks round-repair round-clocks2 round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -131,14 +129,9 @@ round-clocks2:
 	cp $(ROUND_RESULTS)/repair_end.sdc $(ROUND_RESULTS)/clocks2_start.sdc
 	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_PORTS=0 ECO_REPAIR=0)
 
-round-fixup:
-	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/fixup_start.odb
-	cp $(ROUND_RESULTS)/clocks2_end.sdc $(ROUND_RESULTS)/fixup_start.sdc
-	$(call repair_round,fixup,ECO_DETAIL=auto)
-
 round-finish:
-	cp $(ROUND_RESULTS)/fixup_end.odb $(ROUND_RESULTS)/5_2_route.odb
-	cp $(ROUND_RESULTS)/fixup_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
+	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/clocks2_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

@@ -508,8 +508,6 @@ The rounds, in order:
   The port registers move (below), and repair follows.
 - **clocks2.** The clock nets that the repair round's route left over the
   limit, as in the first clock round.
-- **fixup.** Port registers and repair once more, on the second clock
-  round's extraction.
 
 Port registers: one whose clock arrives more than 0.3 ns (0.35 ns for
 those that are not chain ends) from the mean over all ``clk`` registers moves
@@ -522,13 +520,13 @@ Repair holds the tree: slew and capacitance with 20% margins, drivers that
 the timer holds constant upsized (or given a buffer once at their largest
 size, but not while one of their inputs is over its limit), setup with a
 0.05 ns margin and hold with 0.1 ns. Each round legalizes with every
-unchanged cell locked. A round with over 2,000 changed nets routes every
-net again, globally and in detail, since a global route of thousands of
-changed nets round the kept routes of the rest overflowed and crossed the
-macros. A smaller round routes only the changed nets. Antenna repair
-follows in rounds (``flow/eco_route.tcl``), a diode beside each failing
-pin and one more each time the same pin fails again. The revision B ECO
-uses the same sessions to route only the nets whose pins changed or moved.
+unchanged cell locked. The repair round routes every net again, globally
+and in detail, since a global route of its thousands of changed nets round
+the kept routes of the rest overflowed and crossed the macros. The clock
+rounds route only the changed nets. Antenna repair follows in rounds
+(``flow/eco_route.tcl``), a diode beside each failing pin. The revision B
+ECO uses the same sessions to route only the nets whose pins changed or
+moved.
 
 DFT
 ---

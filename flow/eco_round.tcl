@@ -491,20 +491,10 @@ if { !$::eco_full && $detail eq "auto" && [llength $reroute] > 2000 } {
   global_route -end_incremental -allow_congestion
   set ::eco_full 1
 }
-# Every net is routed again but the clock nets that the round left alone,
-# which keep their wires, so that the tree stays as extracted. In round-3's
-# repair round every clock net was routed again, and without the tree's
-# non-default rules, which the clock round's incremental route had taken
-# off: 30 clock nets came out over 0.45 ns of slew, up to 1.50 ns.
 if { $::eco_full } {
-  set changed_nets [dict create]
-  foreach net $reroute {
-    dict set changed_nets [$net getName] 1
-  }
   set reroute {}
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getTermCount] > 1
-         && ([$net getSigType] ne "CLOCK" || [dict exists $changed_nets [$net getName]]) } {
+    if { ![$net isSpecial] && [$net getTermCount] > 1 } {
       lappend reroute $net
     }
   }

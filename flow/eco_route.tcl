@@ -202,23 +202,17 @@ proc eco_add_diodes { round } {
       error "$::eco: antenna pin $name not found"
     }
     set inst [$iterm getInst]
-    # A pin that fails again gets one more diode than the last time: in
-    # round-3's clock round one diode a round left net36985 over the ratio
-    # through five rounds.
-    dict incr ::antenna_tries $name
-    for { set count 0 } { $count < [dict get $::antenna_tries $name] } { incr count } {
-      set index 0
-      while { [$block findInst antenna_${::eco}_${round}_$index] ne "NULL" } {
-        incr index
-      }
-      set diode [odb::dbInst_create $block $master antenna_${::eco}_${round}_$index]
-      lassign [$inst getLocation] x y
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect [$iterm getNet]
-      incr added
+    set index 0
+    while { [$block findInst antenna_${::eco}_${round}_$index] ne "NULL" } {
+      incr index
     }
+    set diode [odb::dbInst_create $block $master antenna_${::eco}_${round}_$index]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect [$iterm getNet]
     lappend nets [$iterm getNet]
+    incr added
   }
   eco_legalize $block $snapshot
   global_connect
@@ -233,7 +227,6 @@ proc eco_add_diodes { round } {
 
 set diodes 0
 set round 0
-set ::antenna_tries [dict create]
 set antennas [check_antennas]
 puts "$::eco: antenna round $round, $antennas nets"
 while { $antennas > 0 && $round < 5 } {
