@@ -71,7 +71,8 @@ eco: final
 #           nets routed globally round the others' kept routes overflowed,
 #           over the macros too, and the detailed route then left 18 shorts
 #           with the macros);
-#   clocks2 the clock nets that the repair round's route left over the limit.
+#   clocks2 the clock nets that the repair round's route left over the limit,
+#           the root net too, as a whole.
 # Earlier rounds that split clock nets and repaired in one session signed
 # off worse than eco-1 (runs/round_1.rst, runs/round_2.rst); these are
 # run round-3 (runs/round_3.rst). The stock fill, final report and GDS
@@ -127,7 +128,7 @@ round-repair:
 round-clocks2:
 	cp $(ROUND_RESULTS)/repair_end.odb $(ROUND_RESULTS)/clocks2_start.odb
 	cp $(ROUND_RESULTS)/repair_end.sdc $(ROUND_RESULTS)/clocks2_start.sdc
-	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_PORTS=0 ECO_REPAIR=0)
+	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_CLOCK_WHOLE=1 ECO_PORTS=0 ECO_REPAIR=0)
 
 round-finish:
 	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/5_2_route.odb

@@ -494,8 +494,8 @@ The rounds, in order:
 - **clocks.** Clock nets over 0.45 ns of slew at ss are split. The far part
   of the net gets a clkbuf_16 at its centre, or half way to it when it lies
   more than 700 um from the driver. A net whose loads to move reach over a
-  quarter of the tree's sinks is split only when every load moves, so that
-  no large part of the tree gains a stage against the rest.
+  quarter of the tree's sinks is kept, so that no large part of the tree
+  gains a stage against the rest.
 - **repair.** The antenna diodes come off nets with five or more (403 nets
   in eco-1, up to 78 diodes each). These nets are long wires into small
   gates, and their diodes made them the slowest nets of the design. Each
@@ -507,7 +507,10 @@ The rounds, in order:
   a long wire into one breaks the antenna rule however many diodes it gets.
   The port registers move (below), and repair follows.
 - **clocks2.** The clock nets that the repair round's route left over the
-  limit, as in the first clock round.
+  limit, as in the first clock round, except that a net reaching over a
+  quarter of the sinks is split when all its loads move. The root net
+  ``clk_root``, 1.4 mm from the root buffer at the ``clk`` pin to its two
+  loads, so gains a stage in front of every sink.
 
 Port registers: one whose clock arrives more than 0.3 ns (0.35 ns for
 those that are not chain ends) from the mean over all ``clk`` registers moves

@@ -9,11 +9,13 @@
 # see the extra stage. The split runs in a clock round of its own, which is
 # routed and extracted before the next round repairs on the new arrivals.
 # A net whose loads to move reach over a quarter of the tree's sinks keeps
-# them unless every load moves, so that no large part of the tree gains a
-# stage against the rest. The root net clk_root (1.4 mm from the root
-# buffer at the clk pin to its two loads) moves both loads, which adds one
+# them, so that no large part of the tree gains a stage against the rest;
+# with ECO_CLOCK_WHOLE = 1 (the second clock round) such a net is split
+# when every load moves. The root net clk_root (1.4 mm from the root buffer
+# at the clk pin to its two loads) then moves both loads, which adds one
 # stage in front of every sink. Rounds 1 and 2 split it in the session that
 # then moved port registers, on the arrivals from before the split.
+set clock_whole [expr { [info exists ::env(ECO_CLOCK_WHOLE)] && $::env(ECO_CLOCK_WHOLE) == 1 }]
 set clock_block [ord::get_db_block]
 set clock_slew_limit 0.45
 set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -148,7 +150,7 @@ foreach item $slow_nets {
       incr moving
     }
   }
-  if { $reach > $all_sinks / 4 && $moving < [llength $loads] } {
+  if { $reach > $all_sinks / 4 && !($clock_whole && $moving == [llength $loads]) } {
     lappend kept_nets [$net getName]
     puts [format "eco clock: %s at %.2f ns kept, its loads to move reach %d of %d sinks" \
       [$net getName] $worst $reach $all_sinks]
