@@ -84,24 +84,26 @@ ROUND_CORES := 12
 ROUND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=round K=$(K) NUM_CORES=$(ROUND_CORES)
 
-# $(call eco_routes,MAKE,RESULTS,NAME,LOG_STEM): detailed route sessions.
+# $(call eco_routes,MAKE,RESULTS,NAME,LOG_STEM[,FLAGS]): detailed route
+# sessions.
 define eco_routes
 	for session in 1 2 3 4 5 6; do \
 	  rm -f $(2)/$(3)_retry; \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_$$session \
-	    ECO_NAME=$(3) && break; \
+	    ECO_NAME=$(3) $(5) && break; \
 	  test -f $(2)/$(3)_retry -a $$session -lt 6 || exit 1; \
 	done
 endef
 
-# $(call repair_round,NAME,FLAGS): one round on NAME_start.odb, with the
-# flags that flow/eco_round.tcl reads.
+# $(call repair_round,NAME,FLAGS[,ROUTE_FLAGS]): one round on
+# NAME_start.odb, with the flags that flow/eco_round.tcl and
+# flow/eco_route.tcl read.
 define repair_round
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_$(1)_extract \
 	  ECO_NAME=$(1) ECO_START=$(1)_start
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_$(1)_repair \
 	  ECO_NAME=$(1) ECO_START=$(1)_start $(2)
-	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),$(1),5_6_$(1)_route)
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),$(1),5_6_$(1)_route,$(3))
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/$(1)_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
@@ -123,12 +125,12 @@ round-clocks:
 round-repair:
 	cp $(ROUND_RESULTS)/clocks_end.odb $(ROUND_RESULTS)/repair_start.odb
 	cp $(ROUND_RESULTS)/clocks_end.sdc $(ROUND_RESULTS)/repair_start.sdc
-	$(call repair_round,repair,ECO_EDITS=1 ECO_SRAM_INPUTS=1 ECO_FULL=1)
+	$(call repair_round,repair,ECO_EDITS=1 ECO_SRAM_INPUTS=1 ECO_FULL=1,ECO_DIODES_GROW=1)
 
 round-clocks2:
 	cp $(ROUND_RESULTS)/repair_end.odb $(ROUND_RESULTS)/clocks2_start.odb
 	cp $(ROUND_RESULTS)/repair_end.sdc $(ROUND_RESULTS)/clocks2_start.sdc
-	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_CLOCK_WHOLE=1 ECO_PORTS=0 ECO_REPAIR=0)
+	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_CLOCK_WHOLE=1 ECO_PORTS=0 ECO_REPAIR=0,ECO_DIODES_GROW=1)
 
 round-finish:
 	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/5_2_route.odb

@@ -527,7 +527,9 @@ unchanged cell locked. The repair round routes every net again, globally
 and in detail, since a global route of its thousands of changed nets round
 the kept routes of the rest overflowed and crossed the macros. The clock
 rounds route only the changed nets. Antenna repair follows in rounds
-(``flow/eco_route.tcl``), a diode beside each failing pin. The revision B
+(``flow/eco_route.tcl``), a diode beside each failing pin; in the repair
+and second clock rounds a pin that fails again gets one more diode than
+the last time. The revision B
 ECO uses the same sessions to route only the nets whose pins changed or
 moved.
 

@@ -202,17 +202,28 @@ proc eco_add_diodes { round } {
       error "$::eco: antenna pin $name not found"
     }
     set inst [$iterm getInst]
-    set index 0
-    while { [$block findInst antenna_${::eco}_${round}_$index] ne "NULL" } {
-      incr index
+    # With ECO_DIODES_GROW = 1 a pin that fails again gets one more diode
+    # than the last time: in round-3's clock round, which ran before this
+    # option, one diode a round left net36985 over the ratio through five
+    # rounds. The later rounds of make round set it.
+    dict incr ::antenna_tries $name
+    set diodes_here 1
+    if { [info exists ::env(ECO_DIODES_GROW)] && $::env(ECO_DIODES_GROW) == 1 } {
+      set diodes_here [dict get $::antenna_tries $name]
     }
-    set diode [odb::dbInst_create $block $master antenna_${::eco}_${round}_$index]
-    lassign [$inst getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect [$iterm getNet]
+    for { set count 0 } { $count < $diodes_here } { incr count } {
+      set index 0
+      while { [$block findInst antenna_${::eco}_${round}_$index] ne "NULL" } {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $master antenna_${::eco}_${round}_$index]
+      lassign [$inst getLocation] x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect [$iterm getNet]
+      incr added
+    }
     lappend nets [$iterm getNet]
-    incr added
   }
   eco_legalize $block $snapshot
   global_connect
@@ -227,6 +238,7 @@ proc eco_add_diodes { round } {
 
 set diodes 0
 set round 0
+set ::antenna_tries [dict create]
 set antennas [check_antennas]
 puts "$::eco: antenna round $round, $antennas nets"
 while { $antennas > 0 && $round < 5 } {
