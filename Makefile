@@ -72,7 +72,8 @@ eco: final
 #           over the macros too, and the detailed route then left 18 shorts
 #           with the macros);
 #   clocks2 the clock nets that the repair round's route left over the limit,
-#           the root net too, as a whole.
+#           the root net too, as a whole;
+#   chains  the scan links checked, and a split chain mended.
 # Earlier rounds that split clock nets and repaired in one session signed
 # off worse than eco-1 (runs/round_1.rst, runs/round_2.rst); these are
 # run round-3 (runs/round_3.rst). The stock fill, final report and GDS
@@ -108,14 +109,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-finish
+round-steps: round-clocks round-repair round-clocks2 round-chains round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -132,9 +133,20 @@ round-clocks2:
 	cp $(ROUND_RESULTS)/repair_end.sdc $(ROUND_RESULTS)/clocks2_start.sdc
 	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_CLOCK_WHOLE=1 ECO_PORTS=0 ECO_REPAIR=0,ECO_DIODES_GROW=1)
 
+# The scan links checked and a chain that the repair round's chain-start
+# swap split mended (flow/eco_chains.tcl), with an incremental route.
+round-chains:
+	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/chains_start.odb
+	cp $(ROUND_RESULTS)/clocks2_end.sdc $(ROUND_RESULTS)/chains_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=5_6_chains_mend \
+	  ECO_NAME=chains ECO_START=chains_start
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),chains,5_6_chains_route,ECO_DIODES_GROW=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/chains_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/chains_end.sdc
+
 round-finish:
-	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/5_2_route.odb
-	cp $(ROUND_RESULTS)/clocks2_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
+	cp $(ROUND_RESULTS)/chains_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/chains_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.
@@ -191,19 +203,19 @@ ci-scan:
 ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
 
 # SIGN-OFF
-# The whole of signoff on the ECO's final layout, then the project's own
-# checks:
+# The whole of signoff on the repair rounds' final layout, then the
+# project's own checks:
 # a scan shift through every chain of the final netlist, four-state start-up
 # of the final netlist, the floorplan rules on the final layout, and
 # clock-pin slew at every corner and mode from signoff's extracted
 # parasitics (the SDC's 0.5 ns at ss and ff, signoff's 150 ps at tt).
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_ODB := $(ROUND_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/ddc_rx
 OWN := build/tests/final
 CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
 
 signoff:
-	$(MAKE) eco
+	$(MAKE) round
 	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-own; own=$$?; test $$run -eq 0 -a $$own -eq 0
 
 signoff-run:
@@ -279,7 +291,7 @@ revb-equiv: revb-rtl
 # written in a session of its own, since a model written with several corners
 # loaded takes the slow corner's clock-to-output into the fast view.
 REVISION ?= a
-HANDOFF_VARIANT_a := eco
+HANDOFF_VARIANT_a := round
 HANDOFF_VARIANT_b := revb_eco
 HANDOFF_VARIANT ?= $(HANDOFF_VARIANT_$(REVISION))
 HANDOFF_RESULTS = $(WORK_HOME)/results/sky130hd/ddc_rx/$(HANDOFF_VARIANT)
@@ -416,13 +428,13 @@ xcheck-revb:
 
 # REVISION B ECO
 # Revision B's delay shadow is edited into revision A's final routed database
-# (REVB_START, the ECO's by default) in the variant revb_eco. The start is
+# (REVB_START, the repair rounds' by default) in the variant revb_eco. The start is
 # extracted at each corner first. The detailed route may take several
 # sessions, each of which routes the nets that the one before found in its
 # way (flow/eco_route.tcl). The stock fill, final report and GDS steps
 # follow. The variant keeps revision B's synthesized netlist
 # beside the layout, which sign-off compares against.
-REVB_START ?= $(ECO_RESULTS)/6_final
+REVB_START ?= $(ROUND_RESULTS)/6_final
 REVB_ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/revb_eco
 REVB_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=revb_eco K=$(K) NUM_CORES=$(NUM_CORES)
