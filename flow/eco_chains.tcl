@@ -12,8 +12,8 @@
 #
 # A flop whose Q reaches two scan data pins is a fork. The branch that leads
 # (over scan links) to a flop whose Q reaches no scan data pin and no scan
-# output port, a dead end, stays; the other branch's scan data pin moves to
-# the dead end's Q. Buffers left without loads go. The changed nets are
+# output port, a dead end, stays; the other branch moves, from its head, to
+# the dead end's Q. The changed nets are
 # routed again incrementally (flow/eco_route.tcl). The session stops with an
 # error on any fork or dead end that it cannot pair.
 set ::eco $::env(ECO_NAME)
@@ -149,26 +149,33 @@ foreach fork $forks {
   if { $stay eq "" || $move eq "" } {
     error "$::eco: no dead end on either branch of [$flop getName]"
   }
-  set from [$move getNet]
-  $move disconnect
-  $move connect [[$end findITerm Q] getNet]
-  puts "$::eco: [[$move getInst] getName] now follows the dead end [$end getName], not [$flop getName]"
-  incr mended
-  # Buffers that drove only the moved pin go.
-  while { $from ne "NULL" && [llength [$from getITerms]] == 1 && [llength [$from getBTerms]] == 0 } {
-    set driver [[lindex [$from getITerms] 0] getInst]
-    if { [[$driver getMaster] isSequential] || [$driver findITerm A] eq "NULL" } {
+  # The branch moves from its head: up from the scan data pin over buffers
+  # whose output feeds that branch alone, so that the buffers on it, such
+  # as a hold buffer in front of the pin, stay in the link. A first try
+  # moved the pin itself and removed the hold buffer (hold37952) that then
+  # drove nothing, and sign-off found the new link 0.175 ns short of hold
+  # at ss.
+  set head $move
+  while { 1 } {
+    set net [$head getNet]
+    set driver [$net getFirstOutput]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]] } {
+        incr loads
+      }
+    }
+    if { $driver eq "NULL" || $loads != 1 || [[[$driver getInst] getMaster] isSequential]
+         || [[$driver getInst] findITerm A] eq "NULL" } {
       break
     }
-    set next [[$driver findITerm A] getNet]
-    puts "$::eco: buffer [$driver getName] has no load left and goes"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $from
-    set from $next
-    if { $from ne "NULL" && [llength [$from getITerms]] > 1 } {
-      break
-    }
+    set head [[$driver getInst] findITerm A]
   }
+  $head disconnect
+  $head connect [[$end findITerm Q] getNet]
+  puts "$::eco: [[$head getInst] getName]/[[$head getMTerm] getName], the head of the branch to\
+    [[$move getInst] getName], now follows the dead end [$end getName], not [$flop getName]"
+  incr mended
 }
 lassign [chain_survey $block] forks dead
 if { [llength $forks] > 0 || [llength $dead] > 0 } {
