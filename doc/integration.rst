@@ -5,15 +5,18 @@ Integration notes for ddc_rx
 with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
 3047.50 x 2292.96 um and a core inset by 10.12 um (x) and 10.88 um (y). It
 runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
-one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are built
-from the final database of run eco-1. Revision B will get its own views from
-its own final database.
+one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A were
+built from the final database of run eco-1 (run record handoff-1); they have
+not been built again from round-3's, which the flow now signs off. Revision B
+gets its own views from its own final database.
 
-The block is not signed off. The last full sign-off run on the layout that
-the flow signs off, eco-1's, failed antenna, hold, clock port skew and
-electrical checks (see Weaknesses). Figures below name the run that made
-them. The repair rounds tried after eco-1 (run records round-1 and round-2)
-signed off worse in timing, so eco-1 stays the layout of these notes.
+The block is not signed off. The flow's layout is now round-3's: the
+repair rounds on eco-1's layout (run record round-3). Its last full
+sign-off run left hold and electrical checks open (see Weaknesses); antenna
+and clock port skew, which eco-1 failed, pass. Figures below name the run
+that made them. Those that name eco-1 were not measured again on round-3,
+apart from clock insertion: the pins and the views' own figures. The pins
+and the macros did not move between the two.
 
 Pins
 ----
@@ -122,7 +125,11 @@ and modes), so the top needs no timing relation between the clocks.
 
 Insertion delay at the register clock pins in mode func, from the project's
 clock report on eco-1's layout with sign-off's extracted parasitics, the
-SDC's 5% derates and a ``buf_2`` driving the port:
+SDC's 5% derates and a ``buf_2`` driving the port, is in the table below.
+On round-3's layout, which the flow now signs off, the same report gave
+``clk`` 4.784 to 6.726 ns at ss (mean 5.401 ns), 2.711 to 3.739 ns at tt
+and 1.806 to 2.436 ns at ff, and ``reg_clk`` 2.497 to 2.579 ns at ss; the
+second clock round put one more buffer on the root net.
 
 .. list-table::
    :header-rows: 1
@@ -178,11 +185,14 @@ at ss on ``u_bank1/u_macro/clk1``). In the revision A views:
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDCs express this with ``-reference_pin`` on a
 register clock pin that sits near the mean at every corner. The budgets
-themselves are the plan's (section Timing plan). Four port registers in the
-lane arrive up to 0.72 ns after the mean at ss (eco-1), over the 0.5 ns that
-sign-off allows for port registers. The worst, ``u_carrier_lane/emit[12]``,
-is the first flop of chain 7, which ``scan_in[7]`` reaches; the ``scan_in``
-and ``scan_out`` budgets hold in func too.
+themselves are the plan's (section Timing plan). On eco-1 four port
+registers in the lane arrived up to 0.72 ns after the mean at ss, over the
+0.5 ns that sign-off allows for port registers; the worst,
+``u_carrier_lane/emit[12]``, is the first flop of chain 7, which
+``scan_in[7]`` reaches, and the ``scan_in`` and ``scan_out`` budgets hold in
+func too. The repair rounds moved port registers to clock leaves nearer the
+mean, and on round-3 every port register is within 0.5 ns of it (sign-off's
+``clocks``).
 
 Resets
 ------
@@ -421,19 +431,23 @@ From the project's status and the run records:
   sign-off's random runs from reset, not on the proof.
 - Timing, power and IR figures that involve the SRAMs rest on the kit's
   typical-only view and are estimates.
-- 11 nets are over the antenna ratio on eco-1's layout (worst
-  ``u_carrier_lane/u_farrow/w3_q_6[3]``, 602.5 against 400). The ECO runs
-  one antenna round where the flow's route step needed four in route-1.
-- 2516 pins are over the 0.5 ns slew limit at ss (worst 2.654 ns in
-  ``u_carrier_lane/u_powers``), with 1245 at tt and 818 at ff, and 9 SRAM
-  ``dout1`` pins are over their 27.56 fF Liberty capacitance at ss (eco-1).
-  The repair ran on global-route parasitics, and the extracted wires are
-  longer.
-- Hold misses 2 to 10 endpoints per mode and corner, worst -0.257 ns at ss
-  on scan-data pins between ``u_powers`` registers (eco-1).
-- Four port registers, the worst the first flop of chain 7, arrive up to
-  0.72 ns after the mean clock at ss, over the 0.5 ns port skew limit
-  (eco-1).
+- 692 pins are over the 0.5 ns slew limit at ss on round-3 (worst 3.97 ns
+  at ``wire38668/A``), with 251 at tt and 117 at ff; 4 output pins are over
+  their capacitance limit at ss, and bank 3's ``dout1[28]`` at tt (27.73 fF
+  of 27.56). Most are on long nets that the repair round routed again,
+  whose real wires its Steiner estimates did not foresee.
+- Hold misses 5 to 25 endpoints per mode and corner on round-3, worst
+  -0.075 ns at ss, -0.134 ns at tt and -0.118 ns at ff. The last hold
+  repair ran before the repair round's full route and the second clock
+  round's splits.
+- eco-1, the layout before the repair rounds, had 11 nets over the antenna
+  ratio, 2516 slew pins at ss, hold misses down to -0.257 ns at ss and four
+  port registers up to 0.72 ns after the mean clock; round-3 has no antenna
+  net and every port register within 0.5 ns of the mean.
+- The repair round's chain-start swap split scan chain 5: 33 flops ended
+  nowhere, and only the project's shift simulation saw it, since sign-off
+  does not trace chains. The chain round after it mends such a split by
+  script (run record round-3).
 - Sign-off's DRC did not check density (route-1 and eco-1).
 - In route-1 the detailed router reported one met1 short on the ground rail
   of the first row above the keep-out, which neither ``routing`` nor ``drc``

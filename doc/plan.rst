@@ -511,6 +511,11 @@ The rounds, in order:
   quarter of the sinks is split when all its loads move. The root net
   ``clk_root``, 1.4 mm from the root buffer at the ``clk`` pin to its two
   loads, so gains a stage in front of every sink.
+- **chains.** Every scan link of the routed layout is checked. A flop whose
+  Q reaches two scan data pins, and a flop whose Q reaches none and no scan
+  output, show a chain split by a chain-start swap whose search missed the
+  old successor; the branch that does not lead to the dead end moves, from
+  its head, to the dead end's Q (``flow/eco_chains.tcl``).
 
 Port registers: one whose clock arrives more than 0.3 ns (0.35 ns for
 those that are not chain ends) from the mean over all ``clk`` registers moves

@@ -59,6 +59,16 @@ signoff/ddc_rx_revb.toml --only lock,design,frozen`` passed all eight
 ``frozen`` items on that layout. The rest of sign-off was not run again.
 The same ECO on round 2's layout (run record round-2) added 36 cells.
 
+Revision A's layout is now round-3's (run record round-3), and ``make
+eco-revb`` starts from it by default. On that layout it added 30 cells (13
+flops, 13 muxes, 2 buffers, 2 hold cells), resized 1 and moved 0, and
+routed 57 nets again in one session to 0 violations, with no antenna net
+and 3 of the 1,230 clock nets with new wires (two leaves took the new
+flops). The chains came to 1,022, 1,023, 1,034 and 1,022 flops.
+``signoff run signoff/ddc_rx_revb.toml --only lock,design,frozen`` passed
+all eight ``frozen`` items. The rest of sign-off was not run on it, so the
+table below still gives the ECO on eco-1.
+
 Figures of each revision
 ------------------------
 

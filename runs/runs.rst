@@ -144,3 +144,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs and routing clean; 0 antenna nets
      - 789,800 (signoff's cell area)
      - round_2.rst
+   * - round-3 (clock, repair, second clock and chain rounds on eco-1)
+     - GDS, full signoff
+     - +0.049 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - -0.075 (signoff, ss), -0.134 at tt, -0.118 at ff; 5 to 25 endpoints
+     - repair round's full global route: 23 gcells with overflow (36 in all), 22 at the east end of the south region; detailed route 0 violations
+     - signoff drc, lvs and routing clean; 0 antenna nets
+     - 771,930 (signoff's cell area)
+     - round_3.rst

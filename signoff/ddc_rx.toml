@@ -2,11 +2,11 @@ include = "signoff/ddc_rx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant: eco, the repair on the routed database; round, the
-# repair rounds tried on the ECO's layout (not signed off, runs/round_2.rst);
-# or base.
+# The flow's variant: round, the repair rounds on the ECO's layout (run
+# round-3, runs/round_3.rst); eco, the repair on the routed database
+# (eco-1); or base.
 [vars]
-variant = "eco"
+variant = "round"
 
 [files]
 synth = "build/flow/results/sky130hd/ddc_rx/$variant/1_2_yosys.v"

@@ -11,32 +11,45 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Routed layout after the repair ECO, run eco-1](runs/layout_routed.png)
+![Routed layout after the repair rounds, run round-3](runs/layout_round3.png)
 
 The design is not signed off. Revision A has been taken through every stage
-to GDS (route-1), repaired on its routed database (eco-1), and run through
-the whole of `signoff` in both modes. The last full run on eco-1 passed 25
-checks and failed `antenna`, `slack` (hold only), `clocks` and `electrical`.
+to GDS (route-1), repaired on its routed database (eco-1), and then by
+post-route repair rounds (`make round`, run round-3): two rounds that split
+clock nets over the slew limit, each routed and extracted before the next
+round, a repair round on the first one's extraction, and a round that mends
+a scan chain that the repair round split. The last full `signoff` run, on
+round-3's layout, passed 27 checks and left two groups open:
+
+- `slack`, hold only: -0.075 ns at ss, -0.134 ns at tt and -0.118 ns at ff,
+  5 to 25 endpoints;
+- `electrical`: 692 pins over the 0.5 ns slew limit at ss (2,516 on
+  eco-1), and 5 pins over their capacitance limit.
+
 Those misses stand in `signoff/pending` with their figures and causes, so a
 run now ends SIGNOFF OPEN, not PASS.
+`antenna` and `clocks` (port skew), which eco-1 failed, pass on round-3.
 
-Two later attempts on top of eco-1 signed off worse, so neither is in the
-sign-off flow:
+Earlier attempts signed off worse and are not in the flow:
 
 - A balanced clock tree with a new post-route stage (route-2, eco-2) is kept
   on the branch `closure-2`.
-- Two post-route repair rounds (`make round`, runs round-1 and round-2)
-  reached 0 antenna nets and cut slew at ss from 2,516 pins to 741. Their
-  clock-net edits were timed on stale wires, and round 2 missed setup
-  (-1.93 ns), hold (-1.70 ns), removal and port skew.
+- Two earlier repair rounds (runs round-1 and round-2) split clock nets and
+  repaired in one session, on the old wires' extraction, and round 2 missed
+  setup (-1.93 ns), hold (-1.70 ns), removal and port skew.
 
 Revision B, the frame-strobe delay shadow, is built as a scripted ECO on
-eco-1's routed database (`make eco-revb`: 31 cells added, none moved). Its
-full sign-off has not been run. The hand-off views of both revisions are
-built and checked (`runs/handoff_1.rst`). Release 1.0 has not been made.
+revision A's routed database (`make eco-revb`). On round-3's layout it added
+30 cells and moved none, and `frozen` passed 8 of 8; its timing figures in
+the table come from the same ECO on eco-1's layout. Its full sign-off has
+not been run. The hand-off views of both revisions were built and checked
+from eco-1's layout (`runs/handoff_1.rst`), not yet from round-3's.
+Release 1.0 has not been made.
 
 The table shows where each target stands. The runs named there used the RTL
-of commit 80222d3 and are described in `runs/`.
+of commit 80222d3 and are described in `runs/`. Round-3 ran the stages of
+`make round` with the flow scripts of commit f0287a7, then `signoff run
+signoff/ddc_rx.toml --record` and `make signoff-own`, whose checks passed.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -45,21 +58,20 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Setup, 13.0208 ns | no negative slack | +0.323 ns worst over both modes at ss, tt and ff | eco-1 |
-| Hold | no negative slack | -0.257 ns at ss (2 endpoints), -0.128 ns at ff (9) | eco-1 |
-| Slew and capacitance | Liberty's and 0.5 ns | 2516 pins over the slew limit and 9 SRAM `dout1` pins over their capacitance at ss | eco-1 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | 0.125 ns worst at tt, insertion 4.34 to 6.02 ns at ss; four port registers up to 0.72 ns late (the worst the first flop of chain 7) | eco-1 |
+| Setup, 13.0208 ns | no negative slack | +0.049 ns worst over both modes at ss, tt and ff (func, ss: `u_derotate/k1_sum_4[15]` to `z_i[7]`, launch clock 0.66 ns after capture) | round-3 |
+| Hold | no negative slack | -0.075 ns at ss (5 endpoints), -0.134 ns at tt (18), -0.118 ns at ff (25), in both modes | round-3 |
+| Slew and capacitance | Liberty's and 0.5 ns | 692 pins over the slew limit at ss (251 at tt, 117 at ff), worst 3.97 ns at `wire38668/A`; 4 pins over their capacitance at ss and SRAM `dout1[28]` of bank 3 at tt (27.73 fF of 27.56) | round-3 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | `clocks` passes: every port register within 0.5 ns of the mean; register clock pins at 0.125 ns worst at tt; insertion 4.78 to 6.73 ns at ss (skew 1.94 ns), 2.71 to 3.74 ns at tt, 1.81 to 2.44 ns at ff (project's clock report) | round-3 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
-| Scan | 8 chains within 5% | 1022 flops each, shift simulation of the final netlist passes | route-1 |
-| Routing, DRC, LVS | no overflow, clean | 0 overflow; `routing`, `drc` and `lvs` pass; 11 nets over the antenna ratio | eco-1 |
-| Repair rounds (not signed off) | | antenna 0 nets, slew 741 pins at ss; setup -1.928 ns, hold -1.703 ns, removal -1.084 ns, port skew 0.58 ns over 53 registers | round-2 |
-| IR drop | 3% per rail | 0.66% on VDD and on VSS, supplies ideal at the met5 strap ends | eco-1 |
-| Power | | 211 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | eco-1 |
-| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | eco-1 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | eco-1 |
-| Revision B ECO size | at most 150 cells added, 300 moved | 31 added, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034 | ECO on eco-1 |
+| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes (after the chain round mended chain 5) | round-3 |
+| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the repair round's global route had 23 gcells with overflow, cleared in detailed route | round-3 |
+| IR drop | 3% per rail | 0.68% on VDD and on VSS, supplies ideal at the met5 strap ends | round-3 |
+| Power | | 217 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | round-3 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-3 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-3 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 30 added, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-3 |
 | Revision B timing | as revision A | setup +0.321 ns; hold and slew misses as eco-1, one new slew miss (`din0[21]` of bank 5, 0.530 ns) | ECO on eco-1, timing groups only |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
@@ -77,8 +89,8 @@ SRAM macros.
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
 | `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
-| `make round` | two repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_route.tcl`, 12 threads, about 2 hours); not part of `make signoff`, see `runs/round_2.rst` |
-| `make signoff` | builds through the ECO, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
+| `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`, 12 threads, about 2 hours), then fill, final report and GDS; see `runs/round_3.rst` |
+| `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
 | `make images` | a layout picture of the latest database |
 | `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
 | `make bench-revb`, `xcheck-revb` | revision B's bench runs (in CI) and its 20,000-cycle start-up with no strobe |
@@ -135,8 +147,18 @@ Weaknesses found so far and not yet answered by a test:
   revision B compare with `scan_en` at 0. `xcheck-revb` takes about 15
   minutes and is not in CI.
 - The hand-off Liberty views carry `VDD` and `VSS` as plain input pins.
+- The repair round's chain-start swap (`flow/eco_scan_ends.tcl`) missed the
+  old successor of the flop it brought forward and split scan chain 5 on
+  round-3; the chain round mends such a split, and the swap itself is not
+  fixed. Sign-off does not trace chains; the project's shift simulation
+  found it.
+- The repair sessions time three corners at once and read setup about
+  0.3 ns worse than sign-off (-0.277 ns against +0.049 ns on the second
+  clock round's layout); their slew and hold figures for changed nets rest
+  on Steiner estimates, which the full route of the repair round did not
+  bear out (32 slew pins in the session, 780 after the route).
 
-Sign-off runs every check on the ECO's final layout (`make signoff`); CI runs
+Sign-off runs every check on the repair rounds' final layout (`make signoff`); CI runs
 the function group and the flow through placement (`make ci`). Timing, power
 and IR figures that involve the SRAMs rest on the kit's typical-only Liberty
 view and are estimates. `rtl` proves all but 36 compare points; those, the
