@@ -38,8 +38,8 @@ the split are those of eco-1 (``reports/eco_clocks_before.rpt``)::
 30 clock nets were over 0.45 ns. 28 clkbuf_16 were added; the root net
 ``clk_root`` was kept, since the loads to move reached all 8,192 sinks (a
 net whose moved loads reach over a quarter of the sinks is kept in this
-round). The 56 changed clock nets were routed
-in detail round the kept wires of the rest. The first session left 333
+round). The 56 changed clock nets were routed in detail round the kept wires of
+the rest. The first session left 333
 violations, and the 148 signal nets beside them were routed again in a
 second session, to 0 violations. Five antenna rounds took 19 nets to 1
 (``net36985`` into ``u_history_read/active_pipe[2]``, which one more diode
@@ -78,8 +78,8 @@ The run was stopped before its antenna rounds. Two changes followed:
 - the repair round routes every net again, globally and in detail, as rounds
   1 and 2 did, which reached 0 violations both times;
 - a buffer aimed at a macro edge whose point falls inside another macro
-  takes the next edge (``eco_macro_edge``); ``bank3_addr06`` now gets its
-  buffer 7 um below bank 3's corner.
+  takes the next edge (``eco_macro_edge``); ``bank3_addr06``'s buffer is
+  now aimed 7 um below bank 3's bottom edge at its west corner.
 
 The drive-buffer step (for nets that ``repair_design`` passes over) also
 changed after the first try's session. There a buf_8 went beside each
@@ -101,14 +101,16 @@ Second try
   cells added 4365
   resized 1041
   moved 631
-  removed 6637
+  removed 6638
   long nets 402, diodes removed 6635, load buffers resized 185, load buffers added 302
   read data buffers 24
   SRAM input buffers 322
+  clock leaves removed 1
   drivers upsized 133, driver buffers 17
 
-The 32 pins left over the slew limit at ss are clock pins, since the tree
-is held during repair. The global route of every net reported 23 gcells
+The 32 pins left over the slew limit at ss are on clock nets (29 clock
+pins and 3 antenna diodes on the same nets), since the tree is held during
+repair. The global route of every net reported 23 gcells
 with overflow (36 in all), 22 of them at the east end of the south region
 (x 2,760 to 2,935 um, y 570 to 660 um) among ``u_tx_stream``'s clock and
 data nets, and one at the north row's top edge.
@@ -167,16 +169,23 @@ The fixup round's session read the second clock round's extraction::
 
 It moved seven port registers that its own arrivals put 0.46 to 0.67 ns
 off their mean of 5.138 ns, and its repair added 2,301 cells, 1,946 of them
-clkbuf_1 ``wire`` buffers from ``repair_design`` in the lane multipliers.
+clkbuf_1 ``wire`` buffers from ``repair_design``, most in the lane's
+multipliers (``u_gain_product``, ``u_derotate``, ``u_farrow``) and 108 in
+``u_rfft16``.
 4,314 nets changed, so it routed every net again. A sign-off run of the
 timing groups on the second clock round's layout (below) then showed port
 skew within its limit and setup met, so the seven moves answered arrivals
 that sign-off does not see, and the fixup's full route would have routed
-the whole tree again. The fixup round was stopped during its detailed route,
-and ``make round`` ends after the second clock round.
+the whole tree again. The fixup round was stopped during its detailed
+route. It was started once more with the clock nets that it did not change
+keeping their wires (73,163 nets routed again, 6 of them clock nets) and
+stopped again, since its route would have ended after the time left for
+sign-off in this session. ``make round`` ends after the second clock round
+and the chain round, and the fixup round and the kept clock wires are not
+in it.
 
 Timing groups on the second clock round's layout
--------------------------------------------------
+------------------------------------------------
 
 ``signoff run signoff/ddc_rx.toml -D variant=round_c2 --only
 parasitics,slack,clocks,electrical -j 3`` on ``clocks2_end.odb`` (routed,
