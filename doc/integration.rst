@@ -5,18 +5,17 @@ Integration notes for ddc_rx
 with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
 3047.50 x 2292.96 um and a core inset by 10.12 um (x) and 10.88 um (y). It
 runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
-one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A were
-built from the final database of run eco-1 (run record handoff-1); they have
-not been built again from round-3's, which the flow now signs off. Revision B
-gets its own views from its own final database.
+one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are
+built from the final database of run round-3, and those of revision B from
+the ECO on it (run record handoff-2).
 
 The block is not signed off. The flow's layout is now round-3's: the
 repair rounds on eco-1's layout (run record round-3). Its last full
 sign-off run left hold and electrical checks open (see Weaknesses); antenna
 and clock port skew, which eco-1 failed, pass. Figures below name the run
 that made them. Those that name eco-1 were not measured again on round-3,
-apart from clock insertion: the pins and the views' own figures. The pins
-and the macros did not move between the two.
+apart from clock insertion and the views' slacks: the pins, for one. The
+pins and the macros did not move between the two.
 
 Pins
 ----
@@ -312,7 +311,7 @@ Hand-off views
 --------------
 
 ``make handoff REVISION=a`` (or ``b``) builds the views into
-``build/handoff/a`` from the final database of the flow variant ``eco``
+``build/handoff/a`` from the final database of the flow variant ``round``
 (``revb_eco`` for revision B). ``HANDOFF_ODB`` and ``HANDOFF_VARIANT`` point
 it at another database. Every OpenROAD session runs with four threads. The
 views are checked after they are built, and ``MANIFEST.tsv`` then lists every
@@ -366,8 +365,10 @@ Choices behind the views:
   slow corner, min at the fast one), not the flow's single nominal rule
   file, with the PDK's nominal via resistances in place of the flow's (via3
   3.41 ohm, via4 0.38 ohm). Read with the written func SDC, the three SPEFs
-  give eco-1's sign-off slacks (setup +0.323 ns at ss, hold -0.257, -0.211
-  and -0.128 ns at ss, tt and ff).
+  gave eco-1's sign-off slacks (setup +0.323 ns at ss, hold -0.257, -0.211
+  and -0.128 ns at ss, tt and ff), and on round-3 setup +0.049 ns at ss
+  and hold -0.075, -0.134 and -0.118 ns, within 13 ps of its sign-off run
+  (run record handoff-2).
 - The SDCs are written out rather than copied, so they need neither the
   sign-off helper that the project's SDCs source nor the flow's variables,
   and their reference pins are fixed for this layout.

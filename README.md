@@ -42,9 +42,9 @@ Revision B, the frame-strobe delay shadow, is built as a scripted ECO on
 revision A's routed database (`make eco-revb`). On round-3's layout it added
 30 cells and moved none, and `frozen` passed 8 of 8; its timing figures in
 the table come from the same ECO on eco-1's layout. Its full sign-off has
-not been run. The hand-off views of both revisions were built and checked
-from eco-1's layout (`runs/handoff_1.rst`), not yet from round-3's.
-Release 1.0 has not been made.
+not been run. The hand-off views of both revisions are built and checked
+from round-3's layout and the ECO on it (`runs/handoff_2.rst`). Release 1.0
+has not been made.
 
 The table shows where each target stands. The runs named there used the RTL
 of commit 80222d3 and are described in `runs/`. Round-3 ran the stages of
