@@ -58,7 +58,7 @@ eco: final
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # POST-ROUTE REPAIR ROUNDS
-# Three rounds on the ECO's final layout, in the variant round. Each
+# Repair rounds on the ECO's final layout, in the variant round. Each
 # extracts its start at every corner (flow/eco_extract.tcl), edits and
 # repairs on those parasitics with unchanged cells locked, routes globally
 # the nets whose pins changed or moved (flow/eco_round.tcl), then routes in
@@ -73,7 +73,23 @@ eco: final
 #           with the macros);
 #   clocks2 the clock nets that the repair round's route left over the limit,
 #           the root net too, as a whole;
-#   chains  the scan links checked, and a split chain mended.
+#   chains  the scan links checked, and a split chain mended;
+#   clocks3 the clock nets still over the limit, cut along their routed
+#           wires (flow/eco_repeaters.tcl), and the reg_clk port's net
+#           buffered at the pin;
+#   fixup   on the third clock round's extraction: signal nets over a slew
+#           or capacitance limit cut along their routed wires, SRAM outputs
+#           near their capacitance limit buffered at the macro edge, and
+#           hold repaired; only the changed nets are routed again, globally
+#           at the layers' full capacity (ECO_KEPT_CAPACITY);
+#   fixup2  the same on the fixup round's extraction, the drivers of cut
+#           nets at their largest size, and setup repaired in func first;
+#   clocks4 the clock nets still over the limit, cut every 400 um;
+#   fixup3  the same as fixup2 with a 0.03 ns slew margin, three passes, and
+#           each a222oi_1 over the limit split in two cells;
+#   fixup4  the same as fixup3, and port registers off the mean clock moved
+#           to a clock leaf near it (flow/eco_scan_ends.tcl).
+# runs/round_4.rst records the last six rounds.
 # Earlier rounds that split clock nets and repaired in one session signed
 # off worse than eco-1 (runs/round_1.rst, runs/round_2.rst); these are
 # run round-3 (runs/round_3.rst). The stock fill, final report and GDS
@@ -109,14 +125,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-chains round-finish
+round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -144,9 +160,39 @@ round-chains:
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/chains_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/chains_end.sdc
 
+round-clocks3:
+	cp $(ROUND_RESULTS)/chains_end.odb $(ROUND_RESULTS)/clocks3_start.odb
+	cp $(ROUND_RESULTS)/chains_end.sdc $(ROUND_RESULTS)/clocks3_start.sdc
+	$(call repair_round,clocks3,ECO_CLOCK=1 ECO_CLOCK_ROUTED=1 ECO_PORTS=0 ECO_REPAIR=0,ECO_DIODES_GROW=1)
+
+round-fixup:
+	cp $(ROUND_RESULTS)/clocks3_end.odb $(ROUND_RESULTS)/fixup_start.odb
+	cp $(ROUND_RESULTS)/clocks3_end.sdc $(ROUND_RESULTS)/fixup_start.sdc
+	$(call repair_round,fixup,ECO_REPEATERS=1 ECO_HOLD=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
+round-fixup2:
+	cp $(ROUND_RESULTS)/fixup_end.odb $(ROUND_RESULTS)/fixup2_start.odb
+	cp $(ROUND_RESULTS)/fixup_end.sdc $(ROUND_RESULTS)/fixup2_start.sdc
+	$(call repair_round,fixup2,ECO_REPEATERS=1 ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
+round-clocks4:
+	cp $(ROUND_RESULTS)/fixup2_end.odb $(ROUND_RESULTS)/clocks4_start.odb
+	cp $(ROUND_RESULTS)/fixup2_end.sdc $(ROUND_RESULTS)/clocks4_start.sdc
+	$(call repair_round,clocks4,ECO_CLOCK=1 ECO_CLOCK_ROUTED=1 ECO_CLOCK_SPAN=400 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
+round-fixup3:
+	cp $(ROUND_RESULTS)/clocks4_end.odb $(ROUND_RESULTS)/fixup3_start.odb
+	cp $(ROUND_RESULTS)/clocks4_end.sdc $(ROUND_RESULTS)/fixup3_start.sdc
+	$(call repair_round,fixup3,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
+round-fixup4:
+	cp $(ROUND_RESULTS)/fixup3_end.odb $(ROUND_RESULTS)/fixup4_start.odb
+	cp $(ROUND_RESULTS)/fixup3_end.sdc $(ROUND_RESULTS)/fixup4_start.sdc
+	$(call repair_round,fixup4,ECO_PORTS=1 ECO_PORT_DEPTH=12 ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
 round-finish:
-	cp $(ROUND_RESULTS)/chains_end.odb $(ROUND_RESULTS)/5_2_route.odb
-	cp $(ROUND_RESULTS)/chains_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
+	cp $(ROUND_RESULTS)/fixup4_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/fixup4_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

@@ -74,15 +74,19 @@ proc eco_center { inst } {
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
-# Every cell that SNAPSHOT holds with its master is locked, so only new and
-# resized cells move. The tie cell padding applies while cells move and is
+# Every cell that SNAPSHOT holds with its master is locked, so only new,
+# resized and purposely moved cells move. The tie cell padding applies while cells move and is
 # taken off for the check, since eco-1's database has a tie cell abutting an
 # antenna diode that the padding check would flag.
+# A cell that a step moved on purpose is named in ::eco_unlocked and is
+# legalized like a new one.
+set ::eco_unlocked [dict create]
 proc eco_legalize { block snapshot } {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name]
+         && ![dict exists $::eco_unlocked $name]
          && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -246,6 +250,7 @@ proc eco_open {} {
   set pins_before [eco_net_pins $block]
   set clock_nets [sta::find_all_clk_nets]
   uplevel #0 { source $::env(PRE_GLOBAL_ROUTE_TCL) }
+  eco_kept_capacity
   if { !$::eco_full } {
     eco_drop_ndr
     global_route -start_incremental
@@ -261,6 +266,21 @@ proc eco_drop_ndr {} {
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getNonDefaultRule] ne "NULL" } {
       $net setNonDefaultRule NULL
+    }
+  }
+}
+
+# With ECO_KEPT_CAPACITY = 1 an incremental global route counts each
+# layer's full capacity: the kept nets' routes are real wires, not
+# estimates, so the flow's adjustments (0.45, 0.35, 0.1 and 0.1 on met1 to
+# met4, headroom for a first detailed route) only hide room. In round-4's
+# first fixup round, with the adjustments, 1,107 changed nets overflowed
+# 7,702 gcells, 7,167 of them over the macros at capacity 0, and the
+# detailed route left shorts with bank 7 on its met1 obstruction.
+proc eco_kept_capacity {} {
+  if { [info exists ::env(ECO_KEPT_CAPACITY)] && $::env(ECO_KEPT_CAPACITY) == 1 } {
+    foreach layer {met1 met2 met3 met4} {
+      set_global_routing_layer_adjustment $layer 0
     }
   }
 }

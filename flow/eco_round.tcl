@@ -5,6 +5,13 @@
 # (each 0 or 1):
 #   ECO_CLOCK        split clock nets over 0.45 ns of slew
 #                    (flow/eco_clock_nets.tcl), and nothing else;
+#   ECO_CLOCK_ROUTED in a clock round, cut such nets along their routed
+#                    wires instead (flow/eco_repeaters.tcl);
+#   ECO_REPEATERS    cut signal nets over a slew or capacitance limit along
+#                    their routed wires (flow/eco_repeaters.tcl);
+#   ECO_HOLD         repair hold only, with the clock tree held;
+#   ECO_SETUP_FUNC   with ECO_HOLD, repair setup first, with the test pins
+#                    held low as in the sign-off mode func;
 #   ECO_EDITS        the edits that eco-1's sign-off run called for (long
 #                    wires, SRAM read data);
 #   ECO_SRAM_INPUTS  buffer far-fed SRAM inputs at the macro edge;
@@ -33,6 +40,10 @@ set edits [eco_flag ECO_EDITS 0]
 set clock_split [eco_flag ECO_CLOCK 0]
 set port_moves [eco_flag ECO_PORTS 1]
 set repair [eco_flag ECO_REPAIR 1]
+set clock_routed [eco_flag ECO_CLOCK_ROUTED 0]
+set repeaters [eco_flag ECO_REPEATERS 0]
+set hold_only [eco_flag ECO_HOLD 0]
+set setup_func [eco_flag ECO_SETUP_FUNC 0]
 set detail changed
 if { [info exists ::env(ECO_DETAIL)] && $::env(ECO_DETAIL) ne "" } {
   set detail $::env(ECO_DETAIL)
@@ -40,12 +51,13 @@ if { [info exists ::env(ECO_DETAIL)] && $::env(ECO_DETAIL) ne "" } {
 if { $detail ni {changed auto} } {
   error "$::env(ECO_NAME): ECO_DETAIL must be changed or auto, not $detail"
 }
-if { $clock_split && ($edits || $port_moves || $repair) } {
+if { $clock_split && ($edits || $port_moves || $repair || $repeaters || $hold_only) } {
   error "$::env(ECO_NAME): a clock round (ECO_CLOCK = 1) makes no other edit"
 }
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_corners.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_repeaters.tcl]
 # ECO_FULL = 1 routes every signal net again, globally and in detail. The
 # first round changes cells all over the die (some 4,000 added and 1,000
 # resized): routed incrementally round the kept wires of the other nets,
@@ -265,7 +277,17 @@ foreach pin [get_pins -quiet u_bank*/u_macro/*] {
 puts "$::eco: $input_buffers SRAM input pins buffered beside the macro"
 
 # CLOCK NET SLEW
-if { $clock_split } {
+if { $clock_split && $clock_routed } {
+  eco_step "clock nets cut along their wires"
+  # ECO_CLOCK_SPAN: the wire between cuts, 600 um unless set. The fourth
+  # clock round takes 400: clknet_leaf_10_clk_root, 587 um of wire to two
+  # SRAM clock pins, read 0.69 ns at ss and was not cut at 600.
+  set clock_span 600
+  if { [info exists ::env(ECO_CLOCK_SPAN)] && $::env(ECO_CLOCK_SPAN) ne "" } {
+    set clock_span $::env(ECO_CLOCK_SPAN)
+  }
+  puts "$::eco: [eco_clock_repeaters $block $dbu $clock_span 0.45] clock buffers added"
+} elseif { $clock_split } {
   eco_step "clock nets"
   source [file join [file dirname [info script]] eco_clock_nets.tcl]
 }
@@ -313,7 +335,27 @@ while { $dangling } {
 
 set drive_upsized 0
 set drive_buffers 0
-if { $repair } {
+set repeater_counts {}
+if { $repeaters } {
+  eco_step "signal nets cut along their wires"
+  set repeater_counts [eco_repeaters $block $dbu $::env(DONT_USE_CELLS)]
+  puts "$::eco: repeaters $repeater_counts"
+  # ECO_REPEATER_PASSES (1 unless set): later passes on the nets that the
+  # first one pushed over a limit. In round-4's third fixup round's trial,
+  # 25 larger drivers left three of their fan-in nets at 0.54 to 0.59 ns.
+  set passes 1
+  if { [info exists ::env(ECO_REPEATER_PASSES)] && $::env(ECO_REPEATER_PASSES) ne "" } {
+    set passes $::env(ECO_REPEATER_PASSES)
+  }
+  for {set pass 2} {$pass <= $passes} {incr pass} {
+    set more [eco_repeaters $block $dbu $::env(DONT_USE_CELLS)]
+    puts "$::eco: repeaters, pass $pass, $more"
+    dict for {key value} $more {
+      dict incr repeater_counts $key $value
+    }
+  }
+}
+if { $repair || $hold_only } {
   # CLOCK TREE
   # Clock nets and the tree's buffers and inverters are held during repair.
   # Registers and clock gates cannot be held, because repair_design stops
@@ -352,6 +394,8 @@ if { $repair } {
   set_dont_use [dict keys $sink_masters]
   puts "$::eco: [llength $clock_nets] clock nets and [llength $held_cells] tree cells held,\
     [dict size $sink_masters] register and clock gate families dont_use"
+}
+if { $repair } {
 
   # REPAIR
   eco_step "repair_design"
@@ -463,6 +507,35 @@ if { $repair } {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
   eco_step "hold repair"
   repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
+}
+# HOLD ONLY
+# On the extraction of a routed start, whose hold figures matched
+# sign-off's within 31 ps on round-3 (setup did not: the sessions time
+# scan_en into the scan flops' SCE pins, which sign-off holds by case
+# analysis, so setup is not repaired here). The margin covers the nets that
+# the round changes, which the session estimates from their pins.
+# With ECO_SETUP_FUNC, setup is repaired first with test_mode and scan_en
+# held low and the clock mux's clk input cut, as the func mode's SDC does,
+# so that the scan enable paths that the sessions time stay out of it. In
+# round-4's first fixup round the cuts of a long net added four buf_8 stages
+# (0.42 to 0.52 ns each at ss) to u_carrier_lane/carrier[24] to
+# delay_target_11[26], which launches 1.26 ns after it captures: -0.222 ns.
+if { $hold_only && $setup_func } {
+  eco_step "setup repair in func"
+  set mux_cells [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_2" *clock_mux*]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set_disable_timing -from A1 -to X $mux_cells
+  eco_report func_before
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+  eco_report func_repaired
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  unset_disable_timing -from A1 -to X $mux_cells
+}
+if { $hold_only } {
+  eco_step "hold repair"
+  repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+}
+if { $repair || $hold_only } {
   eco_report repaired
   foreach net $clock_nets {
     $net setDoNotTouch 0
@@ -513,7 +586,7 @@ eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "
     "nets rerouted [llength $reroute], clock nets among them $clock_rerouted" \
     "long nets $long_nets, diodes removed $long_diodes, load buffers resized $long_resized,\
       load buffers added $long_buffers" \
-    "read data buffers $read_buffers" "SRAM input buffers $input_buffers" "clock leaves removed $leaves_removed" "drivers upsized $drive_upsized, driver buffers $drive_buffers"] \
+    "read data buffers $read_buffers" "SRAM input buffers $input_buffers" "clock leaves removed $leaves_removed" "drivers upsized $drive_upsized, driver buffers $drive_buffers" "routed-path repeaters $repeater_counts"] \
   $cells_before $cells_after $changed_cells $reroute
 
 # GLOBAL ROUTE AND HAND-OVER

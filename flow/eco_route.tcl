@@ -193,6 +193,7 @@ proc eco_add_diodes { round } {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set snapshot [eco_cells $block]
   eco_drop_ndr
+  eco_kept_capacity
   global_route -start_incremental
   set added 0
   set nets {}

@@ -80,10 +80,18 @@ proc scan_clock_arrival {inst} {
   return [get_property [get_pins "$name/CLK"] arrival_max_rise]
 }
 
-# Port registers of clk: the flops that a port reaches through buffers.
+# Port registers of clk: the flops that a port reaches through buffers, up
+# to ECO_PORT_DEPTH of them (5 unless set). Round-4's repair rounds put six
+# cells between scan_in[6] and chain 6's first flop,
+# u_carrier_lane/u_phase/entry[228], whose clock sign-off then read 0.985 ns
+# after the mean; the fixup4 round looks 12 deep.
+set ::scan_port_depth 5
+if { [info exists ::env(ECO_PORT_DEPTH)] && $::env(ECO_PORT_DEPTH) ne "" } {
+  set ::scan_port_depth $::env(ECO_PORT_DEPTH)
+}
 proc scan_port_loads {net depth} {
   set flops {}
-  if { $depth > 5 } {
+  if { $depth > $::scan_port_depth } {
     return $flops
   }
   foreach iterm [$net getITerms] {
