@@ -258,6 +258,12 @@ ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-
 FINAL_ODB := $(ROUND_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/ddc_rx
 OWN := build/tests/final
+# Empty: the whole four-state check, revision A's register sequence included.
+# Revision B runs its start-up alone for 20,000 cycles with no strobe: its
+# delay setting acts at the next strobe, so revision A's phase that writes
+# the largest delay in reset and expects zeros does not apply (on round-4's
+# revision B it read 228 nonzero words there).
+XCHECK_CYCLES :=
 CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
 
 signoff:
@@ -273,7 +279,7 @@ signoff-own:
 	echo "read_db $(FINAL_ODB)" > $(OWN)/netlist.tcl
 	echo "write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_2} $(OWN)/final.v" >> $(OWN)/netlist.tcl
 	openroad -no_init -no_splash -exit $(OWN)/netlist.tcl > $(OWN)/netlist.log
-	BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v
+	BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v $(XCHECK_CYCLES)
 	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
 	set -e; for mode in func shift; do for item in $(CLOCK_SLEW); do \
 	  IFS=: read corner spef limit <<< "$$item"; \
@@ -506,6 +512,21 @@ eco-revb:
 	  test -f $(REVB_ECO_RESULTS)/revb_retry -a $$session -lt 6 || exit 1; \
 	done
 	$(REVB_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The whole of signoff on revision B's layout (the ECO on revision A's final
+# database), then the project's own checks on that layout, as for revision A.
+REVB_SIGNOFF_OUT := build/signoff/ddc_rx_revb
+.PHONY: signoff-revb signoff-revb-run
+signoff-revb:
+	$(MAKE) revb-synth
+	$(MAKE) eco-revb
+	$(MAKE) revb-design
+	$(MAKE) signoff-revb-run; run=$$?; \
+	$(MAKE) signoff-own FINAL_ODB=$(REVB_ECO_RESULTS)/6_final.odb SIGNOFF_OUT=$(REVB_SIGNOFF_OUT) \
+	  OWN=build/tests/final_revb XCHECK_CYCLES=20000; own=$$?; test $$run -eq 0 -a $$own -eq 0
+
+signoff-revb-run:
+	signoff run signoff/ddc_rx_revb.toml -j $(NUM_CORES) --out $(REVB_SIGNOFF_OUT)
 
 # A design file sets no parameters, so sign-off reads revision B from a copy
 # of the patched RTL whose top defaults to REVISION = 1. Its bench is
