@@ -279,7 +279,7 @@ signoff-own:
 	echo "read_db $(FINAL_ODB)" > $(OWN)/netlist.tcl
 	echo "write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_2} $(OWN)/final.v" >> $(OWN)/netlist.tcl
 	openroad -no_init -no_splash -exit $(OWN)/netlist.tcl > $(OWN)/netlist.log
-	BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v $(XCHECK_CYCLES)
+	FLAT=1 BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v $(XCHECK_CYCLES)
 	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
 	set -e; for mode in func shift; do for item in $(CLOCK_SLEW); do \
 	  IFS=: read corner spef limit <<< "$$item"; \

@@ -36,10 +36,15 @@ if [ -n "$startup" ]; then
 fi
 
 # DESIGN FILES
+# FLAT=1: a flat netlist written from the layout, whose macros are named by
+# their whole path.
 if [ "$design" = rtl ]; then
   sources=(rtl/*.sv)
 else
   sources=("$design")
+fi
+if [ "${FLAT:-0}" = 1 ]; then
+  defines+=(-DFLAT_NETLIST)
 fi
 
 start=$(date +%s)

@@ -195,20 +195,34 @@ module xcheck_tb;
       early_unknown++;
   endtask
 
+  // A flat netlist written from the layout (FLAT_NETLIST) names each macro
+  // by its whole path, as one escaped identifier.
+`ifdef FLAT_NETLIST
+  wire [71:0] bank_addr1 = {dut.\u_bank7/u_macro .addr1, dut.\u_bank6/u_macro .addr1,
+                            dut.\u_bank5/u_macro .addr1, dut.\u_bank4/u_macro .addr1,
+                            dut.\u_bank3/u_macro .addr1, dut.\u_bank2/u_macro .addr1,
+                            dut.\u_bank1/u_macro .addr1, dut.\u_bank0/u_macro .addr1};
+  wire [7:0] bank_csb1 = {dut.\u_bank7/u_macro .csb1, dut.\u_bank6/u_macro .csb1,
+                          dut.\u_bank5/u_macro .csb1, dut.\u_bank4/u_macro .csb1,
+                          dut.\u_bank3/u_macro .csb1, dut.\u_bank2/u_macro .csb1,
+                          dut.\u_bank1/u_macro .csb1, dut.\u_bank0/u_macro .csb1};
+`else
+  wire [71:0] bank_addr1 = {dut.u_bank7.u_macro.addr1, dut.u_bank6.u_macro.addr1,
+                            dut.u_bank5.u_macro.addr1, dut.u_bank4.u_macro.addr1,
+                            dut.u_bank3.u_macro.addr1, dut.u_bank2.u_macro.addr1,
+                            dut.u_bank1.u_macro.addr1, dut.u_bank0.u_macro.addr1};
+  wire [7:0] bank_csb1 = {dut.u_bank7.u_macro.csb1, dut.u_bank6.u_macro.csb1,
+                          dut.u_bank5.u_macro.csb1, dut.u_bank4.u_macro.csb1,
+                          dut.u_bank3.u_macro.csb1, dut.u_bank2.u_macro.csb1,
+                          dut.u_bank1.u_macro.csb1, dut.u_bank0.u_macro.csb1};
+`endif
+
   always @(negedge clk) begin
     if (pins_armed) begin
       pin_checks++;
-      check_read_pins(0, dut.u_bank0.u_macro.addr1, dut.u_bank0.u_macro.csb1);
-      check_read_pins(1, dut.u_bank1.u_macro.addr1, dut.u_bank1.u_macro.csb1);
-      check_read_pins(2, dut.u_bank2.u_macro.addr1, dut.u_bank2.u_macro.csb1);
-      check_read_pins(3, dut.u_bank3.u_macro.addr1, dut.u_bank3.u_macro.csb1);
-      check_read_pins(4, dut.u_bank4.u_macro.addr1, dut.u_bank4.u_macro.csb1);
-      check_read_pins(5, dut.u_bank5.u_macro.addr1, dut.u_bank5.u_macro.csb1);
-      check_read_pins(6, dut.u_bank6.u_macro.addr1, dut.u_bank6.u_macro.csb1);
-      check_read_pins(7, dut.u_bank7.u_macro.addr1, dut.u_bank7.u_macro.csb1);
-      if ({dut.u_bank0.u_macro.csb1, dut.u_bank1.u_macro.csb1, dut.u_bank2.u_macro.csb1,
-           dut.u_bank3.u_macro.csb1, dut.u_bank4.u_macro.csb1, dut.u_bank5.u_macro.csb1,
-           dut.u_bank6.u_macro.csb1, dut.u_bank7.u_macro.csb1} !== 8'hFF)
+      for (int bank = 0; bank < 8; bank++)
+        check_read_pins(bank, bank_addr1[bank * 9 +: 9], bank_csb1[bank]);
+      if (bank_csb1 !== 8'hFF)
         reads_started = 1'b1;
     end
   end
