@@ -6,16 +6,14 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
 3047.50 x 2292.96 um and a core inset by 10.12 um (x) and 10.88 um (y). It
 runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
 one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are
-built from the final database of run round-3, and those of revision B from
-the ECO on it (run record handoff-2).
+built from the final database of run round-4, and those of revision B from
+the ECO on it (run record handoff-3).
 
-The block is not signed off. The flow's layout is now round-3's: the
-repair rounds on eco-1's layout (run record round-3). Its last full
-sign-off run left hold and electrical checks open (see Weaknesses); antenna
-and clock port skew, which eco-1 failed, pass. Figures below name the run
-that made them. Those that name eco-1 were not measured again on round-3,
-apart from clock insertion and the views' slacks: the pins, for one. The
-pins and the macros did not move between the two.
+Both revisions are signed off: ``signoff run`` ends ``SIGNOFF PASS`` on
+revision A's layout (run record round-4) and on revision B's (the ECO on
+it), with nothing pending, and so do their ``--release`` runs (run record
+release-1.0). Figures below name the run that made them. The pins and the
+macros have not moved since eco-1, so the pin table, taken then, stands.
 
 Pins
 ----
@@ -123,12 +121,10 @@ through two-flop synchronizers and held words (plan, section Clocks, resets
 and modes), so the top needs no timing relation between the clocks.
 
 Insertion delay at the register clock pins in mode func, from the project's
-clock report on eco-1's layout with sign-off's extracted parasitics, the
+clock report on round-4's layout with sign-off's extracted parasitics, the
 SDC's 5% derates and a ``buf_2`` driving the port, is in the table below.
-On round-3's layout, which the flow now signs off, the same report gave
-``clk`` 4.784 to 6.726 ns at ss (mean 5.401 ns), 2.711 to 3.739 ns at tt
-and 1.806 to 2.436 ns at ff, and ``reg_clk`` 2.497 to 2.579 ns at ss; the
-second clock round put one more buffer on the root net.
+The spread of ``clk`` is the stock tree's with the repair rounds' splits
+and cuts; the plan's 0.5 ns of skew is not met (see Weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -139,31 +135,41 @@ second clock round put one more buffer on the root net.
      - Skew (ns)
      - Worst clock-pin slew (ns)
    * - ``clk``, ss
-     - 4.335 to 6.018
-     - 4.873
-     - 1.683
-     - 0.204
+     - 4.946 to 7.107
+     - 5.595
+     - 2.161
+     - 0.203
    * - ``clk``, tt
-     - 2.454 to 3.387
-     - 2.744
-     - 0.934
-     - 0.125
+     - 2.806 to 3.952
+     - 3.164
+     - 1.146
+     - 0.126
    * - ``clk``, ff
-     - 1.606 to 2.204
-     - 1.823
-     - 0.598
-     - 0.091
+     - 1.881 to 2.642
+     - 2.109
+     - 0.761
+     - 0.092
    * - ``reg_clk``, ss
-     - 2.399 to 2.477
-     - 2.442
-     - 0.078
-     - 0.098
+     - 2.353 to 2.436
+     - 2.397
+     - 0.083
+     - 0.099
+   * - ``reg_clk``, tt
+     - 1.272 to 1.321
+     - 1.300
+     - 0.050
+     - 0.064
+   * - ``reg_clk``, ff
+     - 0.841 to 0.875
+     - 0.861
+     - 0.033
+     - 0.048
 
-eco-1 recorded ``reg_clk`` at ss only. The Liberty views carry the tree as
+Revision B's report differs by at most 1 ps in insertion and slew. The Liberty views carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. They differ from
 the table because they have no derate and no port driver, and because they
-include the SRAM clock pins, which are the latest sinks of ``clk`` (6.349 ns
-at ss on ``u_bank1/u_macro/clk1``). In the revision A views:
+include the SRAM clock pins. In the revision A views of handoff-3 (from
+``scripts/handoff/check.py``):
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +178,14 @@ at ss on ``u_bank1/u_macro/clk1``). In the revision A views:
      - ``clk`` (ns)
      - ``reg_clk`` (ns)
    * - ss_100C_1v60
-     - 3.938 to 6.349
-     - 1.732 to 1.808
+     - 4.520 to 7.252
+     - 2.050 to 2.130
    * - tt_025C_1v80
-     - 2.229 to 3.536
-     - 0.921 to 0.965
+     - 2.565 to 4.124
+     - 1.105 to 1.152
    * - ff_n40C_1v95
-     - 1.457 to 2.300
-     - 0.608 to 0.644
+     - 1.719 to 2.717
+     - 0.729 to 0.761
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDCs express this with ``-reference_pin`` on a
@@ -190,8 +196,9 @@ registers in the lane arrived up to 0.72 ns after the mean at ss, over the
 ``u_carrier_lane/emit[12]``, is the first flop of chain 7, which
 ``scan_in[7]`` reaches, and the ``scan_in`` and ``scan_out`` budgets hold in
 func too. The repair rounds moved port registers to clock leaves nearer the
-mean, and on round-3 every port register is within 0.5 ns of it (sign-off's
-``clocks``).
+mean, and on round-4 every port register is within 0.5 ns of it (sign-off's
+``clocks``: 0.471 ns at ss, ``u_tx_stream/write_ptr[3]``, 0.261 ns at tt,
+0.169 ns at ff).
 
 Resets
 ------
@@ -232,7 +239,8 @@ deselected. The scan ports get 40% of the shift period on each side.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 8
      - 1,022 flops each (8,176 in all)
-     - route-1 and eco-1, shift simulation of the final netlist
+     - route-1, eco-1 and round-4 (revision B: 1,023 in chain 1 and 1,034
+       in chain 2), shift simulation of the final netlist
 
 Every clock gate is ``sdlclkp`` with its test enable on ``scan_en``. In the
 Liberty views (mode func) ``test_mode`` and ``scan_en`` carry no arcs,
@@ -258,14 +266,14 @@ see more drop than the figures here.
    :widths: 30 22 48
 
    * - Figure
-     - eco-1
+     - round-4 (revision B the same within 0.1 mW)
      - Assumptions
    * - Static IR drop, worst
-     - 11.8 mV (0.66%) on each rail
+     - 12.4 mV: 0.690% on ``VDD``, 0.687% on ``VSS``
      - Supplies ideal at the 166 ``VDD`` and 168 ``VSS`` strap ends, at the
        power below. The specification's limit is 3% per rail.
    * - Power
-     - 211 mW (estimate)
+     - 218.7 mW (estimate; 98.3 mW of it in the SRAMs)
      - Workload bench run at tt. Each SRAM is given the specification's 8
        mW, which sign-off adds to the SRAM Liberty's own power (about 4 mW).
 
@@ -277,34 +285,35 @@ every corner. The SDCs derate the SRAM cell delays by 10% (0.90 early, 1.10
 late) against 5% for the rest. Every figure that rests on SRAM timing is an
 estimate.
 
-Sign-off on eco-1 found a worst setup slack of +0.323 ns over both modes and
-all three corners (at ss in func) and these hold misses:
+Sign-off on round-4 found no failing path. Worst slack in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Hold slack, worst (ns)
-     - Endpoints, func
-     - Endpoints, shift
+     - Setup, func
+     - Hold, func
+     - Hold, shift
    * - ss_100C_1v60
-     - -0.257
-     - 2
-     - 2
+     - +0.130
+     - +0.329
+     - +0.385
    * - tt_025C_1v80
-     - -0.211
-     - 6
-     - 6
+     - +3.140
+     - +0.099
+     - +0.053
    * - ff_n40C_1v95
-     - -0.128
-     - 9
-     - 10
+     - +4.155
+     - +0.051
+     - +0.006
 
-The worst setup path runs from ``tx_ready`` to the stream's count register
-and touches no SRAM. The worst setup path through an SRAM read (``dout1`` to
-``u_history_read``) has +1.712 ns at ss, and the worst into an SRAM pin
-+3.111 ns (revision A hand-off build, func, on its own ss parasitics). Those
-two are estimates. No port path enters or leaves an SRAM, so the Liberty views
+On eco-1 the worst setup path ran from ``tx_ready`` to the stream's count
+register and touched no SRAM; on round-4 it is ``u_reg_file`` to the lane
+(+0.130 ns at ss, clock-skew limited), and ``tx_ready`` to that count
+register has +0.215 ns. On eco-1's revision A hand-off build the worst setup path through an SRAM
+read (``dout1`` to ``u_history_read``) had +1.712 ns at ss, and the worst
+into an SRAM pin +3.111 ns; those two were not measured again on round-4,
+and they are estimates. No port path enters or leaves an SRAM, so the Liberty views
 do not rest on the SRAM's timing, only on its clock pin load.
 
 Hand-off views
@@ -366,15 +375,16 @@ Choices behind the views:
   file, with the PDK's nominal via resistances in place of the flow's (via3
   3.41 ohm, via4 0.38 ohm). Read with the written func SDC, the three SPEFs
   gave eco-1's sign-off slacks (setup +0.323 ns at ss, hold -0.257, -0.211
-  and -0.128 ns at ss, tt and ff), and on round-3 setup +0.049 ns at ss
-  and hold -0.075, -0.134 and -0.118 ns, within 13 ps of its sign-off run
-  (run record handoff-2).
+  and -0.128 ns at ss, tt and ff), and on round-4 setup +0.130, +3.120 and
+  +4.155 ns and hold +0.329, +0.099 and +0.051 ns at ss, tt and ff in func,
+  within 20 ps of its sign-off run (setup at tt: 3.120 against 3.140 ns;
+  run record handoff-3).
 - The SDCs are written out rather than copied, so they need neither the
   sign-off helper that the project's SDCs source nor the flow's variables,
   and their reference pins are fixed for this layout.
 
 The check after the build reads every view back and fails the target on
-any miss. On revision A all 58 items passed:
+any miss. On revision A all 58 items passed (round-4, as on round-3):
 
 - The GDS is identical to the flow's.
 - The LEF, read by OpenROAD, has the die size and the design's 152 pins,
@@ -385,11 +395,11 @@ any miss. On revision A all 58 items passed:
   pins), a clock-to-output arc on every output, and every constraint within
   its clock's period.
 - Clock-to-output and tree delays grow from ff to tt to ss.
-- Both netlists read into Yosys with ``hierarchy -check``. The powered one
-  has the database's 531,373 instances and 152 port bits, the other 61,840
-  instances (531,373 less 469,533 fill, tap and diode cells) and 150.
-- Each SPEF holds all 67,666 nets with two or more terminals. The 381 other
-  signal nets have one terminal and no wire.
+- Both netlists read into Yosys with ``hierarchy -check``. On round-4 the
+  powered one has the database's 527,448 instances and 152 port bits, the
+  other 67,169 instances (527,448 less 460,279 fill, tap, decap and diode
+  cells) and 150.
+- Each SPEF holds all 72,995 nets with two or more terminals (round-4).
 - Each mode's SDC reads with each corner's SPEF, with unmatched names as
   errors and no partly annotated driver.
 
@@ -432,19 +442,13 @@ From the project's status and the run records:
   sign-off's random runs from reset, not on the proof.
 - Timing, power and IR figures that involve the SRAMs rest on the kit's
   typical-only view and are estimates.
-- 692 pins are over the 0.5 ns slew limit at ss on round-3 (worst 3.97 ns
-  at ``wire38668/A``), with 251 at tt and 117 at ff; 4 output pins are over
-  their capacitance limit at ss, and bank 3's ``dout1[28]`` at tt (27.73 fF
-  of 27.56). Most are on long nets that the repair round routed again,
-  whose real wires its Steiner estimates did not foresee.
-- Hold misses 5 to 25 endpoints per mode and corner on round-3, worst
-  -0.075 ns at ss, -0.134 ns at tt and -0.118 ns at ff. The last hold
-  repair ran before the repair round's full route and the second clock
-  round's splits.
-- eco-1, the layout before the repair rounds, had 11 nets over the antenna
-  ratio, 2516 slew pins at ss, hold misses down to -0.257 ns at ss and four
-  port registers up to 0.72 ns after the mean clock; round-3 has no antenna
-  net and every port register within 0.5 ns of the mean.
+- The ``clk`` tree spreads over 2.16 ns at ss (round-4), against the plan's
+  0.5 ns of skew: it is the stock builder's tree with the repair rounds'
+  splits and cuts, not the designed tree of the plan. Port skew passes at
+  0.471 ns of sign-off's 0.5 ns.
+- Hold margins are thin: +0.006 ns in shift at ff on revision A and
+  +0.002 ns on revision B (``u_reg_front/req_wdata[6]`` to
+  ``u_reg_file/delay[6]``).
 - The repair round's chain-start swap split scan chain 5: 33 flops ended
   nowhere, and only the project's shift simulation saw it, since sign-off
   does not trace chains. The chain round after it mends such a split by

@@ -480,7 +480,8 @@ Post-route repair rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Repair rounds run after the ECO (eco-1), on its routed layout (``make
-round``, variant ``round``). Each round reads the extraction of the layout
+round``, variant ``round``); revision A signs off on their final layout
+(run record round-4). Each round reads the extraction of the layout
 it starts from at ss, tt and ff, so unchanged nets are timed on their real
 wires and only changed nets on Steiner estimates. An edit made by ``odb``
 calls (a clock net split, a diode removed) leaves the old wires' extraction
@@ -516,6 +517,31 @@ The rounds, in order:
   output, show a chain split by a chain-start swap whose search missed the
   old successor; the branch that does not lead to the dead end moves, from
   its head, to the dead end's Q (``flow/eco_chains.tcl``).
+- **clocks3** and **clocks4.** Clock nets still over 0.45 ns are cut along
+  their routed wires (below), every 600 um and then every 400 um, with a
+  clkbuf_16 at each cut; the ``reg_clk`` port's net gets a clkbuf_16 beside
+  the pin.
+- **fixup**, **fixup2**, **fixup3** and **fixup4.** On the extraction of
+  the round before: each signal net over a slew or capacitance limit is cut
+  along its routed wire every 600 um with a buf_8; a net whose loads lie
+  within that span takes a larger driver, or, with none, has its single
+  buffer load moved beside the driver; an ``a222oi_1`` (size 1 only, whose
+  rising output stays near 0.5 ns at ss) becomes an ``a22o_2`` and an
+  ``a21oi_2``; an SRAM output within 5% of its capacitance limit gets a
+  buffer at the macro edge. From fixup2 on, setup is repaired first with
+  the test pins held low, as in the mode ``func`` (0.1 ns margin), and the
+  drivers of cut nets take their largest size. Hold follows, with a
+  0.05 ns margin. fixup3 and fixup4 take nets within 0.03 ns of the limit
+  and make three passes, since a larger driver loads its fan-in; fixup4
+  also moves port registers (below), looking 12 cells deep from each port.
+
+Cuts along the routed wire (``flow/eco_repeaters.tcl``): the wire is read as
+a graph of its points, with a segment split wherever another ends on it and
+the points on one pin's shapes joined, and the shortest-path tree from the
+driver to every load is cut every span of wire. The repeater at a cut
+drives the subtree beyond it. Steiner estimates cannot see these lengths:
+on round-3's layout a net with 699 um between its pins had 4,078 um of
+wire round a macro row, at 3.97 ns of slew at ss.
 
 Port registers: one whose clock arrives more than 0.3 ns (0.35 ns for
 those that are not chain ends) from the mean over all ``clk`` registers moves
@@ -530,8 +556,11 @@ size, but not while one of their inputs is over its limit), setup with a
 0.05 ns margin and hold with 0.1 ns. Each round legalizes with every
 unchanged cell locked. The repair round routes every net again, globally
 and in detail, since a global route of its thousands of changed nets round
-the kept routes of the rest overflowed and crossed the macros. The clock
-rounds route only the changed nets. Antenna repair follows in rounds
+the kept routes of the rest overflowed and crossed the macros. The other
+rounds route only the changed nets; from the fixup round on, their
+incremental global routes count each layer's full capacity, since the kept
+nets' routes are real wires (with the flow's adjustments, the fixup
+round's 1,107 nets got guides across bank 7 and shorts with it). Antenna repair follows in rounds
 (``flow/eco_route.tcl``), a diode beside each failing pin; in the repair
 and second clock rounds a pin that fails again gets one more diode than
 the last time. The revision B

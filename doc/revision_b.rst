@@ -59,52 +59,74 @@ signoff/ddc_rx_revb.toml --only lock,design,frozen`` passed all eight
 ``frozen`` items on that layout. The rest of sign-off was not run again.
 The same ECO on round 2's layout (run record round-2) added 36 cells.
 
-Revision A's layout is now round-3's (run record round-3), and ``make
-eco-revb`` starts from it by default. On that layout it added 30 cells (13
-flops, 13 muxes, 2 buffers, 2 hold cells), resized 1 and moved 0, and
-routed 57 nets again in one session to 0 violations, with no antenna net
-and 3 of the 1,230 clock nets with new wires (two leaves took the new
-flops). The chains came to 1,022, 1,023, 1,034 and 1,022 flops.
-``signoff run signoff/ddc_rx_revb.toml --only lock,design,frozen`` passed
-all eight ``frozen`` items. The rest of sign-off was not run on it, so the
-table below still gives the ECO on eco-1.
+Revision A's layout is round-3's in the run record round-3, and then
+round-4's, on which revision A signs off (run record round-4); ``make
+eco-revb`` starts from round-4's final database by default. On round-3's
+layout the ECO added 30 cells, resized 1 and moved 0, and ``frozen``
+passed 8 of 8; the rest of sign-off was not run on it.
+
+On round-4's layout the ECO added 31 cells: the 13 shadow flops (12
+``sdfrtp_1`` and one ``sdfstp_1`` for the reset value's set bit), 13
+``mux2_1``, 3 hold buffers and 2 buffers that repair put on data nets (a
+``buf_6`` and a ``clkbuf_8``). It resized 1 cell (``place30730``, ``buf_2``
+to ``buf_4``) and moved none. It routed 58 nets again in one session to 0
+violations, with no antenna net; 3 of the 1,266 clock nets came out with
+new wires, the two leaves that took the new flops among them, and no clock
+buffer was added. The chains came to 1,022, 1,023, 1,034 and five of
+1,022 flops.
+
+``signoff run signoff/ddc_rx_revb.toml`` on that layout ended ``SIGNOFF
+PASS ddc_rx_revb: 30 passed`` (``frozen`` 8 of 8: ports, clock tree, pins,
+pin order, outline, met5 and via4 unchanged; goals ``cells_added`` 31 of at
+most 150 and ``cells_moved`` 0 of at most 300), run once with ``--record``
+for its rows in ``runs/signoff.csv``. Revision B's own checks (``make
+signoff-revb``, its second half) passed: scan shift of its final netlist
+(8,189 flops), its four-state start-up alone for 20,000 cycles with no
+strobe, the floorplan rules, clock-pin slew and test-enable settling.
 
 Figures of each revision
 ------------------------
 
-Revision A is eco-1 (full sign-off). Revision B is the ECO on eco-1, timed
-by sign-off in the groups listed above; its power, IR, DRC and LVS were not
-run. Timing is worst slack in ns.
+Both columns come from full sign-off runs: revision A from round-4's
+layout, revision B from the ECO on it. Timing is worst slack in ns; no
+path fails in either, so the total negative slack is 0 at every mode and
+corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Revision A (eco-1)
-     - Revision B (ECO on eco-1)
-   * - Global-route overflow
-     - 0 (route-1; the ECO's full reroute also 0)
-     - not read from the ECO's incremental route
+     - Revision A (round-4)
+     - Revision B (ECO on round-4)
+   * - Global-route overflow, corridor usage
+     - not reported by the rounds' incremental global routes; corridor
+       usage not measured
+     - not reported by the ECO's incremental global route; not measured
+   * - Routed wire (m), signal nets
+     - 3.613, 73,376 nets
+     - 3.614, 73,407 nets
    * - Setup, func, ss / tt / ff
-     - +0.323 worst over both modes and every corner
-     - +0.321 / +3.186 / +4.243
+     - +0.130 / +3.140 / +4.155
+     - +0.129 / +3.140 / +4.155
    * - Setup, shift, ss / tt / ff
-     - at least +0.323
-     - +20.20 / +21.96 / +22.73
+     - +19.900 / +21.815 / +22.645
+     - +19.900 / +21.815 / +22.645
    * - Hold, func, ss / tt / ff
-     - -0.257 / -0.211 / -0.128
-     - -0.257 / -0.211 / -0.128
+     - +0.329 / +0.099 / +0.051
+     - +0.329 / +0.099 / +0.051
    * - Hold, shift, ss / tt / ff
-     - -0.257 / -0.211 / -0.128 (the func paths)
-     - -0.257 / -0.211 / -0.128
+     - +0.385 / +0.053 / +0.006
+     - +0.374 / +0.046 / +0.002
    * - Static IR drop, VDD / VSS
-     - 0.66% / 0.66%
-     - not run
-   * - Slew pins over the limit at ss
-     - 2,516
-     - 2,518 (one new, ``u_bank5`` ``din0[21]`` at 0.530 ns)
+     - 0.690% / 0.687%
+     - 0.690% / 0.687%
+   * - Slew and capacitance pins over the limit
+     - 0
+     - 0
+   * - Power on the workload at tt
+     - 218.7 mW
+     - 218.8 mW
 
-The hold misses, slew misses and port skew of revision B are revision A's,
-except the one new slew miss, whose net was rerouted round a new flop after
-the ECO's repair had run. Neither revision is signed off; the open items
-stand in ``signoff/pending`` and in the README.
+Revision B's worst hold, in shift at ff, is the same path as revision A's,
+``u_reg_front/req_wdata[6]`` to ``u_reg_file/delay[6]``, 4 ps closer to its
+limit.

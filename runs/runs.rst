@@ -153,3 +153,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs and routing clean; 0 antenna nets
      - 771,930 (signoff's cell area)
      - round_3.rst
+   * - round-4 (round-3, then two clock rounds and four fixup rounds that cut long nets along their routed wires)
+     - GDS, full signoff: SIGNOFF PASS
+     - +0.130 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.006 (signoff, shift, ff); +0.051 func ff, +0.099 func tt, +0.329 func ss
+     - not reported by the rounds' incremental global routes (run at full layer capacity); each round's detailed route ended with 0 violations, fixup2's in a second session
+     - signoff drc, lvs and routing clean; 0 antenna nets
+     - 786,308 (signoff's cell area)
+     - round_4.rst

@@ -11,45 +11,41 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Routed layout after the repair rounds, run round-3](runs/layout_round3.png)
+![Routed layout after the repair rounds, run round-4](runs/layout_round4.png)
 
-The design is not signed off. Revision A has been taken through every stage
-to GDS (route-1), repaired on its routed database (eco-1), and then by
-post-route repair rounds (`make round`, run round-3): two rounds that split
-clock nets over the slew limit, each routed and extracted before the next
-round, a repair round on the first one's extraction, and a round that mends
-a scan chain that the repair round split. The last full `signoff` run, on
-round-3's layout, passed 27 checks and left two groups open:
+Revision A is signed off. It was taken through every stage to GDS
+(route-1), repaired on its routed database (eco-1), and then by post-route
+repair rounds (`make round`, run round-4): clock rounds that split or cut
+clock nets over the slew limit, a repair round, a round that mends a scan
+chain, and fixup rounds that cut long nets along their routed wires and
+repair setup and hold on each round's extraction, routing only the nets
+they change. `signoff run signoff/ddc_rx.toml` on round-4's layout ends
+`SIGNOFF PASS` (29 checks passed, the rest not applicable), with
+`signoff/pending` empty, and the project's own checks pass on it
+(`runs/round_4.rst`).
 
-- `slack`, hold only: -0.075 ns at ss, -0.134 ns at tt and -0.118 ns at ff,
-  5 to 25 endpoints;
-- `electrical`: 692 pins over the 0.5 ns slew limit at ss (2,516 on
-  eco-1), and 5 pins over their capacitance limit.
+Revision B, the frame-strobe delay shadow, is a scripted ECO on revision
+A's routed database (`make eco-revb`). On round-4's layout it added 31
+cells, resized 1 and moved none; `signoff run signoff/ddc_rx_revb.toml`
+on it ends `SIGNOFF PASS` (30 checks passed, `frozen` 8 of 8), and the own
+checks pass on revision B's layout too (`make signoff-revb`;
+`doc/revision_b.rst`).
 
-Those misses stand in `signoff/pending` with their figures and causes, so a
-run now ends SIGNOFF OPEN, not PASS.
-`antenna` and `clocks` (port skew), which eco-1 failed, pass on round-3.
+Still open: the designed clock tree that the plan asks for (0.5 ns of skew
+at ss) is not built; `clk` register clock pins spread over 2.16 ns at ss
+on round-4, and sign-off's port-skew check passes at 0.471 ns of its
+0.5 ns. Hold margins are a few picoseconds in shift at ff.
 
-Earlier attempts signed off worse and are not in the flow:
-
-- A balanced clock tree with a new post-route stage (route-2, eco-2) is kept
-  on the branch `closure-2`.
-- Two earlier repair rounds (runs round-1 and round-2) split clock nets and
-  repaired in one session, on the old wires' extraction, and round 2 missed
-  setup (-1.93 ns), hold (-1.70 ns), removal and port skew.
-
-Revision B, the frame-strobe delay shadow, is built as a scripted ECO on
-revision A's routed database (`make eco-revb`). On round-3's layout it added
-30 cells and moved none, and `frozen` passed 8 of 8; its timing figures in
-the table come from the same ECO on eco-1's layout. Its full sign-off has
-not been run. The hand-off views of both revisions are built and checked
-from round-3's layout and the ECO on it (`runs/handoff_2.rst`). Release 1.0
-has not been made.
+Release 1.0 (tag `release-1.0`) is both revisions as signed off: `signoff
+run --release` passed for revision A at commit e0388b5 and for revision B
+at commit 766f51c (`runs/release_1_0.rst`). The hand-off views of both are
+built by `make handoff` and listed with their checksums in
+`runs/handoff_3.rst`.
 
 The table shows where each target stands. The runs named there used the RTL
-of commit 80222d3 and are described in `runs/`. Round-3 ran the stages of
-`make round` with the flow scripts of commit f0287a7, then `signoff run
-signoff/ddc_rx.toml --record` and `make signoff-own`, whose checks passed.
+of commit 80222d3 and are described in `runs/`. Round-4 ran the stages of
+`make round` with the flow scripts and Makefile of commit c6ab832, then `signoff run signoff/ddc_rx.toml --record` and
+`make signoff-own`, whose checks passed.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
@@ -58,21 +54,21 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Setup, 13.0208 ns | no negative slack | +0.049 ns worst over both modes at ss, tt and ff (func, ss: `u_derotate/k1_sum_4[15]` to `z_i[7]`, launch clock 0.66 ns after capture) | round-3 |
-| Hold | no negative slack | -0.075 ns at ss (5 endpoints), -0.134 ns at tt (18), -0.118 ns at ff (25), in both modes | round-3 |
-| Slew and capacitance | Liberty's and 0.5 ns | 692 pins over the slew limit at ss (251 at tt, 117 at ff), worst 3.97 ns at `wire38668/A`; 4 pins over their capacitance at ss and SRAM `dout1[28]` of bank 3 at tt (27.73 fF of 27.56) | round-3 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean | `clocks` passes: every port register within 0.5 ns of the mean; register clock pins at 0.125 ns worst at tt; insertion 4.78 to 6.73 ns at ss (skew 1.94 ns), 2.71 to 3.74 ns at tt, 1.81 to 2.44 ns at ff (project's clock report) | round-3 |
+| Setup, 13.0208 ns | no negative slack | +0.130 ns worst over both modes at ss, tt and ff (func, ss: `u_reg_file/g_carrier[2].target[0]` to `u_carrier_lane/delay_target_11[26]`, launch clock 1.83 ns after capture); +3.140 at tt, +4.155 at ff | round-4 |
+| Hold | no negative slack | +0.329 / +0.099 / +0.051 ns at ss / tt / ff in func; +0.385 / +0.053 / +0.006 ns in shift (`u_reg_front/req_wdata[6]` to `u_reg_file/delay[6]`) | round-4 |
+| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner; worst slew 0.412 ns (bank 5 `addr1[2]`, ss), worst load 25.31 fF of 27.56 (bank 1 `dout1[1]`, ss) | round-4 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew | `clocks` passes: port skew 0.471 ns at ss, 0.261 at tt, 0.169 at ff; register clock pins at 126 ps worst at tt; insertion 4.95 to 7.11 ns at ss (skew 2.16 ns, over the plan's 0.5), 2.81 to 3.95 ns at tt, 1.88 to 2.64 ns at ff (project's clock report) | round-4 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
-| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes (after the chain round mended chain 5) | round-3 |
-| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the repair round's global route had 23 gcells with overflow, cleared in detailed route | round-3 |
-| IR drop | 3% per rail | 0.68% on VDD and on VSS, supplies ideal at the met5 strap ends | round-3 |
-| Power | | 217 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | round-3 |
-| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-3 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-3 |
-| Revision B ECO size | at most 150 cells added, 300 moved | 30 added, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-3 |
-| Revision B timing | as revision A | setup +0.321 ns; hold and slew misses as eco-1, one new slew miss (`din0[21]` of bank 5, 0.530 ns) | ECO on eco-1, timing groups only |
+| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes | round-4 |
+| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the rounds' incremental global routes report no overflow figure | round-4 |
+| IR drop | 3% per rail | 0.690% on VDD and 0.687% on VSS, supplies ideal at the met5 pin shapes | round-4 |
+| Power | | 218.7 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | round-4 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-4 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-4 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 31 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-4 |
+| Revision B timing | as revision A | setup +0.129 ns, hold +0.002 ns worst (shift, ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on round-4 |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
 ## Using it
@@ -89,8 +85,9 @@ SRAM macros.
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
 | `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
-| `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`, 12 threads, about 2 hours), then fill, final report and GDS; see `runs/round_3.rst` |
+| `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_repeaters.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`, 12 threads, about 4 hours), then fill, final report and GDS; see `runs/round_3.rst` and `runs/round_4.rst` |
 | `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
+| `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
 | `make images` | a layout picture of the latest database |
 | `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
 | `make bench-revb`, `xcheck-revb` | revision B's bench runs (in CI) and its 20,000-cycle start-up with no strobe |
@@ -150,13 +147,29 @@ Weaknesses found so far and not yet answered by a test:
 - The repair round's chain-start swap (`flow/eco_scan_ends.tcl`) missed the
   old successor of the flop it brought forward and split scan chain 5 on
   round-3; the chain round mends such a split, and the swap itself is not
-  fixed. Sign-off does not trace chains; the project's shift simulation
+  fixed. The four-state start-up check's revision A register sequence
+  does not apply to revision B, whose delay setting waits for a strobe: on
+  round-4's revision B netlist its largest-delay-in-reset phase read 228
+  nonzero words, so revision B's own checks run the start-up alone for
+  20,000 cycles. Sign-off does not trace chains; the project's shift simulation
   found it.
-- The repair sessions time three corners at once and read setup about
-  0.3 ns worse than sign-off (-0.277 ns against +0.049 ns on the second
-  clock round's layout); their slew and hold figures for changed nets rest
-  on Steiner estimates, which the full route of the repair round did not
-  bear out (32 slew pins in the session, 780 after the route).
+- The repair sessions time `scan_en` into the scan flops' SCE pins, which
+  sign-off holds by case analysis, so their setup reads about 0.3 ns below
+  sign-off's; the fixup rounds therefore repair setup with the test pins
+  held low. Their slew and hold figures for changed nets rest on Steiner
+  estimates until the next round's extraction: a repeater that fixup3
+  added drove a new wire that ran long (0.830 ns at ss), which fixup4 cut.
+- Hold margins at sign-off are thin: +0.006 ns in shift at ff on revision
+  A (`u_reg_front/req_wdata[6]` to `u_reg_file/delay[6]`), +0.002 ns on
+  revision B.
+- The clock tree is the stock builder's with post-route splits and cuts;
+  `clk` register clock pins spread over 2.16 ns at ss (round-4), against
+  the plan's 0.5 ns, and the setup paths nearest their limit are skew
+  limited (`runs/round_4.rst`).
+- The port-register step of `flow/eco_scan_ends.tcl` finds a port's
+  registers by following up to 5 cells (12 in the fixup4 round); after the
+  rounds added buffers, chain 6's first flop lay six cells from
+  `scan_in[6]` and was missed until fixup4.
 
 Sign-off runs every check on the repair rounds' final layout (`make signoff`); CI runs
 the function group and the flow through placement (`make ci`). Timing, power
