@@ -5,8 +5,8 @@
 # repair_design estimates each net it buffers from its pins, so it passes
 # over a net whose wire runs round a macro row. On round-3's layout the
 # worst slew at ss, 3.97 ns on wire38668/A, came from net36953: 699 um
-# between its pins and 4,078 um of wire (1,651 um of it on met1), since the
-# channel mouth beside its load was full and the route went round the row.
+# between its pins and 4,078 um of wire (1,651 um of it on met1), its load
+# in the channel between two macros and its route round the row.
 #
 # The wire is read as a graph of its points, and the shortest-path tree
 # from the driver pin to every load (antenna diodes included) is cut every

@@ -280,8 +280,8 @@ puts "$::eco: $input_buffers SRAM input pins buffered beside the macro"
 if { $clock_split && $clock_routed } {
   eco_step "clock nets cut along their wires"
   # ECO_CLOCK_SPAN: the wire between cuts, 600 um unless set. The fourth
-  # clock round takes 400: clknet_leaf_10_clk_root, 587 um of wire to two
-  # SRAM clock pins, read 0.69 ns at ss and was not cut at 600.
+  # clock round takes 400: clknet_leaf_10_clk_root, 587 um of wire to three
+  # clock buffers and bank 2's clk1, read 0.69 ns at ss and was not cut at 600.
   set clock_span 600
   if { [info exists ::env(ECO_CLOCK_SPAN)] && $::env(ECO_CLOCK_SPAN) ne "" } {
     set clock_span $::env(ECO_CLOCK_SPAN)

@@ -53,8 +53,8 @@ that sign-off had not flagged.
 
 The remaining classes:
 
-- 13 clock nets at ss, 51 pins, up to 0.92 ns on the session's own
-  extraction: long tree nets (up to 2,074 um of wire from a clkbuf_16) and
+- 13 clock nets at ss, 51 pins, on sign-off's parasitics (up to 0.92 ns
+  in the clocks3 session, on its own extraction): long tree nets (up to 2,074 um of wire from a clkbuf_16) and
   the ``reg_clk`` port, whose net ran 287 um from the pin to the clock mux
   behind the buf_2 that the SDC sets on the port (0.548 ns);
 - ``a222oi_1`` outputs in the Booth selects at 0.50 to 0.54 ns with a
@@ -189,7 +189,7 @@ Failed tries
   (``ECO_KEPT_CAPACITY``); with that, no rerouted net had a guide inside a
   macro, and the first detailed route ended with 0 violations.
 - **600 um on the clock nets.** ``clknet_leaf_10_clk_root`` (587 um of wire
-  to two SRAM clock pins, 0.69 ns) was not cut at 600 um; the fourth clock
+  to three clock buffers and bank 2's ``clk1``, 0.69 ns) was not cut at 600 um; the fourth clock
   round cut at 400.
 - **Four buf_8 stages on a late-launch path.** The fixup round cut
   ``net36313`` (2,618 um) four times; ``u_carrier_lane/carrier[24]`` to
@@ -211,8 +211,9 @@ on the layout after ``fixup3`` (with fill, final report and GDS) passed
 ``slack`` and ``parasitics`` and failed two checks:
 
 - ``electrical``: 6 pins over the slew limit at ss, worst
-  ``u_history_read/place32731/A`` at 0.830 ns, on the net of a repeater
-  that fixup3 had added, whose new wire ran long;
+  ``u_history_read/place32731/A`` at 0.830 ns, on one net whose driver,
+  ``route_repeater44351``, fixup3 had added and its session had estimated
+  at 0.53 ns; the new wire ran long;
 - ``clocks``: port skew at ss, ``u_carrier_lane/u_phase/entry[228]`` (the
   first flop of chain 6) 0.985 ns after the mean of 5.329 ns, 2 of 79 port
   registers over. The third clock round had cut

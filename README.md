@@ -188,4 +188,8 @@ settling of `scan_en` and `test_mode` at every pin they reach, at ss, within
 one 50 ns shift cycle (`scripts/test_enable_report.tcl`). Each has been seen
 to fail on a bad input; for the clock report that was a trial tree with one
 register clock pin at 0.261 ns at tt (`runs/cts_2.rst`), and the settling
-report failed with a 15 ns cycle on eco-1.
+report failed with a 15 ns cycle on eco-1. On revision B's layout the same
+checks run with the four-state check's start-up alone for 20,000 cycles
+(`make signoff-revb`); read on revision B's flat final netlist, that
+start-up was seen to fail a 200-cycle run (106 of 126 words carried the
+tone, under its 90%).
