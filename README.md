@@ -44,8 +44,17 @@ built by `make handoff` and listed with their checksums in
 
 The table shows where each target stands. The runs named there used the RTL
 of commit 80222d3 and are described in `runs/`. Round-4 ran the stages of
-`make round` with the flow scripts and Makefile of commit c6ab832, then `signoff run signoff/ddc_rx.toml --record` and
-`make signoff-own`, whose checks passed.
+`make round` with the flow scripts and Makefile of commit c6ab832, then
+`signoff run signoff/ddc_rx.toml --record` and `make signoff-own`, whose
+checks passed. The layouts came from this build folder through the
+committed make targets (some rounds' sessions started by hand with the
+targets' own commands, as the round-4 record says); a rebuild of the whole
+flow from a clean checkout, over ten hours, was not run.
+
+Earlier attempts that signed off worse are not in the flow: a balanced
+clock tree with its own post-route stage (route-2, eco-2, on the branch
+`closure-2`), and two repair rounds that split clock nets and repaired in
+one session (round-1, round-2).
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
