@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
 SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth floorplan place cts grt route final eco ci-place images model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
+.PHONY: synth floorplan place cts grt route final eco ci-place images clock-image model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
 	$(PYTHON) flow/kit/sram_views.py $(WORK_HOME)/kit
@@ -125,14 +125,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-fixup5 round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-finish
+round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-fixup5 round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -190,9 +190,39 @@ round-fixup4:
 	cp $(ROUND_RESULTS)/fixup3_end.sdc $(ROUND_RESULTS)/fixup4_start.sdc
 	$(call repair_round,fixup4,ECO_PORTS=1 ECO_PORT_DEPTH=12 ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
+# The designed clock tree (flow/clock_tree.tcl) in place of the tree below
+# the root buffer, with the changed nets routed as in the other rounds.
+round-tree:
+	cp $(ROUND_RESULTS)/fixup4_end.odb $(ROUND_RESULTS)/tree_start.odb
+	cp $(ROUND_RESULTS)/fixup4_end.sdc $(ROUND_RESULTS)/tree_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_tree_extract \
+	  ECO_NAME=tree ECO_START=tree_start
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_tree_build \
+	  ECO_NAME=tree ECO_START=tree_start ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),tree,5_6_tree_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/tree_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/tree_end.sdc
+
+# The routed tree padded again on its own extraction (CT_REBALANCE).
+round-treebal:
+	cp $(ROUND_RESULTS)/tree_end.odb $(ROUND_RESULTS)/treebal_start.odb
+	cp $(ROUND_RESULTS)/tree_end.sdc $(ROUND_RESULTS)/treebal_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal_extract \
+	  ECO_NAME=treebal ECO_START=treebal_start
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treebal_build \
+	  ECO_NAME=treebal ECO_START=treebal_start CT_REBALANCE=1 CT_QUANTILE=1.0 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treebal,5_6_treebal_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treebal_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treebal_end.sdc
+
+round-fixup5:
+	cp $(ROUND_RESULTS)/treebal_end.odb $(ROUND_RESULTS)/fixup5_start.odb
+	cp $(ROUND_RESULTS)/treebal_end.sdc $(ROUND_RESULTS)/fixup5_start.sdc
+	$(call repair_round,fixup5,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
 round-finish:
-	cp $(ROUND_RESULTS)/fixup4_end.odb $(ROUND_RESULTS)/5_2_route.odb
-	cp $(ROUND_RESULTS)/fixup4_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
+	cp $(ROUND_RESULTS)/fixup5_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/fixup5_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.
@@ -207,6 +237,14 @@ images:
 	QT_QPA_PLATFORM=offscreen IMAGE=$(WORK_HOME)/ddc_rx_$(VARIANT).png \
 	  ODB=$(lastword $(wildcard $(STAGES:%=$(RESULTS)/%.odb) $(ECO_RESULTS)/6_final.odb)) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/image.tcl
+
+# The clk tree of the final layout as flylines from each driver to its
+# loads, coloured by level (scripts/clock_tree_image.py).
+clock-image:
+	mkdir -p build/images
+	ODB=$(FINAL_ODB) OUT=build/images/clock_tree.txt \
+	  openroad -no_init -no_splash -exit scripts/clock_tree_image.tcl
+	$(PYTHON) scripts/clock_tree_image.py build/images/clock_tree.txt build/images/clock_tree.png
 
 # MODEL AND CASES
 # The bench's cases are generated files, committed with model/cases.py.
@@ -264,7 +302,9 @@ OWN := build/tests/final
 # the largest delay in reset and expects zeros does not apply (on round-4's
 # revision B it read 228 nonzero words there).
 XCHECK_CYCLES :=
-CLOCK_SLEW := ss:ss_100C_1v60:0.5 tt:tt_025C_1v80:0.15 ff:ff_n40C_1v95:0.5
+# corner:extraction:clock-pin slew limit:skew limit:insertion limit (ns);
+# the plan sets skew and insertion at ss.
+CLOCK_SLEW := ss:ss_100C_1v60:0.5:0.5:4.0 tt:tt_025C_1v80:0.15:: ff:ff_n40C_1v95:0.5::
 
 signoff:
 	$(MAKE) round
@@ -282,13 +322,14 @@ signoff-own:
 	FLAT=1 BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v $(XCHECK_CYCLES)
 	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
 	set -e; for mode in func shift; do for item in $(CLOCK_SLEW); do \
-	  IFS=: read corner spef limit <<< "$$item"; \
+	  IFS=: read corner spef limit skew insertion <<< "$$item"; \
 	  test -f $(SIGNOFF_OUT)/parasitics/$$spef.spef || { echo "missing $(SIGNOFF_OUT)/parasitics/$$spef.spef"; exit 1; }; \
-	  ODB=$(FINAL_ODB) CORNER=$$corner SLEW_LIMIT=$$limit SDC=flow/constraints/$$mode.sdc \
+	  ODB=$(FINAL_ODB) CORNER=$$corner SLEW_LIMIT=$$limit SKEW_LIMIT=$$skew INSERTION_LIMIT=$$insertion \
+	    SDC=flow/constraints/$$mode.sdc \
 	    SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    openroad -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
 	    > $(OWN)/clock_$${mode}_$$corner.log && status=0 || status=$$?; \
-	  grep -E "register clock pins|over|clock_report" $(OWN)/clock_$${mode}_$$corner.log | sed "s/^/$$mode /"; \
+	  grep -E "clock pins|over|clock_report" $(OWN)/clock_$${mode}_$$corner.log | sed "s/^/$$mode /"; \
 	  test $$status -eq 0; \
 	done; done
 	ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \

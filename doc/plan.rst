@@ -457,24 +457,121 @@ the core before it raises the acknowledge level. The held words have no reset.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` has about 7,000 ungated register pins, 50 clock gates with 1,200
-registers behind them, and 16 SRAM clock pins. The SRAMs block met1 to met4,
-so a clock wire between the corridor, the north strip and the south region
-must pass through the gaps between macros or the west strip.
-
-- A clkbuf_16 is placed at the ``clk`` pin, and the stock tree builder grows
-  the tree from its output. The 50 RTL gates are resized to ``sdlclkp_4``.
-- Any register clock pin more than 150 um from its driver gets a clkbuf_4
-  beside it (``flow/clock_leaves.tcl``).
+``clk`` has about 7,000 ungated register pins, 48 clock gates with about
+1,200 registers behind them, 16 SRAM clock pins and the clock mux's ``clk``
+input. The SRAMs block met1 to met4, so a clock wire between the corridor,
+the north strip and the south region must pass through the gaps between
+macros or the west strip.
 
 The goals at ss are a skew of at most 0.5 ns over every ``clk`` register and
-SRAM clock pin, an insertion of at most 4 ns, and clock-pin slew within the
-SDC's 0.5 ns at ss and ff and 150 ps at tt. ``scripts/clock_report.tcl``
-measures them on the final layout with sign-off's parasitics. This tree
-meets the slew goals and misses the other two (eco-1: 4.34 to 6.02 ns at
-ss). A balanced tree and a post-route stage that repairs on extracted
-parasitics were tried in cts-3, route-2 and eco-2 and are not in the flow,
-since eco-2 signed off worse than eco-1 (run records).
+SRAM clock pin (aim 0.3 ns), an insertion of at most 4 ns, and clock-pin
+slew within the SDC's 0.5 ns at ss and ff and 150 ps at tt.
+``scripts/clock_report.tcl`` measures them on a layout with sign-off's
+parasitics, and fails on any of them.
+
+Designed tree. ``flow/clock_tree.tcl`` builds it from the floorplan and the
+sinks' places, all in clkbuf_16 unless balancing steps a buffer down. Every
+pin is reached through the same stages:
+
+.. code-block:: text
+
+   clk pin -> root -> P1 -> P2 -> hub group -> hub driver
+           -> branch repeater -> T -> R (or a clock gate) -> C
+           -> register or SRAM clock pin
+
+- **Root and trunk.** The root buffer stands at the ``clk`` pin, just above
+  the keep-out. Two trunk repeaters run along the write channel: P1 at
+  (700, 755) and P2 at (1420, 755), at the mouth of the 90 um gap between
+  banks 1 and 2.
+- **Hub.** Each T buffer has a branch driver at the hub (1511, 1400), where
+  the middle gap crosses the corridor. The drivers come in groups of eight,
+  each group behind a buffer of its own at the hub, so that P2 drives only
+  a few inputs.
+- **Branches.** Each driver feeds one repeater and that repeater one T
+  buffer. A branch to the north strip or the south region climbs or drops
+  the middle gap to 25 um past its far mouth and then runs along the strip;
+  a corridor branch runs along the corridor. The repeater stands halfway
+  along the path. With it at the gap's far mouth, the branches to the far
+  ends of the strips had over 0.5 ns of slew at their T buffers.
+- **Regions.** Below the branches no wire crosses a macro row. Each pin
+  belongs to the north strip, the corridor or the south region. A pin in a
+  macro row's band (a gap, or an SRAM clock pin inside its macro's outline)
+  goes to the nearer region.
+- **Clusters.** Recursive bisection along the longer side makes the levels
+  within a region: C buffers over at most 20 pins within 120 um, R buffers
+  over at most 6 C nodes within 300 um, T buffers over at most 4 R nodes
+  within 600 um. Each buffer stands at its group's centroid, moved out of
+  macros, blockages and the gaps' soft bands.
+- **Clock gates.** Each gate moves to the centroid of its registers and
+  takes the place of an R buffer: it hangs on a T net and drives C buffers
+  of its own, over at most 32 registers within 250 um. A gate that drove
+  its registers directly (first trials, up to 16 registers within 150 um)
+  came 0.2 ns late, since an ``sdlclkp_4`` is slower than a clkbuf_16 under
+  the same load. With the ungated clusters' limits (20 within 120 um) a
+  gate drove up to eight C buffers and its output slew reached 0.88 ns.
+- **Clock mux.** In ``shift``, ``clk`` reaches ``reg_front`` through the
+  clock mux and the tree below it. That part is rebuilt the same way: each
+  of its two gates drives C buffers, and its ungated registers hang on C
+  buffers below an R buffer. The mux's ``clk`` input has a driver of its
+  own at the hub. With ``test_mode`` held high, ``reg_front``'s mean clock
+  arrival is read against the core's. The driver's input then goes to the
+  hub net (the last trunk repeater's, a hub group's or a branch driver's
+  output) that brings ``reg_front`` nearest to 0.1 ns before the core.
+  With the input on a C net, as an ordinary pin, ``reg_front`` was clocked
+  1.5 ns after the core, and its ports missed hold by that much in the
+  first trial.
+- **Timing the tree.** The tree is timed at ss with every net's wires
+  estimated from its pins, after each change to its nets. Nets made by
+  ``odb`` calls carry no wire in a session that read an extraction. The
+  first routed tree (first tree round) came out 1.7 ns later on average
+  than the session had timed it, with a skew of 2.0 ns. On that tree the
+  estimate put the mean at 4.33 ns against the extraction's 4.12 ns.
+- **Late nodes.** At the hub-driver, T, R and gate levels, a node whose
+  pins' mean arrival lies more than 0.1 ns after the median of all pins
+  hangs one stage up. Its input moves from its parent's output to the
+  parent's input net. A move that leaves the node's input slower than
+  0.4 ns is taken back.
+- **Padding.** The target is then the latest pin less 0.05 ns. Level by
+  level, from the hub drivers down to the C buffers, a node whose pins'
+  mean lies more than 0.05 ns before the target gets a chain of padding
+  cells in front of its input. No cell of the chain takes the node more
+  than 0.03 ns past the target. A padding cell drives only the next cell's
+  input, so its delay hardly depends on its place. At ss a clkbuf_2 takes
+  about 0.26 ns, a clkdlybuf4s18_2 0.41, a clkdlybuf4s25_2 0.55 and a
+  clkdlybuf4s50_2 0.95. Trials that stepped buffers down a size instead
+  changed each delay with its load, and on real wire loads most steps broke
+  the slew limit.
+- **No patches.** No leaf is patched after the tree. A far or slow leaf is
+  a clustering fault, and is fixed in the clustering.
+- **Setup relief.** The earlier rounds put hold delay cells on paths whose
+  capture clock came late in the old tree. On a path that fails setup in
+  ``func`` with the balanced tree, such a cell becomes a buf_2 where the
+  hold slack at its output exceeds the cell's own delay by 0.15 ns.
+
+Expected at ss, on real wire loads: each stage takes 0.35 to 0.6 ns (a
+clkbuf_16 takes about 0.17 ns plus 1.1 ns per pF of load, with 1.5 ns of
+slew per pF), so the nine stages from the pin give about 4.5 ns of
+insertion, over the 4 ns goal. The trunk and the hub take about 1.7 ns
+before the branch drivers. Fewer stages would need a trunk from the pin to
+the hub in two long stages, or a hub at the write channel. Neither has been
+tried.
+
+Where it is built. On the routed layout of the post-route rounds, the tree
+round (``flow/eco_tree.tcl``) removes the tree below the root buffer: the
+builder's buffers, dummy loads and diodes, the subtrees of the gates and the
+earlier rounds' cuts. It builds the designed tree with every other cell
+locked and routes only the nets whose pins changed or moved. Repair rounds
+on its extraction follow. A full run from placement would build the same
+tree in place of the stock builder. That run has not been made.
+
+Earlier trees. eco-1 to round-4 used the stock tree builder, grown from a
+clkbuf_16 at the pin, with the 50 RTL gates resized to ``sdlclkp_4``. Its
+builder put the gates and SRAM pins on a separate tree, balanced it with
+delay buffers, and served leaves across macro rows. Post-route rounds then
+split and cut its clock nets. On round-4's signed layout, ``clk`` register
+pins spread from 4.946 to 7.107 ns at ss. A balanced stock tree (cts-3) and
+three region trees built by the stock builder did no better (run record
+cts-3).
 
 Post-route repair rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~

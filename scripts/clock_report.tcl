@@ -2,8 +2,12 @@
 # Insertion delay, skew and clock-pin slew of every register and SRAM clock
 # pin, per clock, at one corner. Usage:
 #   ODB=db.odb CORNER=ss|tt|ff [SPEF=file] [SLEW_LIMIT=ns] [SDC=file]
+#     [SKEW_LIMIT=ns] [INSERTION_LIMIT=ns]
 #     openroad -exit scripts/clock_report.tcl
-# With SLEW_LIMIT, any register clock pin slower than it fails the run.
+# With SLEW_LIMIT, any register clock pin slower than it fails the run. With
+# SKEW_LIMIT or INSERTION_LIMIT, a clock whose register and SRAM clock pins
+# spread over more than SKEW_LIMIT, or whose latest pin lies past
+# INSERTION_LIMIT, fails it.
 set libs [dict create \
   ss $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   tt $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -42,8 +46,18 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict set slews $group $slew
   }
 }
+# The SRAM clock pins count in clk's skew and insertion.
+foreach pin [get_pins -hierarchical u_bank*/u_macro/clk*] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival eq "" } {
+    puts "clock_report: FAIL, no arrival at [get_full_name $pin]"
+    exit 1
+  }
+  dict lappend groups clk $arrival
+}
 
 set found 0
+set misses 0
 dict for {name latencies} $groups {
   set count [llength $latencies]
   if { $count == 0 } {
@@ -53,8 +67,16 @@ dict for {name latencies} $groups {
   set low [lindex $sorted 0]
   set high [lindex $sorted end]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
-  puts [format "%s %s: %d register clock pins, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, worst clock-pin slew %.3f ns" \
+  puts [format "%s %s: %d register and SRAM clock pins, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, worst clock-pin slew %.3f ns" \
     $corner $name $count $low $high $mean [expr {$high - $low}] [dict get $slews $name]]
+  if { [info exists ::env(SKEW_LIMIT)] && $::env(SKEW_LIMIT) ne "" && $high - $low > $::env(SKEW_LIMIT) } {
+    puts [format "%s %s: skew over %.3f ns" $corner $name $::env(SKEW_LIMIT)]
+    incr misses
+  }
+  if { [info exists ::env(INSERTION_LIMIT)] && $::env(INSERTION_LIMIT) ne "" && $high > $::env(INSERTION_LIMIT) } {
+    puts [format "%s %s: insertion over %.3f ns" $corner $name $::env(INSERTION_LIMIT)]
+    incr misses
+  }
   incr found
 }
 # The five slowest clock edges, and how many pins exceed SLEW_LIMIT (ns)
@@ -81,6 +103,10 @@ if { $found < 2 } {
 }
 if { $over > 0 } {
   puts "clock_report: FAIL, clock-pin slew over the limit"
+  exit 1
+}
+if { $misses > 0 } {
+  puts "clock_report: FAIL, skew or insertion over the limit"
   exit 1
 }
 puts "clock_report: PASS"
