@@ -125,14 +125,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-fixup5 round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-fixup5 round-finish
+round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -215,9 +215,40 @@ round-treebal:
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treebal_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treebal_end.sdc
 
+# Padding alone on the balanced tree's extraction: in round-treebal the
+# session timed the split buffers' and the gates' buffers' nets without
+# their wires, and the extraction after it read 0.72 ns of skew at ss
+# where the session had read 0.33.
+round-treebal2:
+	cp $(ROUND_RESULTS)/treebal_end.odb $(ROUND_RESULTS)/treebal2_start.odb
+	cp $(ROUND_RESULTS)/treebal_end.sdc $(ROUND_RESULTS)/treebal2_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal2_extract \
+	  ECO_NAME=treebal2 ECO_START=treebal2_start
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treebal2_build \
+	  ECO_NAME=treebal2 ECO_START=treebal2_start CT_REBALANCE=1 CT_QUANTILE=1.0 \
+	  CT_SPLIT_SLEW=1000 CT_GATE_SLEW=1000 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treebal2,5_6_treebal2_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treebal2_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treebal2_end.sdc
+
+# Padding alone again, with each SRAM clock pin timed on its own: in the
+# two sessions before, an SRAM's clk0 and clk1 were one leaf, timed at the
+# later pin, and bank 0's clk0 stayed 0.25 ns before every register.
+round-treebal3:
+	cp $(ROUND_RESULTS)/treebal2_end.odb $(ROUND_RESULTS)/treebal3_start.odb
+	cp $(ROUND_RESULTS)/treebal2_end.sdc $(ROUND_RESULTS)/treebal3_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal3_extract \
+	  ECO_NAME=treebal3 ECO_START=treebal3_start
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treebal3_build \
+	  ECO_NAME=treebal3 ECO_START=treebal3_start CT_REBALANCE=1 CT_QUANTILE=1.0 \
+	  CT_SPLIT_SLEW=1000 CT_GATE_SLEW=1000 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treebal3,5_6_treebal3_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treebal3_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treebal3_end.sdc
+
 round-fixup5:
-	cp $(ROUND_RESULTS)/treebal_end.odb $(ROUND_RESULTS)/fixup5_start.odb
-	cp $(ROUND_RESULTS)/treebal_end.sdc $(ROUND_RESULTS)/fixup5_start.sdc
+	cp $(ROUND_RESULTS)/treebal3_end.odb $(ROUND_RESULTS)/fixup5_start.odb
+	cp $(ROUND_RESULTS)/treebal3_end.sdc $(ROUND_RESULTS)/fixup5_start.sdc
 	$(call repair_round,fixup5,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
 round-finish:

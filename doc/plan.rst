@@ -502,13 +502,17 @@ pin is reached through the same stages:
   over at most 6 C nodes within 300 um, T buffers over at most 4 R nodes
   within 600 um. Each buffer stands at its group's centroid, moved out of
   macros, blockages and the gaps' soft bands.
-- **Clock gates.** Each gate moves to the centroid of its registers and
-  takes the place of an R buffer: it hangs on a T net and drives C buffers
-  of its own, over at most 32 registers within 250 um. A gate that drove
-  its registers directly (first trials, up to 16 registers within 150 um)
-  came 0.2 ns late, since an ``sdlclkp_4`` is slower than a clkbuf_16 under
-  the same load. With the ungated clusters' limits (20 within 120 um) a
-  gate drove up to eight C buffers and its output slew reached 0.88 ns.
+- **Clock gates.** Each gate stays where placement put it, beside its
+  enable logic, and takes the place of an R buffer: it hangs on a T net and
+  drives C buffers of its own, over at most 32 registers within 250 um.
+  Moved to its registers' centroid (first tree rounds), a gate left its
+  enable and scan enable nets up to 400 um long on small drivers, at up to
+  5 ns of slew at ss, and the repair round after it could not bring them
+  all under the limit. A gate that drove its registers directly (first
+  trials, up to 16 registers within 150 um) came 0.2 ns late, since an
+  ``sdlclkp_4`` is slower than a clkbuf_16 under the same load. With the
+  ungated clusters' limits (20 within 120 um) a gate drove up to eight C
+  buffers and its output slew reached 0.88 ns.
 - **Clock mux.** In ``shift``, ``clk`` reaches ``reg_front`` through the
   clock mux and the tree below it. That part is rebuilt the same way: each
   of its two gates drives C buffers, and its ungated registers hang on C
@@ -541,6 +545,13 @@ pin is reached through the same stages:
   clkdlybuf4s50_2 0.95. Trials that stepped buffers down a size instead
   changed each delay with its load, and on real wire loads most steps broke
   the slew limit.
+- **Balance on the routed tree.** Once the tree is routed, a second
+  session reads its extraction (``CT_REBALANCE``). It splits each C buffer
+  whose pins see over 0.22 ns of slew at ss, which is about 0.14 ns at tt.
+  It gives each gate whose output sees over 0.45 ns a clkbuf_16 beside it,
+  which takes over the gate's net. Then it pads as above, to the latest pin
+  less 0.05 ns. No node moves up there, since a moved node's new wire would
+  not be timed. Only the changed nets are routed again.
 - **No patches.** No leaf is patched after the tree. A far or slow leaf is
   a clustering fault, and is fixed in the clustering.
 - **Setup relief.** The earlier rounds put hold delay cells on paths whose

@@ -344,7 +344,7 @@ proc ct_rebuild { root_name hub trunk } {
   set by_region [dict create north {} corridor {} south {}]
   foreach iterm $leaves {
     lassign [ct_point $iterm] x y
-    dict lappend by_region [ct_region $y] [list $x $y $iterm [[$iterm getInst] getName]]
+    dict lappend by_region [ct_region $y] [list $x $y $iterm [ct_leaf_name [$iterm getInst] [$iterm getMTerm]]]
   }
   set c_nodes [dict create north {} corridor {} south {}]
   set r_nodes [dict create north {} corridor {} south {}]
@@ -591,6 +591,13 @@ proc ct_rebuild_mux { mux } {
     and [llength $leaves] ungated registers"
 }
 
+proc ct_leaf_name { inst mterm } {
+  if { [[$inst getMaster] isBlock] } {
+    return [$inst getName]/[$mterm getName]
+  }
+  return [$inst getName]
+}
+
 # Clock pins below a tree node, by walking ::ct_children down to cells that
 # have no children (registers, SRAMs, the clock mux).
 proc ct_leaf_cells { name } {
@@ -617,7 +624,13 @@ proc ct_arrivals {} {
     if { [string match *sdlclkp* [[$inst getMaster] getName]] } {
       continue
     }
+    # An SRAM's two clock pins are leaves of their own (cell/pin): keyed
+    # by the cell alone, the later pin hid the earlier, and the balancing
+    # left bank 0's write clock 0.25 ns before every register.
     set name [$inst getName]
+    if { [[$inst getMaster] isBlock] } {
+      append name /[get_property $pin lib_pin_name]
+    }
     if { ![dict exists $arrivals $name] || [dict get $arrivals $name] < $arrival } {
       dict set arrivals $name $arrival
     }
@@ -669,7 +682,11 @@ proc ct_report_detail { file } {
     set cells [ct_leaf_cells $driver]
     set values [lsort -real [lmap cell $cells { expr { [dict exists $arrivals $cell] ? [dict get $arrivals $cell] : 0.0 } }]]
     set first [lindex [ct_leaf_cells $driver] 0]
-    lassign [[[ord::get_db_block] findInst $first] getLocation] x y
+    set inst [[ord::get_db_block] findInst $first]
+    if { $inst eq "NULL" } {
+      set inst [[ord::get_db_block] findInst [file dirname $first]]
+    }
+    lassign [$inst getLocation] x y
     puts $out [format "branch %s %s first pin at %.1f %.1f pins %d arrival %.3f / %.3f / %.3f" \
       $driver [[[[ord::get_db_block] findInst $driver] getMaster] getName] [ct_um $x] [ct_um $y] [llength $values] \
       [lindex $values 0] [ct_mean $arrivals $cells] [lindex $values end]]
@@ -900,7 +917,7 @@ proc ct_from_db { root_name } {
       }
       set load [$iterm getInst]
       set name [$load getName]
-      lappend children $name
+      lappend children [ct_leaf_name $load [$iterm getMTerm]]
       if { [string match ctree_* $name] || [string match *sdlclkp* [[$load getMaster] getName]]
            || [string match *clock_mux* $name] } {
         lappend front $load
@@ -984,7 +1001,7 @@ proc ct_split_slow { limit } {
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
       if { ![$iterm isOutputSignal] } {
         lassign [ct_point $iterm] x y
-        lappend items [list $x $y $iterm [[$iterm getInst] getName]]
+        lappend items [list $x $y $iterm [ct_leaf_name [$iterm getInst] [$iterm getMTerm]]]
       }
     }
     if { [llength $items] < 2 } {
