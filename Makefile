@@ -125,14 +125,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-finish
+round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -251,9 +251,33 @@ round-fixup5:
 	cp $(ROUND_RESULTS)/treebal3_end.sdc $(ROUND_RESULTS)/fixup5_start.sdc
 	$(call repair_round,fixup5,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
+# Gates whose output passes 0.45 ns on fixup5's extraction get a buffer,
+# which takes the place of the padding cells below them, and the tree is
+# padded again: on treebal3's layout the gate of g_carrier[4].freq drove
+# four padding cells over 330 um at 0.56 ns of slew at ss.
+round-treegates:
+	cp $(ROUND_RESULTS)/fixup5_end.odb $(ROUND_RESULTS)/treegates_start.odb
+	cp $(ROUND_RESULTS)/fixup5_end.sdc $(ROUND_RESULTS)/treegates_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treegates_extract \
+	  ECO_NAME=treegates ECO_START=treegates_start
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treegates_build \
+	  ECO_NAME=treegates ECO_START=treegates_start CT_REBALANCE=1 CT_QUANTILE=1.0 \
+	  CT_SPLIT_SLEW=1000 CT_GATE_SLEW=0.45 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treegates,5_6_treegates_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treegates_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treegates_end.sdc
+
+# fixup5's flags again: on fixup5's extraction, the net of
+# u_carrier_lane/u_powers/u_m2/route_repeater44395 (15 Booth-select loads)
+# read 0.63 ns of slew at ss after fixup5's own changes.
+round-fixup6:
+	cp $(ROUND_RESULTS)/treegates_end.odb $(ROUND_RESULTS)/fixup6_start.odb
+	cp $(ROUND_RESULTS)/treegates_end.sdc $(ROUND_RESULTS)/fixup6_start.sdc
+	$(call repair_round,fixup6,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
 round-finish:
-	cp $(ROUND_RESULTS)/fixup5_end.odb $(ROUND_RESULTS)/5_2_route.odb
-	cp $(ROUND_RESULTS)/fixup5_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
+	cp $(ROUND_RESULTS)/fixup6_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/fixup6_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

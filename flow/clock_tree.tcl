@@ -1036,6 +1036,7 @@ proc ct_split_slow { limit } {
 # any corner loaded) a clkbuf_16 beside it that takes over its net. The
 # gates stay beside their enable logic, so a gate whose registers spread
 # over 400 um drives its C buffers over wires of that length.
+set ::ct_pads_bypassed 0
 proc ct_buffer_gates { limit } {
   set block [ord::get_db_block]
   set added 0
@@ -1068,8 +1069,36 @@ proc ct_buffer_gates { limit } {
     [$buffer findITerm X] connect $net
     [$gate findITerm GCLK] connect $short
     ct_connect [ct_input $buffer] $short
+    # Padding cells right below the gate go: they were there because the
+    # gate's registers came early, and the buffer now delays them instead.
+    set bypassed 1
+    while { $bypassed } {
+      set bypassed 0
+      foreach iterm [$net getITerms] {
+        set pad [$iterm getInst]
+        if { [$iterm isOutputSignal] || ![string match ctree_d_* [$pad getName]] } {
+          continue
+        }
+        set below [[$pad findITerm X] getNet]
+        foreach load [$below getITerms] {
+          if { ![$load isOutputSignal] } {
+            ct_connect $load $net
+          }
+        }
+        set children [dict get $::ct_children [$pad getName]]
+        dict unset ::ct_children [$pad getName]
+        dict set ::ct_children [$gate getName] [concat [lsearch -all -inline -not -exact \
+          [dict get $::ct_children [$gate getName]] [$pad getName]] $children]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $below
+        incr ::ct_pads_bypassed
+        set bypassed 1
+        break
+      }
+    }
     dict set ::ct_children [$buffer getName] [dict get $::ct_children [$gate getName]]
     dict set ::ct_children [$gate getName] [list [$buffer getName]]
+
     incr added
   }
   return $added

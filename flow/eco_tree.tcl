@@ -70,7 +70,8 @@ if { $rebalance } {
     }
   }
   puts "clock tree: [ct_split_slow $::env(CT_SPLIT_SLEW)] C buffers split for slew"
-  puts "clock tree: [ct_buffer_gates $::env(CT_GATE_SLEW)] clock gates given a buffer for slew"
+  puts "clock tree: [ct_buffer_gates $::env(CT_GATE_SLEW)] clock gates given a buffer for slew,\
+    $::ct_pads_bypassed padding cells below them removed"
 } else {
   eco_step "clock tree"
   set removed_tree [ct_rebuild clk_root_buffer $hub $trunk]
