@@ -376,7 +376,9 @@ signoff-own:
 	openroad -no_init -no_splash -exit $(OWN)/netlist.tcl > $(OWN)/netlist.log
 	FLAT=1 BUILD_DIR=$(OWN)/xcheck bash tests/xcheck/run.sh $(OWN)/final.v $(XCHECK_CYCLES)
 	ODB=$(FINAL_ODB) openroad -no_splash -exit scripts/check_floorplan.tcl
-	set -e; for mode in func shift; do for item in $(CLOCK_SLEW); do \
+	# Every clock report and the settling report run; any miss fails the
+	# target at the end.
+	failed=0; for mode in func shift; do for item in $(CLOCK_SLEW); do \
 	  IFS=: read corner spef limit skew insertion <<< "$$item"; \
 	  test -f $(SIGNOFF_OUT)/parasitics/$$spef.spef || { echo "missing $(SIGNOFF_OUT)/parasitics/$$spef.spef"; exit 1; }; \
 	  ODB=$(FINAL_ODB) CORNER=$$corner SLEW_LIMIT=$$limit SKEW_LIMIT=$$skew INSERTION_LIMIT=$$insertion \
@@ -385,13 +387,14 @@ signoff-own:
 	    openroad -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
 	    > $(OWN)/clock_$${mode}_$$corner.log && status=0 || status=$$?; \
 	  grep -E "clock pins|over|clock_report" $(OWN)/clock_$${mode}_$$corner.log | sed "s/^/$$mode /"; \
-	  test $$status -eq 0; \
-	done; done
+	  test $$status -eq 0 || failed=1; \
+	done; done; \
 	ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  openroad -no_splash -threads $(NUM_CORES) -exit scripts/test_enable_report.tcl \
 	  > $(OWN)/test_enables.log && status=0 || status=$$?; \
 	grep -E "^(scan_en|test_mode) |test_enable_report" $(OWN)/test_enables.log; \
-	test $$status -eq 0
+	test $$status -eq 0 || failed=1; \
+	test $$failed -eq 0
 
 # REVISION B RTL
 # The frozen RTL is never edited. Revision B is eco/revision_b.patch on a

@@ -571,9 +571,17 @@ Where it is built. On the routed layout of the post-route rounds, the tree
 round (``flow/eco_tree.tcl``) removes the tree below the root buffer: the
 builder's buffers, dummy loads and diodes, the subtrees of the gates and the
 earlier rounds' cuts. It builds the designed tree with every other cell
-locked and routes only the nets whose pins changed or moved. Repair rounds
-on its extraction follow. A full run from placement would build the same
-tree in place of the stock builder. That run has not been made.
+locked and routes only the nets whose pins changed or moved. Then, each
+on the extraction of the round before:
+
+- treebal splits slow C buffers, buffers slow gates and pads;
+- treebal2 and treebal3 pad alone;
+- fixup5 makes the repairs of the earlier fixup rounds;
+- treegates buffers a gate that the padding had left slow;
+- fixup6 repairs again.
+
+A full run from placement could build the same tree in place of the stock
+builder. That run has not been made.
 
 Earlier trees. eco-1 to round-4 used the stock tree builder, grown from a
 clkbuf_16 at the pin, with the 50 RTL gates resized to ``sdlclkp_4``. Its

@@ -162,3 +162,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs and routing clean; 0 antenna nets
      - 786,308 (signoff's cell area)
      - round_4.rst
+   * - round-5 (round-4, then the designed clock tree, three balancing rounds on its extraction, a gate-buffer round and two fixup rounds)
+     - GDS, full signoff: SIGNOFF PASS
+     - +0.364 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.051 (signoff, func and shift, ff); +0.125 at tt, +0.329 func ss, +0.244 shift ss
+     - not reported by the rounds' incremental global routes (run at full layer capacity); each round's detailed route ended with 0 violations
+     - signoff drc, lvs and routing clean; 0 antenna nets
+     - 774,670 (signoff's cell area)
+     - round_5.rst

@@ -4,9 +4,10 @@ the core and macro outlines, coloured by the driver's level, into a PNG.
 
 Colours: black for the root and trunk (root buffer, P1, P2); red for the
 hub (hub groups, branch drivers, the clock mux's driver); orange for branch
-repeaters; purple for T; blue for R; green for clock gates; teal for C
-buffers to their pins; magenta for the clock mux; grey for any other
-driver (a tree cell that the designed tree does not name).
+repeaters; purple for T; blue for R; green for clock gates and the
+buffers behind them; brown for padding cells; teal for C buffers to their
+pins; magenta for the clock mux; grey for any other driver (a tree cell
+that the designed tree does not name).
 
 Usage: python3 scripts/clock_tree_image.py DATA IMAGE.png
 """
@@ -16,6 +17,7 @@ import zlib
 
 WIDTH = 1600
 COLOURS = [
+    ("ctree_d_", (150, 90, 40)), ("ctree_gb_", (0, 140, 0)),
     ("ctree_c_", (0, 150, 150)), ("ctree_mc_", (0, 150, 150)),
     ("ctree_g_", (0, 150, 150)), ("ctree_mg_", (0, 150, 150)),
     ("ctree_r_", (30, 60, 220)), ("ctree_mr_", (30, 60, 220)),
@@ -24,9 +26,9 @@ COLOURS = [
     ("ctree_p_", (0, 0, 0)), ("clk_root_buffer", (0, 0, 0)), ("port", (0, 0, 0)),
 ]
 # Drawn in this order, so that the upper levels lie on top.
-ORDER = [(0, 150, 150), (128, 128, 128), (30, 60, 220), (0, 140, 0), (255, 0, 255),
+ORDER = [(0, 150, 150), (128, 128, 128), (150, 90, 40), (30, 60, 220), (0, 140, 0), (255, 0, 255),
          (140, 40, 170), (240, 140, 0), (220, 0, 0), (0, 0, 0)]
-WIDTHS = {(0, 150, 150): 1, (128, 128, 128): 1, (30, 60, 220): 2, (0, 140, 0): 2,
+WIDTHS = {(0, 150, 150): 1, (128, 128, 128): 1, (150, 90, 40): 2, (30, 60, 220): 2, (0, 140, 0): 2,
           (255, 0, 255): 2, (140, 40, 170): 2, (240, 140, 0): 3, (220, 0, 0): 3, (0, 0, 0): 4}
 
 
