@@ -65,6 +65,16 @@ eco-revb`` starts from round-4's final database by default. On round-3's
 layout the ECO added 30 cells, resized 1 and moved 0, and ``frozen``
 passed 8 of 8; the rest of sign-off was not run on it.
 
+Round-5 then replaced revision A's clock tree (run record round-5). On
+round-5's layout ``make eco-revb`` added 28 cells (12 ``sdfrtp_1``, one
+``sdfstp_1``, 13 ``mux2_1``, a ``buf_6`` and a ``clkbuf_8`` on data nets),
+resized 1 and moved 0. It routed 58 nets in one session to 0 violations,
+with no antenna net. ``signoff run signoff/ddc_rx_revb.toml --record`` on
+it ended ``SIGNOFF PASS ddc_rx_revb: 30 passed`` with ``frozen`` 8 of 8,
+setup +0.364 ns and hold +0.051 ns. The figures
+below are round-4's. This note has not been revised for round-5 beyond
+this paragraph.
+
 On round-4's layout the ECO added 31 cells: the 13 shadow flops (12
 ``sdfrtp_1`` and one ``sdfstp_1`` for the reset value's set bit), 13
 ``mux2_1``, 3 hold buffers and 2 buffers that repair put on data nets (a

@@ -11,30 +11,47 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Routed layout after the repair rounds, run round-4](runs/layout_round4.png)
+![Routed layout after the clock tree rounds, run round-5](runs/layout_round5.png)
 
 Revision A is signed off. It was taken through every stage to GDS
 (route-1), repaired on its routed database (eco-1), and then by post-route
-repair rounds (`make round`, run round-4): clock rounds that split or cut
-clock nets over the slew limit, a repair round, a round that mends a scan
-chain, and fixup rounds that cut long nets along their routed wires and
-repair setup and hold on each round's extraction, routing only the nets
-they change. `signoff run signoff/ddc_rx.toml` on round-4's layout ends
-`SIGNOFF PASS` (29 checks passed, the rest not applicable), with
-`signoff/pending` empty, and the project's own checks pass on it
-(`runs/round_4.rst`).
+rounds (`make round`): clock rounds that split or cut clock nets, a repair
+round, a round that mends a scan chain, and fixup rounds that cut long nets
+along their routed wires and repair setup and hold (run round-4). Run
+round-5 then replaced the clock tree with the one that the plan designs
+(`flow/clock_tree.tcl`, `flow/eco_tree.tcl`). The tree was balanced again on
+the extraction of each routed result, and two more fixup rounds followed.
+Every round routes only the nets that it changes. `signoff run
+signoff/ddc_rx.toml` on round-5's layout ends `SIGNOFF PASS` (29 checks
+passed, the rest not applicable), with `signoff/pending` empty
+(`runs/round_5.rst`).
+
+![Designed clock tree of round-5, drawn as flylines from each driver to its loads](runs/clock_tree_round5.png)
+
+The clock tree runs from a clkbuf_16 at the `clk` pin along the write
+channel to a hub where the middle gap crosses the corridor. From there,
+branches go to T, R and C clusters in the north strip, the corridor and
+the south region. The picture is drawn by `make clock-image` as straight
+lines from each driver to its loads, not as the routed wires. Colours:
+black for the trunk, red for the hub, orange for branch repeaters, purple
+for T, blue for R, green for clock gates, brown for padding cells and teal
+for C buffers. On sign-off's ss extraction the `clk` register and SRAM
+clock pins arrive between 4.722 and 5.211 ns (skew 0.489 ns), against the plan's
+0.5 ns. Insertion misses the plan's 4 ns, so the project's clock report fails
+and `make signoff-own` with it. On round-4's stock tree the same report
+read 4.946 to 7.814 ns (skew 2.869 ns).
 
 Revision B, the frame-strobe delay shadow, is a scripted ECO on revision
-A's routed database (`make eco-revb`). On round-4's layout it added 31
-cells, resized 1 and moved none; `signoff run signoff/ddc_rx_revb.toml`
-on it ends `SIGNOFF PASS` (30 checks passed, `frozen` 8 of 8), and the own
-checks pass on revision B's layout too (`make signoff-revb`;
-`doc/revision_b.rst`).
+A's routed database (`make eco-revb`). On round-5's layout it added 28 cells (13 flops, 13 muxes and 2
+buffers), resized 1 and moved none. `signoff run signoff/ddc_rx_revb.toml
+--record` on it ends `SIGNOFF PASS` (30 checks passed, `frozen` 8 of 8).
+Its own checks pass on revision B's layout too (scan shift, 20,000-cycle start-up, floorplan, settling, clock-pin slew), except the clock report's insertion at ss, as on revision A (`make signoff-revb`). Release 1.0 below is still both revisions on round-4's layout,
+and the hand-off views listed there are round-4's. Neither has been rebuilt
+from round-5.
 
-Still open: the designed clock tree that the plan asks for (0.5 ns of skew
-at ss) is not built; `clk` register clock pins spread over 2.16 ns at ss
-on round-4, and sign-off's port-skew check passes at 0.471 ns of its
-0.5 ns. Hold margins are a few picoseconds in shift at ff.
+Still open: the plan's 4 ns insertion at ss (the tree has nine stages from
+the pin; `doc/plan.rst`, Clock tree). Also open: the Booth constant-carry
+change in the RTL, which was not taken.
 
 Release 1.0 (tag `release-1.0`) is both revisions as signed off: `signoff
 run --release` passed for revision A at commit e0388b5 and for revision B
@@ -43,13 +60,14 @@ built by `make handoff` and listed with their checksums in
 `runs/handoff_3.rst`.
 
 The table shows where each target stands. The runs named there used the RTL
-of commit 80222d3 and are described in `runs/`. Round-4 ran the stages of
-`make round` with the flow scripts and Makefile of commit c6ab832, then
-`signoff run signoff/ddc_rx.toml --record` and `make signoff-own`, whose
-checks passed. The layouts came from this build folder through the
-committed make targets (some rounds' sessions started by hand with the
-targets' own commands, as the round-4 record says); a rebuild of the whole
-flow from a clean checkout, over ten hours, was not run.
+of commit 80222d3 and are described in `runs/`. Round-5 ran the stages of
+`make round` from the tree round on, starting from round-4's last database.
+Each round ran with the scripts as they stood when it started (commits
+f952e17 to 4b2d955; `runs/round_5.rst` says which). `signoff run
+signoff/ddc_rx.toml --record` and `make signoff-own` then ran on its final
+layout. The layouts came from
+this build folder through the committed make targets. A rebuild of the whole
+flow from a clean checkout takes over ten hours and was not run.
 
 Earlier attempts that signed off worse are not in the flow: a balanced
 clock tree with its own post-route stage (route-2, eco-2, on the branch
@@ -63,21 +81,21 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Setup, 13.0208 ns | no negative slack | +0.130 ns worst over both modes at ss, tt and ff (func, ss: `u_reg_file/g_carrier[2].target[0]` to `u_carrier_lane/delay_target_11[26]`, launch clock 1.83 ns after capture); +3.140 at tt, +4.155 at ff | round-4 |
-| Hold | no negative slack | +0.329 / +0.099 / +0.051 ns at ss / tt / ff in func; +0.385 / +0.053 / +0.006 ns in shift (`u_reg_front/req_wdata[6]` to `u_reg_file/delay[6]`) | round-4 |
-| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner; worst slew 0.412 ns (bank 5 `addr1[2]`, ss), worst load 25.31 fF of 27.56 (bank 1 `dout1[1]`, ss) | round-4 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew | `clocks` passes: port skew 0.471 ns at ss, 0.261 at tt, 0.169 at ff; register clock pins at 126 ps worst at tt; insertion 4.95 to 7.11 ns at ss (skew 2.16 ns, over the plan's 0.5), 2.81 to 3.95 ns at tt, 1.88 to 2.64 ns at ff (project's clock report) | round-4 |
+| Setup, 13.0208 ns | no negative slack | +0.364 ns worst over both modes at ss, tt and ff (func, ss: `u_carrier_lane/u_derotate/k1_sum_4[19]` to `z_i[7]`); +3.378 at tt, +4.420 at ff | round-5 |
+| Hold | no negative slack | +0.329 / +0.125 / +0.051 ns at ss / tt / ff in func; +0.244 / +0.125 / +0.051 ns in shift (ff: `u_carrier_lane/u_farrow/p1_q_carry_7[25]` to `p1_q_sum_7[24]`) | round-5 |
+| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19) | round-5 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew and 4 ns insertion at ss | `clocks` passes: port skew 0.356 ns, clock-pin slew 135 ps at tt; sign-off's clock skew figure 0.551 ns, latency 4.607 ns; project's clock report: 4.72 to 5.21 ns at ss (skew 0.489 ns; insertion over the plan's 4 ns, so the report fails), 2.64 to 2.90 ns at tt (skew 0.258), 1.73 to 1.91 ns at ff (skew 0.180); round-4's stock tree 4.95 to 7.81 ns at ss (skew 2.869) | round-5 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
-| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes | round-4 |
-| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the rounds' incremental global routes report no overflow figure | round-4 |
-| IR drop | 3% per rail | 0.690% on VDD and 0.687% on VSS, supplies ideal at the met5 pin shapes | round-4 |
-| Power | | 218.7 mW on the workload at tt (SRAMs at their stated 8 mW each), an estimate | round-4 |
-| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-4 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-4 |
-| Revision B ECO size | at most 150 cells added, 300 moved | 31 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-4 |
-| Revision B timing | as revision A | setup +0.129 ns, hold +0.002 ns worst (shift, ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on round-4 |
+| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes | round-5 |
+| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the rounds' incremental global routes report no overflow figure | round-5 |
+| IR drop | 3% per rail | 0.706% on VDD and 0.700% on VSS, supplies ideal at the met5 pin shapes | round-5 |
+| Power | | 213.2 mW on the workload at tt (SRAMs at their stated 8 mW each; clock 26.1 mW), an estimate | round-5 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-5 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-5 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 28 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-5 |
+| Revision B timing | as revision A | setup +0.364 ns, hold +0.051 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on round-5 |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
 ## Using it
@@ -94,10 +112,11 @@ SRAM macros.
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
 | `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
-| `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_repeaters.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`, 12 threads, about 4 hours), then fill, final report and GDS; see `runs/round_3.rst` and `runs/round_4.rst` |
+| `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_repeaters.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`), then the clock tree rounds (`flow/eco_tree.tcl`, `flow/clock_tree.tcl`) and two more fixup rounds, 12 threads, about 6 hours, then fill, final report and GDS; see `runs/round_3.rst`, `runs/round_4.rst` and `runs/round_5.rst` |
 | `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
 | `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
 | `make images` | a layout picture of the latest database |
+| `make clock-image` | the final layout's `clk` tree as flylines coloured by level (`build/images/clock_tree.png`) |
 | `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
 | `make bench-revb`, `xcheck-revb` | revision B's bench runs (in CI) and its 20,000-cycle start-up with no strobe |
 | `make eco-revb` | revision B's ECO on revision A's final database, in the flow variant `revb_eco`; `signoff/ddc_rx_revb.toml` judges it after `make revb-design` |
@@ -168,19 +187,21 @@ Weaknesses found so far and not yet answered by a test:
   held low. Their slew and hold figures for changed nets rest on Steiner
   estimates until the next round's extraction: a repeater that fixup3
   added drove a new wire that ran long (0.830 ns at ss), which fixup4 cut.
-- Hold margins at sign-off are thin: +0.006 ns in shift at ff on revision
-  A (`u_reg_front/req_wdata[6]` to `u_reg_file/delay[6]`), +0.002 ns on
-  revision B.
-- The clock tree is the stock builder's with post-route splits and cuts;
-  `clk` register clock pins spread over 2.16 ns at ss (round-4), against
-  the plan's 0.5 ns, and the setup paths nearest their limit are skew
-  limited (`runs/round_4.rst`).
+- Hold margins at sign-off: +0.051 ns at ff in both modes on revision A
+  (round-5), after +0.006 ns on round-4.
+- The clock tree misses the plan's 4 ns insertion at ss (4.72 to 5.21 ns on
+  sign-off's extraction): it has nine stages from the pin, and padding raises
+  the early pins to the latest. The tree sessions time the tree on pin
+  estimates, and the balancing sessions on the routed tree's extraction.
+  There, the nets of buffers that the session adds carry no extracted wire,
+  so each balancing round was judged again on the next extraction
+  (`runs/round_5.rst`).
 - The port-register step of `flow/eco_scan_ends.tcl` finds a port's
   registers by following up to 5 cells (12 in the fixup4 round); after the
   rounds added buffers, chain 6's first flop lay six cells from
   `scan_in[6]` and was missed until fixup4.
 
-Sign-off runs every check on the repair rounds' final layout (`make signoff`); CI runs
+Sign-off runs every check on the rounds' final layout (`make signoff`); CI runs
 the function group and the flow through placement (`make ci`). Timing, power
 and IR figures that involve the SRAMs rest on the kit's typical-only Liberty
 view and are estimates. `rtl` proves all but 36 compare points; those, the
@@ -194,10 +215,15 @@ netlist in Icarus (`tests/xcheck`), the floorplan rules on the final layout
 (`scripts/check_floorplan.tcl`) and clock-pin slew at every corner and mode
 from signoff's extracted parasitics (`scripts/clock_report.tcl`), and the
 settling of `scan_en` and `test_mode` at every pin they reach, at ss, within
-one 50 ns shift cycle (`scripts/test_enable_report.tcl`). Each has been seen
-to fail on a bad input; for the clock report that was a trial tree with one
-register clock pin at 0.261 ns at tt (`runs/cts_2.rst`), and the settling
-report failed with a 15 ns cycle on eco-1. On revision B's layout the same
+one 50 ns shift cycle (`scripts/test_enable_report.tcl`). The clock report
+also fails a clock whose register and SRAM clock pins spread over 0.5 ns,
+or whose latest pin passes 4 ns, at ss. On round-5 it fails on that
+insertion, so `make signoff-own` ends in error; every other own check passes.
+Each check has been seen to fail on a bad input. For the clock report's
+slew limit that was a trial tree with one register clock pin at 0.261 ns at
+tt (`runs/cts_2.rst`). Its skew and insertion limits failed on round-4's
+stock tree (skew 2.869 ns). The settling report failed with a 15 ns cycle
+on eco-1. On revision B's layout the same
 checks run with the four-state check's start-up alone for 20,000 cycles
 (`make signoff-revb`); read on revision B's flat final netlist, that
 start-up was seen to fail a 200-cycle run (106 of 126 words carried the
