@@ -362,3 +362,32 @@ blue for R, green for gates and their buffers, brown for padding cells,
 teal for C buffers. The branches to the north strip and the south region
 are drawn straight across the macros, but they are routed through the
 middle gap.
+
+Revision B on round-5
+---------------------
+
+``make eco-revb`` on round-5's final database added 28 cells (12
+``sdfrtp_1``, one ``sdfstp_1``, 13 ``mux2_1``, a ``buf_6`` and a
+``clkbuf_8`` on data nets), resized 1 and moved 0. It routed 58 nets in
+one session to 0 violations, with no antenna net. Three clock leaves took
+the new flops, and five clock nets got new wires. ``signoff run
+signoff/ddc_rx_revb.toml --record`` on it ended ``SIGNOFF PASS
+ddc_rx_revb: 30 passed; not applicable: rebuilt, levels, faults, record``:
+
+- ``frozen`` 8 of 8 (clock tree, ports, pins, outline, met5 and via4
+  unchanged);
+- goals: 28 of 150 added, 0 of 300 moved;
+- setup +0.364 ns, hold +0.051 ns.
+
+Its own checks (``make signoff-own`` on revision B's layout) read as
+revision A's:
+
+- pass: scan shift (8,189 flops in 8 chains of 1,022 to 1,034), the
+  20,000-cycle start-up, floorplan rules and test-enable settling;
+- pass: clock-pin slew at every corner;
+- fail: the clock report at ss, on insertion alone (4.722 to 5.211 ns over
+  8,124 pins).
+
+Not run on round-5: the ``--release`` runs of either revision, and the
+hand-off views. Release 1.0 and the third hand-off stay on round-4's
+layouts.
