@@ -125,14 +125,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-finish
+round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -275,9 +275,48 @@ round-fixup6:
 	cp $(ROUND_RESULTS)/treegates_end.sdc $(ROUND_RESULTS)/fixup6_start.sdc
 	$(call repair_round,fixup6,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
+# The tree trimmed on fixup6's extraction (CT_TRIM, ct_trim in
+# flow/clock_tree.tcl): on round-5 the latest pin, at 5.21 ns at ss, had
+# 1.24 ns of padding cells on its path, and the south region's branches ran
+# up the middle gap to the hub and back down it.
+round-treetrim:
+	cp $(ROUND_RESULTS)/fixup6_end.odb $(ROUND_RESULTS)/treetrim_start.odb
+	cp $(ROUND_RESULTS)/fixup6_end.sdc $(ROUND_RESULTS)/treetrim_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treetrim_extract \
+	  ECO_NAME=treetrim ECO_START=treetrim_start
+	rm -f $(ROUND_RESULTS)/5_2_treetrim_routed.odb
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treetrim_build \
+	  ECO_NAME=treetrim ECO_START=treetrim_start CT_REBALANCE=1 CT_TRIM=1 CT_TRIM_MARGIN=0.15 CT_TRIM_PROMOTE=2 \
+	  CT_SPLIT_SLEW=1000 CT_GATE_SLEW=1000 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treetrim,5_6_treetrim_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treetrim_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treetrim_end.sdc
+
+# Padding alone on the trimmed tree's extraction, which ct_trim padded on
+# prediction to CT_TRIM_MARGIN below its latest pin; first the padding cells
+# on the latest paths are made faster (CT_UNPAD).
+round-treepad:
+	cp $(ROUND_RESULTS)/treetrim_end.odb $(ROUND_RESULTS)/treepad_start.odb
+	cp $(ROUND_RESULTS)/treetrim_end.sdc $(ROUND_RESULTS)/treepad_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treepad_extract \
+	  ECO_NAME=treepad ECO_START=treepad_start
+	rm -f $(ROUND_RESULTS)/5_2_treepad_routed.odb
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treepad_build \
+	  ECO_NAME=treepad ECO_START=treepad_start CT_REBALANCE=1 CT_QUANTILE=1.0 CT_UNPAD=60 \
+	  CT_SPLIT_SLEW=1000 CT_GATE_SLEW=1000 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treepad,5_6_treepad_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treepad_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treepad_end.sdc
+
+round-fixup7:
+	cp $(ROUND_RESULTS)/treepad_end.odb $(ROUND_RESULTS)/fixup7_start.odb
+	cp $(ROUND_RESULTS)/treepad_end.sdc $(ROUND_RESULTS)/fixup7_start.sdc
+	rm -f $(ROUND_RESULTS)/5_2_fixup7_routed.odb
+	$(call repair_round,fixup7,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
 round-finish:
-	cp $(ROUND_RESULTS)/fixup6_end.odb $(ROUND_RESULTS)/5_2_route.odb
-	cp $(ROUND_RESULTS)/fixup6_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
+	cp $(ROUND_RESULTS)/fixup7_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/fixup7_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

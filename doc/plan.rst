@@ -578,7 +578,49 @@ on the extraction of the round before:
 - treebal2 and treebal3 pad alone;
 - fixup5 makes the repairs of the earlier fixup rounds;
 - treegates buffers a gate that the padding had left slow;
-- fixup6 repairs again.
+- fixup6 repairs again;
+- treetrim trims the tree (below);
+- treepad pads alone on the trimmed tree's extraction;
+- fixup7 repairs again.
+
+Trimming (treetrim, ``ct_trim``). On round-5's signed layout the latest pin
+(5.21 ns at ss) had 1.24 ns of padding cells on its own path: the padding
+of the first rounds stayed in place when later rounds made other paths
+later. Without the padding above them the pins ran from 3.19 to 4.25 ns.
+The south region's branches also climbed the middle gap to the hub and came
+back down it to the write channel, through a hub group and a branch driver,
+and five branches ran side by side over 1,000 um from the hub to the
+register file's gates. The trim session reads the routed tree's extraction
+at ss and times nothing again:
+
+- each padding cell's delay is read (arrival at the cell it drives less
+  arrival at its own input), and each pin's arrival without the padding
+  above it;
+- the branches whose first nodes all lie in the south region hang on taps
+  along the write channel, in groups of at most 10 within 400 um, behind a
+  south trunk repeater beside P1 on the root's net (taps on P1's own net,
+  in the first trim, slowed P1 and P2 so that every pin behind the hub
+  came 0.27 ns later than predicted);
+- a T buffer that drives only one to three gates, with at most 0.38 ns of
+  slew at its input, hands the gates its input net;
+- gates-only T buffers within 100 um of each other merge into the one with
+  the least input slew, and its branch driver hangs on P2's net;
+- a T or R buffer whose only child is a buffer within 100 um drives that
+  child's loads itself;
+- every padding cell outside the clock mux's subtree goes; a node that
+  loses the padding in front of it is counted a quarter of the added input
+  slew later (an assumed figure for a clkbuf_16 at ss);
+- on the prediction, the two branch drivers whose latest pins lie within
+  0.08 ns of the latest of all leave their hub group for P2's net, counted
+  0.08 ns slower for the net's slew. Two, since each clkbuf_16 input adds
+  7.5 fF to P2's net, whose slew was 0.43 ns on round-5.
+
+Each pin's arrival is then predicted from these figures, and the tree is
+padded on the prediction, level by level, by each node's latest pin, to the
+latest predicted pin less 0.15 ns. A subtree predicted wrong then ends early
+rather than late, and treepad, on the next extraction, pads it up. The
+clock mux's driver goes to the trunk or hub-group net that puts
+``reg_front`` nearest to 0.1 ns before the core.
 
 A full run from placement could build the same tree in place of the stock
 builder. That run has not been made.

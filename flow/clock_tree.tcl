@@ -679,6 +679,9 @@ proc ct_report_detail { file } {
   set arrivals [ct_arrivals]
   set out [open $file w]
   foreach driver $::ct_branches {
+    if { [[ord::get_db_block] findInst $driver] eq "NULL" } {
+      continue
+    }
     set cells [ct_leaf_cells $driver]
     set values [lsort -real [lmap cell $cells { expr { [dict exists $arrivals $cell] ? [dict get $arrivals $cell] : 0.0 } }]]
     set first [lindex [ct_leaf_cells $driver] 0]
@@ -1104,6 +1107,8 @@ proc ct_buffer_gates { limit } {
   return $added
 }
 
+# ::ct_pad_added sums the nominal delays of the padding cells added.
+set ::ct_pad_added 0.0
 proc ct_pad_node { node delay } {
   set block [ord::get_db_block]
   set inst [$block findInst $node]
@@ -1126,6 +1131,7 @@ proc ct_pad_node { node delay } {
     ct_connect [ct_input $pad] [$input getNet]
     ct_connect $input [[$pad findITerm X] getNet]
     set delay [expr { $delay - $value }]
+    set ::ct_pad_added [expr { $::ct_pad_added + $value }]
     incr added
   }
   return $added
@@ -1275,4 +1281,720 @@ proc ct_place_mux { offset } {
   unset_case_analysis [get_ports test_mode]
   puts [format "clock tree: reg_front %+.3f ns from the core's mean with the mux driver on %s's net, %+.3f ns on %s's net" \
     $gap [$current getName] $after $name]
+}
+
+# TRIMMING THE ROUTED TREE (CT_TRIM)
+# On the routed tree's extraction, without timing anything again: padding
+# raised every pin to the latest, and the later balancing rounds made the
+# latest paths themselves carry padding, so the latest pin (5.21 ns at ss
+# on round-5) had 1.24 ns of padding cells on its path. This session reads
+# each padding cell's delay (arrival at the cell it drives less arrival at
+# its own input) and each pin's arrival without the padding above it, then:
+#   - south taps: the branches whose first nodes all lie in the south
+#     region leave the hub (they climbed the middle gap to the hub and came
+#     back down it to the write channel, through a hub group and a branch
+#     driver) and hang on taps beside the last trunk repeater, on its input
+#     net, in groups of at most 10 within 400 um;
+#   - a T buffer that drives one to three clock gates and nothing else, and
+#     whose input slew is at most CT_TRIM_SLEW, hands the gates its input
+#     net;
+#   - a T or R buffer with a single child buffer at most 100 um away takes
+#     over that child's loads;
+#   - every padding cell outside the clock mux's subtree goes.
+# Each pin's arrival is then predicted (its arrival without padding, moved
+# by the changes above it) and the tree is padded on the prediction, level
+# by level as ct_pad does but by each node's latest pin rather than its
+# mean (by the mean, a node whose pins spread went past the latest pin in a
+# trial), to the latest predicted pin less CT_TRIM_MARGIN, so that a
+# subtree predicted too early ends early rather than late: the next round,
+# on the next extraction, pads it up. The clock mux's driver goes to the
+# trunk or hub-group net that puts reg_front nearest to 0.1 ns before the
+# core.
+proc ct_is_diode { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  expr { $inst ne "NULL" && [string match *diode* [[$inst getMaster] getName]] }
+}
+# Antenna diodes on a clock net that drives nothing else go with it.
+proc ct_drop_diodes {} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if { ![string match ctree_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set diodes {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [string match *diode* [[[$iterm getInst] getMaster] getName]] } {
+        lappend diodes [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if { $others == 0 && [llength $diodes] } {
+      set name [$inst getName]
+      foreach diode $diodes {
+        if { [dict exists $::ct_children $name] } {
+          dict set ::ct_children $name [lsearch -all -inline -not -exact [dict get $::ct_children $name] [$diode getName]]
+        }
+        odb::dbInst_destroy $diode
+        incr dropped
+      }
+    }
+  }
+  return $dropped
+}
+proc ct_add_shift { name value } {
+  set old 0.0
+  if { [dict exists $::ct_shift $name] } {
+    set old [dict get $::ct_shift $name]
+  }
+  dict set ::ct_shift $name [expr { $old + $value }]
+}
+proc ct_real_children { node } {
+  set out {}
+  if { ![dict exists $::ct_children $node] } {
+    return $out
+  }
+  foreach child [dict get $::ct_children $node] {
+    if { [ct_is_diode $child] } {
+      continue
+    }
+    if { [string match ctree_d_* $child] } {
+      lappend out {*}[ct_real_children $child]
+    } else {
+      lappend out $child
+    }
+  }
+  return $out
+}
+proc ct_input_pin { name } {
+  set input [ct_input [[ord::get_db_block] findInst $name]]
+  get_pins $name/[[$input getMTerm] getName]
+}
+proc ct_driver_name { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set out [$net getFirstOutput]
+  if { $out eq "NULL" } {
+    return ""
+  }
+  [$out getInst] getName
+}
+# The top padding cell in front of NAME, or NAME itself.
+proc ct_head { name } {
+  set block [ord::get_db_block]
+  while { 1 } {
+    set driver [ct_driver_name [ct_input [$block findInst $name]]]
+    if { ![string match ctree_d_* $driver] } {
+      return $name
+    }
+    set name $driver
+  }
+}
+proc ct_pin_slew { pin } {
+  set slew 0.0
+  foreach edge {rise fall} {
+    set value [get_property $pin slew_max_$edge]
+    if { $value ne "" } {
+      set slew [expr { max($slew, $value) }]
+    }
+  }
+  return $slew
+}
+proc ct_trim_walk { node above } {
+  dict set ::ct_above $node $above
+  if { ![dict exists $::ct_children $node] || [string match *clock_mux* $node] } {
+    return
+  }
+  if { [dict exists $::ct_pad_delay $node] } {
+    set above [expr { $above + [dict get $::ct_pad_delay $node] }]
+  }
+  foreach child [dict get $::ct_children $node] {
+    ct_trim_walk $child $above
+  }
+}
+proc ct_shift_walk { node acc } {
+  if { [dict exists $::ct_shift $node] } {
+    set acc [expr { $acc + [dict get $::ct_shift $node] }]
+  }
+  if { ![dict exists $::ct_children $node] } {
+    if { [dict exists $::ct_unpadded $node] } {
+      dict set ::ct_predicted $node [expr { [dict get $::ct_unpadded $node] + $acc }]
+    }
+    return
+  }
+  if { [string match *clock_mux* $node] } {
+    return
+  }
+  foreach child [dict get $::ct_children $node] {
+    ct_shift_walk $child $acc
+  }
+}
+proc ct_replace_child { parent old news } {
+  if { $parent eq "" || ![dict exists $::ct_children $parent] } {
+    return
+  }
+  set kept [lsearch -all -inline -not -exact [dict get $::ct_children $parent] $old]
+  dict set ::ct_children $parent [concat $kept $news]
+}
+proc ct_unpadded_in { name } {
+  expr { [get_property [ct_input_pin $name] arrival_max_rise] - [dict get $::ct_above $name] }
+}
+proc ct_trim { margin } {
+  set block [ord::get_db_block]
+  set root clk_root_buffer
+  set trunk $::ct_last_trunk
+  foreach {name value} {CT_TRIM_SLEW 0.38 CT_TRIM_TAP 0.45 CT_TRIM_TRUNK 0.5 CT_TRIM_PROMOTE 4} {
+    if { ![info exists ::env($name)] || $::env($name) eq "" } {
+      set ::env($name) $value
+    }
+  }
+
+  # MEASURE (nothing has changed yet)
+  set arrivals [ct_arrivals]
+  set ::ct_pad_delay [dict create]
+  set measured [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match ctree_d_* $name] || ![dict exists $::ct_children $name] } {
+      continue
+    }
+    set child [lindex [dict get $::ct_children $name] 0]
+    set delay [expr { [get_property [ct_input_pin $child] arrival_max_rise] \
+      - [get_property [ct_input_pin $name] arrival_max_rise] }]
+    dict set ::ct_pad_delay $name $delay
+    dict lappend measured [[$inst getMaster] getName] $delay
+  }
+  set ::ct_above [dict create]
+  ct_trim_walk $root 0.0
+  set ::ct_unpadded [dict create]
+  dict for {leaf arrival} $arrivals {
+    if { [dict exists $::ct_above $leaf] && ![regexp {^u_reg_(front|reset)/} $leaf] } {
+      dict set ::ct_unpadded $leaf [expr { $arrival - [dict get $::ct_above $leaf] }]
+    }
+  }
+  set values [lsort -real [dict values $::ct_unpadded]]
+  puts [format "clock tree trim: %d padding cells (%.1f ns in all) on %d pins; without them the pins run %.3f to %.3f ns" \
+    [dict size $::ct_pad_delay] [tcl::mathop::+ 0.0 {*}[dict values $::ct_pad_delay]] [llength $values] \
+    [lindex $values 0] [lindex $values end]]
+  # Padding values for this session: each master's mean measured delay.
+  set pads {}
+  foreach {master nominal} $::ct_pads {
+    if { [dict exists $measured $master] } {
+      set list [dict get $measured $master]
+      set value [expr { [tcl::mathop::+ {*}$list] / [llength $list] }]
+    } else {
+      set value $nominal
+    }
+    lappend pads [list $master $value]
+    puts [format "clock tree trim: %s measured %.3f ns (nominal %.2f)" $master $value $nominal]
+  }
+  set ::ct_pads [concat {*}[lsort -real -decreasing -index 1 $pads]]
+  set trunk_in [get_property [ct_input_pin $trunk] arrival_max_rise]
+  set hub_nets [dict create]
+  foreach name [concat [list $trunk] [ct_level_nodes q]] {
+    dict set hub_nets $name [get_property [get_pins $name/X] arrival_max_rise]
+  }
+  # reg_front through the clock mux, test_mode held high.
+  set mux_driver [$block findInst ctree_m_1]
+  if { $mux_driver ne "NULL" } {
+    set_case_analysis 1 [get_ports test_mode]
+    set front {}
+    dict for {cell arrival} [ct_arrivals] {
+      if { [regexp {^u_reg_front/} $cell] } {
+        lappend front $arrival
+      }
+    }
+    unset_case_analysis [get_ports test_mode]
+    set tap [ct_driver_name [ct_input $mux_driver]]
+    if { [llength $front] == 0 || [lsearch -regexp $front {INF|inf}] >= 0 } {
+      error "clock tree trim: reg_front has no arrival through the clock mux"
+    }
+    set front_offset [expr { [tcl::mathop::+ {*}$front] / [llength $front] \
+      - [get_property [get_pins $tap/X] arrival_max_rise] }]
+  }
+  set ::ct_shift [dict create]
+  # A node that loses the padding in front of it takes its parent net's
+  # slew at its input, and a clkbuf_16 at ss is slower by about a quarter
+  # of the added slew (an assumed figure): on the first trimmed tree's
+  # extraction, branches with padding removed below their hub group came
+  # 0.1 to 0.2 ns later than predicted.
+  set penalties 0
+  dict for {name above} $::ct_above {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [string match ctree_d_* $name] || [string match *clock_mux* $name]
+         || ![dict exists $::ct_children $name] } {
+      continue
+    }
+    if { ![string match ctree_d_* [ct_driver_name [ct_input $inst]]] } {
+      continue
+    }
+    set added [expr { [ct_pin_slew [ct_input_pin [ct_head $name]]] - [ct_pin_slew [ct_input_pin $name]] }]
+    if { $added > 0 } {
+      ct_add_shift $name [expr { 0.25 * $added }]
+      incr penalties
+    }
+  }
+  puts "clock tree trim: $penalties nodes lose the padding in front of them"
+
+  # SOUTH TAPS
+  set items {}
+  set origin [dict create]
+  foreach h [ct_level_nodes h] {
+    set children [ct_real_children $h]
+    if { ![llength $children] } {
+      continue
+    }
+    set south 1
+    # The clock mux's driver moves on its own below.
+    set children [lsearch -all -inline -not -glob $children ctree_m_*]
+    foreach child $children {
+      if { ![dict exists $::ct_children $child] } {
+        set south 0
+        break
+      }
+      lassign [ct_point [ct_input [$block findInst $child]]] x y
+      if { [ct_region $y] ne "south" } {
+        set south 0
+      }
+    }
+    if { !$south } {
+      continue
+    }
+    foreach child $children {
+      set input [ct_input [$block findInst $child]]
+      lassign [ct_point $input] x y
+      lappend items [list $x $y $input $child]
+      dict set origin $child [ct_unpadded_in $child]
+    }
+  }
+  set taps 0
+  # The taps hang on a south trunk repeater of their own beside P1, on the
+  # root's net: hung on P1's net itself (the first trimmed tree), they
+  # slowed P1 and P2, and every pin behind the hub came 0.27 ns later.
+  set trunk_net [[ct_input [$block findInst $trunk]] getNet]
+  set trunk_parent [[$trunk_net getFirstOutput] getInst]
+  set root_net [[ct_input $trunk_parent] getNet]
+  set tap_in [expr { [get_property [ct_input_pin [$trunk_parent getName]] arrival_max_rise] \
+    + $::env(CT_TRIM_TRUNK) + $::env(CT_TRIM_TAP) }]
+  if { [llength $items] } {
+    lassign [ct_point [ct_input $trunk_parent]] px py
+    set south_trunk [ct_new_buffer s [expr { $px + [ct_dbu 10] }] $py]
+    ct_connect [ct_input $south_trunk] $root_net
+    dict lappend ::ct_children [[[$root_net getFirstOutput] getInst] getName] [$south_trunk getName]
+    set south_net [[$south_trunk findITerm X] getNet]
+    dict set ::ct_children [$south_trunk getName] {}
+    foreach group [ct_bisect $items 10 400] {
+      lassign [ct_centroid $group] cx cy
+      set inst [ct_new_buffer h $cx $cy]
+      ct_connect [ct_input $inst] $south_net
+      dict lappend ::ct_children [$south_trunk getName] [$inst getName]
+      set net [[$inst findITerm X] getNet]
+      set names {}
+      foreach item $group {
+        lassign $item - - input child
+        ct_replace_child [ct_driver_name $input] $child {}
+        ct_connect $input $net
+        lappend names $child
+        ct_add_shift $child [expr { $tap_in - [dict get $origin $child] }]
+      }
+      dict set ::ct_children [$inst getName] $names
+      incr taps
+    }
+  }
+  puts "clock tree trim: [llength $items] south branch nodes on $taps taps behind a south trunk repeater beside [$trunk_parent getName]"
+
+  # T BUFFERS THAT ONLY DRIVE GATES
+  set handed 0
+  foreach t [ct_level_nodes t] {
+    if { ![dict exists $::ct_children $t] } {
+      continue
+    }
+    set inst [$block findInst $t]
+    lassign [ct_point [ct_input $inst]] x y
+    if { [ct_region $y] eq "south" } {
+      continue
+    }
+    set children [ct_real_children $t]
+    if { [llength $children] < 1 || [llength $children] > 3 } {
+      continue
+    }
+    set gates 1
+    foreach child $children {
+      if { ![string match *sdlclkp* [[[$block findInst $child] getMaster] getName]] } {
+        set gates 0
+      }
+    }
+    set head [ct_head $t]
+    set slew [ct_pin_slew [ct_input_pin $head]]
+    if { !$gates || $slew > $::env(CT_TRIM_SLEW) } {
+      continue
+    }
+    set t_in [ct_unpadded_in $t]
+    set net [[ct_input [$block findInst $head]] getNet]
+    set parent [ct_driver_name [ct_input [$block findInst $head]]]
+    foreach child $children {
+      set input [ct_input [$block findInst $child]]
+      ct_add_shift $child [expr { $t_in - [ct_unpadded_in $child] + 0.10 }]
+      ct_replace_child [ct_driver_name $input] $child {}
+      ct_connect $input $net
+      dict lappend ::ct_children $parent $child
+      incr handed
+    }
+  }
+  puts "clock tree trim: $handed clock gates take their T buffer's input net"
+
+  # T BUFFERS OF GATES SIDE BY SIDE
+  # Gates-only T buffers within 100 um of each other (five branches ran
+  # from the hub to the register file's gates on round-5, each over
+  # 1,000 um) merge into the one whose input slew is least, and that
+  # branch's driver hangs on the last trunk repeater's net, skipping its hub
+  # group.
+  set candidates {}
+  foreach t [ct_level_nodes t] {
+    if { ![dict exists $::ct_children $t] } {
+      continue
+    }
+    set inst [$block findInst $t]
+    lassign [ct_point [ct_input $inst]] x y
+    set children [ct_real_children $t]
+    if { [ct_region $y] eq "south" || ![llength $children] } {
+      continue
+    }
+    set gates 1
+    foreach child $children {
+      if { ![string match *sdlclkp* [[[$block findInst $child] getMaster] getName]] } {
+        set gates 0
+      }
+    }
+    if { $gates } {
+      lappend candidates [list $t $x $y [ct_pin_slew [ct_input_pin [ct_head $t]]]]
+    }
+  }
+  set groups {}
+  foreach candidate $candidates {
+    lassign $candidate t x y slew
+    set placed 0
+    for { set i 0 } { $i < [llength $groups] } { incr i } {
+      lassign [lindex [lindex $groups $i] 0] - gx gy
+      if { abs($x - $gx) + abs($y - $gy) <= [ct_dbu 100] } {
+        lset groups $i [concat [lindex $groups $i] [list $candidate]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $candidate]
+    }
+  }
+  set merged 0
+  set trunk_out [dict get $hub_nets $trunk]
+  foreach group $groups {
+    if { [llength $group] < 2 } {
+      continue
+    }
+    set keep [lindex [lsort -real -index 3 $group] 0 0]
+    set keep_out [expr { [ct_unpadded_in $keep] + [get_property [get_pins $keep/X] arrival_max_rise] \
+      - [get_property [ct_input_pin $keep] arrival_max_rise] + 0.05 }]
+    set net [[[$block findInst $keep] findITerm X] getNet]
+    foreach member $group {
+      set t [lindex $member 0]
+      if { $t eq $keep } {
+        continue
+      }
+      foreach child [ct_real_children $t] {
+        set input [ct_input [$block findInst $child]]
+        ct_add_shift $child [expr { $keep_out - [ct_unpadded_in $child] }]
+        ct_replace_child [ct_driver_name $input] $child {}
+        ct_connect $input $net
+        dict lappend ::ct_children $keep $child
+        incr merged
+      }
+    }
+    # The branch driver above the kept T buffer, if it drives nothing else.
+    set head [ct_head $keep]
+    set h [ct_driver_name [ct_input [$block findInst $head]]]
+    if { [regexp {^ctree_h_[0-9]+$} $h] && [ct_real_children $h] eq [list $keep] } {
+      set h_head [ct_head $h]
+      set input [ct_input [$block findInst $h_head]]
+      set old [ct_unpadded_in $h]
+      ct_replace_child [ct_driver_name $input] $h_head {}
+      ct_connect $input [[[$block findInst $trunk] findITerm X] getNet]
+      dict lappend ::ct_children $trunk $h_head
+      ct_add_shift $h [expr { $trunk_out + 0.02 + 0.10 - $old }]
+      puts [format "clock tree trim: %s (%d T buffers merged into %s) hangs on %s's net" $h [llength $group] $keep $trunk]
+    }
+  }
+  puts "clock tree trim: $merged clock gates moved to a merged T buffer"
+
+  # SINGLE CHILDREN
+  set collapsed 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach node [concat [ct_level_nodes t] [ct_level_nodes r]] {
+      if { ![dict exists $::ct_children $node] } {
+        continue
+      }
+      set children [ct_real_children $node]
+      if { [llength $children] != 1 || ![regexp {^ctree_(r|c)_[0-9]+$} [lindex $children 0]] } {
+        continue
+      }
+      set child [lindex $children 0]
+      set a [$block findInst $node]
+      set b [$block findInst $child]
+      lassign [ct_point [ct_input $a]] ax ay
+      lassign [ct_point [ct_input $b]] bx by
+      if { abs($ax - $bx) + abs($ay - $by) > [ct_dbu 100] } {
+        continue
+      }
+      set stage [expr { [get_property [get_pins $child/X] arrival_max_rise] \
+        - [get_property [ct_input_pin $child] arrival_max_rise] }]
+      set net [[$a findITerm X] getNet]
+      set moved [dict get $::ct_children $child]
+      set shifted [ct_real_children $child]
+      foreach iterm [[[$b findITerm X] getNet] getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          ct_connect $iterm $net
+        }
+      }
+      foreach grandchild $shifted {
+        set old 0.0
+        if { [dict exists $::ct_shift $grandchild] } {
+          set old [dict get $::ct_shift $grandchild]
+        }
+        dict set ::ct_shift $grandchild [expr { $old - $stage }]
+      }
+      dict set ::ct_children $node [concat [dict get $::ct_children $node] $moved]
+      incr collapsed
+      # The child goes before the next node is looked at: while it stood,
+      # a later node in the same pass read it as its own single child.
+      ct_drop_diodes
+      ct_remove_dead
+      set again 1
+      break
+    }
+  }
+  puts "clock tree trim: $collapsed single child buffers taken over by their parents"
+
+  # PADDING REMOVED
+  set diodes [ct_drop_diodes]
+  set dead [ct_remove_dead]
+  set removed 0
+  foreach name [dict keys $::ct_pad_delay] {
+    set pad [$block findInst $name]
+    if { $pad eq "NULL" || ![dict exists $::ct_above $name] } {
+      continue
+    }
+    set input [ct_input $pad]
+    set above [$input getNet]
+    set parent [ct_driver_name $input]
+    set below [[$pad findITerm X] getNet]
+    foreach iterm [$below getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        ct_connect $iterm $above
+      }
+    }
+    set children [dict get $::ct_children $name]
+    ct_replace_child $parent $name $children
+    dict unset ::ct_children $name
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $below
+    incr removed
+  }
+  puts "clock tree trim: $removed padding cells removed, $dead buffers left without loads removed, $diodes antenna diodes with them"
+
+  # PREDICTION AND PADDING
+  set ::ct_predicted [dict create]
+  ct_shift_walk $root 0.0
+  set values [lsort -real [dict values $::ct_predicted]]
+  # LATE BRANCHES: up to CT_TRIM_PROMOTE branch drivers whose latest pin
+  # lies within 0.08 ns of the latest of all leave their hub group for the
+  # last trunk repeater's net, as ct_pad's late nodes move up; their input
+  # then takes that net's slew (about 0.4 ns at ss against 0.16), counted
+  # as 0.08 ns.
+  set latest_all [lindex $values end]
+  set late {}
+  foreach h [ct_level_nodes h] {
+    if { ![dict exists $::ct_children $h] } {
+      continue
+    }
+    set driver [ct_driver_name [ct_input [$block findInst $h]]]
+    if { ![regexp {^ctree_q_[0-9]+$} $driver] || ![dict exists $hub_nets $driver] } {
+      continue
+    }
+    set latest ""
+    foreach leaf [ct_leaf_cells $h] {
+      if { [dict exists $::ct_predicted $leaf] } {
+        set value [dict get $::ct_predicted $leaf]
+        if { $latest eq "" || $value > $latest } {
+          set latest $value
+        }
+      }
+    }
+    if { $latest ne "" && $latest > $latest_all - 0.08 } {
+      lappend late [list $h $latest $driver]
+    }
+  }
+  set trunk_x [[[$block findInst $trunk] findITerm X] getNet]
+  foreach item [lrange [lsort -real -decreasing -index 1 $late] 0 [expr { $::env(CT_TRIM_PROMOTE) - 1 }]] {
+    lassign $item h latest driver
+    ct_replace_child $driver $h {}
+    ct_connect [ct_input [$block findInst $h]] $trunk_x
+    dict lappend ::ct_children $trunk $h
+    ct_add_shift $h [expr { [dict get $hub_nets $trunk] + 0.02 + 0.08 - [dict get $hub_nets $driver] }]
+    puts [format "clock tree trim: %s (latest pin %.3f ns) leaves %s for %s's net" $h $latest $driver $trunk]
+  }
+  set ::ct_predicted [dict create]
+  ct_shift_walk $root 0.0
+  set values [lsort -real [dict values $::ct_predicted]]
+  set target [expr { [lindex $values end] - $margin }]
+  puts [format "clock tree trim: predicted without padding %.3f to %.3f ns over %d pins, target %.3f ns" \
+    [lindex $values 0] [lindex $values end] [llength $values] $target]
+  set total 0
+  foreach level {h t r gate c g c g} {
+    set padded 0
+    foreach node [ct_level_nodes $level] {
+      if { ![dict exists $::ct_children $node] } {
+        continue
+      }
+      set leaves [ct_leaf_cells $node]
+      set latest ""
+      foreach leaf $leaves {
+        if { [dict exists $::ct_predicted $leaf] } {
+          set value [dict get $::ct_predicted $leaf]
+          if { $latest eq "" || $value > $latest } {
+            set latest $value
+          }
+        }
+      }
+      if { $latest ne "" && $latest < $target - 0.05 } {
+        set ::ct_pad_added 0.0
+        set added [ct_pad_node $node [expr { $target - $latest }]]
+        if { $added } {
+          incr padded
+          incr total $added
+          foreach leaf $leaves {
+            if { [dict exists $::ct_predicted $leaf] } {
+              dict set ::ct_predicted $leaf [expr { [dict get $::ct_predicted $leaf] + $::ct_pad_added }]
+            }
+          }
+        }
+      }
+    }
+    set values [lsort -real [dict values $::ct_predicted]]
+    puts [format "clock tree trim: level %s, %d nodes padded, predicted %.3f to %.3f ns" \
+      $level $padded [lindex $values 0] [lindex $values end]]
+  }
+  set core [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+
+  # THE CLOCK MUX'S DRIVER
+  if { $mux_driver ne "NULL" } {
+    set best ""
+    dict for {name arrival} $hub_nets {
+      if { [$block findInst $name] eq "NULL" } {
+        continue
+      }
+      set miss [expr { abs($front_offset + $arrival - ($core - 0.1)) }]
+      if { $best eq "" || $miss < [lindex $best 1] } {
+        set best [list $name $miss $arrival]
+      }
+    }
+    lassign $best name miss arrival
+    ct_connect [ct_input $mux_driver] [[[$block findInst $name] findITerm X] getNet]
+    puts [format "clock tree trim: mux driver on %s's net (was %s), reg_front predicted at %.3f ns against the core's %.3f" \
+      $name $tap [expr { $front_offset + $arrival }] $core]
+    ct_drop_diodes
+    set dead [ct_remove_dead]
+    puts "clock tree trim: $dead buffers left without loads by the mux driver's move removed"
+  }
+  set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $::ct_predicted] 0 19]
+  foreach {leaf value} $latest {
+    puts [format "clock tree trim: latest predicted %.3f ns %s" $value $leaf]
+  }
+  return $total
+}
+
+# UNPADDING ON AN EXTRACTION (CT_UNPAD)
+# A trimmed tree is padded on prediction, and a subtree predicted too early
+# gets too much padding: on the second trimmed tree's extraction the latest
+# pins (4.07 ns at ss) all sat behind one padding cell in front of a south
+# tap, 0.18 ns past the latest pin behind the hub. Up to LIMIT times, the
+# slowest padding cell on the latest pin's path becomes the next faster
+# padding master (down to a clkbuf_2). A swap keeps every net as it is, so
+# the session's extraction stays valid and each swap is timed again at
+# once. ct_pad then pads the rest to the new latest pin.
+proc ct_leaf_clock_iterm { leaf } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $leaf]
+  if { $inst ne "NULL" } {
+    return [$inst findITerm CLK]
+  }
+  [$block findInst [file dirname $leaf]] findITerm [file tail $leaf]
+}
+proc ct_unpad { limit } {
+  set block [ord::get_db_block]
+  set order {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+             sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_2}
+  set swaps 0
+  set first ""
+  for { set i 0 } { $i <= $limit } { incr i } {
+    set latest ""
+    dict for {leaf arrival} [ct_arrivals] {
+      if { [regexp {^u_reg_(front|reset)/} $leaf] } {
+        continue
+      }
+      if { $latest eq "" || $arrival > [lindex $latest 1] } {
+        set latest [list $leaf $arrival]
+      }
+    }
+    lassign $latest leaf arrival
+    if { $first eq "" } {
+      set first $arrival
+    }
+    if { $i == $limit } {
+      break
+    }
+    set iterm [ct_leaf_clock_iterm $leaf]
+    set best ""
+    while { 1 } {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+        break
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if { [string match ctree_d_* [$driver getName]] } {
+        set index [lsearch -exact $order [[$driver getMaster] getName]]
+        if { $index >= 0 && $index < [llength $order] - 1 && ($best eq "" || $index < [lindex $best 1]) } {
+          set best [list $driver $index]
+        }
+      }
+      if { [$driver getName] eq "clk_root_buffer" } {
+        break
+      }
+      set iterm [ct_input $driver]
+    }
+    if { $best eq "" } {
+      puts [format "clock tree: latest pin %s at %.3f ns has no padding cell left to speed up" $leaf $arrival]
+      break
+    }
+    lassign $best pad index
+    set master [lindex $order [expr { $index + 1 }]]
+    $pad swapMaster [[ord::get_db] findMaster $master]
+    dict set ::eco_unlocked [$pad getName] 1
+    incr swaps
+  }
+  puts [format "clock tree: %d padding cells on the latest paths made faster, latest pin %.3f ns, was %.3f ns" \
+    $swaps $arrival $first]
+  return $swaps
 }

@@ -11,7 +11,11 @@
 #   CT_TRUNK  the trunk repeaters' points, default along the write channel;
 #   CT_EQUALIZE 0 leaves the tree unpadded (ct_pad);
 #   CT_REBALANCE 1 builds nothing: the tree of ECO_START, already routed,
-#             is padded again on its extraction.
+#             is padded again on its extraction;
+#   CT_TRIM   1 (with CT_REBALANCE) trims it instead (ct_trim), padding on
+#             predicted arrivals to the latest less CT_TRIM_MARGIN ns;
+#   CT_UNPAD  N (with CT_REBALANCE) first makes up to N padding cells on the
+#             latest paths faster (ct_unpad).
 set ::eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_corners.tcl]
@@ -55,6 +59,16 @@ proc ct_estimate {} {
 }
 
 set rebalance [expr { [info exists ::env(CT_REBALANCE)] && $::env(CT_REBALANCE) == 1 }]
+# CT_TRIM 1 (with CT_REBALANCE) trims the routed tree instead of padding it
+# (ct_trim): no node is timed again in the session, so neither the padding
+# by timing nor the setup relief runs.
+set trim [expr { $rebalance && [info exists ::env(CT_TRIM)] && $::env(CT_TRIM) == 1 }]
+if { $trim } {
+  set ::env(CT_EQUALIZE) 0
+  if { ![info exists ::env(CT_TRIM_MARGIN)] || $::env(CT_TRIM_MARGIN) eq "" } {
+    set ::env(CT_TRIM_MARGIN) 0.15
+  }
+}
 if { $rebalance } {
   # A tree already built and routed, balanced again on its extraction.
   set ::ct_estimate_wires 0
@@ -72,6 +86,15 @@ if { $rebalance } {
   puts "clock tree: [ct_split_slow $::env(CT_SPLIT_SLEW)] C buffers split for slew"
   puts "clock tree: [ct_buffer_gates $::env(CT_GATE_SLEW)] clock gates given a buffer for slew,\
     $::ct_pads_bypassed padding cells below them removed"
+  if { [info exists ::env(CT_UNPAD)] && $::env(CT_UNPAD) > 0 } {
+    eco_step "unpad"
+    ct_unpad $::env(CT_UNPAD)
+  }
+  if { $trim } {
+    eco_step "trim"
+    set trimmed [ct_trim $::env(CT_TRIM_MARGIN)]
+    puts "clock tree: $trimmed padding cells added on the prediction"
+  }
 } else {
   eco_step "clock tree"
   set removed_tree [ct_rebuild clk_root_buffer $hub $trunk]
@@ -83,7 +106,7 @@ if { $rebalance } {
   ct_report_detail $::env(REPORTS_DIR)/eco_${::eco}_tree_built.rpt
 }
 
-set equalized 0
+set equalized [expr { $trim ? $trimmed : 0 }]
 if { ![info exists ::env(CT_EQUALIZE)] || $::env(CT_EQUALIZE) != 0 } {
   eco_step "equalize"
   set equalized [ct_pad $::env(CT_QUANTILE) 0.05]
@@ -97,7 +120,7 @@ set mux_cells [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_disable_timing -from A1 -to X $mux_cells
 eco_report func_tree
-set relieved [ct_relieve_setup 0.15 4 200]
+set relieved [expr { $trim ? 0 : [ct_relieve_setup 0.15 4 200] }]
 eco_report func_relieved
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_disable_timing -from A1 -to X $mux_cells
