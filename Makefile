@@ -125,14 +125,14 @@ define repair_round
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/$(1)_end.sdc
 endef
 
-.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-finish
+.PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-treeunpad round-fixup8 round-finish
 round: eco
 	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
-round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-finish
+round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-treeunpad round-fixup8 round-finish
 
 round-clocks:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
@@ -314,9 +314,32 @@ round-fixup7:
 	rm -f $(ROUND_RESULTS)/5_2_fixup7_routed.odb
 	$(call repair_round,fixup7,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
+# Padding cells off the latest paths (ct_unpad_remove): on fixup7's layout
+# sign-off's extraction put the latest pin at 4.026 ns at ss, behind two
+# clkbuf_2 padding cells, and 8 pins past the plan's 4 ns.
+round-treeunpad:
+	cp $(ROUND_RESULTS)/fixup7_end.odb $(ROUND_RESULTS)/treeunpad_start.odb
+	cp $(ROUND_RESULTS)/fixup7_end.sdc $(ROUND_RESULTS)/treeunpad_start.sdc
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treeunpad_extract \
+	  ECO_NAME=treeunpad ECO_START=treeunpad_start
+	rm -f $(ROUND_RESULTS)/5_2_treeunpad_routed.odb
+	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treeunpad_build \
+	  ECO_NAME=treeunpad ECO_START=treeunpad_start CT_REBALANCE=1 CT_EQUALIZE=0 CT_UNPAD_TARGET=3.85 \
+	  CT_SPLIT_SLEW=1000 CT_GATE_SLEW=1000 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treeunpad,5_6_treeunpad_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treeunpad_end.odb
+	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treeunpad_end.sdc
+
+# Hold again after the clocks that treeunpad made earlier.
+round-fixup8:
+	cp $(ROUND_RESULTS)/treeunpad_end.odb $(ROUND_RESULTS)/fixup8_start.odb
+	cp $(ROUND_RESULTS)/treeunpad_end.sdc $(ROUND_RESULTS)/fixup8_start.sdc
+	rm -f $(ROUND_RESULTS)/5_2_fixup8_routed.odb
+	$(call repair_round,fixup8,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+
 round-finish:
-	cp $(ROUND_RESULTS)/fixup7_end.odb $(ROUND_RESULTS)/5_2_route.odb
-	cp $(ROUND_RESULTS)/fixup7_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
+	cp $(ROUND_RESULTS)/fixup8_end.odb $(ROUND_RESULTS)/5_2_route.odb
+	cp $(ROUND_RESULTS)/fixup8_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Synthesis, floorplan and global placement with its checks.

@@ -16,14 +16,17 @@ release-1.0). Figures below name the run that made them. The pins and the
 macros have not moved since eco-1, so the pin table, taken then, stands.
 
 Since release 1.0, run round-5 has replaced revision A's clock tree with
-the plan's designed tree. Sign-off passes on round-5's layout (run record
-round-5). The views and most figures below are still round-4's. The
-hand-off views have not been rebuilt from round-5, and this note has not
-been revised for it, apart from this paragraph. On round-5 the ``clk``
-register and SRAM clock pins arrive at 4.722 to 5.211 ns at ss (skew
-0.489 ns), 2.639 to 2.897 ns at tt and 1.730 to 1.909 ns at ff. Port skew
-is 0.356 ns. Setup is +0.364 ns and hold +0.051 ns at worst, and power is
-213.2 mW.
+the plan's designed tree, and run round-6 has trimmed it. Sign-off passes
+on round-6's layout (run record round-6). The views and most figures below
+are still round-4's. The hand-off views have not been rebuilt from round-5
+or round-6, and this note has not been revised for them, apart from this
+paragraph. On round-6 the ``clk`` register and SRAM clock pins arrive at
+3.586 to 3.907 ns at ss (skew 0.320 ns), 2.015 to 2.224 ns at tt and 1.311
+to 1.481 ns at ff. At ss that is 1.1 to 1.3 ns earlier than on round-5
+(4.722 to 5.211 ns) and 0.9 to 3.3 ns earlier than in the round-4 views
+below (4.520 to 7.252 ns), which a top that balances to this block's clock
+must allow for. Port skew is 0.280 ns. Setup is
++0.374 ns and hold +0.052 ns at worst, and power is 210.3 mW.
 
 Pins
 ----

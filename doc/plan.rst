@@ -561,11 +561,15 @@ pin is reached through the same stages:
 
 Expected at ss, on real wire loads: each stage takes 0.35 to 0.6 ns (a
 clkbuf_16 takes about 0.17 ns plus 1.1 ns per pF of load, with 1.5 ns of
-slew per pF), so the nine stages from the pin give about 4.5 ns of
-insertion, over the 4 ns goal. The trunk and the hub take about 1.7 ns
-before the branch drivers. Fewer stages would need a trunk from the pin to
-the hub in two long stages, or a hub at the write channel. Neither has been
-tried.
+slew per pF), so the nine stages from the pin gave about 4.5 ns of
+insertion on round-5's tree, over the 4 ns goal. The trunk and the hub
+take about 1.9 ns before the branch drivers. The trim (below) took out the
+padding left on the latest paths and two stages from the south region's
+branches, which now leave the trunk at the write channel (a hub there, for
+the south only), and it put the five register-file branches on one. On
+round-6's layout sign-off's extraction reads 3.586 to 3.907 ns at ss (run
+record round-6). A trunk from the pin to the hub in two long stages has
+not been tried.
 
 Where it is built. On the routed layout of the post-route rounds, the tree
 round (``flow/eco_tree.tcl``) removes the tree below the root buffer: the

@@ -71,9 +71,16 @@ round-5's layout ``make eco-revb`` added 28 cells (12 ``sdfrtp_1``, one
 resized 1 and moved 0. It routed 58 nets in one session to 0 violations,
 with no antenna net. ``signoff run signoff/ddc_rx_revb.toml --record`` on
 it ended ``SIGNOFF PASS ddc_rx_revb: 30 passed`` with ``frozen`` 8 of 8,
-setup +0.364 ns and hold +0.051 ns. The figures
-below are round-4's. This note has not been revised for round-5 beyond
-this paragraph.
+setup +0.364 ns and hold +0.051 ns.
+
+Round-6 then trimmed revision A's clock tree (run record round-6). On
+round-6's layout ``make eco-revb`` again added 28 cells, resized 1 and
+moved 0, and routed 58 nets in one session to 0 violations, with no
+antenna net. ``signoff run signoff/ddc_rx_revb.toml --record`` on it ended
+``SIGNOFF PASS ddc_rx_revb: 30 passed`` with ``frozen`` 8 of 8 (sign-off
+counts 87 nets rerouted), setup +0.374 ns and hold +0.052 ns. The figures
+below are round-4's. This note has not been revised for round-5 or round-6
+beyond these two paragraphs.
 
 On round-4's layout the ECO added 31 cells: the 13 shadow flops (12
 ``sdfrtp_1`` and one ``sdfstp_1`` for the reset value's set bit), 13

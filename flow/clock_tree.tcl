@@ -1998,3 +1998,126 @@ proc ct_unpad { limit } {
     $swaps $arrival $first]
   return $swaps
 }
+
+# Where the latest path's padding cells are all clkbuf_2 already
+# (CT_UNPAD_TARGET): on fixup7's layout sign-off's extraction put 8 pins
+# past 4 ns at ss, each behind one or two clkbuf_2 padding cells. Each
+# padding cell's delay is read from the session's extraction (arrival at
+# the cell it drives less arrival at its own input); then, until the latest
+# pin lies at or below TARGET ns or LIMIT cells have gone, a padding cell on
+# the latest pin's path is removed (the lowest that gains enough, else the
+# lowest; by the largest gain, a trial took a south tap's padding and put
+# 686 pins 0.8 ns early) and the pins below it
+# are moved earlier by its delay, less a quarter of the slew that its load
+# then takes from the net above (as in ct_trim). Nothing is timed again,
+# since a removed cell leaves the net above without its extracted wire in
+# the session.
+proc ct_unpad_remove { target limit } {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  dict for {leaf arrival} [ct_arrivals] {
+    if { ![regexp {^u_reg_(front|reset)/} $leaf] } {
+      dict set arrivals $leaf $arrival
+    }
+  }
+  set gains [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match ctree_d_* $name] || ![dict exists $::ct_children $name] } {
+      continue
+    }
+    set child [lindex [dict get $::ct_children $name] 0]
+    set delay [expr { [get_property [ct_input_pin $child] arrival_max_rise] \
+      - [get_property [ct_input_pin $name] arrival_max_rise] }]
+    set added [expr { [ct_pin_slew [ct_input_pin $name]] - [ct_pin_slew [ct_input_pin $child]] }]
+    dict set gains $name [expr { $delay - 0.25 * max(0.0, $added) }]
+  }
+  set first [lindex [lsort -real [dict values $arrivals]] end]
+  set removed 0
+  while { $removed < $limit } {
+    set latest ""
+    dict for {leaf arrival} $arrivals {
+      if { $latest eq "" || $arrival > [lindex $latest 1] } {
+        set latest [list $leaf $arrival]
+      }
+    }
+    lassign $latest leaf arrival
+    if { $arrival <= $target } {
+      break
+    }
+    # The padding cells on the path, lowest first. The lowest one that
+    # gains enough goes, else the lowest one, so that as few pins as
+    # possible move; none whose removal would take a pin below it more
+    # than 0.45 ns under TARGET.
+    set iterm [ct_leaf_clock_iterm $leaf]
+    set candidates {}
+    while { 1 } {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+        break
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set name [$driver getName]
+      if { [dict exists $gains $name] } {
+        set gain [dict get $gains $name]
+        set low ""
+        foreach below [ct_leaf_cells $name] {
+          if { [dict exists $arrivals $below] } {
+            set value [expr { [dict get $arrivals $below] - $gain }]
+            if { $low eq "" || $value < $low } {
+              set low $value
+            }
+          }
+        }
+        if { $low ne "" && $low >= $target - 0.45 } {
+          lappend candidates [list $name $gain]
+        }
+      }
+      if { $name eq "clk_root_buffer" } {
+        break
+      }
+      set iterm [ct_input $driver]
+    }
+    set best ""
+    foreach candidate $candidates {
+      if { [lindex $candidate 1] >= $arrival - $target } {
+        set best $candidate
+        break
+      }
+    }
+    if { $best eq "" && [llength $candidates] } {
+      set best [lindex $candidates 0]
+    }
+    if { $best eq "" } {
+      puts [format "clock tree: latest pin %s at %.3f ns has no padding cell above it" $leaf $arrival]
+      break
+    }
+    lassign $best name gain
+    set pad [$block findInst $name]
+    set input [ct_input $pad]
+    set above [$input getNet]
+    set parent [ct_driver_name $input]
+    set below [[$pad findITerm X] getNet]
+    foreach iterm [$below getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        ct_connect $iterm $above
+      }
+    }
+    set children [dict get $::ct_children $name]
+    foreach leaf [ct_leaf_cells $name] {
+      if { [dict exists $arrivals $leaf] } {
+        dict set arrivals $leaf [expr { [dict get $arrivals $leaf] - $gain }]
+      }
+    }
+    ct_replace_child $parent $name $children
+    dict unset ::ct_children $name
+    dict unset gains $name
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $below
+    incr removed
+  }
+  set values [lsort -real [dict values $arrivals]]
+  puts [format "clock tree: %d padding cells removed from the latest paths; latest pin %.3f ns predicted, was %.3f; earliest %.3f" \
+    $removed [lindex $values end] $first [lindex $values 0]]
+  return $removed
+}

@@ -15,7 +15,10 @@
 #   CT_TRIM   1 (with CT_REBALANCE) trims it instead (ct_trim), padding on
 #             predicted arrivals to the latest less CT_TRIM_MARGIN ns;
 #   CT_UNPAD  N (with CT_REBALANCE) first makes up to N padding cells on the
-#             latest paths faster (ct_unpad).
+#             latest paths faster (ct_unpad);
+#   CT_UNPAD_TARGET ns (with CT_REBALANCE) removes padding cells from the
+#             latest paths until the latest pin is predicted at or below it
+#             (ct_unpad_remove); with CT_EQUALIZE=0 nothing is padded.
 set ::eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_corners.tcl]
@@ -89,6 +92,10 @@ if { $rebalance } {
   if { [info exists ::env(CT_UNPAD)] && $::env(CT_UNPAD) > 0 } {
     eco_step "unpad"
     ct_unpad $::env(CT_UNPAD)
+  }
+  if { [info exists ::env(CT_UNPAD_TARGET)] && $::env(CT_UNPAD_TARGET) ne "" } {
+    eco_step "unpad by removal"
+    ct_unpad_remove $::env(CT_UNPAD_TARGET) 40
   }
   if { $trim } {
     eco_step "trim"

@@ -171,3 +171,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs and routing clean; 0 antenna nets
      - 774,670 (signoff's cell area)
      - round_5.rst
+   * - round-6 (round-5, then the tree trimmed, padded on its extraction, padding taken off the latest paths, and two fixup rounds)
+     - GDS, full signoff: SIGNOFF PASS; the project's own checks pass
+     - +0.374 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.052 (signoff, func and shift, ff); +0.123 at tt, +0.375 at ss
+     - not reported by the rounds' incremental global routes (run at full layer capacity); each round's detailed route ended with 0 violations
+     - signoff drc, lvs and routing clean; 0 antenna nets
+     - 771,218 (signoff's cell area)
+     - round_6.rst

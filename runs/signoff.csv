@@ -3,33 +3,33 @@ ddc_rx,bench_carrier_rate_pct,100
 ddc_rx,bench_cycles,40354
 ddc_rx,bench_window_end_ns,469208
 ddc_rx,bench_window_start_ns,104648
-ddc_rx,cell_area_um2,774670
+ddc_rx,cell_area_um2,771218
 ddc_rx,core_area_um2,6.87551e+06
 ddc_rx,die_area_um2,6.9878e+06
 ddc_rx,excepted_endpoints,8014
 ddc_rx,exceptions,13
-ddc_rx,hold_slack_ns,0.050531
+ddc_rx,hold_slack_ns,0.051696
 ddc_rx,max_delays_ns,63.0208
 ddc_rx,period_ns,13.0208
-ddc_rx,power_mw,213.155
-ddc_rx,setup_slack_ns,0.363851
+ddc_rx,power_mw,210.257
+ddc_rx,setup_slack_ns,0.373745
 ddc_rx,synth_cells,48244
 ddc_rx,timed_endpoints,40704
-ddc_rx,wire_length_um,3.61482e+06
+ddc_rx,wire_length_um,3.59445e+06
 ddc_rx_revb,bench_carrier_rate_pct,100
 ddc_rx_revb,bench_cycles,40354
 ddc_rx_revb,bench_window_end_ns,469208
 ddc_rx_revb,bench_window_start_ns,104648
-ddc_rx_revb,cell_area_um2,775254
+ddc_rx_revb,cell_area_um2,771801
 ddc_rx_revb,core_area_um2,6.87551e+06
 ddc_rx_revb,die_area_um2,6.9878e+06
 ddc_rx_revb,excepted_endpoints,8040
 ddc_rx_revb,exceptions,13
-ddc_rx_revb,hold_slack_ns,0.050531
+ddc_rx_revb,hold_slack_ns,0.051696
 ddc_rx_revb,max_delays_ns,63.0208
 ddc_rx_revb,period_ns,13.0208
-ddc_rx_revb,power_mw,213.221
-ddc_rx_revb,setup_slack_ns,0.363851
+ddc_rx_revb,power_mw,210.322
+ddc_rx_revb,setup_slack_ns,0.373745
 ddc_rx_revb,synth_cells,48380
 ddc_rx_revb,timed_endpoints,40782
-ddc_rx_revb,wire_length_um,3.61638e+06
+ddc_rx_revb,wire_length_um,3.59605e+06

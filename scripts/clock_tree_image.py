@@ -23,7 +23,7 @@ COLOURS = [
     ("ctree_r_", (30, 60, 220)), ("ctree_mr_", (30, 60, 220)),
     ("ctree_t_", (140, 40, 170)), ("ctree_b_", (240, 140, 0)),
     ("ctree_h_", (220, 0, 0)), ("ctree_q_", (220, 0, 0)), ("ctree_m_", (220, 0, 0)),
-    ("ctree_p_", (0, 0, 0)), ("clk_root_buffer", (0, 0, 0)), ("port", (0, 0, 0)),
+    ("ctree_p_", (0, 0, 0)), ("ctree_s_", (0, 0, 0)), ("clk_root_buffer", (0, 0, 0)), ("port", (0, 0, 0)),
 ]
 # Drawn in this order, so that the upper levels lie on top.
 ORDER = [(0, 150, 150), (128, 128, 128), (150, 90, 40), (30, 60, 220), (0, 140, 0), (255, 0, 255),

@@ -11,7 +11,7 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Routed layout after the clock tree rounds, run round-5](runs/layout_round5.png)
+![Routed layout after the clock tree rounds, run round-6](runs/layout_round6.png)
 
 Revision A is signed off. It was taken through every stage to GDS
 (route-1), repaired on its routed database (eco-1), and then by post-route
@@ -19,39 +19,45 @@ rounds (`make round`): clock rounds that split or cut clock nets, a repair
 round, a round that mends a scan chain, and fixup rounds that cut long nets
 along their routed wires and repair setup and hold (run round-4). Run
 round-5 then replaced the clock tree with the one that the plan designs
-(`flow/clock_tree.tcl`, `flow/eco_tree.tcl`). The tree was balanced again on
-the extraction of each routed result, and two more fixup rounds followed.
-Every round routes only the nets that it changes. `signoff run
-signoff/ddc_rx.toml` on round-5's layout ends `SIGNOFF PASS` (29 checks
-passed, the rest not applicable), with `signoff/pending` empty
-(`runs/round_5.rst`).
+(`flow/clock_tree.tcl`, `flow/eco_tree.tcl`), balanced again on the
+extraction of each routed result. Run round-6 trimmed that tree: it took
+out the padding that the balancing rounds had left on the latest paths,
+hung the south region's branches on a trunk of their own, and padded again
+on a prediction and then on the extraction. Every round routes only the
+nets that it changes. `signoff run signoff/ddc_rx.toml` on round-6's layout
+ends `SIGNOFF PASS` (29 checks passed, the rest not applicable), with
+`signoff/pending` empty (`runs/round_6.rst`).
 
-![Designed clock tree of round-5, drawn as flylines from each driver to its loads](runs/clock_tree_round5.png)
+![Clock tree of round-6, drawn as flylines from each driver to its loads](runs/clock_tree_round6.png)
 
 The clock tree runs from a clkbuf_16 at the `clk` pin along the write
-channel to a hub where the middle gap crosses the corridor. From there,
-branches go to T, R and C clusters in the north strip, the corridor and
-the south region. The picture is drawn by `make clock-image` as straight
-lines from each driver to its loads, not as the routed wires. Colours:
-black for the trunk, red for the hub, orange for branch repeaters, purple
-for T, blue for R, green for clock gates, brown for padding cells and teal
-for C buffers. On sign-off's ss extraction the `clk` register and SRAM
-clock pins arrive between 4.722 and 5.211 ns (skew 0.489 ns), against the plan's
-0.5 ns. Insertion misses the plan's 4 ns, so the project's clock report fails
-and `make signoff-own` with it. On round-4's stock tree the same report
-read 4.946 to 7.814 ns (skew 2.869 ns).
+channel. One trunk climbs the middle gap to a hub where the gap crosses the
+corridor; from there, branches go to T, R and C clusters in the north strip
+and the corridor. A second trunk repeater feeds three taps along the write
+channel for the south region's branches. The picture is drawn by `make
+clock-image` as straight lines from each driver to its loads, not as the
+routed wires. Colours: black for the trunks, red for the hub and the taps,
+orange for branch repeaters, purple for T, blue for R, green for clock
+gates, brown for padding cells and teal for C buffers. On sign-off's ss
+extraction the `clk` register and SRAM clock pins arrive between 3.586 and
+3.907 ns (skew 0.320 ns), within the plan's 4 ns insertion and 0.5 ns
+skew, so the project's clock report passes and `make signoff-own` with it.
+On round-5 the same report read 4.722 to 5.211 ns (skew 0.489 ns), and on
+round-4's stock tree 4.946 to 7.814 ns (skew 2.869 ns).
 
 Revision B, the frame-strobe delay shadow, is a scripted ECO on revision
-A's routed database (`make eco-revb`). On round-5's layout it added 28 cells (13 flops, 13 muxes and 2
-buffers), resized 1 and moved none. `signoff run signoff/ddc_rx_revb.toml
---record` on it ends `SIGNOFF PASS` (30 checks passed, `frozen` 8 of 8).
-Its own checks pass on revision B's layout too (scan shift, 20,000-cycle start-up, floorplan, settling, clock-pin slew), except the clock report's insertion at ss, as on revision A (`make signoff-revb`). Release 1.0 below is still both revisions on round-4's layout,
-and the hand-off views listed there are round-4's. Neither has been rebuilt
-from round-5.
+A's routed database (`make eco-revb`). On round-6's layout it added 28
+cells (13 flops, 13 muxes and 2 buffers), resized 1 and moved none.
+`signoff run signoff/ddc_rx_revb.toml --record` on it ends `SIGNOFF PASS`
+(30 checks passed, `frozen` 8 of 8). Its own checks pass on revision B's
+layout too (scan shift, 20,000-cycle start-up, floorplan, settling, and
+the clock report at 3.586 to 3.931 ns at ss; `make signoff-revb`). Release 1.0 below is
+still both revisions on round-4's layout, and the hand-off views listed
+there are round-4's. Neither has been rebuilt from round-5 or round-6.
 
-Still open: the plan's 4 ns insertion at ss (the tree has nine stages from
-the pin; `doc/plan.rst`, Clock tree). Also open: the Booth constant-carry
-change in the RTL, which was not taken.
+Still open: the Booth constant-carry change in the RTL, which was not
+taken; the `--release` runs and hand-off views on round-6; and a rebuild of
+the whole flow from a clean checkout.
 
 Release 1.0 (tag `release-1.0`) is both revisions as signed off: `signoff
 run --release` passed for revision A at commit e0388b5 and for revision B
@@ -61,11 +67,11 @@ built by `make handoff` and listed with their checksums in
 
 The table shows where each target stands. The runs named there used the RTL
 of commit 80222d3 and are described in `runs/`. Round-5 ran the stages of
-`make round` from the tree round on, starting from round-4's last database.
-Each round ran with the scripts as they stood when it started (commits
-f952e17 to 4b2d955; `runs/round_5.rst` says which). `signoff run
-signoff/ddc_rx.toml --record` and `make signoff-own` then ran on its final
-layout. The layouts came from
+`make round` from the tree round on, starting from round-4's last database,
+and round-6 the stages after round-5's last fixup round. Each round ran
+with the scripts as they stood when it started (`runs/round_5.rst` and
+`runs/round_6.rst` say which). `signoff run signoff/ddc_rx.toml --record`
+and `make signoff-own` then ran on round-6's final layout. The layouts came from
 this build folder through the committed make targets. A rebuild of the whole
 flow from a clean checkout takes over ten hours and was not run.
 
@@ -81,21 +87,21 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Setup, 13.0208 ns | no negative slack | +0.364 ns worst over both modes at ss, tt and ff (func, ss: `u_carrier_lane/u_derotate/k1_sum_4[19]` to `z_i[7]`); +3.378 at tt, +4.420 at ff | round-5 |
-| Hold | no negative slack | +0.329 / +0.125 / +0.051 ns at ss / tt / ff in func; +0.244 / +0.125 / +0.051 ns in shift (ff: `u_carrier_lane/u_farrow/p1_q_carry_7[25]` to `p1_q_sum_7[24]`) | round-5 |
-| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19) | round-5 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew and 4 ns insertion at ss | `clocks` passes: port skew 0.356 ns, clock-pin slew 135 ps at tt; sign-off's clock skew figure 0.551 ns, latency 4.607 ns; project's clock report: 4.72 to 5.21 ns at ss (skew 0.489 ns; insertion over the plan's 4 ns, so the report fails), 2.64 to 2.90 ns at tt (skew 0.258), 1.73 to 1.91 ns at ff (skew 0.180); round-4's stock tree 4.95 to 7.81 ns at ss (skew 2.869) | round-5 |
+| Setup, 13.0208 ns | no negative slack | +0.374 ns worst over both modes at ss, tt and ff (func, ss: `u_carrier_lane/u_derotate/k1_sum_4[15]` to `z_i[7]`); +3.461 at tt, +4.467 at ff | round-6 |
+| Hold | no negative slack | +0.375 / +0.123 / +0.052 ns at ss / tt / ff in func and in shift (ff: `u_reg_reset/held` to `u_reg_front/reg_ack`, on `reg_clk`) | round-6 |
+| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19) | round-6 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port skew 0.280 ns, clock-pin slew 135 ps at tt; sign-off's clock skew figure 0.399 ns, latency 3.602 ns; project's clock report passes: 3.586 to 3.907 ns at ss (skew 0.320 ns, 0.020 over the aim), 2.015 to 2.224 ns at tt (skew 0.209), 1.311 to 1.481 ns at ff (skew 0.170); round-5 4.72 to 5.21 ns at ss, round-4's stock tree 4.95 to 7.81 ns | round-6 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
-| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes | round-5 |
-| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the rounds' incremental global routes report no overflow figure | round-5 |
-| IR drop | 3% per rail | 0.706% on VDD and 0.700% on VSS, supplies ideal at the met5 pin shapes | round-5 |
-| Power | | 213.2 mW on the workload at tt (SRAMs at their stated 8 mW each; clock 26.1 mW), an estimate | round-5 |
-| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-5 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-5 |
-| Revision B ECO size | at most 150 cells added, 300 moved | 28 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-5 |
-| Revision B timing | as revision A | setup +0.364 ns, hold +0.051 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on round-5 |
+| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes | round-6 |
+| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the rounds' incremental global routes report no overflow figure | round-6 |
+| IR drop | 3% per rail | 0.67% on VDD and on VSS, supplies ideal at the met5 pin shapes | round-6 |
+| Power | | 210.3 mW on the workload at tt (SRAMs at their stated 8 mW each; clock 23.2 mW), an estimate | round-6 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-6 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-6 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 28 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-6 |
+| Revision B timing | as revision A | setup +0.374 ns, hold +0.052 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on round-6 |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
 ## Using it
@@ -112,7 +118,7 @@ SRAM macros.
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
 | `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
-| `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_repeaters.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`), then the clock tree rounds (`flow/eco_tree.tcl`, `flow/clock_tree.tcl`) and two more fixup rounds, 12 threads, about 6 hours, then fill, final report and GDS; see `runs/round_3.rst`, `runs/round_4.rst` and `runs/round_5.rst` |
+| `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_repeaters.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`), then the clock tree rounds (`flow/eco_tree.tcl`, `flow/clock_tree.tcl`: the designed tree, its balancing, trimming and unpadding) with four more fixup rounds, 12 threads, about 7 hours, then fill, final report and GDS; see `runs/round_3.rst` to `runs/round_6.rst` |
 | `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
 | `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
 | `make images` | a layout picture of the latest database |
@@ -187,15 +193,16 @@ Weaknesses found so far and not yet answered by a test:
   held low. Their slew and hold figures for changed nets rest on Steiner
   estimates until the next round's extraction: a repeater that fixup3
   added drove a new wire that ran long (0.830 ns at ss), which fixup4 cut.
-- Hold margins at sign-off: +0.051 ns at ff in both modes on revision A
-  (round-5), after +0.006 ns on round-4.
-- The clock tree misses the plan's 4 ns insertion at ss (4.72 to 5.21 ns on
-  sign-off's extraction): it has nine stages from the pin, and padding raises
-  the early pins to the latest. The tree sessions time the tree on pin
-  estimates, and the balancing sessions on the routed tree's extraction.
-  There, the nets of buffers that the session adds carry no extracted wire,
-  so each balancing round was judged again on the next extraction
-  (`runs/round_5.rst`).
+- Hold margins at sign-off: +0.052 ns at ff in both modes on revision A
+  (round-6), after +0.051 ns on round-5 and +0.006 ns on round-4.
+- The clock tree meets the plan's 4 ns insertion at ss by 0.093 ns
+  (3.907 ns on sign-off's extraction), and its skew (0.320 ns) misses the
+  0.3 ns aim. The tree sessions time the tree on pin estimates, the
+  balancing sessions on the routed tree's extraction, and the trim
+  sessions on a prediction from it. Nets that a session changes carry no
+  extracted wire in it, so each round was judged again on the next
+  extraction; the trim's prediction missed it by up to 0.2 ns
+  (`runs/round_6.rst`).
 - The port-register step of `flow/eco_scan_ends.tcl` finds a port's
   registers by following up to 5 cells (12 in the fixup4 round); after the
   rounds added buffers, chain 6's first flop lay six cells from
@@ -217,8 +224,8 @@ from signoff's extracted parasitics (`scripts/clock_report.tcl`), and the
 settling of `scan_en` and `test_mode` at every pin they reach, at ss, within
 one 50 ns shift cycle (`scripts/test_enable_report.tcl`). The clock report
 also fails a clock whose register and SRAM clock pins spread over 0.5 ns,
-or whose latest pin passes 4 ns, at ss. On round-5 it fails on that
-insertion, so `make signoff-own` ends in error; every other own check passes.
+or whose latest pin passes 4 ns, at ss. On round-6 every own check passes;
+on round-5 the clock report failed on that insertion.
 Each check has been seen to fail on a bad input. For the clock report's
 slew limit that was a trial tree with one register clock pin at 0.261 ns at
 tt (`runs/cts_2.rst`). Its skew and insertion limits failed on round-4's
