@@ -17,10 +17,10 @@ macros have not moved since eco-1, so the pin table, taken then, stands.
 
 Since release 1.0, run round-5 has replaced revision A's clock tree with
 the plan's designed tree, and run round-6 has trimmed it. Sign-off passes
-on round-6's layout (run record round-6). The views and most figures below
-are still round-4's. The hand-off views have not been rebuilt from round-5
-or round-6, and this note has not been revised for them, apart from this
-paragraph. On round-6 the ``clk`` register and SRAM clock pins arrive at
+on round-6's layout (run record round-6), and release 1.1 hands off both
+revisions on it, with the views of run record handoff-4. Most figures
+below are still round-4's, and this note has not been revised for round-6
+apart from this paragraph. On round-6 the ``clk`` register and SRAM clock pins arrive at
 3.586 to 3.907 ns at ss (skew 0.320 ns), 2.015 to 2.224 ns at tt and 1.311
 to 1.481 ns at ff. At ss that is 1.1 to 1.3 ns earlier than on round-5
 (4.722 to 5.211 ns) and 0.9 to 3.3 ns earlier than in the round-4 views

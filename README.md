@@ -51,19 +51,18 @@ cells (13 flops, 13 muxes and 2 buffers), resized 1 and moved none.
 `signoff run signoff/ddc_rx_revb.toml --record` on it ends `SIGNOFF PASS`
 (30 checks passed, `frozen` 8 of 8). Its own checks pass on revision B's
 layout too (scan shift, 20,000-cycle start-up, floorplan, settling, and
-the clock report at 3.586 to 3.931 ns at ss; `make signoff-revb`). Release 1.0 below is
-still both revisions on round-4's layout, and the hand-off views listed
-there are round-4's. Neither has been rebuilt from round-5 or round-6.
+the clock report at 3.586 to 3.931 ns at ss; `make signoff-revb`).
 
 Still open: the Booth constant-carry change in the RTL, which was not
-taken; the `--release` runs and hand-off views on round-6; and a rebuild of
-the whole flow from a clean checkout.
+taken; the clock skew's 0.3 ns aim (0.320 ns at ss); and a rebuild of the
+whole flow from a clean checkout.
 
-Release 1.0 (tag `release-1.0`) is both revisions as signed off: `signoff
-run --release` passed for revision A at commit e0388b5 and for revision B
-at commit 766f51c (`runs/release_1_0.rst`). The hand-off views of both are
+Release 1.1 (tag `release-1.1`) is both revisions on round-6 as signed
+off: `signoff run --release` passed for revision A and for revision B at
+commit f2be66f (`runs/release_1_1.rst`). The hand-off views of both are
 built by `make handoff` and listed with their checksums in
-`runs/handoff_3.rst`.
+`runs/handoff_4.rst`. Release 1.0 (tag `release-1.0`, `runs/release_1_0.rst`)
+is both revisions on round-4's layout, with the views of `runs/handoff_3.rst`.
 
 The table shows where each target stands. The runs named there used the RTL
 of commit 80222d3 and are described in `runs/`. Round-5 ran the stages of
