@@ -584,8 +584,11 @@ on the extraction of the round before:
 - treegates buffers a gate that the padding had left slow;
 - fixup6 repairs again;
 - treetrim trims the tree (below);
-- treepad pads alone on the trimmed tree's extraction;
-- fixup7 repairs again.
+- treepad pads on the trimmed tree's extraction, after making the padding
+  cells on the latest path faster (a clkdlybuf4s18_2 became a clkbuf_2);
+- fixup7 repairs again;
+- treeunpad removes padding cells from the latest paths (below);
+- fixup8 repairs hold again.
 
 Trimming (treetrim, ``ct_trim``). On round-5's signed layout the latest pin
 (5.21 ns at ss) had 1.24 ns of padding cells on its own path: the padding
@@ -625,6 +628,17 @@ latest predicted pin less 0.15 ns. A subtree predicted wrong then ends early
 rather than late, and treepad, on the next extraction, pads it up. The
 clock mux's driver goes to the trunk or hub-group net that puts
 ``reg_front`` nearest to 0.1 ns before the core.
+
+Unpadding (treeunpad, ``ct_unpad_remove``). On fixup7's layout sign-off's
+extraction put the latest pin at 4.026 ns at ss, behind two clkbuf_2
+padding cells, the fastest padding master. On the extraction, each padding
+cell's delay is read; then, until the latest pin is predicted at 3.85 ns
+or has no padding above it, one padding cell on the latest pin's path is
+removed. It is the lowest one that gains enough, else the lowest, and
+never one that would take a pin below it more than 0.45 ns under 3.85 ns.
+The pins below it are moved earlier by its delay, less a quarter of the
+added slew at its load. Taking the cell that gained most instead removed a
+south tap's padding in a trial, and put 686 pins 0.8 ns early.
 
 A full run from placement could build the same tree in place of the stock
 builder. That run has not been made.
