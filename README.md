@@ -22,8 +22,9 @@ round-5 then replaced the clock tree with the one that the plan designs
 (`flow/clock_tree.tcl`, `flow/eco_tree.tcl`), balanced again on the
 extraction of each routed result. Run round-6 trimmed that tree: it took
 out the padding that the balancing rounds had left on the latest paths,
-hung the south region's branches on a trunk of their own, and padded again
-on a prediction and then on the extraction. Every round routes only the
+hung the south region's branches on a trunk of their own, padded again on
+a prediction and then on the extraction, and last took padding cells off
+the latest paths. Every round routes only the
 nets that it changes. `signoff run signoff/ddc_rx.toml` on round-6's layout
 ends `SIGNOFF PASS` (29 checks passed, the rest not applicable), with
 `signoff/pending` empty (`runs/round_6.rst`).
