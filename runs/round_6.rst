@@ -10,12 +10,12 @@ tree scripts are ``flow/eco_tree.tcl`` and ``flow/clock_tree.tcl``, with
 each does (``doc/plan.rst``, Clock tree, Trimming). Every figure names the
 database and the parasitics that it was read from.
 
-Each round ran with the scripts as they stood when it started. The first
-treetrim try and the first treeunpad try were stopped and run again with
-changed scripts (below). Changes made after a round started add
-procedures and options that it does not use, or comments, so the
-committed scripts would repeat these rounds; that rebuild has not been
-run.
+Each round ran with the scripts as they stood when it started. Earlier
+treetrim and treeunpad tries were stopped and run again with changed
+scripts (below). Changes made after a kept round started add procedures
+and options that it does not use, or comments, so the committed scripts
+are the ones that this layout's rounds ran. A rebuild with them has not
+been run.
 
 Cause
 -----
@@ -43,7 +43,13 @@ extraction) found:
 Rounds
 ------
 
-- **treetrim**, first try: taps for the south branches on P1's own net.
+- **treetrim**, first tries: two sessions stopped on errors in the
+  scripts before writing anything. The first reported on a branch driver
+  that the trim had removed. In the second, a buffer that had just taken
+  over its single child was read again, in the same pass, as the single
+  child of its own parent, which left removed cells listed in the tree.
+  Both were fixed.
+- **treetrim**, third try: taps for the south branches on P1's own net.
   Extracted after it, every pin behind the hub came 0.27 ns later than
   predicted: P2's output went from 1.407 to 1.677 ns, since P1 now drove
   the taps' 1,050 um as well. The latest pin was at 4.333 ns. The chain
@@ -73,8 +79,8 @@ Rounds
      treetrim: padding cells 91
      treetrim: nets rerouted 227, clock nets among them 227
 
-  Routed in one session to 0 violations; five antenna rounds (14, 2, 2 and
-  1 pins given diodes) ended with 0 nets.
+  Routed in one session to 0 violations. The antenna rounds gave 14, 2, 2
+  and 1 pins diodes (28 diodes), and the fifth found 0 nets.
 - **treepad** on treetrim's extraction. That extraction put the pins at
   3.422 to 4.071 ns (skew 0.649 ns), against the 3.509 to 3.867 ns
   predicted. The latest pins sat behind a clkdlybuf4s18_2 that the
@@ -84,7 +90,8 @@ Rounds
 - **fixup7** on treepad's extraction: 1 cell added (hold), 2 nets. Before
   it, func at ss read setup +0.374 ns; hold at ff read +0.015 ns with the
   flow SDC, +0.056 ns after it.
-- Sign-off of fixup7's layout, ``signoff run signoff/ddc_rx.toml --record``:
+- Sign-off of the layout finished after fixup7, ``signoff run
+  signoff/ddc_rx.toml --record``:
   ``SIGNOFF PASS ddc_rx: 29 passed``. But the project's clock report read
   3.644 to 4.026 ns at ss: 8 pins past 4 ns, each behind one or two
   clkbuf_2 padding cells, which ``ct_unpad`` does not remove.
@@ -93,7 +100,7 @@ Rounds
   latest paths, the lowest one that gains enough first, until the latest
   pin was predicted at 3.85 ns or had no padding above it. The first try
   took the cell that gained most, and its prediction put 686 pins 0.8 ns
-  early (the earliest at 3.174 ns); it was stopped before routing. Session:
+  early (the earliest at 3.174 ns); it was stopped during its route. Session:
 
   .. code-block:: text
 
