@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
 SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth floorplan place cts grt route final eco ci-place images clock-image model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
+.PHONY: synth floorplan place cts grt route final eco eco-steps test-stage ci-place images clock-image model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
 	$(PYTHON) flow/kit/sram_views.py $(WORK_HOME)/kit
@@ -48,7 +48,30 @@ final: $(SRAM_VIEWS)
 ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/eco
 ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco K=$(K) NUM_CORES=$(NUM_CORES)
+
+# STAGE STAMPS
+# The ECO and each repair round run only when the content of their inputs
+# changed (flow/stage.sh): the start database, the flow's scripts,
+# constraints and configuration, and the stage's recipe text below. A build
+# that stopped goes on from the last stage that ended; the stamp lies beside
+# the stage's output.
+STAGE_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.sh flow/constraints/*.sdc flow/kit/*.py))
+
+# $(call stage,NAME,STAMP,OUTPUT,INPUTS,STALE): make NAME-steps unless
+# STAMP matches; STALE are files of an earlier, stopped try, removed first.
+define stage
+	@if bash flow/stage.sh check $(2) $(1) $(3) $(4) $(STAGE_FILES); then \
+	  echo "$(1): up to date, $(2) matches its inputs"; \
+	else \
+	  bash flow/stage.sh begin $(2) $(1) $(3) $(4) $(STAGE_FILES) && rm -f $(5) && \
+	  $(MAKE) $(1)-steps && bash flow/stage.sh end $(2) $(1) $(3) $(4) $(STAGE_FILES); \
+	fi
+endef
+
 eco: final
+	$(call stage,eco,$(ECO_RESULTS)/eco.stamp,$(ECO_RESULTS)/6_final.odb,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc)
+
+eco-steps:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_base.sdc
@@ -127,31 +150,43 @@ endef
 
 .PHONY: round round-steps round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-treeunpad round-fixup8 round-finish
 round: eco
-	rm -rf $(ROUND_RESULTS)
 	mkdir -p $(ROUND_RESULTS)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.sdc $(ROUND_RESULTS)/
 	$(MAKE) round-steps
 
+# Each round starts from the one before it; the first from the ECO's final
+# layout. A round runs unless its stamp matches (STAGE STAMPS above); a
+# route of a stopped try that the route sessions would resume from is
+# removed first.
+ROUND_NAMES := clocks repair clocks2 chains clocks3 fixup fixup2 clocks4 fixup3 fixup4 tree treebal treebal2 treebal3 fixup5 treegates fixup6 treetrim treepad fixup7 treeunpad fixup8
+ROUND_PREV := $(ECO_RESULTS)/6_final $(patsubst %,$(ROUND_RESULTS)/%_end,$(filter-out $(lastword $(ROUND_NAMES)),$(ROUND_NAMES)))
+$(foreach pair,$(join $(ROUND_NAMES:%=ROUND_START_%=),$(ROUND_PREV)),$(eval $(pair)))
+
+$(ROUND_NAMES:%=round-%): round-%:
+	$(call stage,round-$*,$(ROUND_RESULTS)/$*.stamp,$(ROUND_RESULTS)/$*_end.odb,$(ROUND_START_$*).odb $(ROUND_START_$*).sdc $(ROUND_RESULTS)/1_2_yosys.v $(ROUND_RESULTS)/1_2_yosys.sdc,$(ROUND_RESULTS)/5_2_$*_routed.odb $(ROUND_RESULTS)/$*_retry)
+
+.PHONY: $(ROUND_NAMES:%=round-%-steps)
+.NOTPARALLEL: round-steps
 round-steps: round-clocks round-repair round-clocks2 round-chains round-clocks3 round-fixup round-fixup2 round-clocks4 round-fixup3 round-fixup4 round-tree round-treebal round-treebal2 round-treebal3 round-fixup5 round-treegates round-fixup6 round-treetrim round-treepad round-fixup7 round-treeunpad round-fixup8 round-finish
 
-round-clocks:
+round-clocks-steps:
 	cp $(ECO_RESULTS)/6_final.odb $(ROUND_RESULTS)/clocks_start.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ROUND_RESULTS)/clocks_start.sdc
 	$(call repair_round,clocks,ECO_CLOCK=1 ECO_PORTS=0 ECO_REPAIR=0)
 
-round-repair:
+round-repair-steps:
 	cp $(ROUND_RESULTS)/clocks_end.odb $(ROUND_RESULTS)/repair_start.odb
 	cp $(ROUND_RESULTS)/clocks_end.sdc $(ROUND_RESULTS)/repair_start.sdc
 	$(call repair_round,repair,ECO_EDITS=1 ECO_SRAM_INPUTS=1 ECO_FULL=1,ECO_DIODES_GROW=1)
 
-round-clocks2:
+round-clocks2-steps:
 	cp $(ROUND_RESULTS)/repair_end.odb $(ROUND_RESULTS)/clocks2_start.odb
 	cp $(ROUND_RESULTS)/repair_end.sdc $(ROUND_RESULTS)/clocks2_start.sdc
 	$(call repair_round,clocks2,ECO_CLOCK=1 ECO_CLOCK_WHOLE=1 ECO_PORTS=0 ECO_REPAIR=0,ECO_DIODES_GROW=1)
 
 # The scan links checked and a chain that the repair round's chain-start
 # swap split mended (flow/eco_chains.tcl), with an incremental route.
-round-chains:
+round-chains-steps:
 	cp $(ROUND_RESULTS)/clocks2_end.odb $(ROUND_RESULTS)/chains_start.odb
 	cp $(ROUND_RESULTS)/clocks2_end.sdc $(ROUND_RESULTS)/chains_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_chains.tcl RUN_LOG_NAME_STEM=5_6_chains_mend \
@@ -160,39 +195,39 @@ round-chains:
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/chains_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/chains_end.sdc
 
-round-clocks3:
+round-clocks3-steps:
 	cp $(ROUND_RESULTS)/chains_end.odb $(ROUND_RESULTS)/clocks3_start.odb
 	cp $(ROUND_RESULTS)/chains_end.sdc $(ROUND_RESULTS)/clocks3_start.sdc
 	$(call repair_round,clocks3,ECO_CLOCK=1 ECO_CLOCK_ROUTED=1 ECO_PORTS=0 ECO_REPAIR=0,ECO_DIODES_GROW=1)
 
-round-fixup:
+round-fixup-steps:
 	cp $(ROUND_RESULTS)/clocks3_end.odb $(ROUND_RESULTS)/fixup_start.odb
 	cp $(ROUND_RESULTS)/clocks3_end.sdc $(ROUND_RESULTS)/fixup_start.sdc
 	$(call repair_round,fixup,ECO_REPEATERS=1 ECO_HOLD=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
-round-fixup2:
+round-fixup2-steps:
 	cp $(ROUND_RESULTS)/fixup_end.odb $(ROUND_RESULTS)/fixup2_start.odb
 	cp $(ROUND_RESULTS)/fixup_end.sdc $(ROUND_RESULTS)/fixup2_start.sdc
 	$(call repair_round,fixup2,ECO_REPEATERS=1 ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
-round-clocks4:
+round-clocks4-steps:
 	cp $(ROUND_RESULTS)/fixup2_end.odb $(ROUND_RESULTS)/clocks4_start.odb
 	cp $(ROUND_RESULTS)/fixup2_end.sdc $(ROUND_RESULTS)/clocks4_start.sdc
 	$(call repair_round,clocks4,ECO_CLOCK=1 ECO_CLOCK_ROUTED=1 ECO_CLOCK_SPAN=400 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
-round-fixup3:
+round-fixup3-steps:
 	cp $(ROUND_RESULTS)/clocks4_end.odb $(ROUND_RESULTS)/fixup3_start.odb
 	cp $(ROUND_RESULTS)/clocks4_end.sdc $(ROUND_RESULTS)/fixup3_start.sdc
 	$(call repair_round,fixup3,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
-round-fixup4:
+round-fixup4-steps:
 	cp $(ROUND_RESULTS)/fixup3_end.odb $(ROUND_RESULTS)/fixup4_start.odb
 	cp $(ROUND_RESULTS)/fixup3_end.sdc $(ROUND_RESULTS)/fixup4_start.sdc
 	$(call repair_round,fixup4,ECO_PORTS=1 ECO_PORT_DEPTH=12 ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 
 # The designed clock tree (flow/clock_tree.tcl) in place of the tree below
 # the root buffer, with the changed nets routed as in the other rounds.
-round-tree:
+round-tree-steps:
 	cp $(ROUND_RESULTS)/fixup4_end.odb $(ROUND_RESULTS)/tree_start.odb
 	cp $(ROUND_RESULTS)/fixup4_end.sdc $(ROUND_RESULTS)/tree_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_tree_extract \
@@ -204,7 +239,7 @@ round-tree:
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/tree_end.sdc
 
 # The routed tree padded again on its own extraction (CT_REBALANCE).
-round-treebal:
+round-treebal-steps:
 	cp $(ROUND_RESULTS)/tree_end.odb $(ROUND_RESULTS)/treebal_start.odb
 	cp $(ROUND_RESULTS)/tree_end.sdc $(ROUND_RESULTS)/treebal_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal_extract \
@@ -219,7 +254,7 @@ round-treebal:
 # session timed the split buffers' and the gates' buffers' nets without
 # their wires, and the extraction after it read 0.72 ns of skew at ss
 # where the session had read 0.33.
-round-treebal2:
+round-treebal2-steps:
 	cp $(ROUND_RESULTS)/treebal_end.odb $(ROUND_RESULTS)/treebal2_start.odb
 	cp $(ROUND_RESULTS)/treebal_end.sdc $(ROUND_RESULTS)/treebal2_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal2_extract \
@@ -234,7 +269,7 @@ round-treebal2:
 # Padding alone again, with each SRAM clock pin timed on its own: in the
 # two sessions before, an SRAM's clk0 and clk1 were one leaf, timed at the
 # later pin, and bank 0's clk0 stayed 0.25 ns before every register.
-round-treebal3:
+round-treebal3-steps:
 	cp $(ROUND_RESULTS)/treebal2_end.odb $(ROUND_RESULTS)/treebal3_start.odb
 	cp $(ROUND_RESULTS)/treebal2_end.sdc $(ROUND_RESULTS)/treebal3_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal3_extract \
@@ -246,7 +281,7 @@ round-treebal3:
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treebal3_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treebal3_end.sdc
 
-round-fixup5:
+round-fixup5-steps:
 	cp $(ROUND_RESULTS)/treebal3_end.odb $(ROUND_RESULTS)/fixup5_start.odb
 	cp $(ROUND_RESULTS)/treebal3_end.sdc $(ROUND_RESULTS)/fixup5_start.sdc
 	$(call repair_round,fixup5,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
@@ -255,7 +290,7 @@ round-fixup5:
 # which takes the place of the padding cells below them, and the tree is
 # padded again: on treebal3's layout the gate of g_carrier[4].freq drove
 # four padding cells over 330 um at 0.56 ns of slew at ss.
-round-treegates:
+round-treegates-steps:
 	cp $(ROUND_RESULTS)/fixup5_end.odb $(ROUND_RESULTS)/treegates_start.odb
 	cp $(ROUND_RESULTS)/fixup5_end.sdc $(ROUND_RESULTS)/treegates_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treegates_extract \
@@ -270,7 +305,7 @@ round-treegates:
 # fixup5's flags again: on fixup5's extraction, the net of
 # u_carrier_lane/u_powers/u_m2/route_repeater44395 (15 Booth-select loads)
 # read 0.63 ns of slew at ss after fixup5's own changes.
-round-fixup6:
+round-fixup6-steps:
 	cp $(ROUND_RESULTS)/treegates_end.odb $(ROUND_RESULTS)/fixup6_start.odb
 	cp $(ROUND_RESULTS)/treegates_end.sdc $(ROUND_RESULTS)/fixup6_start.sdc
 	$(call repair_round,fixup6,ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
@@ -279,7 +314,7 @@ round-fixup6:
 # flow/clock_tree.tcl): on round-5 the latest pin, at 5.21 ns at ss, had
 # 1.24 ns of padding cells on its path, and the south region's branches ran
 # up the middle gap to the hub and back down it.
-round-treetrim:
+round-treetrim-steps:
 	cp $(ROUND_RESULTS)/fixup6_end.odb $(ROUND_RESULTS)/treetrim_start.odb
 	cp $(ROUND_RESULTS)/fixup6_end.sdc $(ROUND_RESULTS)/treetrim_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treetrim_extract \
@@ -295,7 +330,7 @@ round-treetrim:
 # Padding alone on the trimmed tree's extraction, which ct_trim padded on
 # prediction to CT_TRIM_MARGIN below its latest pin; first the padding cells
 # on the latest paths are made faster (CT_UNPAD).
-round-treepad:
+round-treepad-steps:
 	cp $(ROUND_RESULTS)/treetrim_end.odb $(ROUND_RESULTS)/treepad_start.odb
 	cp $(ROUND_RESULTS)/treetrim_end.sdc $(ROUND_RESULTS)/treepad_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treepad_extract \
@@ -308,7 +343,7 @@ round-treepad:
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treepad_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treepad_end.sdc
 
-round-fixup7:
+round-fixup7-steps:
 	cp $(ROUND_RESULTS)/treepad_end.odb $(ROUND_RESULTS)/fixup7_start.odb
 	cp $(ROUND_RESULTS)/treepad_end.sdc $(ROUND_RESULTS)/fixup7_start.sdc
 	rm -f $(ROUND_RESULTS)/5_2_fixup7_routed.odb
@@ -317,7 +352,7 @@ round-fixup7:
 # Padding cells off the latest paths (ct_unpad_remove): on fixup7's layout
 # sign-off's extraction put the latest pin at 4.026 ns at ss, behind two
 # clkbuf_2 padding cells, and 8 pins past the plan's 4 ns.
-round-treeunpad:
+round-treeunpad-steps:
 	cp $(ROUND_RESULTS)/fixup7_end.odb $(ROUND_RESULTS)/treeunpad_start.odb
 	cp $(ROUND_RESULTS)/fixup7_end.sdc $(ROUND_RESULTS)/treeunpad_start.sdc
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treeunpad_extract \
@@ -331,7 +366,7 @@ round-treeunpad:
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treeunpad_end.sdc
 
 # Hold again after the clocks that treeunpad made earlier.
-round-fixup8:
+round-fixup8-steps:
 	cp $(ROUND_RESULTS)/treeunpad_end.odb $(ROUND_RESULTS)/fixup8_start.odb
 	cp $(ROUND_RESULTS)/treeunpad_end.sdc $(ROUND_RESULTS)/fixup8_start.sdc
 	rm -f $(ROUND_RESULTS)/5_2_fixup8_routed.odb
@@ -374,6 +409,10 @@ test-model:
 test-banks:
 	BUILD_DIR=build/tests/bank_schedule bash tests/bank_schedule/run.sh
 
+# The content stamps of the post-route stages (flow/stage.sh).
+test-stage:
+	BUILD_DIR=build/tests/stage bash tests/stage/run.sh
+
 # Four-state start-up on the RTL; XCHECK_DESIGN=NETLIST.v runs it on a netlist.
 XCHECK_DESIGN ?= rtl
 test-xcheck:
@@ -401,7 +440,7 @@ ci-scan:
 # CI
 # Function first, then the flow through placement and the checks on its
 # database.
-ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
+ci: test-model test-banks test-xcheck test-stage ci-signoff place ci-early ci-floorplan ci-scan bench-revb
 
 # SIGN-OFF
 # The whole of signoff on the repair rounds' final layout, then the
