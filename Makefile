@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
 SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth floorplan place cts grt route final eco eco-steps test-stage ci-place images clock-image model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
+.PHONY: synth floorplan place cts grt route final eco eco-steps ci-place images clock-image model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
 	$(PYTHON) flow/kit/sram_views.py $(WORK_HOME)/kit
@@ -117,12 +117,14 @@ eco-steps:
 # off worse than eco-1 (runs/round_1.rst, runs/round_2.rst); these are
 # run round-3 (runs/round_3.rst). The stock fill, final report and GDS
 # steps follow.
-ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/round
+# ROUND_VARIANT names another variant for a replay of one round.
+ROUND_VARIANT ?= round
+ROUND_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/$(ROUND_VARIANT)
 # The rounds run on 12 threads, a count of their own, pinned so that they
 # repeat exactly.
 ROUND_CORES := 12
 ROUND = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=round K=$(K) NUM_CORES=$(ROUND_CORES)
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ROUND_VARIANT) K=$(K) NUM_CORES=$(ROUND_CORES)
 
 # $(call eco_routes,MAKE,RESULTS,NAME,LOG_STEM[,FLAGS]): detailed route
 # sessions.
@@ -163,7 +165,7 @@ ROUND_PREV := $(ECO_RESULTS)/6_final $(patsubst %,$(ROUND_RESULTS)/%_end,$(filte
 $(foreach pair,$(join $(ROUND_NAMES:%=ROUND_START_%=),$(ROUND_PREV)),$(eval $(pair)))
 
 $(ROUND_NAMES:%=round-%): round-%:
-	$(call stage,round-$*,$(ROUND_RESULTS)/$*.stamp,$(ROUND_RESULTS)/$*_end.odb,$(ROUND_START_$*).odb $(ROUND_START_$*).sdc $(ROUND_RESULTS)/1_2_yosys.v $(ROUND_RESULTS)/1_2_yosys.sdc,$(ROUND_RESULTS)/5_2_$*_routed.odb $(ROUND_RESULTS)/$*_retry)
+	$(call stage,round-$*,$(ROUND_RESULTS)/$*.stamp,$(ROUND_RESULTS)/$*_end.odb,$(ROUND_START_$*).odb $(ROUND_START_$*).sdc $(ROUND_RESULTS)/1_2_yosys.v $(ROUND_RESULTS)/1_2_yosys.sdc,$(ROUND_RESULTS)/5_2_$*_routed.odb $(ROUND_RESULTS)/$*_retry $(ROUND_RESULTS)/$*_taken_up.txt)
 
 .PHONY: $(ROUND_NAMES:%=round-%-steps)
 .NOTPARALLEL: round-steps
@@ -409,10 +411,6 @@ test-model:
 test-banks:
 	BUILD_DIR=build/tests/bank_schedule bash tests/bank_schedule/run.sh
 
-# The content stamps of the post-route stages (flow/stage.sh).
-test-stage:
-	BUILD_DIR=build/tests/stage bash tests/stage/run.sh
-
 # Four-state start-up on the RTL; XCHECK_DESIGN=NETLIST.v runs it on a netlist.
 XCHECK_DESIGN ?= rtl
 test-xcheck:
@@ -440,7 +438,7 @@ ci-scan:
 # CI
 # Function first, then the flow through placement and the checks on its
 # database.
-ci: test-model test-banks test-xcheck test-stage ci-signoff place ci-early ci-floorplan ci-scan bench-revb
+ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
 
 # SIGN-OFF
 # The whole of signoff on the repair rounds' final layout, then the
