@@ -6,27 +6,21 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
 3047.50 x 2292.96 um and a core inset by 10.12 um (x) and 10.88 um (y). It
 runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
 one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are
-built from the final database of run round-4, and those of revision B from
-the ECO on it (run record handoff-3).
+built from the final database of run round-6, and those of revision B from
+the ECO on it (run record handoff-4).
 
 Both revisions are signed off: ``signoff run`` ends ``SIGNOFF PASS`` on
-revision A's layout (run record round-4) and on revision B's (the ECO on
+revision A's layout (run record round-6) and on revision B's (the ECO on
 it), with nothing pending, and so do their ``--release`` runs (run record
-release-1.0). Figures below name the run that made them. The pins and the
+release-1.1). Figures below name the run that made them. The pins and the
 macros have not moved since eco-1, so the pin table, taken then, stands.
+The LEF abstract of handoff-4 has the same SHA-256 as that of handoff-1,
+which was built on eco-1.
 
-Since release 1.0, run round-5 has replaced revision A's clock tree with
-the plan's designed tree, and run round-6 has trimmed it. Sign-off passes
-on round-6's layout (run record round-6), and release 1.1 hands off both
-revisions on it, with the views of run record handoff-4. Most figures
-below are still round-4's, and this note has not been revised for round-6
-apart from this paragraph. On round-6 the ``clk`` register and SRAM clock pins arrive at
-3.586 to 3.907 ns at ss (skew 0.320 ns), 2.015 to 2.224 ns at tt and 1.311
-to 1.481 ns at ff. At ss that is 1.1 to 1.3 ns earlier than on round-5
-(4.722 to 5.211 ns) and 0.9 to 3.3 ns earlier than in the round-4 views
-below (4.520 to 7.252 ns), which a top that balances to this block's clock
-must allow for. Port skew is 0.280 ns. Setup is
-+0.374 ns and hold +0.052 ns at worst, and power is 210.3 mW.
+Release 1.1 replaces release 1.0, which shipped round-4's layout. Run
+round-5 replaced revision A's clock tree with the plan's designed tree, and
+run round-6 trimmed it, so the clock now reaches the registers earlier and
+more evenly than in the views of release 1.0 (see Clocks).
 
 Pins
 ----
@@ -118,12 +112,13 @@ Clocks
    * - ``clk``
      - func
      - 13.0208
-     - every core flop and the SRAMs (8095 register clock pins)
+     - every core flop and the SRAMs (8,111 register and SRAM clock pins
+       on round-6)
    * - ``reg_clk``
      - func
      - 40.0
-     - ``reg_front`` and its reset synchronizer (81 register clock pins),
-       through the clock mux
+     - ``reg_front`` and its reset synchronizer (81 register clock pins on
+       round-6), through the clock mux
    * - ``clk``
      - shift
      - 50.0
@@ -133,11 +128,13 @@ Clocks
 through two-flop synchronizers and held words (plan, section Clocks, resets
 and modes), so the top needs no timing relation between the clocks.
 
-Insertion delay at the register clock pins in mode func, from the project's
-clock report on round-4's layout with sign-off's extracted parasitics, the
-SDC's 5% derates and a ``buf_2`` driving the port, is in the table below.
-The spread of ``clk`` is the stock tree's with the repair rounds' splits
-and cuts; the plan's 0.5 ns of skew is not met (see Weaknesses).
+Insertion delay at the register and SRAM clock pins in mode func, from the
+project's clock report on round-6's layout with sign-off's extracted
+parasitics, the SDC's 5% derates and a ``buf_2`` driving the port, is in
+the table below. The ``clk`` tree is the plan's designed tree, built by run
+round-5 and trimmed by run round-6. At ss it meets the plan's 4 ns of
+insertion by 0.093 ns and its 0.5 ns of skew, and it misses the 0.3 ns aim
+by 0.020 ns (see Weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -148,41 +145,48 @@ and cuts; the plan's 0.5 ns of skew is not met (see Weaknesses).
      - Skew (ns)
      - Worst clock-pin slew (ns)
    * - ``clk``, ss
-     - 4.946 to 7.107
-     - 5.595
-     - 2.161
-     - 0.203
+     - 3.586 to 3.907
+     - 3.782
+     - 0.320
+     - 0.220
    * - ``clk``, tt
-     - 2.806 to 3.952
-     - 3.164
-     - 1.146
-     - 0.126
+     - 2.015 to 2.224
+     - 2.148
+     - 0.209
+     - 0.135
    * - ``clk``, ff
-     - 1.881 to 2.642
-     - 2.109
-     - 0.761
-     - 0.092
+     - 1.311 to 1.481
+     - 1.428
+     - 0.170
+     - 0.100
    * - ``reg_clk``, ss
-     - 2.353 to 2.436
-     - 2.397
-     - 0.083
-     - 0.099
+     - 1.727 to 2.137
+     - 2.014
+     - 0.410
+     - 0.132
    * - ``reg_clk``, tt
-     - 1.272 to 1.321
-     - 1.300
-     - 0.050
-     - 0.064
+     - 0.945 to 1.150
+     - 1.081
+     - 0.205
+     - 0.086
    * - ``reg_clk``, ff
-     - 0.841 to 0.875
-     - 0.861
-     - 0.033
-     - 0.048
+     - 0.615 to 0.742
+     - 0.697
+     - 0.127
+     - 0.065
 
-Revision B's report differs by at most 1 ps in insertion and slew. The Liberty views carry the tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. They differ from
-the table because they have no derate and no port driver, and because they
-include the SRAM clock pins. In the revision A views of handoff-3 (from
-``scripts/handoff/check.py``):
+In shift, ``clk`` reaches the same pins at the same times, and it reaches
+``reg_front``'s registers through the clock mux at 3.488 to 3.898 ns at ss
+(round-6). Revision B's report (the ECO on round-6) has the same earliest
+pins, means and slews for ``clk`` and the same figures for ``reg_clk``. Its
+latest ``clk`` pins come at 3.931 ns at ss (skew 0.344 ns), 2.236 ns at tt
+(skew 0.220 ns) and 1.499 ns at ff (skew 0.188 ns), and at ss the latest is
+one of the 13 flops that the ECO adds.
+
+The Liberty views carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. They differ from the table because they have
+no derate and no port driver. In the revision A views of handoff-4 (rising
+edge):
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +195,20 @@ include the SRAM clock pins. In the revision A views of handoff-3 (from
      - ``clk`` (ns)
      - ``reg_clk`` (ns)
    * - ss_100C_1v60
-     - 4.520 to 7.252
-     - 2.050 to 2.130
+     - 3.226 to 3.531
+     - 1.454 to 1.845
    * - tt_025C_1v80
-     - 2.565 to 4.124
-     - 1.105 to 1.152
+     - 1.813 to 2.012
+     - 0.794 to 0.989
    * - ff_n40C_1v95
-     - 1.719 to 2.717
-     - 0.729 to 0.761
+     - 1.177 to 1.338
+     - 0.514 to 0.635
+
+In revision B's views of handoff-4 the latest ``clk`` arc is 3.553 ns at ss,
+2.023 ns at tt and 1.356 ns at ff, and the other figures are revision A's.
+In the views of handoff-3 (round-4, release 1.0) ``clk`` ran from 4.520 to
+7.252 ns at ss, so a top that was balanced to those views must be balanced
+again to these.
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDCs express this with ``-reference_pin`` on a
@@ -208,10 +218,13 @@ registers in the lane arrived up to 0.72 ns after the mean at ss, over the
 0.5 ns that sign-off allows for port registers; the worst,
 ``u_carrier_lane/emit[12]``, is the first flop of chain 7, which
 ``scan_in[7]`` reaches, and the ``scan_in`` and ``scan_out`` budgets hold in
-func too. The repair rounds moved port registers to clock leaves nearer the
-mean, and on round-4 every port register is within 0.5 ns of it (sign-off's
-``clocks``: 0.471 ns at ss, ``u_tx_stream/write_ptr[3]``, 0.261 ns at tt,
-0.169 ns at ff).
+func too. On round-6, with the designed tree, sign-off's ``clocks`` check
+puts every ``clk`` port register in func within 0.099 ns of the mean at ss
+(``u_tx_stream/tx_q[15]``), 0.076 ns at tt and 0.073 ns at ff. The
+``reg_clk`` port registers lie within 0.273 ns of their mean at ss, where
+sign-off allows 1.2 ns. In shift the largest is 0.280 ns at ss
+(``u_reg_front/req_level``, where sign-off allows 1.5 ns), and that is the
+port skew figure that sign-off reports for round-6.
 
 Resets
 ------
@@ -252,8 +265,8 @@ deselected. The scan ports get 40% of the shift period on each side.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 8
      - 1,022 flops each (8,176 in all)
-     - route-1, eco-1 and round-4 (revision B: 1,023 in chain 1 and 1,034
-       in chain 2), shift simulation of the final netlist
+     - round-6 (revision B on round-6: 1,023 in chain 1 and 1,034 in
+       chain 2), shift simulation of the final netlist
 
 Every clock gate is ``sdlclkp`` with its test enable on ``scan_en``. In the
 Liberty views (mode func) ``test_mode`` and ``scan_en`` carry no arcs,
@@ -279,14 +292,15 @@ see more drop than the figures here.
    :widths: 30 22 48
 
    * - Figure
-     - round-4 (revision B the same within 0.1 mW)
+     - round-6 (revision B on round-6 the same)
      - Assumptions
    * - Static IR drop, worst
-     - 12.4 mV: 0.690% on ``VDD``, 0.687% on ``VSS``
+     - 12.1 mV, or 0.67% on ``VDD`` and on ``VSS``
      - Supplies ideal at the 166 ``VDD`` and 168 ``VSS`` strap ends, at the
        power below. The specification's limit is 3% per rail.
    * - Power
-     - 218.7 mW (estimate; 98.3 mW of it in the SRAMs)
+     - 210.3 mW, an estimate, of which 98.3 mW in the SRAMs and 23.2 mW
+       in the clock
      - Workload bench run at tt. Each SRAM is given the specification's 8
        mW, which sign-off adds to the SRAM Liberty's own power (about 4 mW).
 
@@ -298,7 +312,7 @@ every corner. The SDCs derate the SRAM cell delays by 10% (0.90 early, 1.10
 late) against 5% for the rest. Every figure that rests on SRAM timing is an
 estimate.
 
-Sign-off on round-4 found no failing path. Worst slack in ns:
+Sign-off on round-6 found no failing path. Worst slack in ns:
 
 .. list-table::
    :header-rows: 1
@@ -308,26 +322,30 @@ Sign-off on round-4 found no failing path. Worst slack in ns:
      - Hold, func
      - Hold, shift
    * - ss_100C_1v60
-     - +0.130
-     - +0.329
-     - +0.385
+     - +0.374
+     - +0.375
+     - +0.375
    * - tt_025C_1v80
-     - +3.140
-     - +0.099
-     - +0.053
+     - +3.461
+     - +0.123
+     - +0.123
    * - ff_n40C_1v95
-     - +4.155
-     - +0.051
-     - +0.006
+     - +4.467
+     - +0.052
+     - +0.052
 
-On eco-1 the worst setup path ran from ``tx_ready`` to the stream's count
-register and touched no SRAM; on round-4 it is ``u_reg_file`` to the lane
-(+0.130 ns at ss, clock-skew limited), and ``tx_ready`` to that count
-register has +0.215 ns. On eco-1's revision A hand-off build the worst setup path through an SRAM
-read (``dout1`` to ``u_history_read``) had +1.712 ns at ss, and the worst
-into an SRAM pin +3.111 ns; those two were not measured again on round-4,
-and they are estimates. No port path enters or leaves an SRAM, so the Liberty views
-do not rest on the SRAM's timing, only on its clock pin load.
+On round-6 the worst setup path in func at ss runs inside the carrier lane
+(``u_derotate/k1_sum_4[15]`` to ``u_derotate/z_i[7]``, +0.374 ns). Its logic
+depth and a launch 0.36 ns after its capture limit it. At tt and ff the
+worst runs from ``tx_ready`` to the stream's count register (+3.461 and
++4.467 ns). Neither touches an SRAM. In shift the worst setup path at ss
+starts at bank 3's ``dout1[13]`` (+20.945 ns). On eco-1's revision A
+hand-off build the worst setup path in func through an SRAM read
+(``dout1`` to ``u_history_read``) had +1.712 ns at ss, and the worst into an
+SRAM pin +3.111 ns. Those two were measured on eco-1 and not measured again
+on round-4 or round-6, and they are estimates. No port path enters or
+leaves an SRAM, so the Liberty views do not rest on the SRAM's timing, only
+on its clock pin load.
 
 Hand-off views
 --------------
@@ -369,17 +387,17 @@ file with its size and SHA-256. The views are not committed.
 
 Choices behind the views:
 
-- The abstract is bloated. Without the option its shapes still cover 98%
-  of the block on met1, met3, met4 and met5 and 77% on met2, so the top
-  would gain no useful routing, and the file is 23.6 MB of mostly well
-  shapes against 38 kB.
+- The abstract is bloated. On eco-1's database, without the option its
+  shapes still covered 98% of the block on met1, met3, met4 and met5 and
+  77% on met2, so the top would gain no useful routing, and the file was
+  23.6 MB of mostly well shapes against 38 kB.
 - Each timing model is written in a session with one corner. With all three
-  loaded, the fast view came out with slow-corner clock-to-output delays
-  (``tx_valid`` 5.30 ns, against 1.89 ns written alone and 5.20 ns in the ss
-  view).
+  loaded, the fast view of eco-1 came out with slow-corner clock-to-output
+  delays (``tx_valid`` 5.30 ns, against 1.89 ns written alone and 5.20 ns in
+  the ss view).
 - The models are written without driving cells on any port, because
-  ``write_timing_model`` counts a port's driver into its arcs. On the data
-  ports a ``buf_2`` took 0.04 to 0.26 ns off the hold arcs at ss, which
+  ``write_timing_model`` counts a port's driver into its arcs. On eco-1's
+  data ports a ``buf_2`` took 0.04 to 0.26 ns off the hold arcs at ss, which
   would hide hold misses at the top. The models hold no derate and no clock
   uncertainty. A model written after removing the SDC's derates came out
   identical. The top applies its own.
@@ -387,17 +405,15 @@ Choices behind the views:
   slow corner, min at the fast one), not the flow's single nominal rule
   file, with the PDK's nominal via resistances in place of the flow's (via3
   3.41 ohm, via4 0.38 ohm). Read with the written func SDC, the three SPEFs
-  gave eco-1's sign-off slacks (setup +0.323 ns at ss, hold -0.257, -0.211
-  and -0.128 ns at ss, tt and ff), and on round-4 setup +0.130, +3.120 and
-  +4.155 ns and hold +0.329, +0.099 and +0.051 ns at ss, tt and ff in func,
-  within 20 ps of its sign-off run (setup at tt: 3.120 against 3.140 ns;
-  run record handoff-3).
+  of handoff-4 gave setup +0.374, +3.463 and +4.462 ns and hold +0.375,
+  +0.123 and +0.052 ns at ss, tt and ff, within 5 ps of round-6's sign-off
+  run (setup 3.463 against 3.461 ns at tt and 4.462 against 4.467 ns at ff).
 - The SDCs are written out rather than copied, so they need neither the
   sign-off helper that the project's SDCs source nor the flow's variables,
   and their reference pins are fixed for this layout.
 
 The check after the build reads every view back and fails the target on
-any miss. On revision A all 58 items passed (round-4, as on round-3):
+any miss. On each revision all 58 items passed (handoff-4, on round-6):
 
 - The GDS is identical to the flow's.
 - The LEF, read by OpenROAD, has the die size and the design's 152 pins,
@@ -408,18 +424,19 @@ any miss. On revision A all 58 items passed (round-4, as on round-3):
   pins), a clock-to-output arc on every output, and every constraint within
   its clock's period.
 - Clock-to-output and tree delays grow from ff to tt to ss.
-- Both netlists read into Yosys with ``hierarchy -check``. On round-4 the
-  powered one has the database's 527,448 instances and 152 port bits, the
-  other 67,169 instances (527,448 less 460,279 fill, tap, decap and diode
-  cells) and 150.
-- Each SPEF holds all 72,995 nets with two or more terminals (round-4).
+- Both netlists read into Yosys with ``hierarchy -check``. In revision A's
+  views of handoff-4 the powered one has the database's 527,994 instances
+  and 152 port bits, and the other, without fill, tap, decap and diode
+  cells, has 66,251 instances and 150 port bits.
+- Each SPEF holds all the nets with two or more terminals, 72,864 in
+  revision A's views of handoff-4.
 - Each mode's SDC reads with each corner's SPEF, with unmatched names as
   errors and no partly annotated driver.
 
-The check was run once on a folder of bad views: a LEF without
-``scan_out[3]``, an ss view without the hold arc of ``adc_valid``, an ff view
-written with all three corners loaded, a tt SPEF without one net and a
-powered netlist without one tap cell. It reported all five and exited 1. A
+The check was run once on a folder of bad views made from eco-1's: a LEF
+without ``scan_out[3]``, an ss view without the hold arc of ``adc_valid``, an
+ff view written with all three corners loaded, a tt SPEF without one net and
+a powered netlist without one tap cell. It reported all five and exited 1. A
 truncated netlist, given to the check's Yosys step, stopped it with Yosys's
 syntax error and exit 1.
 
@@ -455,18 +472,18 @@ From the project's status and the run records:
   sign-off's random runs from reset, not on the proof.
 - Timing, power and IR figures that involve the SRAMs rest on the kit's
   typical-only view and are estimates.
-- The ``clk`` tree spreads over 2.16 ns at ss (round-4), against the plan's
-  0.5 ns of skew: it is the stock builder's tree with the repair rounds'
-  splits and cuts, not the designed tree of the plan. Port skew passes at
-  0.471 ns of sign-off's 0.5 ns.
-- Hold margins are thin: +0.006 ns in shift at ff on revision A and
-  +0.002 ns on revision B (``u_reg_front/req_wdata[6]`` to
-  ``u_reg_file/delay[6]``).
+- The ``clk`` tree meets the plan's 4 ns of insertion at ss by only
+  0.093 ns (3.907 ns, round-6). Its skew at ss, 0.320 ns on round-6 and
+  0.344 ns on revision B on round-6, meets the plan's 0.5 ns but misses
+  its 0.3 ns aim.
+- Hold margins are thin. The worst is +0.052 ns at ff, in func and in
+  shift, on both revisions on round-6 (``u_tx_stream/buffer[301]`` to the
+  scan input of ``u_tx_stream/buffer[511]``).
 - The repair round's chain-start swap split scan chain 5: 33 flops ended
   nowhere, and only the project's shift simulation saw it, since sign-off
   does not trace chains. The chain round after it mends such a split by
   script (run record round-3).
-- Sign-off's DRC did not check density (route-1 and eco-1).
+- Sign-off's DRC did not check density (round-6, both revisions).
 - In route-1 the detailed router reported one met1 short on the ground rail
   of the first row above the keep-out, which neither ``routing`` nor ``drc``
   reported. eco-1's route ended with no router violation.

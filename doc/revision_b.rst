@@ -59,11 +59,11 @@ signoff/ddc_rx_revb.toml --only lock,design,frozen`` passed all eight
 ``frozen`` items on that layout. The rest of sign-off was not run again.
 The same ECO on round 2's layout (run record round-2) added 36 cells.
 
-Revision A's layout is round-3's in the run record round-3, and then
-round-4's, on which revision A signs off (run record round-4); ``make
-eco-revb`` starts from round-4's final database by default. On round-3's
-layout the ECO added 30 cells, resized 1 and moved 0, and ``frozen``
-passed 8 of 8; the rest of sign-off was not run on it.
+Revision A's layout then became round-3's (run record round-3) and
+round-4's (run record round-4), which release 1.0 shipped. On round-3's
+layout the ECO added 30 cells, resized 1 and moved 0, and ``frozen`` passed
+8 of 8. The rest of sign-off was not run on it. On round-4's layout it added
+31 cells, three of them hold buffers, and signed off.
 
 Round-5 then replaced revision A's clock tree (run record round-5). On
 round-5's layout ``make eco-revb`` added 28 cells (12 ``sdfrtp_1``, one
@@ -73,38 +73,38 @@ with no antenna net. ``signoff run signoff/ddc_rx_revb.toml --record`` on
 it ended ``SIGNOFF PASS ddc_rx_revb: 30 passed`` with ``frozen`` 8 of 8,
 setup +0.364 ns and hold +0.051 ns.
 
-Round-6 then trimmed revision A's clock tree (run record round-6). On
-round-6's layout ``make eco-revb`` again added 28 cells, resized 1 and
-moved 0, and routed 58 nets in one session to 0 violations, with no
-antenna net. ``signoff run signoff/ddc_rx_revb.toml --record`` on it ended
-``SIGNOFF PASS ddc_rx_revb: 30 passed`` with ``frozen`` 8 of 8 (sign-off
-counts 87 nets rerouted), setup +0.374 ns and hold +0.052 ns. The figures
-below are round-4's. This note has not been revised for round-5 or round-6
-beyond these two paragraphs.
-
-On round-4's layout the ECO added 31 cells: the 13 shadow flops (12
-``sdfrtp_1`` and one ``sdfstp_1`` for the reset value's set bit), 13
-``mux2_1``, 3 hold buffers and 2 buffers that repair put on data nets (a
+Round-6 then trimmed revision A's clock tree (run record round-6), and
+revision A signs off on round-6's layout. ``make eco-revb`` starts from
+that final database by default. On it the ECO added 28 cells, which are the
+13 shadow flops (12 ``sdfrtp_1`` and one ``sdfstp_1`` for the reset value's
+set bit), 13 ``mux2_1`` and 2 buffers that repair put on data nets (a
 ``buf_6`` and a ``clkbuf_8``). It resized 1 cell (``place30730``, ``buf_2``
-to ``buf_4``) and moved none. It routed 58 nets again in one session to 0
-violations, with no antenna net; 3 of the 1,266 clock nets came out with
-new wires, the two leaves that took the new flops among them, and no clock
-buffer was added. The chains came to 1,022, 1,023, 1,034 and five of
-1,022 flops.
+to ``buf_4``) and moved none. It routed 58 nets in one session to 0
+violations, with no antenna net. Three clock leaves took the new flops, and
+no clock buffer was added. The chains came to 1,022, 1,023, 1,034 and five
+of 1,022 flops.
 
-``signoff run signoff/ddc_rx_revb.toml`` on that layout ended ``SIGNOFF
-PASS ddc_rx_revb: 30 passed`` (``frozen`` 8 of 8: ports, clock tree, pins,
-pin order, outline, met5 and via4 unchanged; goals ``cells_added`` 31 of at
-most 150 and ``cells_moved`` 0 of at most 300), run once with ``--record``
-for its rows in ``runs/signoff.csv``. Revision B's own checks (``make
-signoff-revb``, its second half) passed: scan shift of its final netlist
-(8,189 flops), its four-state start-up alone for 20,000 cycles with no
-strobe, the floorplan rules, clock-pin slew and test-enable settling.
+``signoff run signoff/ddc_rx_revb.toml --record`` on that layout ended
+``SIGNOFF PASS ddc_rx_revb: 30 passed`` and wrote its rows in
+``runs/signoff.csv``. ``frozen`` passed 8 of 8 (ports, clock tree, pins,
+pin order, outline, met5 and via4 unchanged), and sign-off counts 87 nets
+rerouted. The goals passed with ``cells_added`` 28 of at most 150 and
+``cells_moved`` 0 of at most 300. The project's own checks on revision B's
+layout, with the four-state start-up run alone, passed:
+
+- scan shift of its final netlist, 8,189 flops in 8 chains of 1,022 to
+  1,034;
+- its four-state start-up alone for 20,000 cycles with no strobe;
+- the floorplan rules, clock-pin slew at every corner and test-enable
+  settling;
+- the clock report, with ``clk`` at 3.586 to 3.931 ns at ss (skew
+  0.344 ns). The 13 new flops hang on existing clock leaves, and the latest
+  of them sets the 3.931 ns.
 
 Figures of each revision
 ------------------------
 
-Both columns come from full sign-off runs: revision A from round-4's
+Both columns come from full sign-off runs: revision A from round-6's
 layout, revision B from the ECO on it. Timing is worst slack in ns; no
 path fails in either, so the total negative slack is 0 at every mode and
 corner.
@@ -113,37 +113,37 @@ corner.
    :header-rows: 1
 
    * - Figure
-     - Revision A (round-4)
-     - Revision B (ECO on round-4)
+     - Revision A (round-6)
+     - Revision B (ECO on round-6)
    * - Global-route overflow, corridor usage
      - not reported by the rounds' incremental global routes; corridor
        usage not measured
      - not reported by the ECO's incremental global route; not measured
    * - Routed wire (m), signal nets
-     - 3.613, 73,376 nets
-     - 3.614, 73,407 nets
+     - 3.594, 73,245 nets
+     - 3.596, 73,273 nets
    * - Setup, func, ss / tt / ff
-     - +0.130 / +3.140 / +4.155
-     - +0.129 / +3.140 / +4.155
+     - +0.374 / +3.461 / +4.467
+     - +0.374 / +3.461 / +4.467
    * - Setup, shift, ss / tt / ff
-     - +19.900 / +21.815 / +22.645
-     - +19.900 / +21.815 / +22.645
+     - +20.945 / +22.465 / +23.064
+     - +20.945 / +22.465 / +23.064
    * - Hold, func, ss / tt / ff
-     - +0.329 / +0.099 / +0.051
-     - +0.329 / +0.099 / +0.051
+     - +0.375 / +0.123 / +0.052
+     - +0.375 / +0.123 / +0.052
    * - Hold, shift, ss / tt / ff
-     - +0.385 / +0.053 / +0.006
-     - +0.374 / +0.046 / +0.002
+     - +0.375 / +0.123 / +0.052
+     - +0.375 / +0.123 / +0.052
    * - Static IR drop, VDD / VSS
-     - 0.690% / 0.687%
-     - 0.690% / 0.687%
+     - 0.67% / 0.67%
+     - 0.67% / 0.67%
    * - Slew and capacitance pins over the limit
      - 0
      - 0
    * - Power on the workload at tt
-     - 218.7 mW
-     - 218.8 mW
+     - 210.3 mW
+     - 210.3 mW
 
-Revision B's worst hold, in shift at ff, is the same path as revision A's,
-``u_reg_front/req_wdata[6]`` to ``u_reg_file/delay[6]``, 4 ps closer to its
-limit.
+Revision B's worst hold, at ff in func and in shift, is the same path as
+revision A's, ``u_tx_stream/buffer[301]`` to the scan input of
+``u_tx_stream/buffer[511]``, with the same slack.

@@ -53,8 +53,11 @@ runs of each revision):
      - 0
      - 0
    * - Port skew, func, ss
-     - 0.280 ns of 0.5
-     - 0.281 ns of 0.5
+     - 0.099 ns of 0.5
+     - 0.099 ns of 0.5
+   * - Port skew, shift, ss
+     - 0.280 ns of 1.5
+     - 0.281 ns of 1.5
    * - ``clk`` insertion at ss (project's clock report)
      - 3.586 to 3.907 ns, skew 0.320 ns
      - 3.586 to 3.931 ns, skew 0.344 ns

@@ -161,7 +161,8 @@ setup +0.374 ns for +0.364, hold +0.052 ns for +0.051.
 
 - electrical 19 of 19: no slew, capacitance or fanout miss at any mode or
   corner;
-- clocks 13 of 13: port skew 0.280 ns (round-5 0.356), clock-pin slew
+- clocks 13 of 13: port skew 0.280 ns in shift at ss (round-5 0.356; limit
+  1.5 ns) and 0.099 ns in func at ss (limit 0.5 ns), clock-pin slew
   135 ps at tt; sign-off's own figures put clock latency at 3.602 ns
   (round-5 4.607) and clock skew at 0.399 ns (round-5 0.551);
 - antenna: 0 nets; routing: 0 violations, 3.59 m of wire; DRC and LVS
@@ -186,8 +187,11 @@ sign-off's report):
   ``u_reg_file/ack_rdata`` (17 to 20 cells), under their
   ``set_max_delay``.
 
-The worst hold path at ff (+0.052 ns) runs from ``u_reg_reset/held`` to
-``u_reg_front/reg_ack``, on ``reg_clk``.
+The worst hold path at ff (+0.052 ns, in func and in shift) runs from
+``u_tx_stream/buffer[301]`` to the scan input of ``u_tx_stream/buffer[511]``.
+The path from ``u_reg_reset/held`` to ``u_reg_front/reg_ack``, which an
+earlier text of this record gave as the worst, is the removal check at
++0.406 ns.
 
 The project's own checks (``make signoff-own``, with that run's
 parasitics) all pass, and the target ends without error:
@@ -254,8 +258,9 @@ rebuilt, levels, faults, record``:
   via4 unchanged); sign-off counts 28 added, 1 resized, 0 moved and 87
   nets rerouted;
 - goals: 28 of 150 added, 0 of 300 moved;
-- setup +0.374 ns, hold +0.052 ns; port skew 0.281 ns; sign-off's clock
-  skew figure 0.422 ns; power 210.3 mW.
+- setup +0.374 ns, hold +0.052 ns; port skew 0.099 ns in func and
+  0.281 ns in shift at ss; sign-off's clock skew figure 0.422 ns; power
+  210.3 mW.
 
 Its own checks (``make signoff-own`` on revision B's layout, with the
 four-state start-up run alone for 20,000 cycles) all pass:

@@ -88,9 +88,9 @@ case or a failing test.
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
 | Setup, 13.0208 ns | no negative slack | +0.374 ns worst over both modes at ss, tt and ff (func, ss: `u_carrier_lane/u_derotate/k1_sum_4[15]` to `z_i[7]`); +3.461 at tt, +4.467 at ff | round-6 |
-| Hold | no negative slack | +0.375 / +0.123 / +0.052 ns at ss / tt / ff in func and in shift (ff: `u_reg_reset/held` to `u_reg_front/reg_ack`, on `reg_clk`) | round-6 |
+| Hold | no negative slack | +0.375 / +0.123 / +0.052 ns at ss / tt / ff in func and in shift (ff: `u_tx_stream/buffer[301]` to the scan input of `u_tx_stream/buffer[511]`) | round-6 |
 | Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19) | round-6 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port skew 0.280 ns, clock-pin slew 135 ps at tt; sign-off's clock skew figure 0.399 ns, latency 3.602 ns; project's clock report passes: 3.586 to 3.907 ns at ss (skew 0.320 ns, 0.020 over the aim), 2.015 to 2.224 ns at tt (skew 0.209), 1.311 to 1.481 ns at ff (skew 0.170); round-5 4.72 to 5.21 ns at ss, round-4's stock tree 4.95 to 7.81 ns | round-6 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port registers within 0.099 ns of the mean `clk` in func at ss (0.280 ns in shift, where the limit is 1.5 ns), clock-pin slew 135 ps at tt; sign-off's clock skew figure 0.399 ns, latency 3.602 ns; project's clock report passes: 3.586 to 3.907 ns at ss (skew 0.320 ns, 0.020 over the aim), 2.015 to 2.224 ns at tt (skew 0.209), 1.311 to 1.481 ns at ff (skew 0.170); round-5 4.72 to 5.21 ns at ss, round-4's stock tree 4.95 to 7.81 ns | round-6 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
