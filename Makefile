@@ -235,7 +235,7 @@ round-tree-steps:
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_tree_extract \
 	  ECO_NAME=tree ECO_START=tree_start
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_tree_build \
-	  ECO_NAME=tree ECO_START=tree_start ECO_KEPT_CAPACITY=1
+	  ECO_NAME=tree ECO_START=tree_start CT_SRAM_PIN_LEAVES=0 ECO_KEPT_CAPACITY=1
 	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),tree,5_6_tree_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/tree_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/tree_end.sdc
@@ -247,7 +247,7 @@ round-treebal-steps:
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal_extract \
 	  ECO_NAME=treebal ECO_START=treebal_start
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treebal_build \
-	  ECO_NAME=treebal ECO_START=treebal_start CT_REBALANCE=1 CT_QUANTILE=1.0 ECO_KEPT_CAPACITY=1
+	  ECO_NAME=treebal ECO_START=treebal_start CT_SRAM_PIN_LEAVES=0 CT_REBALANCE=1 CT_QUANTILE=1.0 ECO_KEPT_CAPACITY=1
 	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treebal,5_6_treebal_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treebal_end.odb
 	cp $(ROUND_RESULTS)/5_1_grt.sdc $(ROUND_RESULTS)/treebal_end.sdc
@@ -262,7 +262,7 @@ round-treebal2-steps:
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_treebal2_extract \
 	  ECO_NAME=treebal2 ECO_START=treebal2_start
 	$(ROUND) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_treebal2_build \
-	  ECO_NAME=treebal2 ECO_START=treebal2_start CT_REBALANCE=1 CT_QUANTILE=1.0 \
+	  ECO_NAME=treebal2 ECO_START=treebal2_start CT_SRAM_PIN_LEAVES=0 CT_REBALANCE=1 CT_QUANTILE=1.0 \
 	  CT_SPLIT_SLEW=1000 CT_GATE_SLEW=1000 ECO_KEPT_CAPACITY=1
 	$(call eco_routes,$(ROUND),$(ROUND_RESULTS),treebal2,5_6_treebal2_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 	cp $(ROUND_RESULTS)/5_2_route.odb $(ROUND_RESULTS)/treebal2_end.odb

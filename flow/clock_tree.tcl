@@ -35,7 +35,7 @@ set ::ct_buffer sky130_fd_sc_hd__clkbuf_16
 foreach {name value} {CT_LEAF 20 CT_LEAF_SPAN 120 CT_R 6 CT_R_SPAN 300 CT_T 4 CT_T_SPAN 600
                       CT_GATE_DIRECT 0 CT_GATE_SPAN 150 CT_HUB_GROUP 8
                       CT_GATE_LEAF 32 CT_GATE_LEAF_SPAN 250 CT_GATE_MOVE 0
-                      CT_QUANTILE 0.5} {
+                      CT_QUANTILE 0.5 CT_SRAM_PIN_LEAVES 1} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     set ::env($name) $value
   }
@@ -591,8 +591,10 @@ proc ct_rebuild_mux { mux } {
     and [llength $leaves] ungated registers"
 }
 
+# CT_SRAM_PIN_LEAVES 0 keys an SRAM's two clock pins by the cell alone, as
+# the first three tree rounds ran.
 proc ct_leaf_name { inst mterm } {
-  if { [[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] isBlock] && $::env(CT_SRAM_PIN_LEAVES) == 1 } {
     return [$inst getName]/[$mterm getName]
   }
   return [$inst getName]
@@ -628,7 +630,7 @@ proc ct_arrivals {} {
     # by the cell alone, the later pin hid the earlier, and the balancing
     # left bank 0's write clock 0.25 ns before every register.
     set name [$inst getName]
-    if { [[$inst getMaster] isBlock] } {
+    if { [[$inst getMaster] isBlock] && $::env(CT_SRAM_PIN_LEAVES) == 1 } {
       append name /[get_property $pin lib_pin_name]
     }
     if { ![dict exists $arrivals $name] || [dict get $arrivals $name] < $arrival } {
