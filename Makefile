@@ -59,8 +59,12 @@ STAGE_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk flow/*.sh flow/constraints
 
 # $(call stage,NAME,STAMP,OUTPUT,INPUTS,STALE): make NAME-steps unless
 # STAMP matches; STALE are files of an earlier, stopped try, removed first.
+# The line holds $(MAKE), so make -n runs it: a dry run must not stamp.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 define stage
-	@if bash flow/stage.sh check $(2) $(1) $(3) $(4) $(STAGE_FILES); then \
+	@if [ -n "$(DRY_RUN)" ]; then \
+	  echo "$(1): dry run, $(2) neither read nor written"; \
+	elif bash flow/stage.sh check $(2) $(1) $(3) $(4) $(STAGE_FILES); then \
 	  echo "$(1): up to date, $(2) matches its inputs"; \
 	else \
 	  bash flow/stage.sh begin $(2) $(1) $(3) $(4) $(STAGE_FILES) && rm -f $(5) && \

@@ -1,0 +1,91 @@
+Run replay-1: the repair rounds replayed from their stored starts
+=================================================================
+
+Round-6's layout was built by ``make round`` over three sessions, one
+round at a time, while the round scripts grew. A round that had run was
+not run again when a later commit changed a script that it reads, so it
+was not known whether the committed flow still builds that layout. A
+rebuild from a clean checkout takes over ten hours. We replayed each round
+on its own instead, from the stored end of the round before it, with the
+scripts of the checkout, and compared its output with the stored one.
+
+Each replay runs ``make round-NAME-steps ROUND_VARIANT=replay_NAME`` (12
+threads, as ``make round``) in a variant of its own, after copying the
+stored end of the round before (for the first round, the ECO's final
+layout is read in place). OpenROAD writes the same database to the same
+bytes: ``read_db`` and ``write_db`` of ``chains_end.odb`` gave an equal
+file. Where the bytes differed, we wrote both databases as DEF, listed
+every route guide of every net in order, and compared both line by line.
+
+Five rounds ran in full, to their end database. The other seventeen ran up
+to the repair session's output (``5_1_NAME_grt.odb``, the database that
+goes into the detailed route) and were stopped there, and that file and
+the round's lists of changed cells and nets were compared.
+
+The first replay of the tree round differed. Its log against round-5's:
+
+::
+
+   < clock tree built: 8103 cells, insertion 3.621 to 4.785 ns ...
+   > clock tree built: 8111 cells, insertion 3.621 to 4.785 ns ...
+   < clock tree: level c, 23 nodes padded, target 4.445 ns, pins now 4.180 to 4.488 ns
+   > clock tree: level c, 24 nodes padded, target 4.445 ns, pins now 4.180 to 4.488 ns
+   < tree: cells added 1022
+   > tree: cells added 1023
+
+The tree, treebal and treebal2 rounds ran before each SRAM clock pin was
+timed on its own, when an SRAM's two clock pins were one leaf keyed by
+the cell (run record round-5). ``CT_SRAM_PIN_LEAVES=0`` now restores that
+keying, and ``make round`` sets it for those three rounds. With it the
+tree round reproduced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Replayed to
+     - Result
+   * - clocks
+     - end
+     - DEF and guides equal; the database bytes differ (same size,
+       18.9 million bytes from offset 55.5 MB)
+   * - repair
+     - end
+     - REPAIR_RESULT
+   * - clocks2, chains
+     - end
+     - byte-equal
+   * - tree (with ``CT_SRAM_PIN_LEAVES=0``)
+     - end
+     - DEF and guides equal; the database bytes differ
+   * - clocks3, fixup, fixup2, clocks4, fixup3, fixup4, treebal, treebal2,
+       treebal3, fixup5, treegates, fixup6, treetrim, treepad, fixup7,
+       treeunpad, fixup8
+     - repair session's output
+     - byte-equal, and the changed cell and net lists equal
+
+The bytes that differ in the clocks and tree rounds' end databases hold
+none of the layout that DEF or the guides carry, and we did not find what
+they are. To see whether they reach the next round, treebal was replayed
+to its repair session's output from the replayed tree round's end rather
+than the stored one. That output was again equal in DEF, guides and the
+changed cell and net lists, with different bytes.
+
+The base flow ran in a clean clone for the rebuild below. Its
+``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb``
+are byte-equal with the stored base variant's, and its ``5_1_grt.odb`` is
+equal in DEF and guides. Its ``1_2_yosys.v`` differs only in the source
+paths of Yosys's ``src`` attributes.
+
+Not covered:
+
+- the detailed routes, antenna rounds and retry sessions of the seventeen
+  rounds replayed to their repair output;
+- the ECO stage (``make eco``) and the final fill, report and GDS steps,
+  which the rebuild runs;
+- timing: a replay that equals the stored layout has the same timing, and
+  none was timed.
+
+The rebuild from a clean checkout (``make signoff`` in a clean clone,
+with the content stamps of ``flow/stage.sh``) started in this session.
+REBUILD_STATUS

@@ -13,7 +13,7 @@ scripts.
 
 ![Routed layout after the clock tree rounds, run round-6](runs/layout_round6.png)
 
-Revision A is signed off. It was taken through every stage to GDS
+Revision A passes sign-off on the layout of run round-6. It was taken through every stage to GDS
 (route-1), repaired on its routed database (eco-1), and then by post-route
 rounds (`make round`): clock rounds that split or cut clock nets, a repair
 round, a round that mends a scan chain, and fixup rounds that cut long nets
@@ -54,9 +54,10 @@ cells (13 flops, 13 muxes and 2 buffers), resized 1 and moved none.
 layout too (scan shift, 20,000-cycle start-up, floorplan, settling, and
 the clock report at 3.586 to 3.931 ns at ss; `make signoff-revb`).
 
-Still open: the Booth constant-carry change in the RTL, which was not
-taken; the clock skew's 0.3 ns aim (0.320 ns at ss); and a rebuild of the
-whole flow from a clean checkout.
+Still open: the rebuild of the whole flow from a clean checkout, which is
+the run that signs the design off (see below); the Booth constant-carry
+change in the RTL, which was not taken; and the clock skew's 0.3 ns aim
+(0.320 ns at ss).
 
 Release 1.1 (tag `release-1.1`) is both revisions on round-6 as signed
 off: `signoff run --release` passed for revision A and for revision B at
@@ -69,11 +70,23 @@ The table shows where each target stands. The runs named there used the RTL
 of commit 80222d3 and are described in `runs/`. Round-5 ran the stages of
 `make round` from the tree round on, starting from round-4's last database,
 and round-6 the stages after round-5's last fixup round. Each round ran
-with the scripts as they stood when it started (`runs/round_5.rst` and
-`runs/round_6.rst` say which). `signoff run signoff/ddc_rx.toml --record`
-and `make signoff-own` then ran on round-6's final layout. The layouts came from
-this build folder through the committed make targets. A rebuild of the whole
-flow from a clean checkout takes over ten hours and was not run.
+with the scripts as they stood when it started. `signoff run
+signoff/ddc_rx.toml --record` and `make signoff-own` then ran on round-6's
+final layout. The layouts came from this build folder through the committed
+make targets.
+
+Run replay-1 (`runs/replay_1.rst`) ran each of the 22 rounds again from the
+stored end of the round before it, with the committed scripts. Every round
+gave its stored output again (five to their end database, seventeen to the
+database that goes into their detailed route), once the first three tree
+rounds were given back the SRAM clock-pin keying that they ran with
+(`CT_SRAM_PIN_LEAVES=0`). The base flow in a clean clone gave the stored
+databases through global route. The ECO stage and the detailed routes of
+seventeen rounds were not replayed. A rebuild from a clean checkout takes
+over ten hours, more than one session. The ECO and each round therefore
+carry a content stamp (`flow/stage.sh`), and `make signoff` goes on from
+the last stage that ended. Such a rebuild started in a clean clone and had
+not ended when this landed (`runs/replay_1.rst`).
 
 Earlier attempts that signed off worse are not in the flow: a balanced
 clock tree with its own post-route stage (route-2, eco-2, on the branch
@@ -119,7 +132,7 @@ SRAM macros.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
 | `make eco` | the repair on the routed database (`flow/eco_repair.tcl`, `flow/eco_names.tcl`) in the flow variant `eco`, then fill, final report and GDS |
 | `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_repeaters.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`), then the clock tree rounds (`flow/eco_tree.tcl`, `flow/clock_tree.tcl`: the designed tree, its balancing, trimming and unpadding) with four more fixup rounds, 12 threads, about 7 hours, then fill, final report and GDS; see `runs/round_3.rst` to `runs/round_6.rst` |
-| `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`) |
+| `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`); the ECO and each round run only when the content of their inputs or recipe changed (`flow/stage.sh`), so a stopped build goes on from the last stage that ended |
 | `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
 | `make images` | a layout picture of the latest database |
 | `make clock-image` | the final layout's `clk` tree as flylines coloured by level (`build/images/clock_tree.png`) |
