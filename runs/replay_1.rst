@@ -9,7 +9,10 @@ rebuild from a clean checkout takes over ten hours. We replayed each round
 on its own instead, from the stored end of the round before it, with the
 scripts of the checkout, and compared its output with the stored one.
 
-Each replay runs ``make round-NAME-steps ROUND_VARIANT=replay_NAME`` (12
+The replays ran with the flow files of commit 021311e, the clocks
+replay and the first tree replay with those of commit 9e145e3, which lack
+only ``CT_SRAM_PIN_LEAVES``. Each replay runs ``make round-NAME-steps
+ROUND_VARIANT=replay_NAME`` (12
 threads, as ``make round``) in a variant of its own, after copying the
 stored end of the round before (for the first round, the ECO's final
 layout is read in place). OpenROAD writes the same database to the same
@@ -51,7 +54,7 @@ tree round reproduced.
        18.9 million bytes from offset 55.5 MB)
    * - repair
      - end
-     - REPAIR_RESULT
+     - DEF and guides equal; the database bytes differ
    * - clocks2, chains
      - end
      - byte-equal
@@ -64,7 +67,7 @@ tree round reproduced.
      - repair session's output
      - byte-equal, and the changed cell and net lists equal
 
-The bytes that differ in the clocks and tree rounds' end databases hold
+The bytes that differ in the clocks, repair and tree rounds' end databases hold
 none of the layout that DEF or the guides carry, and we did not find what
 they are. To see whether they reach the next round, treebal was replayed
 to its repair session's output from the replayed tree round's end rather
@@ -72,10 +75,11 @@ than the stored one. That output was again equal in DEF, guides and the
 changed cell and net lists, with different bytes.
 
 The base flow ran in a clean clone for the rebuild below. Its
-``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb``
-are byte-equal with the stored base variant's, and its ``5_1_grt.odb`` is
-equal in DEF and guides. Its ``1_2_yosys.v`` differs only in the source
-paths of Yosys's ``src`` attributes.
+``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``,
+``5_route.odb`` and ``6_final.odb`` are byte-equal with the stored base
+variant's, from which the ECO started, and its ``5_1_grt.odb`` is equal in
+DEF and guides. Its ``1_2_yosys.v`` differs only in the source paths of
+Yosys's ``src`` attributes.
 
 Not covered:
 
@@ -86,6 +90,29 @@ Not covered:
 - timing: a replay that equals the stored layout has the same timing, and
   none was timed.
 
-The rebuild from a clean checkout (``make signoff`` in a clean clone,
-with the content stamps of ``flow/stage.sh``) started in this session.
-REBUILD_STATUS
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` then ran in a clean clone of commit d5d1faf, with the
+content stamps of ``flow/stage.sh``. Its base flow had begun as ``make
+final`` at commit da20474, and the files that the base flow reads are the
+same in both commits. The base flow's final database is byte-equal with
+the stored one (above). At the time of landing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result against the stored chain
+   * - ECO (``make eco``), 03:42 to 04:57 UTC
+     - ``6_final.odb`` equal to eco-1's in DEF and guides, bytes differ
+   * - clocks round, 04:57 to 05:32 UTC
+     - repair session's output and ``clocks_end.odb`` equal in DEF and
+       guides, bytes differ; changed cell and net lists equal
+   * - repair round, from 05:32 UTC
+     - running; stopped with the session
+
+The rebuild has not reached sign-off. Its stamps let ``make signoff`` in
+that clone go on from the repair round. By the times in their logs, the
+rounds that remain ran for about six hours in round-3 to round-6, and
+sign-off and the own checks take about 40 minutes more.

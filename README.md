@@ -85,8 +85,10 @@ databases through global route. The ECO stage and the detailed routes of
 seventeen rounds were not replayed. A rebuild from a clean checkout takes
 over ten hours, more than one session. The ECO and each round therefore
 carry a content stamp (`flow/stage.sh`), and `make signoff` goes on from
-the last stage that ended. Such a rebuild started in a clean clone and had
-not ended when this landed (`runs/replay_1.rst`).
+the last stage that ended. Such a rebuild started in a clean clone. When this
+landed it had given the stored layout again through the base flow, the ECO
+and the first clock round, and was in the repair round; it has not reached
+sign-off (`runs/replay_1.rst`).
 
 Earlier attempts that signed off worse are not in the flow: a balanced
 clock tree with its own post-route stage (route-2, eco-2, on the branch
