@@ -20,7 +20,7 @@ bytes: ``read_db`` and ``write_db`` of ``chains_end.odb`` gave an equal
 file. Where the bytes differed, we wrote both databases as DEF, listed
 every route guide of every net in order, and compared both line by line.
 
-Five rounds ran in full, to their end database. The other seventeen ran up
+Ten rounds ran in full, to their end database. The other twelve ran up
 to the repair session's output (``5_1_NAME_grt.odb``, the database that
 goes into the detailed route) and were stopped there, and that file and
 the round's lists of changed cells and nets were compared.
@@ -55,19 +55,19 @@ tree round reproduced.
    * - repair
      - end
      - DEF and guides equal; the database bytes differ
-   * - clocks2, chains
+   * - clocks2, chains, fixup6, fixup7, treeunpad, fixup8
      - end
      - byte-equal
-   * - tree (with ``CT_SRAM_PIN_LEAVES=0``)
+   * - tree (with ``CT_SRAM_PIN_LEAVES=0``), treepad
      - end
      - DEF and guides equal; the database bytes differ
    * - clocks3, fixup, fixup2, clocks4, fixup3, fixup4, treebal, treebal2,
-       treebal3, fixup5, treegates, fixup6, treetrim, treepad, fixup7,
-       treeunpad, fixup8
+       treebal3, fixup5, treegates, treetrim
      - repair session's output
      - byte-equal, and the changed cell and net lists equal
 
-The bytes that differ in the clocks, repair and tree rounds' end databases hold
+The bytes that differ in the clocks, repair, tree and treepad rounds' end
+databases hold
 none of the layout that DEF or the guides carry, and we did not find what
 they are. To see whether they reach the next round, treebal was replayed
 to its repair session's output from the replayed tree round's end rather
@@ -83,10 +83,12 @@ Yosys's ``src`` attributes.
 
 Not covered:
 
-- the detailed routes, antenna rounds and retry sessions of the seventeen
-  rounds replayed to their repair output;
-- the ECO stage (``make eco``) and the final fill, report and GDS steps,
-  which the rebuild runs;
+- the detailed routes, antenna rounds and retry sessions of the twelve
+  rounds replayed to their repair output (full replays of treetrim,
+  treegates and fixup5 were running at landing and stopped with the
+  session);
+- the final fill, report and GDS steps of ``make round``, which the
+  rebuild below runs at its end;
 - timing: a replay that equals the stored layout has the same timing, and
   none was timed.
 

@@ -77,13 +77,12 @@ make targets.
 
 Run replay-1 (`runs/replay_1.rst`) ran each of the 22 rounds again from the
 stored end of the round before it, with the committed scripts. Every round
-gave its stored output again (five to their end database, seventeen to the
+gave its stored layout again (ten to their end database, twelve to the
 database that goes into their detailed route), once the first three tree
 rounds were given back the SRAM clock-pin keying that they ran with
-(`CT_SRAM_PIN_LEAVES=0`). The base flow in a clean clone gave the stored
-databases through global route. The ECO stage and the detailed routes of
-seventeen rounds were not replayed. A rebuild from a clean checkout takes
-over ten hours, more than one session. The ECO and each round therefore
+(`CT_SRAM_PIN_LEAVES=0`). The detailed routes of twelve rounds were not
+replayed. A rebuild from a clean checkout takes over ten hours, more than
+one session. The ECO and each round therefore
 carry a content stamp (`flow/stage.sh`), and `make signoff` goes on from
 the last stage that ended. Such a rebuild started in a clean clone. When this
 landed it had given the stored layout again through the base flow, the ECO
