@@ -68,11 +68,48 @@ tree round reproduced.
 
 The bytes that differ in the clocks, repair, tree and treepad rounds' end
 databases hold
-none of the layout that DEF or the guides carry, and we did not find what
-they are. To see whether they reach the next round, treebal was replayed
+none of the layout that DEF or the guides carry. To see whether they reach
+the next round, treebal was replayed
 to its repair session's output from the replayed tree round's end rather
 than the stored one. That output was again equal in DEF, guides and the
 changed cell and net lists, with different bytes.
+
+What the bytes hold was found after landing, with ``scripts/wire_ids.tcl``,
+which lists each net's wire id in the database's wire table:
+
+- In the clocks round's end (stored against the rebuild's, below), every
+  other stored parasitic value, coupling capacitance and field of every
+  net that OpenDB's Tcl interface returns was equal, and
+  ``cmp`` placed the first differing bytes in the nets' records, at the
+  field after the net's terminals: the id of its wire. The wire ids of
+  57,371 of the 68,077 nets differ; the set of ids in use is the same,
+  1 to 67,694 in both. The second, larger run of differing bytes lies in
+  the wire table itself, whose entries follow the ids.
+- In the replays, the repair round's end differs from the stored one in
+  the wire ids of 307 nets, the tree round's in 27 and the treepad round's
+  in 5; the byte-equal clocks2 round's, in none. In treepad, the
+  database that its detailed route wrote (``5_2_treepad_routed.odb``) is
+  byte-equal in replay and store. Its one antenna round put diodes on
+  five clock nets (``ctree_t_22_clk``, ``ctree_b_3_clk``,
+  ``ctree_gate_35_clk``, ``ctree_gate_6_clk``, ``ctree_gate_33_clk``),
+  whose wires held ids 26352, 27207, 30641, 38822 and 50912 there. After
+  the round, the five nets that differ (``net44448``, ``ctree_s_1_clk``
+  and ``ctree_h_55_clk`` to ``ctree_h_57_clk``) hold exactly those five
+  ids, in another order in each copy.
+
+The cause is in ``flow/eco_route.tcl``: the antenna round destroys the
+wires of the nets that got diodes in the order of ``lsort -unique`` over
+their Tcl handles, and a handle's text holds the object's memory address,
+which differs from session to session. The freed wire ids are taken up in
+that order by the nets that the router writes next. Which net holds which
+id does not change what is drawn: every replay that started from such a
+database gave the stored layout again. The ECO, which routes every signal wire
+again and runs OpenROAD's own antenna repair, also gave another wire
+order (57,363 nets of 68,049 differ between eco-1 and the rebuild); its
+source there was not traced. Sorting the nets by name should make the
+antenna rounds repeat byte for byte; that was not tried. It is not taken
+while the rebuild below runs, since any change to a flow script changes
+every stage's stamp.
 
 The base flow ran in a clean clone for the rebuild below. Its
 ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``,

@@ -81,7 +81,11 @@ gave its stored layout again (ten to their end database, twelve to the
 database that goes into their detailed route), once the first three tree
 rounds were given back the SRAM clock-pin keying that they ran with
 (`CT_SRAM_PIN_LEAVES=0`). The detailed routes of twelve rounds were not
-replayed. A rebuild from a clean checkout takes over ten hours, more than
+replayed. Where a round's antenna step gives diodes to more than one net,
+its database can differ in bytes from run to run though not in layout:
+the step frees those nets' wires in an order that follows memory
+addresses, which reorders the wire table. This is a known weakness of
+`flow/eco_route.tcl`, left as it is while the rebuild runs. A rebuild from a clean checkout takes over ten hours, more than
 one session. The ECO and each round therefore
 carry a content stamp (`flow/stage.sh`), and `make signoff` goes on from
 the last stage that ended. Such a rebuild started in a clean clone. When this
