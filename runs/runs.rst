@@ -181,8 +181,8 @@ standard-cell area without the SRAMs.
      - 771,218 (signoff's cell area)
      - round_6.rst
    * - replay-1 (each round of ``make round`` again from the stored end of the round before it, with the committed scripts)
-     - the repair session's output of 12 rounds, the end database of 10; the base flow in a clean clone to its final database
-     - not timed: every replay gave the stored layout again (DEF and route guides), 18 of them byte for byte
+     - the repair session's output of 12 rounds, the end database of 10; the base flow in a clean clone to its final database; ``make signoff`` in that clone through the ECO and 18 rounds (to fixup6), sign-off not reached
+     - not timed: every replay gave the stored layout again (DEF and route guides), 18 of them byte for byte; so did each stage of the rebuild, in DEF and guides
      -
      -
      -

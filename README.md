@@ -80,18 +80,20 @@ stored end of the round before it, with the committed scripts. Every round
 gave its stored layout again (ten to their end database, twelve to the
 database that goes into their detailed route), once the first three tree
 rounds were given back the SRAM clock-pin keying that they ran with
-(`CT_SRAM_PIN_LEAVES=0`). The detailed routes of twelve rounds were not
-replayed. Where a round's antenna step gives diodes to more than one net,
+(`CT_SRAM_PIN_LEAVES=0`). The replays left out the detailed routes of
+twelve rounds; the rebuild below has since run eleven of them (all but
+treetrim) to an end database equal to the stored one. Where a round's antenna step gives diodes to more than one net,
 its database can differ in bytes from run to run though not in layout:
 the step frees those nets' wires in an order that follows memory
 addresses, which reorders the wire table. This is a known weakness of
-`flow/eco_route.tcl`, left as it is while the rebuild runs. A rebuild from a clean checkout takes over ten hours, more than
+`flow/eco_route.tcl`, left as it is while the rebuild runs. A rebuild
+from a clean checkout takes over ten hours, more than
 one session. The ECO and each round therefore
 carry a content stamp (`flow/stage.sh`), and `make signoff` goes on from
-the last stage that ended. Such a rebuild started in a clean clone. When this
-landed it had given the stored layout again through the base flow, the ECO
-and the first clock round, and was in the repair round; it has not reached
-sign-off (`runs/replay_1.rst`).
+the last stage that ended. Such a rebuild runs in a clean clone. When this
+landed it had given the stored layout again, equal in DEF and route guides,
+through the base flow, the ECO and 18 of the 22 rounds (to fixup6), and was
+in the treetrim round; it has not reached sign-off (`runs/replay_1.rst`).
 
 Earlier attempts that signed off worse are not in the flow: a balanced
 clock tree with its own post-route stage (route-2, eco-2, on the branch
