@@ -107,8 +107,8 @@ database gave the stored layout again. The ECO, which routes every signal wire
 again and runs OpenROAD's own antenna repair, also gave another wire
 order (57,363 nets of 68,049 differ between eco-1 and the rebuild); its
 source there was not traced. Sorting the nets by name should make the
-antenna rounds repeat byte for byte; that was not tried. It is not taken
-while the rebuild below runs, since any change to a flow script changes
+antenna rounds repeat byte for byte; that was not tried. It was not taken
+while the rebuild below ran, since any change to a flow script changes
 every stage's stamp.
 
 The base flow ran in a clean clone for the rebuild below. Its
@@ -123,58 +123,17 @@ Not covered:
 - the detailed routes, antenna rounds and retry sessions of the twelve
   rounds replayed to their repair output (full replays of treetrim,
   treegates and fixup5 were running at landing and stopped with the
-  session); the rebuild below has since run all but treetrim to their end;
+  session); the rebuild below has since run all of them to their end;
 - the final fill, report and GDS steps of ``make round``, which the
-  rebuild below runs at its end;
+  rebuild below ran at its end;
 - timing: a replay that equals the stored layout has the same timing, and
   none was timed.
 
 Rebuild from a clean checkout
 -----------------------------
 
-``make signoff`` then ran in a clean clone of commit d5d1faf, with the
-content stamps of ``flow/stage.sh``. Its base flow had begun as ``make
-final`` at commit da20474, and the files that the base flow reads are the
-same in both commits. The base flow's final database is byte-equal with
-the stored one (above). The repair round ran in a first session and was
-stopped with it; a second session, at commit d5d1faf's scripts still,
-started the repair round again at 07:13 UTC, and the stamps passed over
-the ECO and the clocks round. Each round's end database was compared with
-the stored one as its stamp appeared (``flow/stage.sh``'s stamp is written
-only when the round's make target ended without an error). At the time of
-landing:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Stamp written (UTC)
-     - Result against the stored chain
-   * - ECO (``make eco``)
-     - 04:57
-     - ``6_final.odb`` equal to eco-1's in DEF and guides, bytes differ
-   * - clocks round
-     - 05:32
-     - repair session's output and ``clocks_end.odb`` equal in DEF and
-       guides, bytes differ; changed cell and net lists equal
-   * - repair, clocks2, chains, clocks3, fixup, fixup2, clocks4, fixup3,
-       fixup4, tree, treebal, treebal2, treebal3, fixup5, treegates, fixup6
-     - 08:26, 08:44, 08:48, 08:58, 09:23, 09:42, 09:52, 10:13, 10:22,
-       11:00, 11:31, 11:45, 12:03, 12:17, 12:31, 12:40
-     - each ``NAME_end.odb`` equal to the stored one in every DEF line
-       (1,484,081 lines at repair to 1,503,918 at fixup6) and every route
-       guide (554,337 to 562,374); bytes differ, in the wire table's
-       order (above)
-   * - treetrim
-     - (running at landing)
-     - stopped with the session
-   * - treepad, fixup7, treeunpad, fixup8, then fill, report and GDS
-     - not started
-     -
-
-The rebuild has not reached sign-off. Its stamps let ``make signoff`` in
-that clone go on from the treetrim round. In this session the rounds from
-repair to fixup6 took 5 h 27 min; in the stored chain's logs, treetrim and the
-four rounds after it took 4 to 21 minutes each from the end of their
-extraction to their routed database, and the fill, report, GDS, sign-off
-and own checks take about 45 minutes more.
+``make signoff`` then ran in a clean clone of commit d5d1faf over three
+sessions, by the content stamps of ``flow/stage.sh``. Every stage's end
+database was equal to the stored one in DEF and route guides, the final
+GDS equal by ``strmcmp``, and sign-off passed with the figures of round-6.
+Its record is run record rebuild-1.

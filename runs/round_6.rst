@@ -14,8 +14,8 @@ Each round ran with the scripts as they stood when it started. Earlier
 treetrim and treeunpad tries were stopped and run again with changed
 scripts (below). Changes made after a kept round started add procedures
 and options that it does not use, or comments, so the committed scripts
-are the ones that this layout's rounds ran. A rebuild with them has not
-been run.
+are the ones that this layout's rounds ran. Run rebuild-1 later built
+this layout again with them from a clean checkout (run record rebuild-1).
 
 Cause
 -----

@@ -181,11 +181,20 @@ standard-cell area without the SRAMs.
      - 771,218 (signoff's cell area)
      - round_6.rst
    * - replay-1 (each round of ``make round`` again from the stored end of the round before it, with the committed scripts)
-     - the repair session's output of 12 rounds, the end database of 10; the base flow in a clean clone to its final database; ``make signoff`` in that clone through the ECO and 18 rounds (to fixup6), sign-off not reached
-     - not timed: every replay gave the stored layout again (DEF and route guides), 18 of them byte for byte; so did each stage of the rebuild, in DEF and guides
+     - the repair session's output of 12 rounds, the end database of 10
+     - not timed: every replay gave the stored layout again (DEF and route guides), 18 of them byte for byte
      -
      -
      -
      -
      -
      - replay_1.rst
+   * - rebuild-1 (``make signoff`` in a clean clone of d5d1faf, over three sessions by the stage stamps)
+     - GDS, full signoff: SIGNOFF PASS (30 checks, with ``record``); the project's own checks pass
+     - +0.374 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.052 (signoff, func and shift, ff); +0.123 at tt, +0.375 at ss
+     - not reported by the rounds' incremental global routes; each stage's end equal to round-6's chain in DEF and route guides, the GDS equal by ``strmcmp``
+     - signoff drc, lvs and routing clean; 0 antenna nets
+     - 771,218 (signoff's cell area)
+     - rebuild_1.rst

@@ -27,7 +27,11 @@ a prediction and then on the extraction, and last took padding cells off
 the latest paths. Every round routes only the
 nets that it changes. `signoff run signoff/ddc_rx.toml` on round-6's layout
 ends `SIGNOFF PASS` (29 checks passed, the rest not applicable), with
-`signoff/pending` empty (`runs/round_6.rst`).
+`signoff/pending` empty (`runs/round_6.rst`). `make signoff` from a clean
+checkout of commit d5d1faf (run rebuild-1, `runs/rebuild_1.rst`) built that
+layout again, equal in every DEF line, route guide and GDS shape, ended
+`SIGNOFF PASS` (30 checks passed: the 29 and `record`) with every figure
+but a run time equal to round-6's, and its own checks passed.
 
 ![Clock tree of round-6, drawn as flylines from each driver to its loads](runs/clock_tree_round6.png)
 
@@ -54,10 +58,8 @@ cells (13 flops, 13 muxes and 2 buffers), resized 1 and moved none.
 layout too (scan shift, 20,000-cycle start-up, floorplan, settling, and
 the clock report at 3.586 to 3.931 ns at ss; `make signoff-revb`).
 
-Still open: the rebuild of the whole flow from a clean checkout, which is
-the run that signs the design off (see below); the Booth constant-carry
-change in the RTL, which was not taken; and the clock skew's 0.3 ns aim
-(0.320 ns at ss).
+Still open: the Booth constant-carry change in the RTL, which was not
+taken, and the clock skew's 0.3 ns aim (0.320 ns at ss).
 
 Release 1.1 (tag `release-1.1`) is both revisions on round-6 as signed
 off: `signoff run --release` passed for revision A and for revision B at
@@ -72,8 +74,10 @@ of commit 80222d3 and are described in `runs/`. Round-5 ran the stages of
 and round-6 the stages after round-5's last fixup round. Each round ran
 with the scripts as they stood when it started. `signoff run
 signoff/ddc_rx.toml --record` and `make signoff-own` then ran on round-6's
-final layout. The layouts came from this build folder through the committed
-make targets.
+final layout (commit f2be66f). Rebuild-1 then ran `make signoff` in a clean
+clone of commit d5d1faf, whose flow files are those of the current main, and
+gave the same layout and the same figures; the rows marked rebuild-1 are read
+from that run.
 
 Run replay-1 (`runs/replay_1.rst`) ran each of the 22 rounds again from the
 stored end of the round before it, with the committed scripts. Every round
@@ -81,19 +85,16 @@ gave its stored layout again (ten to their end database, twelve to the
 database that goes into their detailed route), once the first three tree
 rounds were given back the SRAM clock-pin keying that they ran with
 (`CT_SRAM_PIN_LEAVES=0`). The replays left out the detailed routes of
-twelve rounds; the rebuild below has since run eleven of them (all but
-treetrim) to an end database equal to the stored one. Where a round's antenna step gives diodes to more than one net,
+twelve rounds; rebuild-1 has since run all of them. Where a round's antenna step gives diodes to more than one net,
 its database can differ in bytes from run to run though not in layout:
 the step frees those nets' wires in an order that follows memory
 addresses, which reorders the wire table. This is a known weakness of
-`flow/eco_route.tcl`, left as it is while the rebuild runs. A rebuild
-from a clean checkout takes over ten hours, more than
-one session. The ECO and each round therefore
-carry a content stamp (`flow/stage.sh`), and `make signoff` goes on from
-the last stage that ended. Such a rebuild runs in a clean clone. When this
-landed it had given the stored layout again, equal in DEF and route guides,
-through the base flow, the ECO and 18 of the 22 rounds (to fixup6), and was
-in the treetrim round; it has not reached sign-off (`runs/replay_1.rst`).
+`flow/eco_route.tcl`, left as it is, since a change to a flow script
+starts every stage of a rebuild again. A rebuild from a clean checkout
+takes about 11.5 hours, more than one session. The ECO and each round
+therefore carry a content stamp (`flow/stage.sh`), and `make signoff` goes
+on from the last stage that ended. Rebuild-1 ran that way over three
+sessions in a clean clone (`runs/rebuild_1.rst`).
 
 Earlier attempts that signed off worse are not in the flow: a balanced
 clock tree with its own post-route stage (route-2, eco-2, on the branch
@@ -107,19 +108,19 @@ case or a failing test.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
-| Setup, 13.0208 ns | no negative slack | +0.374 ns worst over both modes at ss, tt and ff (func, ss: `u_carrier_lane/u_derotate/k1_sum_4[15]` to `z_i[7]`); +3.461 at tt, +4.467 at ff | round-6 |
-| Hold | no negative slack | +0.375 / +0.123 / +0.052 ns at ss / tt / ff in func and in shift (ff: `u_tx_stream/buffer[301]` to the scan input of `u_tx_stream/buffer[511]`) | round-6 |
-| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19) | round-6 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port registers within 0.099 ns of the mean `clk` in func at ss (0.280 ns in shift, where the limit is 1.5 ns), clock-pin slew 135 ps at tt; sign-off's clock skew figure 0.399 ns, latency 3.602 ns; project's clock report passes: 3.586 to 3.907 ns at ss (skew 0.320 ns, 0.020 over the aim), 2.015 to 2.224 ns at tt (skew 0.209), 1.311 to 1.481 ns at ff (skew 0.170); round-5 4.72 to 5.21 ns at ss, round-4's stock tree 4.95 to 7.81 ns | round-6 |
+| Setup, 13.0208 ns | no negative slack | +0.374 ns worst over both modes at ss, tt and ff (func, ss: `u_carrier_lane/u_derotate/k1_sum_4[15]` to `z_i[7]`); +3.461 at tt, +4.467 at ff | rebuild-1, round-6 |
+| Hold | no negative slack | +0.375 / +0.123 / +0.052 ns at ss / tt / ff in func and in shift (ff: `u_tx_stream/buffer[301]` to the scan input of `u_tx_stream/buffer[511]`) | rebuild-1, round-6 |
+| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19) | rebuild-1, round-6 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port registers within 0.099 ns of the mean `clk` in func at ss (0.280 ns in shift, where the limit is 1.5 ns), clock-pin slew 135 ps at tt; sign-off's clock skew figure 0.399 ns, latency 3.602 ns; project's clock report passes: 3.586 to 3.907 ns at ss (skew 0.320 ns, 0.020 over the aim), 2.015 to 2.224 ns at tt (skew 0.209), 1.311 to 1.481 ns at ff (skew 0.170); round-5 4.72 to 5.21 ns at ss, round-4's stock tree 4.95 to 7.81 ns | rebuild-1, round-6 |
 | Cells | about 38,000 planned | 48,244 at synthesis (K = 3); plan corrected to about 47,000 | route-1 |
 | Outline | about 4:3 at 45% | 3027 x 2271 um core, 48.6% by the plan's rule and 44.7% by signoff's on the final layout | route-1 |
 | Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | route-1 |
-| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes | round-6 |
-| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the rounds' incremental global routes report no overflow figure | round-6 |
-| IR drop | 3% per rail | 0.67% on VDD and on VSS, supplies ideal at the met5 pin shapes | round-6 |
-| Power | | 210.3 mW on the workload at tt (SRAMs at their stated 8 mW each; clock 23.2 mW), an estimate | round-6 |
-| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | round-6 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | round-6 |
+| Scan | 8 chains within 5% | 1,022 flops each; shift simulation of the final netlist passes | rebuild-1, round-6 |
+| Routing, DRC, LVS | no overflow, clean | 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets); the rounds' incremental global routes report no overflow figure | rebuild-1, round-6 |
+| IR drop | 3% per rail | 0.67% on VDD and on VSS, supplies ideal at the met5 pin shapes | rebuild-1, round-6 |
+| Power | | 210.3 mW on the workload at tt (SRAMs at their stated 8 mW each; clock 23.2 mW), an estimate | rebuild-1, round-6 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | rebuild-1, round-6 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | rebuild-1, round-6 |
 | Revision B ECO size | at most 150 cells added, 300 moved | 28 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-6 |
 | Revision B timing | as revision A | setup +0.374 ns, hold +0.052 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on round-6 |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
