@@ -19,7 +19,7 @@ main: every later commit changes documents, run records and
 Time line
 ---------
 
-Times are UTC, on 26 to 27 December 2026, when each stage's stamp or
+Times are UTC, on 27 December 2026, when each stage's stamp or
 output was written.
 
 .. list-table::
@@ -71,10 +71,10 @@ differ in the order of the wire table (run record replay-1). ``strmcmp``
 was seen to fail on a bad input: against revision B's GDS it reported
 instances that differ in cell ``ddc_rx`` and exited 1.
 
-The stages ran for about 11.5 hours in all: base flow 2 h 40 min, ECO
-1 h 20 min, the rounds about 7 hours (not counting the parts of the repair
-and treetrim rounds that stopped with a session), then 32 minutes for
-fill, sign-off and the own checks.
+The stages ran for about 11 h 45 min in all: base flow 2 h 40 min (from
+00:57), ECO 1 h 20 min, the rounds 7 h 11 min (not counting the parts of
+the repair and treetrim rounds that stopped with a session), then 35
+minutes for fill, sign-off and the own checks.
 
 Sign-off
 --------
@@ -204,6 +204,52 @@ Every clock report (both modes, three corners) and the settling report of
 ``scan_en`` and ``test_mode`` passed, and the target ended with exit 0.
 The clock figures are round-6's. The skew at ss, 0.320 ns, is within the
 plan's 0.5 ns and 0.020 ns over its 0.3 ns aim.
+
+Revision B
+----------
+
+``make signoff-revb`` then ran in the same clone (15:20 to 16:15): revision
+B's synthesis, its ECO on the rebuilt revision A database, its design
+files, ``signoff run signoff/ddc_rx_revb.toml`` and the own checks on
+revision B's layout. The ECO's own lines:
+
+::
+
+   revb: 17 loads of delay moved to the shadow
+   revb: cells added 28
+   revb: resized 1
+   revb: moved 0
+   revb: removed 0
+   revb: nets rerouted 58
+   revb: clock leaves rerouted 3
+   revb: detailed route 0 left 0 violations, 0 of them on the ECO's nets and cells
+   revb: antenna round 0, 0 nets
+
+Its ``6_final.odb`` is equal to the stored revision B layout (the one
+signed off at commit f2be66f) in all 1,908,545 DEF lines and 559,885
+guides, and ``strmcmp`` finds no difference between the two GDS files.
+Sign-off ended:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 235 s
+   PASS  drc          3 of 3 items passed, 1515 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ddc_rx_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Against the stored revision B report, every check and item has the same
+status and text, apart from folder names, and 96 of the 97 figures are
+equal; ``rtl_simulation_s`` differs (5.485 s against 4.856 s). The stored
+run, with ``--record``, counted 30 checks; here ``record`` compared with
+``runs/signoff.csv`` and passed. Setup WNS is +0.374 ns at ss, hold
++0.052 ns at ff, in both modes; ``frozen`` finds 0 changes to ports,
+clock tree, pins, pin order, outline, met5 and via4.
+
+The own checks passed (exit 0): scan shift over 8,189 flops in chains of
+1,022 to 1,034, the 20,000-cycle start-up of the netlist (``XCHECK
+PASS``), the floorplan check (0 misses), the clock reports (``clk`` at
+3.586 to 3.931 ns at ss, skew 0.344 ns; 2.015 to 2.236 ns at tt; 1.311 to
+1.499 ns at ff) and the settling report of ``scan_en`` and ``test_mode``.
 
 Layout
 ------

@@ -56,7 +56,10 @@ cells (13 flops, 13 muxes and 2 buffers), resized 1 and moved none.
 `signoff run signoff/ddc_rx_revb.toml --record` on it ends `SIGNOFF PASS`
 (30 checks passed, `frozen` 8 of 8). Its own checks pass on revision B's
 layout too (scan shift, 20,000-cycle start-up, floorplan, settling, and
-the clock report at 3.586 to 3.931 ns at ss; `make signoff-revb`).
+the clock report at 3.586 to 3.931 ns at ss; `make signoff-revb`). In
+run rebuild-1, `make signoff-revb` after the clean rebuild gave the same
+revision B layout and `SIGNOFF PASS` (31 checks passed, with `record`),
+and its own checks passed.
 
 Still open: the Booth constant-carry change in the RTL, which was not
 taken, and the clock skew's 0.3 ns aim (0.320 ns at ss).
@@ -91,7 +94,7 @@ the step frees those nets' wires in an order that follows memory
 addresses, which reorders the wire table. This is a known weakness of
 `flow/eco_route.tcl`, left as it is, since a change to a flow script
 starts every stage of a rebuild again. A rebuild from a clean checkout
-takes about 11.5 hours, more than one session. The ECO and each round
+takes about 12 hours, more than one session. The ECO and each round
 therefore carry a content stamp (`flow/stage.sh`), and `make signoff` goes
 on from the last stage that ended. Rebuild-1 ran that way over three
 sessions in a clean clone (`runs/rebuild_1.rst`).
@@ -121,8 +124,8 @@ case or a failing test.
 | Power | | 210.3 mW on the workload at tt (SRAMs at their stated 8 mW each; clock 23.2 mW), an estimate | rebuild-1, round-6 |
 | Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | rebuild-1, round-6 |
 | Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | rebuild-1, round-6 |
-| Revision B ECO size | at most 150 cells added, 300 moved | 28 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | ECO on round-6 |
-| Revision B timing | as revision A | setup +0.374 ns, hold +0.052 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on round-6 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 28 added, 1 resized, 0 moved, clock tree cells unchanged, chains of 1,022 to 1,034; `frozen` 8 of 8 | rebuild-1, ECO on round-6 |
+| Revision B timing | as revision A | setup +0.374 ns, hold +0.052 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | rebuild-1, ECO on round-6 |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
 ## Using it
