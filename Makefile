@@ -383,6 +383,100 @@ round-finish:
 	cp $(ROUND_RESULTS)/fixup8_end.sdc $(ROUND_RESULTS)/5_1_grt.sdc
 	$(ROUND) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# STAGED FLOW
+# Revision A in named stages, in the variant staged with its own
+# configuration and hooks (flow/staged/), each stage writing its database:
+# placement with spare cells and early repair, the designed clock tree on
+# the placed design, global route with repair on its parasitics, one
+# detailed route; then, in the variant staged_eco, two post-route stages
+# on extracted parasitics (the tree balanced and padded; hold, slew and
+# setup), fill, final report and GDS. Each stage runs unless its content
+# stamp matches.
+STAGED_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/staged
+STAGED_ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/staged_eco
+STAGED_CORES := 12
+STAGED_FILES := $(sort $(wildcard flow/staged/*.tcl flow/staged/*.mk))
+STAGED = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/staged/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=staged K=$(K) NUM_CORES=$(STAGED_CORES)
+STAGED_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/staged/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=staged_eco K=$(K) NUM_CORES=$(STAGED_CORES)
+
+STAGED_NAMES := gp place cts grt route eco1 eco2 finish
+STAGED_OUTPUT_gp := $(STAGED_RESULTS)/3_3_place_gp.odb
+STAGED_OUTPUT_place := $(STAGED_RESULTS)/3_place.odb
+STAGED_OUTPUT_cts := $(STAGED_RESULTS)/4_cts.odb
+STAGED_OUTPUT_grt := $(STAGED_RESULTS)/5_1_grt.odb
+STAGED_OUTPUT_route := $(STAGED_RESULTS)/5_2_route.odb
+STAGED_OUTPUT_eco1 := $(STAGED_ECO_RESULTS)/eco1_end.odb
+STAGED_OUTPUT_eco2 := $(STAGED_ECO_RESULTS)/eco2_end.odb
+STAGED_OUTPUT_finish := $(STAGED_ECO_RESULTS)/6_final.odb
+STAGED_START_gp := $(STAGED_RESULTS)/2_floorplan.odb $(STAGED_RESULTS)/2_floorplan.sdc
+STAGED_START_place := $(STAGED_RESULTS)/3_3_place_gp.odb
+STAGED_START_cts := $(STAGED_RESULTS)/3_place.odb $(STAGED_RESULTS)/3_place.sdc
+STAGED_START_grt := $(STAGED_RESULTS)/4_cts.odb $(STAGED_RESULTS)/4_cts.sdc
+STAGED_START_route := $(STAGED_RESULTS)/5_1_grt.odb $(STAGED_RESULTS)/5_1_grt.sdc
+STAGED_START_eco1 := $(STAGED_RESULTS)/5_2_route.odb $(STAGED_RESULTS)/5_1_grt.sdc
+STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/eco1_end.sdc
+STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
+
+.PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
+.NOTPARALLEL: staged
+staged: staged-synth $(STAGED_NAMES:%=staged-%)
+
+staged-synth: $(SRAM_VIEWS)
+	$(STAGED) synth floorplan
+
+$(STAGED_NAMES:%=staged-%): staged-%:
+	$(call stage,staged-$*,$(STAGED_OUTPUT_$*:.odb=.stamp),$(STAGED_OUTPUT_$*),$(STAGED_START_$*) $(STAGED_RESULTS)/1_2_yosys.v $(STAGED_FILES))
+
+staged-gp-steps:
+	$(STAGED) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+staged-place-steps:
+	$(STAGED) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+staged-cts-steps:
+	$(STAGED) run RUN_SCRIPT=$(CURDIR)/flow/staged/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(STAGED) do-4_cts
+
+staged-grt-steps:
+	$(STAGED) run RUN_SCRIPT=$(CURDIR)/flow/staged/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+staged-route-steps:
+	$(STAGED) do-5_2_route
+
+staged-eco1-steps:
+	mkdir -p $(STAGED_ECO_RESULTS)
+	cp $(STAGED_RESULTS)/1_2_yosys.v $(STAGED_RESULTS)/1_2_yosys.sdc $(STAGED_ECO_RESULTS)/
+	cp $(STAGED_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1_start.odb
+	cp $(STAGED_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco1_extract \
+	  ECO_NAME=eco1 ECO_START=eco1_start
+	rm -f $(STAGED_ECO_RESULTS)/5_2_eco1_routed.odb
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_6_eco1_build \
+	  ECO_NAME=eco1 ECO_START=eco1_start CT_REBALANCE=1 CT_QUANTILE=1.0 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco1,5_6_eco1_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1_end.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1_end.sdc
+
+staged-eco2-steps:
+	cp $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/eco2_start.odb
+	cp $(STAGED_ECO_RESULTS)/eco1_end.sdc $(STAGED_ECO_RESULTS)/eco2_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco2_extract \
+	  ECO_NAME=eco2 ECO_START=eco2_start
+	rm -f $(STAGED_ECO_RESULTS)/5_2_eco2_routed.odb
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco2_repair \
+	  ECO_NAME=eco2 ECO_START=eco2_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 \
+	  ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco2,5_6_eco2_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco2_end.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco2_end.sdc
+
+staged-finish-steps:
+	cp $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
+	cp $(STAGED_ECO_RESULTS)/eco2_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
+	$(STAGED_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Synthesis, floorplan and global placement with its checks.
 ci-place: $(SRAM_VIEWS)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -560,6 +654,9 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RC_ss_100C_1v60 := max
 RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
+VOLTAGE_ss_100C_1v60 := 1.60
+VOLTAGE_tt_025C_1v80 := 1.80
+VOLTAGE_ff_n40C_1v95 := 1.95
 HANDOFF_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 HANDOFF_SRAM_LIB := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
@@ -610,12 +707,16 @@ $(HANDOFF)/ddc_rx_%.spef: $(HANDOFF_ODB) scripts/handoff/parasitics.tcl
 	  $(HANDOFF_OPENROAD) scripts/handoff/parasitics.tcl > $(HANDOFF_LOG)/parasitics_$*.log 2>&1
 	mv $@.part $@
 
+# write_timing_model gives the supplies as plain input pins, which
+# supply_pins.py turns into pg_pin groups at the corner's voltage.
 $(HANDOFF)/ddc_rx_%.lib: $(HANDOFF)/ddc_rx_%.spef $(SRAM_VIEWS) scripts/handoff/timing_model.tcl \
-    $(SDC_func) $(SDC_flow)
+    scripts/handoff/supply_pins.py $(SDC_func) $(SDC_flow)
 	mkdir -p $(HANDOFF_LOG)
+	test -n "$(VOLTAGE_$*)"
 	PROJECT=$(CURDIR) ODB=$(HANDOFF_ODB) CORNER=$* SPEF=$< LIB=$@.part \
 	  CELL_LIB=$(call HANDOFF_CELL_LIB,$*) SRAM_LIB=$(HANDOFF_SRAM_LIB) \
 	  $(HANDOFF_OPENROAD) scripts/handoff/timing_model.tcl > $(HANDOFF_LOG)/timing_model_$*.log 2>&1
+	$(PYTHON) scripts/handoff/supply_pins.py $@.part --power VDD --ground VSS --voltage $(VOLTAGE_$*)
 	mv $@.part $@
 
 $(HANDOFF)/ddc_rx_%.sdc: $(HANDOFF_CORNERS:%=$(HANDOFF)/ddc_rx_%.spef) $(SRAM_VIEWS) \

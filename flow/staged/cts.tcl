@@ -1,0 +1,111 @@
+utl::set_metrics_stage "cts__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/eco_corners.tcl
+source $flow_dir/eco_lib.tcl
+source $flow_dir/clock_tree.tcl
+load_design 3_place.odb 3_place.sdc
+set ::eco cts
+set ::start [clock seconds]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ROOT BUFFER, CLOCK GATES, WRITE-EDGE BAND
+source $flow_dir/pre_cts.tcl
+
+# DESIGNED TREE
+# The plan's tree in place of the stock one: root, trunk along the write
+# channel, hub at the middle gap, branches per region, T/R/C clusters.
+eco_step "clock tree"
+set cells_before [eco_cells $block]
+set hub {1511 1400}
+set trunk {{700 755} {1420 755}}
+ct_rebuild clk_root_buffer $hub $trunk
+eco_legalize $block $cells_before
+global_connect
+set cells_tree [eco_cells $block]
+
+# The flow SDC takes its post-tree form (propagated clocks) once
+# ::clock_tree_built is set.
+set ::clock_tree_built 1
+set ::sdc_reread 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+ct_report built
+ct_report_detail $::env(REPORTS_DIR)/cts_tree_built.rpt
+
+# BALANCE
+# The slew limits are those of the tree rounds at ss: 0.22 ns on a C
+# buffer's pins came to about 0.14 ns at tt, under the 150 ps clock-pin
+# limit there.
+eco_step "balance"
+puts "clock tree: [ct_split_slow 0.22] C buffers split for slew"
+puts "clock tree: [ct_buffer_gates 0.40] clock gates given a buffer for slew"
+ct_wires
+
+# The south branches leave the hub for taps beside the first trunk
+# repeater, and T and R buffers with a single child merge with it, as the
+# trim of the routed tree does (ct_trim); on the placed design that took
+# the latest pin from 4.86 to 4.28 ns at ss.
+ct_from_db clk_root_buffer
+set ::env(CT_TRIM_PROMOTE) 2
+puts "clock tree: [ct_trim 0.15] padding cells added on the prediction"
+eco_legalize $block $cells_tree
+set cells_tree [eco_cells $block]
+ct_wires
+ct_report trimmed
+ct_report_detail $::env(REPORTS_DIR)/cts_tree_trimmed.rpt
+set padded [ct_pad 1.0 0.05]
+puts "clock tree: $padded padding cells"
+
+# Padding loads some gates again: on the first placed tree a register
+# file gate reached 0.51 ns at ss after it.
+puts "clock tree: [ct_buffer_gates 0.45] clock gates given a buffer for slew after padding"
+ct_place_mux -0.1
+eco_legalize $block $cells_tree
+global_connect
+set cells_tree [eco_cells $block]
+ct_wires
+ct_report placed
+ct_report_detail $::env(REPORTS_DIR)/cts_tree_placed.rpt
+
+# REG_CLK PORT
+# The port's net runs from the west edge to the clock mux, 0.54 ns of slew
+# at ss behind the driver that the SDC gives the port, so a clkbuf_16
+# stands beside the pin.
+set port_net [$block findNet reg_clk]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] reg_clk_root_buffer]
+set port_tree_net [odb::dbNet_create $block reg_clk_root]
+$port_tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_tree_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $port_tree_net
+set pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+$port_buffer setLocation [expr {[$pin_box xMax] + [ord::microns_to_dbu 5]}] [$pin_box yMin]
+$port_buffer setPlacementStatus PLACED
+eco_legalize $block $cells_tree
+ct_wires
+
+# REPAIR WITH THE TREE HELD
+# Cells of the tree stay where they are; repair cells and resized cells
+# are legalized round them.
+eco_step "repair"
+eco_report tree
+set cells_balanced [eco_cells $block]
+repair_design_helper
+repair_timing_helper
+eco_legalize $block $cells_balanced
+global_connect
+estimate_parasitics -placement
+eco_report repaired
+ct_report repaired
+ct_report_detail $::env(REPORTS_DIR)/cts_tree_repaired.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+eco_step "done"
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
