@@ -241,6 +241,9 @@ figure "signal routing layers" $layers "met1..met4" [expr {$layers eq "met1..met
 # Each chain is traced from scan_in[i] through SCD and Q to scan_out[i],
 # through buffers only. Every scan flop must lie on exactly one chain with
 # SCE on scan_en, and no chain may end on a synchronizer's first stage.
+# Spare flops (spare_*) have SCD and SCE tied and lie on no chain, so they
+# are left out by name. Spare cells still count in the keep-out and
+# utilization figures above.
 proc buffer { inst } {
   regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]
 }
@@ -275,11 +278,18 @@ proc fanout { net } {
 }
 
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [$inst findITerm SCD] ne "NULL" } {
+  if { [$inst findITerm SCD] eq "NULL" } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
+puts [format "%-34s %s" "spare flops left out (spare_*)" $spare_flops]
 
 set enables {}
 foreach iterm [fanout [[$block findBTerm scan_en] getNet]] {
@@ -289,7 +299,8 @@ foreach iterm [fanout [[$block findBTerm scan_en] getNet]] {
 }
 set unenabled 0
 foreach inst [$block getInsts] {
-  if { [$inst findITerm SCE] ne "NULL" && ![dict exists $enables [$inst getName]] } {
+  if { [$inst findITerm SCE] ne "NULL" && ![dict exists $enables [$inst getName]]
+       && ![string match spare_* [$inst getName]] } {
     if { $unenabled < 10 } {
       miss "[$inst getName]/SCE is not on scan_en"
     }

@@ -26,12 +26,18 @@ if { [info exists ::env(SPEF)] } {
 }
 
 # The register port and its reset synchronizer are the only flops on reg_clk
-# in func.
+# in func. Spare flops (spare_*) hang on clk's leaves with open outputs, and
+# are left out of every figure by name.
 set groups [dict create clk {} reg_clk {}]
 set slews [dict create clk 0.0 reg_clk 0.0]
 set all_slews {}
+set spare_pins 0
 foreach pin [get_pins -hierarchical */CLK] {
   if { ![get_property $pin is_register_clock] } {
+    continue
+  }
+  if { [string match spare_* [get_full_name $pin]] } {
+    incr spare_pins
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
@@ -55,6 +61,7 @@ foreach pin [get_pins -hierarchical u_bank*/u_macro/clk*] {
   }
   dict lappend groups clk $arrival
 }
+puts "$corner spare flop clock pins left out (spare_*): $spare_pins"
 
 set found 0
 set misses 0

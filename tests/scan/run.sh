@@ -21,8 +21,11 @@ write_verilog $build/scan_netlist.v" > "$build/write_netlist.tcl"
     ;;
 esac
 
-# Every scan flop of the kit is sdf* or sedf*.
-flops=$(grep -cE '^ *sky130_fd_sc_hd__se?df[a-z]+_[0-9]+ ' "$netlist" || true)
+# Every scan flop of the kit is sdf* or sedf*. Spare flops (spare_*) lie on
+# no chain, so they are left out by name.
+flops=$(grep -E '^ *sky130_fd_sc_hd__se?df[a-z]+_[0-9]+ ' "$netlist" | grep -cvE '^ *[a-z0-9_]+ +spare_' || true)
+spares=$(grep -cE '^ *sky130_fd_sc_hd__se?df[a-z]+_[0-9]+ +spare_' "$netlist" || true)
+echo "spare flops left out (spare_*): $spares"
 if [ "$flops" -eq 0 ]; then
   echo "no scan flops in $netlist" >&2
   exit 1
