@@ -7,13 +7,14 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
 runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
 one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are
 built from the final database of run round-6, and those of revision B from
-the ECO on it (run record handoff-4).
+the ECO on it (run record handoff-5).
 
 Both revisions are signed off: ``signoff run`` ends ``SIGNOFF PASS`` on
 revision A's layout (run record round-6) and on revision B's (the ECO on
 it), with nothing pending, and so do their ``--release`` runs (run record
-release-1.1). Figures below name the run that made them. The pins and the
-macros have not moved since eco-1, so the pin table, taken then, stands.
+Release 1.1, commit a703635). Figures below name the run that made them.
+The pins and the macros have not moved since eco-1, so the pin table, taken
+then, stands.
 The LEF abstract of handoff-4 has the same SHA-256 as that of handoff-1,
 which was built on eco-1.
 
@@ -370,7 +371,8 @@ file with its size and SHA-256. The views are not committed.
        and every layer from the wells to met5 obstructed over the outline
    * - ``ddc_rx_CORNER.lib``
      - ``write_timing_model`` at ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95, mode func, one corner loaded per session
+       ff_n40C_1v95, mode func, one corner loaded per session, with
+       ``VDD`` and ``VSS`` then rewritten as supply pins
    * - ``ddc_rx.v``
      - ``write_verilog`` without supplies and without fill, tap, decap and
        diode cells
@@ -401,6 +403,15 @@ Choices behind the views:
   would hide hold misses at the top. The models hold no derate and no clock
   uncertainty. A model written after removing the SDC's derates came out
   identical. The top applies its own.
+- ``write_timing_model`` writes the supplies as plain input pins, so the
+  build rewrites them. Each view gets a ``voltage_map`` for ``VDD`` at its
+  corner's voltage (1.60, 1.80 and 1.95 V at ss, tt and ff, as its
+  ``nom_voltage``) and for ``VSS`` at 0 V, two ``pg_pin`` groups
+  (``primary_power`` and ``primary_ground``, each with its ``voltage_name``),
+  and ``related_power_pin`` and ``related_ground_pin`` on every signal pin,
+  as the sky130_fd_sc_hd libraries have them. Nothing else in the file
+  changes. The rewrite stops the build if the library's ``nom_voltage`` is
+  not the corner's or if a supply is not the bare input pin it expects.
 - The SPEF uses the rules that sign-off uses for its corners (max RC at the
   slow corner, min at the fast one), not the flow's single nominal rule
   file, with the PDK's nominal via resistances in place of the flow's (via3
@@ -413,13 +424,17 @@ Choices behind the views:
   and their reference pins are fixed for this layout.
 
 The check after the build reads every view back and fails the target on
-any miss. On each revision all 58 items passed (handoff-4, on round-6):
+any miss. On each revision all 74 items passed (handoff-5, on round-6):
 
 - The GDS is identical to the flow's.
 - The LEF, read by OpenROAD, has the die size and the design's 152 pins,
   each with a shape and the right use.
-- Each Liberty view reads into OpenROAD and has all 152 pins, ``clk`` and
-  ``reg_clk`` as clocks with a tree inside the period, setup and hold arcs
+- Each Liberty view reads into OpenROAD without a warning and has the 150
+  signal pins, each related to ``VDD`` and ``VSS``. The two supplies are
+  ``pg_pin`` groups of the right type, which OpenROAD reads as power and
+  ground, at the voltage of the corner's sky130_fd_sc_hd library in both
+  ``nom_voltage`` and ``voltage_map``, and no arc names them. ``clk`` and
+  ``reg_clk`` are clocks with a tree inside the period, setup and hold arcs
   on every data input (setup only on the resets, none on the held test
   pins), a clock-to-output arc on every output, and every constraint within
   its clock's period.
@@ -438,12 +453,13 @@ without ``scan_out[3]``, an ss view without the hold arc of ``adc_valid``, an
 ff view written with all three corners loaded, a tt SPEF without one net and
 a powered netlist without one tap cell. It reported all five and exited 1. A
 truncated netlist, given to the check's Yosys step, stopped it with Yosys's
-syntax error and exit 1.
+syntax error and exit 1. On the views of handoff-4, whose supplies were plain
+pins, the supply items failed five times in each corner (15 in all), and an
+ss view with one arc related to ``VDD`` and one misspelled timing type failed
+the supply arc and warning items. Each run exited 1.
 
 Known limits of the views:
 
-- ``VDD`` and ``VSS`` appear in the Liberty views as plain input pins with no
-  capacitance, not as supply pins.
 - The check arcs are single values, so they do not vary with the slew at the
   pin, and the ports were ideal edges when they were written.
 - The SPEF carries a date, so its hash changes from build to build.

@@ -7,7 +7,7 @@ All trials start from place-5's placed database (the base variant's
 arrivals. Placement-estimate figures come first. The two candidates that
 survived were then global-routed alone and judged again on global-route
 parasitics, which see the detours round the macro rows. The scripts named
-here are on the branch ``closure-2`` (commit f73480a); main keeps eco-1's
+here are at commit f73480a; main keeps eco-1's
 tree, since the run that used them (eco-2) signed off worse.
 
 Cause

@@ -7,8 +7,8 @@ data pins near their limit at the macro edge, split the clock nets over
 0.45 ns of slew, moved six scan chain ends to flops clocked near the port
 registers' mean, repaired slew, capacitance, setup and hold with margins
 while the clock tree was held, legalized with the unchanged cells locked,
-and routed again only the nets that changed. The flow of this run is kept
-on the branch ``closure-2`` (commit f73480a), not on main.
+and routed again only the nets that changed. The scripts of this run are
+at commit f73480a, and the next commit (110c998) took them out of main.
 
 What the stage reported
 -----------------------

@@ -1,4 +1,4 @@
-release-1.0: both revisions of ddc_rx
+Release 1.0: both revisions of ddc_rx
 =====================================
 
 Release 1.0 is revision A on round-4's final layout (``make signoff``) and
@@ -29,8 +29,8 @@ the revision B layout that ``make eco-revb`` made from it. The commits
 after revision A's run change the project's own four-state check (148af4f,
 so that it reads a flat netlist's SRAM pins), add revision B's rows to
 ``runs/signoff.csv`` (766f51c, which left the ``ddc_rx`` rows as they were),
-and then only ``runs/``, ``doc/`` and the README. The release is tagged
-``release-1.0`` on the commit that lands this record.
+and then only ``runs/``, ``doc/`` and the README. The release is named
+by the commit that lands this record, 27e0259.
 
 Figures
 -------

@@ -1,4 +1,4 @@
-release-1.1: both revisions on round-6
+Release 1.1: both revisions on round-6
 ======================================
 
 Release 1.1 is revision A on round-6's final layout (``make signoff``) and
@@ -28,8 +28,8 @@ Both runs read the final layouts that the run record round-6 describes
 (revision A's, and revision B's from ``make eco-revb`` on it), with the
 ``runs/signoff.csv`` rows that round-6's recording runs wrote. The commits
 after f2be66f change only ``runs/``, ``doc/`` and the README. The release
-is tagged ``release-1.1`` on the commit that lands this record. Release 1.0
-(round-4's layouts) keeps its tag.
+is named by the commit that lands this record, a703635. Release 1.0
+(round-4's layouts) is commit 27e0259.
 
 Figures
 -------

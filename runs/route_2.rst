@@ -4,7 +4,7 @@ route-2: balanced tree, repair after the tree, route to GDS
 route-2 starts from place-5's placed database with the clock tree of cts-3
 (stock register tree, then ``flow/clock_balance.tcl``) and repair after the
 tree (``repair_design`` and ``repair_timing`` in ``flow/post_cts.tcl``, with
-the clock nets held). Its scripts are on the branch ``closure-2``. Global route, the flow's antenna repair and detailed
+the clock nets held). Its scripts are at commit f73480a. Global route, the flow's antenna repair and detailed
 route follow, at 8 threads.
 
 First attempt

@@ -69,16 +69,33 @@ def read_sdc(path):
 
 
 # LIBERTY
-# Pins with their direction, clock flag and arcs. Each arc keeps its
-# related pin, type and first table value of each group.
+# Library voltages, supply pins, and pins with their direction, clock flag,
+# related supplies and arcs. Each arc keeps its related pin, type and first
+# table value of each group.
 def read_liberty(path):
+    library = {"nom_voltage": None, "voltage_map": {}, "pg_pins": {}}
     pins = {}
-    pin = arc = None
+    pin = arc = supply = None
     depth = pin_depth = 0
     for line in open(path):
+        found = re.match(r"\s*nom_voltage\s*:\s*([-\d.]+)\s*;", line)
+        if found and depth == 1:
+            library["nom_voltage"] = float(found.group(1))
+        found = re.match(r"\s*voltage_map\s*\(\s*\"?([^\",\s]+)\"?\s*,\s*([-\d.]+)\s*\)\s*;", line)
+        if found:
+            library["voltage_map"][found.group(1)] = float(found.group(2))
+        found = re.match(r"\s*pg_pin\s*\(\s*\"?([^\")\s]+)\"?\s*\)", line)
+        if found:
+            supply = library["pg_pins"].setdefault(found.group(1), {"pg_type": None, "voltage_name": None})
+            pin_depth = depth
+        elif supply is not None:
+            found = re.match(r"\s*(pg_type|voltage_name)\s*:\s*\"?([^\";\s]+)\"?\s*;", line)
+            if found:
+                supply[found.group(1)] = found.group(2)
         found = re.match(r"\s*pin\(\"([^\"]+)\"\)", line)
         if found:
-            pin = pins.setdefault(found.group(1), {"direction": None, "clock": False, "arcs": []})
+            pin = pins.setdefault(found.group(1), {"direction": None, "clock": False, "arcs": [],
+                                                   "related_power_pin": None, "related_ground_pin": None})
             pin_depth = depth
         elif pin is not None:
             if "timing()" in line:
@@ -89,6 +106,9 @@ def read_liberty(path):
                 pin["direction"] = found.group(1)
             if re.match(r"\s*clock : true;", line):
                 pin["clock"] = True
+            found = re.match(r"\s*(related_power_pin|related_ground_pin) : \"([^\"]+)\";", line)
+            if found:
+                pin[found.group(1)] = found.group(2)
             found = re.match(r"\s*related_pin : \"([^\"]+)\";", line)
             if found and arc:
                 arc["related"] = found.group(1)
@@ -102,9 +122,16 @@ def read_liberty(path):
             if found and arc:
                 arc["values"][group] = float(found.group(1))
         depth += line.count("{") - line.count("}")
-        if pin is not None and depth <= pin_depth:
-            pin = arc = None
-    return pins
+        if depth <= pin_depth:
+            pin = arc = supply = None
+    return library, pins
+
+
+def nominal_voltage(path):
+    for line in open(path):
+        found = re.match(r"\s*nom_voltage\s*:\s*([-\d.]+)\s*;", line)
+        if found:
+            return float(found.group(1))
 
 
 # SPEF
@@ -185,14 +212,52 @@ def main():
     periods, held, no_hold = read_sdc(view("_func.sdc"))
     check(bool(periods), f"func SDC clocks {periods}")
     read_libraries = dict(re.findall(r"^liberty (\S+) (\d+)$", text, re.M))
+    read_ports = collections.defaultdict(dict)
+    for library, port, direction in re.findall(r"^liberty_port (\S+) (\S+) (\S+)$", text, re.M):
+        read_ports[library][port] = direction
+    warnings = [line for line in text.splitlines()
+                if re.search(r"warning|error", line, re.I) and re.search(r"ddc_rx_\S+\.lib", line)]
+    check(not warnings, "timing models read back without warnings " + "; ".join(warnings[:3]))
+    supplies = {p: kind for p, kind in ports.items() if kind in ("POWER", "GROUND")}
+    power = [p for p, kind in supplies.items() if kind == "POWER"]
+    ground = [p for p, kind in supplies.items() if kind == "GROUND"]
+    pg_types = {"POWER": "primary_power", "GROUND": "primary_ground"}
     models = {}
-    for corner in corners:
+    for corner, cell_lib in corners.items():
         name = f"ddc_rx_{corner}"
         check(read_libraries.get(name) == "1", f"{name} read back with one cell")
-        pins = read_liberty(view(f"_{corner}.lib"))
+        library, pins = read_liberty(view(f"_{corner}.lib"))
         models[corner] = pins
-        check(set(pins) == set(ports), f"{name}: {len(pins)} pins, design {len(ports)}; "
-              f"missing {sorted(set(ports) - set(pins))[:5]}")
+        check(set(pins) == signal_ports, f"{name}: {len(pins)} signal pins, design {len(signal_ports)}; "
+              f"missing {sorted(signal_ports - set(pins))[:5]}, extra {sorted(set(pins) - signal_ports)[:5]}")
+
+        # SUPPLY PINS
+        # The supplies are pg_pin groups at the voltage of the corner's cell
+        # library, named by no plain pin and no arc.
+        expected = {p: (pg_types[kind], p) for p, kind in supplies.items()}
+        groups = {p: (group["pg_type"], group["voltage_name"]) for p, group in library["pg_pins"].items()}
+        check(bool(expected) and groups == expected, f"{name}: supply pins {groups}, expected {expected}")
+        voltage = nominal_voltage(cell_lib)
+        voltages = {p: (voltage if kind == "POWER" else 0.0) for p, kind in supplies.items()}
+        maps = library["voltage_map"]
+        check(voltage is not None and library["nom_voltage"] is not None and
+              abs(library["nom_voltage"] - voltage) < 1e-6 and set(maps) == set(voltages) and
+              all(abs(maps[p] - v) < 1e-6 for p, v in voltages.items()),
+              f"{name}: nom_voltage {library['nom_voltage']}, voltage_map {maps}, cell library at {voltage} V")
+        unrelated = [p for p, pin in pins.items()
+                     if pin["related_power_pin"] not in power or pin["related_ground_pin"] not in ground]
+        check(not unrelated, f"{name}: every signal pin related to {power} and {ground}, "
+              f"{len(unrelated)} not: {unrelated[:5]}")
+        supply_arcs = [f"{p} to {arc['related']}" for p, pin in pins.items() for arc in pin["arcs"]
+                       if set((arc["related"] or "").split()) & set(supplies)]
+        check(not supply_arcs, f"{name}: no arc related to a supply " + "; ".join(supply_arcs[:5]))
+        seen = read_ports.get(name, {})
+        wanted = {p: pins[p]["direction"] for p in signal_ports if p in pins}
+        wanted.update({p: kind.lower() for p, kind in supplies.items()})
+        check(bool(seen) and seen == wanted,
+              f"{name}: OpenSTA reads {sum(d in ('power', 'ground') for d in seen.values())} supply and "
+              f"{sum(d not in ('power', 'ground') for d in seen.values())} signal ports; differing "
+              f"{sorted(p for p in set(seen) | set(wanted) if seen.get(p) != wanted.get(p))[:5]}")
         clocks = {p for p, pin in pins.items() if pin["clock"]}
         check(clocks == set(periods), f"{name}: clock pins {sorted(clocks)}")
         for clock in sorted(clocks & set(periods)):

@@ -32,6 +32,26 @@ foreach mterm [$master getMTerms] {
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+# Ports as OpenSTA reads them, supplies with direction power or ground.
+# report_lib_cell is not used because it crashes on these cells' arcs.
 foreach library [get_libs *] {
-  puts "liberty [$library name] [llength [get_lib_cells [$library name]/*]]"
+  set name [$library name]
+  puts "liberty $name [llength [get_lib_cells $name/*]]"
+  foreach cell [get_lib_cells $name/*] {
+    set ports [$cell liberty_port_iterator]
+    while { [$ports has_next] } {
+      set port [$ports next]
+      if { [$port is_bus] } {
+        set bits [$port member_iterator]
+        while { [$bits has_next] } {
+          set bit [$bits next]
+          puts "liberty_port $name [$bit name] [get_property $bit direction]"
+        }
+        $bits finish
+      } else {
+        puts "liberty_port $name [$port name] [get_property $port direction]"
+      }
+    }
+    $ports finish
+  }
 }

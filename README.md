@@ -64,11 +64,12 @@ and its own checks passed.
 Still open: the Booth constant-carry change in the RTL, which was not
 taken, and the clock skew's 0.3 ns aim (0.320 ns at ss).
 
-Release 1.1 (tag `release-1.1`) is both revisions on round-6 as signed
+Release 1.1 (commit a703635) is both revisions on round-6 as signed
 off: `signoff run --release` passed for revision A and for revision B at
 commit f2be66f (`runs/release_1_1.rst`). The hand-off views of both are
 built by `make handoff` and listed with their checksums in
-`runs/handoff_4.rst`. Release 1.0 (tag `release-1.0`, `runs/release_1_0.rst`)
+`runs/handoff_5.rst`, which rebuilt them with `VDD` and `VSS` as supply
+pins in the Liberty views. Release 1.0 (commit 27e0259, `runs/release_1_0.rst`)
 is both revisions on round-4's layout, with the views of `runs/handoff_3.rst`.
 
 The table shows where each target stands. The runs named there used the RTL
@@ -100,8 +101,8 @@ on from the last stage that ended. Rebuild-1 ran that way over three
 sessions in a clean clone (`runs/rebuild_1.rst`).
 
 Earlier attempts that signed off worse are not in the flow: a balanced
-clock tree with its own post-route stage (route-2, eco-2, on the branch
-`closure-2`), and two repair rounds that split clock nets and repaired in
+clock tree with its own post-route stage (route-2, eco-2, scripts at
+commit f73480a), and two repair rounds that split clock nets and repaired in
 one session (round-1, round-2).
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
