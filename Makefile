@@ -395,7 +395,6 @@ round-finish:
 STAGED_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/staged
 STAGED_ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/staged_eco
 STAGED_CORES := 12
-STAGED_FILES := $(sort $(wildcard flow/staged/*.tcl flow/staged/*.mk))
 STAGED = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/staged/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=staged K=$(K) NUM_CORES=$(STAGED_CORES)
 STAGED_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/staged/config.mk \
@@ -418,6 +417,9 @@ STAGED_START_route := $(STAGED_RESULTS)/5_1_grt.odb $(STAGED_RESULTS)/5_1_grt.sd
 STAGED_START_eco1 := $(STAGED_RESULTS)/5_2_route.odb $(STAGED_RESULTS)/5_1_grt.sdc
 STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/eco1_end.sdc
 STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
+STAGED_FILES_place := flow/staged/spares.tcl flow/staged/place_repair.tcl
+STAGED_FILES_cts := flow/staged/cts.tcl
+STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl
 
 .PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
 .NOTPARALLEL: staged
@@ -427,7 +429,7 @@ staged-synth: $(SRAM_VIEWS)
 	$(STAGED) synth floorplan
 
 $(STAGED_NAMES:%=staged-%): staged-%:
-	$(call stage,staged-$*,$(STAGED_OUTPUT_$*:.odb=.stamp),$(STAGED_OUTPUT_$*),$(STAGED_START_$*) $(STAGED_RESULTS)/1_2_yosys.v $(STAGED_FILES))
+	$(call stage,staged-$*,$(STAGED_OUTPUT_$*:.odb=.stamp),$(STAGED_OUTPUT_$*),$(STAGED_START_$*) $(STAGED_RESULTS)/1_2_yosys.v flow/staged/config.mk $(STAGED_FILES_$*))
 
 staged-gp-steps:
 	$(STAGED) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -6,3 +6,13 @@ STAGED_DIR := $(FLOW_DIR)/staged
 # PLACEMENT
 # Spare cells join after global placement, before the first repair.
 export PRE_RESIZE_TCL = $(STAGED_DIR)/spares.tcl
+# The classes that the post-route rounds of release 1.1 repaired, here where
+# they arise: SRAM read-data drivers, repeaters across the macro rows,
+# drivers for constant-held and wide-fanout nets.
+export POST_RESIZE_TCL = $(STAGED_DIR)/place_repair.tcl
+
+# ROUTING
+# The base flow's layer adjustments, and the tree's rebalance on global-route
+# parasitics (flow/staged/tree_rebalance.tcl), which the global-route stage
+# calls between its repairs.
+export PRE_GLOBAL_ROUTE_TCL = $(STAGED_DIR)/pre_global_route.tcl

@@ -1,0 +1,156 @@
+Implementation flow
+===================
+
+``ddc_rx`` is built by OpenROAD-flow-scripts on sky130hd in named stages.
+Each stage reads the database of the stage before it, writes its own, and
+runs again only when the content of its inputs changed (a content stamp
+beside its output, ``flow/stage.sh``). A stage never replaces what an
+earlier stage built, and no stage after the first detailed route routes
+every net again. The flow lives in ``flow/staged/`` (configuration
+``flow/staged/config.mk``, which reads the base settings of
+``flow/config.mk``) and runs in the variants ``staged`` (to the detailed
+route) and ``staged_eco`` (the post-route stages, fill and GDS).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - Reads
+     - Writes
+   * - Synthesis, floorplan, grid
+     - ``staged-synth``
+     - RTL, ``flow/constraints/ddc_rx.sdc``
+     - ``1_2_yosys.v``, ``2_floorplan.odb``
+   * - Global placement
+     - ``staged-gp``
+     - ``2_floorplan.odb``
+     - ``3_3_place_gp.odb``
+   * - Placement
+     - ``staged-place``
+     - ``3_3_place_gp.odb``
+     - ``3_place.odb``
+   * - Clock tree
+     - ``staged-cts``
+     - ``3_place.odb``
+     - ``4_cts.odb``
+   * - Global route
+     - ``staged-grt``
+     - ``4_cts.odb``
+     - ``5_1_grt.odb``, ``route.guide``
+   * - Detailed route
+     - ``staged-route``
+     - ``5_1_grt.odb``
+     - ``5_2_route.odb``
+   * - Tree ECO
+     - ``staged-eco1``
+     - ``5_2_route.odb``
+     - ``eco1_end.odb``
+   * - Repair ECO
+     - ``staged-eco2``
+     - ``eco1_end.odb``
+     - ``eco2_end.odb``
+   * - Fill, report, GDS
+     - ``staged-finish``
+     - ``eco2_end.odb``
+     - ``6_final.odb``, ``6_final.gds``
+
+``make staged`` runs them in order. To restart from a stage, remove its
+stamp (``*.stamp`` beside its output) or change one of its inputs; the
+stages after it then follow, since their start database changed. Every
+stage runs on 12 threads (``STAGED_CORES``), so that a rebuild repeats
+exactly.
+
+Synthesis, floorplan and grid
+-----------------------------
+
+These are the base flow's steps with its settings, unchanged: Yosys with
+kept hierarchy and without its generic ABC pass, the fixed outline from
+``flow/outline.tcl``, macro places from ``flow/floorplan.tcl``, taps and the
+grid. Global placement with scan stitching by location
+(``flow/scan_stitch.tcl``) gives the base flow's database exactly.
+
+Placement
+---------
+
+The ORFS resize step runs with two hooks of its own.
+
+Spare cells (``flow/staged/spares.tcl``, before the first repair) are
+placed after global placement: 42 clusters of 13 cells (a ``conb_1`` tie,
+two ``inv_2``, two ``nand2_1``, two ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+``mux2_1``, ``buf_2`` and two ``sdfrtp_1`` flops), on a 332 um pitch over the
+corridor, the north strip and the south region, with extra clusters over
+``carrier_lane``, ``reg_file``, ``tx_stream`` and ``history_read``. Gate
+inputs, flop ``D``, ``SCD`` and ``SCE`` are tied low and ``RESET_B`` high.
+Gates, ties and tie nets are ``dont_touch``. The flops hang on ``clk`` and
+join the clock tree as ungated sinks, and stay off the scan chains.
+``scripts/nearest_spare.tcl`` lists the nearest spare of each kind for a
+point of the core.
+
+The placement repair (``flow/staged/place_repair.tcl``, after
+``repair_design``) takes the classes that release 1.1 repaired only after
+routing:
+
+- each SRAM read-data output gets a ``buf_4`` just outside the macro's halo
+  at its pin, so the pin sees one short wire (the ``dout1`` capacitance
+  misses);
+- nets whose loads lie behind a macro row or the keep-out get ``buf_8``
+  repeaters every 500 um along the path that the router must take, through
+  the middle gap or round a row's end (the 30 um gaps between banks count
+  as closed);
+- constant-held nets and wide-fanout nets get larger drivers or a driving
+  buffer, and ``a222oi_1`` Booth-select cells still over 0.45 ns at ss are
+  split into an ``a22o_1`` and an ``a21oi_1``.
+
+Nets are repaired to 0.3 ns at ss on the placement estimate, against the
+SDC's 0.5 ns, since routed wires run longer than their Steiner trees.
+
+Clock tree
+----------
+
+``flow/staged/cts.tcl`` replaces the stock tree step. It places the root
+buffer at the ``clk`` pin and resizes the clock gates (``flow/pre_cts.tcl``),
+then builds the plan's tree with ``flow/clock_tree.tcl``: trunk along the
+write channel, hub at the middle gap, a branch per T cluster with a
+repeater halfway, R and C clusters within each region, a buffer of its own
+for every clock gate's registers. The south region's branches then move to
+taps beside the first trunk repeater, and single-child buffers merge with
+their parents (``ct_trim``). The tree is padded on placement parasitics to
+0.05 ns below its latest pin (``ct_pad``), ``reg_clk`` gets a ``clkbuf_16``
+beside its pin, and the clock mux's driver is set so that ``reg_front``
+is clocked 0.1 ns before the core in shift. Slew, capacitance, setup and
+hold are then repaired with the tree's cells left in place.
+
+Global route
+------------
+
+``flow/staged/global_route.tcl`` replaces the stock step. The first route
+must end without overflow (no ``-allow_congestion``). Repair runs on the
+global route's parasitics with the clock nets held: ``repair_design``, the
+tree padded again on those parasitics (``flow/staged/tree_rebalance.tcl``),
+``repair_timing``, antenna repair, and a last repair after the diodes. Each
+edit is routed incrementally.
+
+Detailed route
+--------------
+
+The ORFS detailed route on the global route's guides, once.
+
+Post-route stages
+-----------------
+
+Both stages extract the routed database at ss, tt and ff with the kit's
+rules, as sign-off does (``flow/eco_extract.tcl``), keep every unchanged
+cell locked, and route globally and in detail only the nets whose pins
+changed or moved, with antenna rounds (``flow/eco_route.tcl``).
+
+- ``staged-eco1`` balances and pads the tree on the extraction
+  (``flow/eco_tree.tcl`` with ``CT_REBALANCE``).
+- ``staged-eco2`` repairs hold, slew and setup on the next extraction
+  (``flow/eco_round.tcl``): signal nets over 0.47 ns cut along their routed
+  wires, hold and setup repaired with the changed nets estimated.
+
+``staged-finish`` then runs the ORFS fill, final report and GDS steps.
