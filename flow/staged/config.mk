@@ -10,6 +10,10 @@ export PRE_RESIZE_TCL = $(STAGED_DIR)/spares.tcl
 # they arise: SRAM read-data drivers, repeaters across the macro rows,
 # drivers for constant-held and wide-fanout nets.
 export POST_RESIZE_TCL = $(STAGED_DIR)/place_repair.tcl
+# Its repeaters across the macro rows crowded the gaps at global route
+# (flow/staged/place_repair.tcl, CROSSING NETS); long nets are repaired on
+# global-route parasitics instead.
+export PLACE_REPAIR_CROSSING = 0
 
 # ROUTING
 # The base flow's layer adjustments, and the tree's rebalance on global-route

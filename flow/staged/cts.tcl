@@ -46,7 +46,11 @@ ct_wires
 # The south branches leave the hub for taps beside the first trunk
 # repeater, and T and R buffers with a single child merge with it, as the
 # trim of the routed tree does (ct_trim); on the placed design that took
-# the latest pin from 4.86 to 4.28 ns at ss.
+# the latest pin from 4.86 to 4.28 ns at ss. The trim also sets the clock
+# mux's driver. ct_place_mux is not run after it, since it takes every
+# branch driver for one at the hub: on the first staged tree it hung the
+# driver on a south tap's net, 1.1 mm away, and made tx_stream's registers
+# 0.31 ns later.
 ct_from_db clk_root_buffer
 set ::env(CT_TRIM_PROMOTE) 2
 puts "clock tree: [ct_trim 0.15] padding cells added on the prediction"
@@ -57,11 +61,6 @@ ct_report trimmed
 ct_report_detail $::env(REPORTS_DIR)/cts_tree_trimmed.rpt
 set padded [ct_pad 1.0 0.05]
 puts "clock tree: $padded padding cells"
-
-# Padding loads some gates again: on the first placed tree a register
-# file gate reached 0.51 ns at ss after it.
-puts "clock tree: [ct_buffer_gates 0.45] clock gates given a buffer for slew after padding"
-ct_place_mux -0.1
 eco_legalize $block $cells_tree
 global_connect
 set cells_tree [eco_cells $block]

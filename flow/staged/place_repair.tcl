@@ -606,270 +606,277 @@ foreach iterm $sram_pins {
 # goes every span along it, and at a portal where the path from the last
 # repeater turns round an obstacle by more than the detour allowance, so
 # that the timer's estimate of every piece stays near its route.
-set ::place_repair_detour [expr { 50 * $dbu }]
+# PLACE_REPAIR_CROSSING = 0 leaves the class out. Planned through the
+# 30 um gaps between banks, its repeaters overflowed the first route 9,290
+# times over the macros beside the gaps; planned through the middle gap
+# only, they filled it, and a clock branch through it took a 6 mm detour
+# at global route (1.14 pF, 5.3 ns of slew at ss).
+if { ![info exists ::env(PLACE_REPAIR_CROSSING)] || $::env(PLACE_REPAIR_CROSSING) } {
+  set ::place_repair_detour [expr { 50 * $dbu }]
 
-set removed {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || [place_repair_held_inst $inst] } {
-    continue
-  }
-  set box [$inst getBBox]
-  if { [place_repair_inside [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] eq "" } {
-    continue
-  }
-  if { ![place_repair_is_buffer $inst] } {
-    continue
-  }
-  set held 0
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
-         && [place_repair_held_net [$iterm getNet]] } {
-      set held 1
-    }
-  }
-  if { !$held } {
-    lappend removed [$inst getName]
-  }
-}
-# The driver in front of each removed buffer then drives the merged net,
-# which is planned below however its pins lie.
-set merged_drivers {}
-foreach name $removed {
-  set input [[[$block findInst $name] findITerm A] getNet]
-  if { $input ne "NULL" && [$input getFirstOutput] ne "NULL" } {
-    set driver [$input getFirstOutput]
-    lappend merged_drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
-  }
-}
-if { [llength $removed] > 0 } {
-  # remove_buffers with no instance strips every buffer in the design.
-  remove_buffers {*}$removed
-}
-set merged [dict create]
-foreach driver $merged_drivers {
-  lassign $driver inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if { $inst ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
-    dict set merged [[[$inst findITerm $pin_name] getNet] getName] 1
-  }
-}
-place_repair_count crossing removed [llength $removed]
-place_repair_log "crossing: [llength $removed] buffers removed from inside the macros and the keep-out"
-
-# Terminal points of NET: {driver {x y} term} and loads {{x y} term}.
-proc place_repair_terms { net } {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if { !$found } {
-      set box [[$iterm getInst] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    }
-    set point [place_repair_outside $x $y]
-    if { [$iterm isOutputSignal] } {
-      set driver [list $point $iterm]
-    } elseif { [$iterm isInputSignal] } {
-      lappend loads [list $point $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    set point [place_repair_outside [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    if { [$bterm getIoType] eq "INPUT" } {
-      set driver [list $point $bterm]
-    } else {
-      lappend loads [list $point $bterm]
-    }
-  }
-  return [list $driver $loads]
-}
-
-# The repeaters of one net: a list of {id parent_id x y load_terms}, parents
-# first, from the tree of shortest paths round the obstacles.
-proc place_repair_crossing_plan { driver loads } {
-  set span [expr { $::place_repair_span * $::place_repair_dbu }]
-  set root [lindex $driver 0]
-  set targets {}
-  foreach load $loads {
-    lappend targets [lindex $load 0]
-  }
-  set paths [place_repair_paths $root $targets]
-  set children [dict create]
-  set loads_at [dict create]
-  foreach path $paths load $loads {
-    if { $path eq "" } {
-      return ""
-    }
-    set previous ""
-    foreach point $path {
-      if { $previous ne "" && $point ne $previous } {
-        if { ![dict exists $children $previous] || $point ni [dict get $children $previous] } {
-          dict lappend children $previous $point
-        }
-      }
-      set previous $point
-    }
-    dict lappend loads_at [lindex $path end] [lindex $load 1]
-  }
-  set cuts {}
-  set next_id 1
-  set stack [list [list $root 0 0 $root]]
-  while { [llength $stack] > 0 } {
-    lassign [lindex $stack end] point since owner owner_point
-    set stack [lrange $stack 0 end-1]
-    if { [dict exists $loads_at $point] } {
-      foreach term [dict get $loads_at $point] {
-        dict lappend cut_loads $owner $term
-      }
-    }
-    if { ![dict exists $children $point] } {
+  set removed {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [place_repair_held_inst $inst] } {
       continue
     }
-    # A turn round an obstacle: the repeater goes at this point.
-    foreach child [dict get $children $point] {
-      if { $point ne $owner_point && [place_repair_corner $owner_point $child] eq "" } {
-        set path_length [expr { $since + [place_repair_distance $point $child] }]
-        if { $path_length - [place_repair_distance $owner_point $child] > $::place_repair_detour } {
-          lappend cuts [list $next_id $owner {*}$point]
-          set owner $next_id
-          set owner_point $point
+    set box [$inst getBBox]
+    if { [place_repair_inside [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] eq "" } {
+      continue
+    }
+    if { ![place_repair_is_buffer $inst] } {
+      continue
+    }
+    set held 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
+           && [place_repair_held_net [$iterm getNet]] } {
+        set held 1
+      }
+    }
+    if { !$held } {
+      lappend removed [$inst getName]
+    }
+  }
+  # The driver in front of each removed buffer then drives the merged net,
+  # which is planned below however its pins lie.
+  set merged_drivers {}
+  foreach name $removed {
+    set input [[[$block findInst $name] findITerm A] getNet]
+    if { $input ne "NULL" && [$input getFirstOutput] ne "NULL" } {
+      set driver [$input getFirstOutput]
+      lappend merged_drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    }
+  }
+  if { [llength $removed] > 0 } {
+    # remove_buffers with no instance strips every buffer in the design.
+    remove_buffers {*}$removed
+  }
+  set merged [dict create]
+  foreach driver $merged_drivers {
+    lassign $driver inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if { $inst ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
+      dict set merged [[[$inst findITerm $pin_name] getNet] getName] 1
+    }
+  }
+  place_repair_count crossing removed [llength $removed]
+  place_repair_log "crossing: [llength $removed] buffers removed from inside the macros and the keep-out"
+
+  # Terminal points of NET: {driver {x y} term} and loads {{x y} term}.
+  proc place_repair_terms { net } {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        set box [[$iterm getInst] getBBox]
+        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+      set point [place_repair_outside $x $y]
+      if { [$iterm isOutputSignal] } {
+        set driver [list $point $iterm]
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads [list $point $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set point [place_repair_outside [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      if { [$bterm getIoType] eq "INPUT" } {
+        set driver [list $point $bterm]
+      } else {
+        lappend loads [list $point $bterm]
+      }
+    }
+    return [list $driver $loads]
+  }
+
+  # The repeaters of one net: a list of {id parent_id x y load_terms}, parents
+  # first, from the tree of shortest paths round the obstacles.
+  proc place_repair_crossing_plan { driver loads } {
+    set span [expr { $::place_repair_span * $::place_repair_dbu }]
+    set root [lindex $driver 0]
+    set targets {}
+    foreach load $loads {
+      lappend targets [lindex $load 0]
+    }
+    set paths [place_repair_paths $root $targets]
+    set children [dict create]
+    set loads_at [dict create]
+    foreach path $paths load $loads {
+      if { $path eq "" } {
+        return ""
+      }
+      set previous ""
+      foreach point $path {
+        if { $previous ne "" && $point ne $previous } {
+          if { ![dict exists $children $previous] || $point ni [dict get $children $previous] } {
+            dict lappend children $previous $point
+          }
+        }
+        set previous $point
+      }
+      dict lappend loads_at [lindex $path end] [lindex $load 1]
+    }
+    set cuts {}
+    set next_id 1
+    set stack [list [list $root 0 0 $root]]
+    while { [llength $stack] > 0 } {
+      lassign [lindex $stack end] point since owner owner_point
+      set stack [lrange $stack 0 end-1]
+      if { [dict exists $loads_at $point] } {
+        foreach term [dict get $loads_at $point] {
+          dict lappend cut_loads $owner $term
+        }
+      }
+      if { ![dict exists $children $point] } {
+        continue
+      }
+      # A turn round an obstacle: the repeater goes at this point.
+      foreach child [dict get $children $point] {
+        if { $point ne $owner_point && [place_repair_corner $owner_point $child] eq "" } {
+          set path_length [expr { $since + [place_repair_distance $point $child] }]
+          if { $path_length - [place_repair_distance $owner_point $child] > $::place_repair_detour } {
+            lappend cuts [list $next_id $owner {*}$point]
+            set owner $next_id
+            set owner_point $point
+            incr next_id
+            set since 0
+            break
+          }
+        }
+      }
+      foreach child [dict get $children $point] {
+        lassign $point x0 y0
+        lassign $child x1 y1
+        set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+        set run_since $since
+        set run_owner $owner
+        set run_point $owner_point
+        set offset 0
+        while { $run_since + ($length - $offset) > $span } {
+          set offset [expr { $offset + ($span - $run_since) }]
+          set f [expr { double($offset) / $length }]
+          set x [expr { round($x0 + ($x1 - $x0) * $f) }]
+          set y [expr { round($y0 + ($y1 - $y0) * $f) }]
+          lappend cuts [list $next_id $run_owner $x $y]
+          set run_owner $next_id
+          set run_point [list $x $y]
           incr next_id
-          set since 0
-          break
+          set run_since 0
         }
+        lappend stack [list $child [expr { $run_since + $length - $offset }] $run_owner $run_point]
       }
     }
-    foreach child [dict get $children $point] {
-      lassign $point x0 y0
-      lassign $child x1 y1
-      set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-      set run_since $since
-      set run_owner $owner
-      set run_point $owner_point
-      set offset 0
-      while { $run_since + ($length - $offset) > $span } {
-        set offset [expr { $offset + ($span - $run_since) }]
-        set f [expr { double($offset) / $length }]
-        set x [expr { round($x0 + ($x1 - $x0) * $f) }]
-        set y [expr { round($y0 + ($y1 - $y0) * $f) }]
-        lappend cuts [list $next_id $run_owner $x $y]
-        set run_owner $next_id
-        set run_point [list $x $y]
-        incr next_id
-        set run_since 0
+    set planned {}
+    foreach cut $cuts {
+      set id [lindex $cut 0]
+      set terms {}
+      if { [info exists cut_loads] && [dict exists $cut_loads $id] } {
+        set terms [dict get $cut_loads $id]
       }
-      lappend stack [list $child [expr { $run_since + $length - $offset }] $run_owner $run_point]
+      lappend planned [list {*}$cut $terms]
     }
+    return $planned
   }
-  set planned {}
-  foreach cut $cuts {
-    set id [lindex $cut 0]
-    set terms {}
-    if { [info exists cut_loads] && [dict exists $cut_loads $id] } {
-      set terms [dict get $cut_loads $id]
-    }
-    lappend planned [list {*}$cut $terms]
-  }
-  return $planned
-}
 
-# Inserts the repeaters of a plan, deepest first, so that each one's input
-# is on the net before its parent takes its load pins.
-proc place_repair_insert { plan } {
-  set dbu $::place_repair_dbu
-  set inputs [dict create]
-  set inserted {}
-  foreach cut [lreverse $plan] {
-    lassign $cut id owner x y terms
-    set pins {}
-    foreach term $terms {
-      lappend pins [place_repair_sta_pin $term]
+  # Inserts the repeaters of a plan, deepest first, so that each one's input
+  # is on the net before its parent takes its load pins.
+  proc place_repair_insert { plan } {
+    set dbu $::place_repair_dbu
+    set inputs [dict create]
+    set inserted {}
+    foreach cut [lreverse $plan] {
+      lassign $cut id owner x y terms
+      set pins {}
+      foreach term $terms {
+        lappend pins [place_repair_sta_pin $term]
+      }
+      if { [dict exists $inputs $id] } {
+        lappend pins {*}[dict get $inputs $id]
+      }
+      if { [llength $pins] == 0 } {
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell $::place_repair_repeater -load_pins $pins \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name crossing_repeater -net_name crossing_net]
+      dict lappend inputs $owner [get_pins [get_full_name $buffer]/A]
+      lappend inserted [get_full_name $buffer]
     }
-    if { [dict exists $inputs $id] } {
-      lappend pins {*}[dict get $inputs $id]
+    return $inserted
+  }
+
+  # A cut net's driver, and a repeater whose subtree holds more wire than one
+  # span, go into the sizing rounds: larger sizes, and then a buf_8 beside a
+  # driver that is no buffer. A register keeps its size, and round-4's first
+  # fixup round saw a buf_2, u_bank7/place32490, drive its first 600 um at
+  # 0.99 ns.
+  proc place_repair_strengthen { net_name } {
+    set driver [[$::place_repair_block findNet $net_name] getFirstOutput]
+    if { $driver eq "NULL" } {
+      return
     }
-    if { [llength $pins] == 0 } {
+    set inst [$driver getInst]
+    set steps [place_repair_size_steps $inst]
+    if { ![place_repair_is_buffer $inst] } {
+      lassign [place_repair_center $inst] x y
+      lappend steps [list buffer $::place_repair_repeater $x $y] {rebuffer sky130_fd_sc_hd__buf_12} {rebuffer sky130_fd_sc_hd__buf_16}
+    }
+    place_repair_item crossing [$inst getName] [[$driver getMTerm] getName] $steps
+  }
+
+  set crossing {}
+  foreach net [$block getNets] {
+    if { [place_repair_held_net $net] || [$net getITermCount] + [$net getBTermCount] < 2 } {
       continue
     }
-    set buffer [insert_buffer -buffer_cell $::place_repair_repeater -load_pins $pins \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name crossing_repeater -net_name crossing_net]
-    dict lappend inputs $owner [get_pins [get_full_name $buffer]/A]
-    lappend inserted [get_full_name $buffer]
-  }
-  return $inserted
-}
-
-# A cut net's driver, and a repeater whose subtree holds more wire than one
-# span, go into the sizing rounds: larger sizes, and then a buf_8 beside a
-# driver that is no buffer. A register keeps its size, and round-4's first
-# fixup round saw a buf_2, u_bank7/place32490, drive its first 600 um at
-# 0.99 ns.
-proc place_repair_strengthen { net_name } {
-  set driver [[$::place_repair_block findNet $net_name] getFirstOutput]
-  if { $driver eq "NULL" } {
-    return
-  }
-  set inst [$driver getInst]
-  set steps [place_repair_size_steps $inst]
-  if { ![place_repair_is_buffer $inst] } {
-    lassign [place_repair_center $inst] x y
-    lappend steps [list buffer $::place_repair_repeater $x $y] {rebuffer sky130_fd_sc_hd__buf_12} {rebuffer sky130_fd_sc_hd__buf_16}
-  }
-  place_repair_item crossing [$inst getName] [[$driver getMTerm] getName] $steps
-}
-
-set crossing {}
-foreach net [$block getNets] {
-  if { [place_repair_held_net $net] || [$net getITermCount] + [$net getBTermCount] < 2 } {
-    continue
-  }
-  lassign [place_repair_terms $net] driver loads
-  if { $driver eq "" || [llength $loads] == 0 } {
-    continue
-  }
-  set driver_term [lindex $driver 1]
-  if { ![string match *dbBTerm* $driver_term] } {
-    set master [[$driver_term getInst] getMaster]
-    if { [$master isBlock] || [string match *conb* [$master getName]] } {
+    lassign [place_repair_terms $net] driver loads
+    if { $driver eq "" || [llength $loads] == 0 } {
       continue
     }
-  }
-  set root [lindex $driver 0]
-  set blocked 0
-  foreach load $loads {
-    if { [place_repair_corner $root [lindex $load 0]] eq "" } {
-      set blocked 1
-      break
+    set driver_term [lindex $driver 1]
+    if { ![string match *dbBTerm* $driver_term] } {
+      set master [[$driver_term getInst] getMaster]
+      if { [$master isBlock] || [string match *conb* [$master getName]] } {
+        continue
+      }
+    }
+    set root [lindex $driver 0]
+    set blocked 0
+    foreach load $loads {
+      if { [place_repair_corner $root [lindex $load 0]] eq "" } {
+        set blocked 1
+        break
+      }
+    }
+    if { $blocked || [dict exists $merged [$net getName]] } {
+      lappend crossing $net
     }
   }
-  if { $blocked || [dict exists $merged [$net getName]] } {
-    lappend crossing $net
+  set unreached 0
+  foreach net $crossing {
+    lassign [place_repair_terms $net] driver loads
+    set plan [place_repair_crossing_plan $driver $loads]
+    if { $plan eq "" } {
+      incr unreached
+      continue
+    }
+    set name [$net getName]
+    set repeaters [place_repair_insert $plan]
+    place_repair_count crossing nets
+    place_repair_count crossing added [llength $repeaters]
+    place_repair_strengthen $name
+    foreach repeater $repeaters {
+      place_repair_item crossing $repeater X {{size sky130_fd_sc_hd__buf_12} {size sky130_fd_sc_hd__buf_16}}
+    }
+    if { [llength $repeaters] > 0 } {
+      place_repair_log "crossing $name: [llength $repeaters] repeaters"
+    }
   }
+  place_repair_log "crossing: [llength $crossing] nets with a pin behind an obstacle, $unreached with no path found"
 }
-set unreached 0
-foreach net $crossing {
-  lassign [place_repair_terms $net] driver loads
-  set plan [place_repair_crossing_plan $driver $loads]
-  if { $plan eq "" } {
-    incr unreached
-    continue
-  }
-  set name [$net getName]
-  set repeaters [place_repair_insert $plan]
-  place_repair_count crossing nets
-  place_repair_count crossing added [llength $repeaters]
-  place_repair_strengthen $name
-  foreach repeater $repeaters {
-    place_repair_item crossing $repeater X {{size sky130_fd_sc_hd__buf_12} {size sky130_fd_sc_hd__buf_16}}
-  }
-  if { [llength $repeaters] > 0 } {
-    place_repair_log "crossing $name: [llength $repeaters] repeaters"
-  }
-}
-place_repair_log "crossing: [llength $crossing] nets with a pin behind an obstacle, $unreached with no path found"
 
 # CONSTANT AND WIDE-FANOUT NETS
 # repair_design passes over a net whose driver the timer holds constant,
