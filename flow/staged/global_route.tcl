@@ -85,7 +85,7 @@ staged_drv_counts "global route, after repair_design"
 if { [llength [info procs staged_tree_rebalance]] } {
   staged_hold_clock 0
   log_cmd global_route -start_incremental
-  staged_tree_rebalance
+  staged_tree_rebalance 0.95 0.05
   log_cmd detailed_placement
   log_cmd global_route -end_incremental
   log_cmd estimate_parasitics -placement
