@@ -97,10 +97,11 @@ routing:
 - each SRAM read-data output gets a ``buf_4`` just outside the macro's halo
   at its pin, so the pin sees one short wire (the ``dout1`` capacitance
   misses);
-- nets whose loads lie behind a macro row or the keep-out get ``buf_8``
-  repeaters every 500 um along the path that the router must take, through
-  the middle gap or round a row's end (the 30 um gaps between banks count
-  as closed);
+- nets whose loads lie behind a macro row or the keep-out can get ``buf_8``
+  repeaters every 500 um along the path that the router must take; this
+  class is off (``PLACE_REPAIR_CROSSING = 0``), since its repeaters crowded
+  the gaps between the banks at global route (run staged-1), and such nets
+  are repaired on global-route parasitics instead;
 - constant-held nets and wide-fanout nets get larger drivers or a driving
   buffer, and ``a222oi_1`` Booth-select cells still over 0.45 ns at ss are
   split into an ``a22o_1`` and an ``a21oi_1``.
@@ -118,21 +119,27 @@ write channel, hub at the middle gap, a branch per T cluster with a
 repeater halfway, R and C clusters within each region, a buffer of its own
 for every clock gate's registers. The south region's branches then move to
 taps beside the first trunk repeater, and single-child buffers merge with
-their parents (``ct_trim``). The tree is padded on placement parasitics to
-0.05 ns below its latest pin (``ct_pad``), ``reg_clk`` gets a ``clkbuf_16``
-beside its pin, and the clock mux's driver is set so that ``reg_front``
-is clocked 0.1 ns before the core in shift. Slew, capacitance, setup and
-hold are then repaired with the tree's cells left in place.
+their parents, and the clock mux's driver goes to the hub net that clocks
+``reg_front`` nearest 0.1 ns before the core in shift (``ct_trim``). The
+tree is padded on placement parasitics to 0.05 ns below its latest pin
+(``ct_pad``), and ``reg_clk`` gets a ``clkbuf_16`` beside its pin. Slew,
+capacitance, setup and hold are then repaired with the tree's cells left in
+place.
 
 Global route
 ------------
 
 ``flow/staged/global_route.tcl`` replaces the stock step. The first route
 must end without overflow (no ``-allow_congestion``). Repair runs on the
-global route's parasitics with the clock nets held: ``repair_design``, the
-tree padded again on those parasitics (``flow/staged/tree_rebalance.tcl``),
-``repair_timing``, antenna repair, and a last repair after the diodes. Each
-edit is routed incrementally.
+global route's parasitics with the clock nets held: ``repair_design``
+without a slew margin, the tree's early nodes padded up to the 95th
+percentile of its clock pins (``flow/staged/tree_rebalance.tcl``),
+``repair_timing``, antenna repair, a last repair after the diodes, and
+antenna rounds until no macro pin is over its ratio. Each edit is routed
+incrementally, and after every edit outside the resizer the parasitics are
+estimated from placement and then from the global route again, since the
+resizer refuses nets that such an edit left stale (``EST-0104``). The
+reasons for each of these are in ``runs/grt_stops.rst``.
 
 Detailed route
 --------------
@@ -147,8 +154,11 @@ rules, as sign-off does (``flow/eco_extract.tcl``), keep every unchanged
 cell locked, and route globally and in detail only the nets whose pins
 changed or moved, with antenna rounds (``flow/eco_route.tcl``).
 
-- ``staged-eco1`` balances and pads the tree on the extraction
-  (``flow/eco_tree.tcl`` with ``CT_REBALANCE``).
+- ``staged-eco1`` trims and pads the tree on the extraction
+  (``flow/eco_tree.tcl`` with ``CT_REBALANCE`` and ``CT_TRIM``): the two
+  branches nearest the latest pin leave their hub group for the last trunk
+  repeater's net, and every node is padded on the predicted arrivals to
+  0.15 ns below the latest.
 - ``staged-eco2`` repairs hold, slew and setup on the next extraction
   (``flow/eco_round.tcl``): signal nets over 0.47 ns cut along their routed
   wires, hold and setup repaired with the changed nets estimated.

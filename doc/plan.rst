@@ -753,6 +753,13 @@ chain ends on a synchronizer's first stage. In ``shift`` the SRAMs are
 deselected. The scan ports are declared in the RTL, with ``scan_out`` tied
 low there; the flow connects the chains.
 
+Spare flops (``spare_*``, revision A's spare cells) lie outside the scan
+chains. Each is the chains' scan flop with a reset (``sdfrtp_1``), with
+``D``, ``SCD`` and ``SCE`` tied low, ``RESET_B`` tied high, its clock on an
+ungated ``clk`` leaf and ``Q`` open. The scan shift test, the floorplan check
+and the clock report leave them out by name, so the chain lengths and their
+5% spread count functional flops only.
+
 There is one flat level, so no timing across a hierarchy of hardened blocks
 is needed.
 

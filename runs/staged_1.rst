@@ -1,0 +1,160 @@
+staged-1: first build of the staged flow
+========================================
+
+Run staged-1 is the first build of revision A by the staged flow
+(``make staged``, ``flow/staged/``, 12 threads), on the frozen RTL. It ran
+stage by stage, and stages were run again where a fault was found. The
+figures below are from the last run of each stage, and the tries before it
+are listed with what they showed. Timing is at ss on the flow SDC, with
+``scan_en`` and ``test_mode`` free, unless a line says otherwise.
+
+Synthesis to global placement
+-----------------------------
+
+``1_2_yosys.v``, ``2_floorplan.odb`` and ``3_3_place_gp.odb`` are equal byte
+for byte to the base flow's (global placement sha1 ``6af1a67a``, at 8 and at
+12 threads alike). Global placement took 13 min 14 s.
+
+Placement
+---------
+
+The resize step took 3 min 37 s with both hooks, detailed placement 1 min
+39 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Cells added
+     - Removed
+     - Resized
+   * - spare cells (42 clusters)
+     -
+     - 546
+     -
+     -
+   * - SRAM read-data drivers (``buf_4`` at the pin)
+     - 224
+     - 224
+     - 134
+     -
+   * - constant-held nets
+     - 126
+     - 23
+     -
+     - 93
+   * - wide-fanout nets
+     - 224
+     -
+     -
+     - 30
+   * - weak ``a222oi_1`` split
+     - 262
+     - 524
+     - 262
+     -
+
+The spares are 0.96% of the 57,066 cells at global placement. The crossing
+class (repeaters on nets behind a macro row or the keep-out) is off, see the
+tries below.
+
+Clock tree
+----------
+
+The tree stage took 3 min 50 s. The tree's figures over the 8,195 clock pins
+of ``clk`` (spare flops included), at ss on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Insertion (ns)
+     - Mean (ns)
+     - Skew (ns)
+   * - built
+     - 3.702 to 4.945
+     - 4.170
+     - 1.243
+   * - trimmed (south taps, single children merged)
+     - 4.146 to 4.652
+     - 4.392
+     - 0.506
+   * - padded, ``reg_clk`` buffered, legalized
+     - 4.355 to 4.652
+     - 4.488
+     - 0.297
+
+After the repair with the tree held (103 buffers for slew, 46 hold buffers),
+the stage's report at its three corners::
+
+   cts repaired: slow          0.532      0.000      0.239      0.000     46      0
+   cts repaired: typical       3.478      0.000      0.096      0.000      2      0
+   cts repaired: fast          4.403      0.000      0.051      0.000      2      0
+
+(setup WNS and TNS, hold WNS and TNS in ns, slew and capacitance pins). The
+46 slew pins at ss are constant-held gates in ``u_derotate``, which sizing
+did not mend.
+
+Global route
+------------
+
+The stage took 9 min. The first route ended with no overflow (19.47% usage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Slew pins (ss)
+     - Capacitance pins
+   * - first route
+     - 1,749
+     - 31
+   * - after ``repair_design``
+     - 660
+     - 0
+   * - after the tree's padding and ``repair_timing``
+     - 665
+     - 0
+   * - after antenna repair
+     - 1,341
+     - 0
+   * - final
+     - 649
+     - 0
+
+Worst slack at the end of the stage: setup +0.02 ns, hold +0.05 ns.
+
+The tree on global-route parasitics read 4.199 to 5.040 ns (mean 4.442, p5
+4.302, p95 4.585), skew 0.841 ns, against 4.355 to 4.652 ns on placement
+parasitics. One branch (``ctree_h_2``) came 0.34 ns after every other. The
+padding to the 95th percentile added 167 cells and left 4.135 to 5.040 ns
+(p5 4.378, p95 4.601). The pads' own nets carry no global route in that
+session, so the nodes behind them read earlier than they are (one level
+read 3.843 ns at its earliest pin before the next level's pads), and the
+minimum is to be read with that in mind.
+
+Tries
+-----
+
+- Crossing repeaters through every gap: the first route stopped with
+  ``GRT-0116``, 9,290 overflows, 7,179 of them at capacity 0 over banks 2 to
+  5 beside the 30 um gaps between them. The gap between banks 2 and 3 (and 4
+  and 5) held 420 cells, 123 of them crossing repeaters.
+- Crossing repeaters through the middle gap only (the 30 um gaps closed):
+  no overflow, but ``ctree_b_9_clk``, a branch from the middle gap's south
+  mouth to the register file's gates, took 1.14 pF of wire (about 6 mm for
+  a 770 um span) and 5.3 ns of slew at ss. The tree then read 4.111 to
+  8.338 ns on global-route parasitics. The crossing class was turned off.
+- The clock mux's driver placed after the padding (``ct_place_mux``): it hung
+  the driver on a south tap's net 1.1 mm from the hub, and ``tx_stream``'s
+  registers came 0.31 ns later (skew 0.610 ns). The trim places the driver
+  itself, so that step was dropped.
+- Padding to the latest pin on global-route parasitics: 603 padding cells,
+  mean insertion from 4.44 to 4.85 ns, skew 0.742 ns.
+
+Not run yet
+-----------
+
+The detailed route, the two post-route stages, fill, GDS and sign-off of
+this build. None of the figures above are sign-off figures.

@@ -105,6 +105,19 @@ clock tree with its own post-route stage (route-2, eco-2, scripts at
 commit f73480a), and two repair rounds that split clock nets and repaired in
 one session (round-1, round-2).
 
+A flow in named stages is being built in place of the round chain
+(`doc/flow.rst`, `flow/staged/`, `make staged`): placement with 546 spare
+cells and the early repairs, the designed clock tree on the placed design,
+global route with repair on its parasitics, one detailed route and two
+post-route stages. Its first build (run staged-1, `runs/staged_1.rst`)
+reached global route with no overflow, worst setup +0.02 ns and hold
++0.05 ns on its parasitics, and a tree of 4.355 to 4.652 ns at ss (skew
+0.297 ns) on placement parasitics. It is not signed off, and it does not
+yet build what `make signoff` builds. The repair stops that kept repair on
+global-route parasitics off are answered in `runs/grt_stops.rst`. Until the
+staged flow signs off, `make signoff` builds release 1.1's layout; commit
+d5d1faf is the one that rebuild-1 ran.
+
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
 case or a failing test.
@@ -146,6 +159,7 @@ SRAM macros.
 | `make round` | the repair rounds on the ECO's final layout in the variant `round` (`flow/eco_round.tcl`, `flow/eco_repeaters.tcl`, `flow/eco_route.tcl`, `flow/eco_chains.tcl`), then the clock tree rounds (`flow/eco_tree.tcl`, `flow/clock_tree.tcl`: the designed tree, its balancing, trimming and unpadding) with four more fixup rounds, 12 threads, about 7 hours, then fill, final report and GDS; see `runs/round_3.rst` to `runs/round_6.rst` |
 | `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`); the ECO and each round run only when the content of their inputs or recipe changed (`flow/stage.sh`), so a stopped build goes on from the last stage that ended |
 | `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
+| `make staged` | the staged flow for revision A (`doc/flow.rst`): `staged-synth`, then `staged-gp`, `staged-place`, `staged-cts`, `staged-grt`, `staged-route`, `staged-eco1`, `staged-eco2` and `staged-finish`, each on a content stamp, 12 threads |
 | `make images` | a layout picture of the latest database |
 | `make clock-image` | the final layout's `clk` tree as flylines coloured by level (`build/images/clock_tree.png`) |
 | `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
@@ -164,6 +178,7 @@ SRAM macros.
 - `doc/integration.rst`: pins, keep-out, clocks, resets, scan, supplies,
   power and IR, and the hand-off views, for chip integration.
 - `doc/revision_b.rst`: the revision B ECO note.
+- `doc/flow.rst`: the staged flow, stage by stage.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Verification
