@@ -62,7 +62,7 @@ tries below.
 Clock tree
 ----------
 
-The tree stage took 3 min 50 s. The tree's figures over the 8,195 clock pins
+The tree stage took 3 min 55 s. The tree's figures over the 8,195 clock pins
 of ``clk`` (spare flops included), at ss on placement parasitics:
 
 .. list-table::
@@ -73,24 +73,24 @@ of ``clk`` (spare flops included), at ss on placement parasitics:
      - Mean (ns)
      - Skew (ns)
    * - built
-     - 3.702 to 4.945
-     - 4.170
-     - 1.243
+     - 3.702 to 4.929
+     - 4.167
+     - 1.227
    * - trimmed (south taps, single children merged)
-     - 4.146 to 4.652
-     - 4.392
-     - 0.506
+     - 3.852 to 4.316
+     - 4.072
+     - 0.464
    * - padded, ``reg_clk`` buffered, legalized
-     - 4.355 to 4.652
-     - 4.488
-     - 0.297
+     - 4.006 to 4.337
+     - 4.186
+     - 0.331
 
-After the repair with the tree held (103 buffers for slew, 46 hold buffers),
-the stage's report at its three corners::
+After the repair with the tree held, the stage's report at its three
+corners::
 
-   cts repaired: slow          0.532      0.000      0.239      0.000     46      0
-   cts repaired: typical       3.478      0.000      0.096      0.000      2      0
-   cts repaired: fast          4.403      0.000      0.051      0.000      2      0
+   cts repaired: slow          0.565      0.000      0.239      0.000     46      0
+   cts repaired: typical       3.493      0.000      0.096      0.000      2      0
+   cts repaired: fast          4.413      0.000      0.050      0.000      2      0
 
 (setup WNS and TNS, hold WNS and TNS in ns, slew and capacitance pins). The
 46 slew pins at ss are constant-held gates in ``u_derotate``, which sizing
@@ -99,7 +99,10 @@ did not mend.
 Global route
 ------------
 
-The stage took 9 min. The first route ended with no overflow (19.47% usage).
+The figures in this section are from the global route of the tree before
+the free-point fix below (4.355 to 4.652 ns on placement parasitics); the
+stage is being run again on the tree above. The stage took 9 min. The first
+route ended with no overflow (19.47% usage).
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +155,15 @@ Tries
   itself, so that step was dropped.
 - Padding to the latest pin on global-route parasitics: 603 padding cells,
   mean insertion from 4.44 to 4.85 ns, skew 0.742 ns.
+- The tree's free-point search took only the first step out of an
+  obstacle in each direction. Inside the north row, the step north fell in
+  the write-edge band, so ``ctree_t_2``, whose loads lay in the north strip,
+  went to the row's south side, and its branch crossed the row twice. It
+  was the latest branch on placement parasitics (4.652 ns) and on the global
+  route's (5.040 ns, 0.34 ns after the next). With the search stepping past
+  every obstacle (``ct_snap`` in ``flow/staged/cts.tcl``) the tree came out
+  0.3 ns earlier (4.006 to 4.337 ns against 4.355 to 4.652 ns), skew 0.331
+  against 0.297 ns.
 
 Not run yet
 -----------

@@ -4,6 +4,45 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/eco_corners.tcl
 source $flow_dir/eco_lib.tcl
 source $flow_dir/clock_tree.tcl
+
+# The nearest free point to {x y} (dbu). Each of the four directions steps
+# on past every obstacle in its way, and the nearest free end wins. With
+# only the first step tried, a point inside the north row whose step north
+# fell in the write-edge band went to the row's south side: ctree_t_2 of
+# run staged-1 stood below the row and its branch crossed the row twice.
+proc ct_snap { x y } {
+  set step [ct_dbu 3]
+  lassign $::ct_core core_x0 core_y0 core_x1 core_y1
+  set x [expr { min(max($x, $core_x0 + $step), $core_x1 - $step) }]
+  set y [expr { min(max($y, $core_y0 + $step), $core_y1 - $step) }]
+  if { [ct_blocked $x $y] eq "" } {
+    return [list $x $y]
+  }
+  set ends {}
+  foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+    set cx $x
+    set cy $y
+    while { [set box [ct_blocked $cx $cy]] ne "" && $box ne "core" } {
+      lassign $box x0 y0 x1 y1
+      if { $dx < 0 } {
+        set cx [expr { $x0 - $step }]
+      } elseif { $dx > 0 } {
+        set cx [expr { $x1 + $step }]
+      } elseif { $dy < 0 } {
+        set cy [expr { $y0 - $step }]
+      } else {
+        set cy [expr { $y1 + $step }]
+      }
+    }
+    if { [ct_blocked $cx $cy] eq "" } {
+      lappend ends [list [expr { abs($cx - $x) + abs($cy - $y) }] $cx $cy]
+    }
+  }
+  if { [llength $ends] == 0 } {
+    error "clock tree: no free point near [ct_um $x] [ct_um $y]"
+  }
+  lrange [lindex [lsort -integer -index 0 $ends] 0] 1 2
+}
 load_design 3_place.odb 3_place.sdc
 set ::eco cts
 set ::start [clock seconds]
