@@ -99,10 +99,7 @@ did not mend.
 Global route
 ------------
 
-The figures in this section are from the global route of the tree before
-the free-point fix below (4.355 to 4.652 ns on placement parasitics); the
-stage is being run again on the tree above. The stage took 9 min. The first
-route ended with no overflow (19.47% usage).
+The stage took 9 min. The first route ended with no overflow (19.39% usage).
 
 .. list-table::
    :header-rows: 1
@@ -111,31 +108,35 @@ route ended with no overflow (19.47% usage).
      - Slew pins (ss)
      - Capacitance pins
    * - first route
-     - 1,749
-     - 31
+     - 1,732
+     - 22
    * - after ``repair_design``
-     - 660
+     - 668
      - 0
-   * - after the tree's padding and ``repair_timing``
-     - 665
+   * - after the tree's padding
+     - 664
+     - 0
+   * - after ``repair_timing``
+     - 669
      - 0
    * - after antenna repair
-     - 1,341
+     - 1,166
      - 0
    * - final
-     - 649
+     - 655
      - 0
 
-Worst slack at the end of the stage: setup +0.02 ns, hold +0.05 ns.
+Worst slack at the end of the stage: setup +0.01 ns, hold +0.05 ns. Most
+slew pins left lie on constant-held nets, which ``repair_design`` leaves
+alone.
 
-The tree on global-route parasitics read 4.199 to 5.040 ns (mean 4.442, p5
-4.302, p95 4.585), skew 0.841 ns, against 4.355 to 4.652 ns on placement
-parasitics. One branch (``ctree_h_2``) came 0.34 ns after every other. The
-padding to the 95th percentile added 167 cells and left 4.135 to 5.040 ns
-(p5 4.378, p95 4.601). The pads' own nets carry no global route in that
-session, so the nodes behind them read earlier than they are (one level
-read 3.843 ns at its earliest pin before the next level's pads), and the
-minimum is to be read with that in mind.
+The tree on global-route parasitics read 3.890 to 4.696 ns (mean 4.131, p5
+3.974, p95 4.277), skew 0.806 ns, against 4.006 to 4.337 ns on placement
+parasitics. Two branches (``ctree_h_8`` and ``ctree_h_3``) came 0.32 ns
+after every other. The padding to the 95th percentile added 425 cells and
+left 4.018 to 4.413 ns (mean 4.140, p5 4.061, p95 4.256), skew 0.395 ns. The
+pads' own nets carry no global route in that session, so these last figures
+read the nodes behind them early.
 
 Tries
 -----
@@ -153,8 +154,10 @@ Tries
   the driver on a south tap's net 1.1 mm from the hub, and ``tx_stream``'s
   registers came 0.31 ns later (skew 0.610 ns). The trim places the driver
   itself, so that step was dropped.
-- Padding to the latest pin on global-route parasitics: 603 padding cells,
-  mean insertion from 4.44 to 4.85 ns, skew 0.742 ns.
+- Padding to the latest pin on global-route parasitics (on the tree before
+  the free-point fix below): 603 padding cells, mean insertion from 4.44 to
+  4.85 ns, skew 0.742 ns. One branch (``ctree_h_2``) came 0.34 ns after
+  every other and set the target.
 - The tree's free-point search took only the first step out of an
   obstacle in each direction. Inside the north row, the step north fell in
   the write-edge band, so ``ctree_t_2``, whose loads lay in the north strip,
