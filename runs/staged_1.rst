@@ -138,6 +138,22 @@ left 4.018 to 4.413 ns (mean 4.140, p5 4.061, p95 4.256), skew 0.395 ns. The
 pads' own nets carry no global route in that session, so these last figures
 read the nodes behind them early.
 
+Detailed route
+--------------
+
+The ORFS detailed route on the global route's guides took 34 min 30 s
+(12 threads, 781% CPU). It ended with one violation::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   violation type: Short
+   	srcs: net:VSS net:net36400
+   	bbox = (819.8800, 728.7200) - (820.0200, 729.2000) on Layer met1
+
+``net36400`` drives ``addr0[6]`` of bank 1 from ``wire36401`` (a
+``buf_16``) and reaches ``u_bank0/place33219`` (a ``buf_4``) at 819.72,
+728.96 um, beside the antenna diode ``ANTENNA_5952``. The check of the
+route found no antenna violation.
+
 Tries
 -----
 
@@ -171,5 +187,4 @@ Tries
 Not run yet
 -----------
 
-The detailed route, the two post-route stages, fill, GDS and sign-off of
-this build. None of the figures above are sign-off figures.
+The two post-route stages, fill, GDS and sign-off of this build. None of the figures above are sign-off figures.
