@@ -154,6 +154,37 @@ The ORFS detailed route on the global route's guides took 34 min 30 s
 728.96 um, beside the antenna diode ``ANTENNA_5952``. The check of the
 route found no antenna violation.
 
+Tree stage after the route (eco1)
+---------------------------------
+
+``staged-eco1`` took 23 min: extraction at three corners, the tree session,
+then the detailed route of the changed nets in two sessions and five
+antenna rounds. The start's extraction read the tree at 3.685 to 5.023 ns
+at ss (mean 4.271), skew 1.338 ns. Without its padding cells the same tree
+reads 2.228 to 3.791 ns (the trim's own measure). The padding of the tree
+and global-route stages, made on estimates that run about 0.5 ns above the
+extraction, had overshot.
+
+The session removed the padding (595 cells), moved the two branches nearest
+the latest pin (``ctree_h_8``, ``ctree_h_15``) from their hub groups to the
+last trunk repeater's net, and padded again on predicted arrivals to 0.15 ns
+below the latest (97 padding cells, 108 cells added in all), with 296 clock
+nets rerouted. The first route session also met ``DRT-1231`` on the reset
+pin of ``u_carrier_lane/u_trim/entry[39]`` and left 497 violations. The
+second session routed those nets again, together with the route stage's
+short, and left 0. One net was still over its antenna ratio after five
+rounds.
+
+The extraction after the stage (``eco2_start``, ``scripts/clock_report.tcl``,
+func, ss)::
+
+   ss clk: 8111 register and SRAM clock pins, insertion 3.305 to 3.969 ns (mean 3.684), skew 0.664 ns, worst clock-pin slew 0.218 ns
+   ss clk: skew over 0.500 ns
+
+The insertion now meets 4 ns, but the prediction left the skew over the
+0.5 ns limit. The trim pads on predicted arrivals. Here, as on release 1.1's
+tree, a padding pass on the next extraction would have to follow.
+
 Tries
 -----
 

@@ -49,6 +49,21 @@ set ::start [clock seconds]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PORT BUFFER NAMES
+# The scan stitching names each port's buffer and net after the port
+# (scan_in[2]_buffer). Sign-off's SPEF round trip does not find such names
+# again (STA-1650), so in run staged-1 those nets went without parasitics
+# and the parasitics, power and IR checks failed. They take names without
+# brackets, as the base flow's ECO gives them.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if { [regexp {^(scan_(?:in|out))\[([0-9]+)\](_buffer(?:ed)?)$} [$object getName] -> port bit suffix] } {
+    $object rename ${port}_${bit}${suffix}
+    incr renamed
+  }
+}
+puts "port buffer names changed: $renamed"
+
 # ROOT BUFFER, CLOCK GATES, WRITE-EDGE BAND
 source $flow_dir/pre_cts.tcl
 
