@@ -198,3 +198,21 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs and routing clean; 0 antenna nets
      - 771,218 (signoff's cell area)
      - rebuild_1.rst
+   * - grt-stops (the repair stops at global route reproduced on the base flow's databases; the staged global-route stage on the stock tree)
+     - global route with repair on its parasitics
+     - +0.07 (flow SDC, global-route parasitics)
+     - not read
+     - +0.05 (after repair)
+     - 0
+     - not run
+     - not read
+     - grt_stops.rst
+   * - staged-1 (first build of the staged flow, ``make staged``, 12 threads)
+     - GDS, full signoff: SIGNOFF FAIL (parasitics, power and IR on the scan port nets' names; electrical, 114 slew pins at ss; record)
+     - +0.342 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.049 (signoff, func and shift, ff); +0.147 at tt, +0.356 at ss
+     - 0 at global route (19.39%); detailed route 1 short, 0 after the tree stage
+     - signoff drc, lvs and routing clean; antenna passes
+     - 741,282 (signoff's cell area)
+     - staged_1.rst

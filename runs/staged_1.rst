@@ -185,6 +185,109 @@ The insertion now meets 4 ns, but the prediction left the skew over the
 0.5 ns limit. The trim pads on predicted arrivals. Here, as on release 1.1's
 tree, a padding pass on the next extraction would have to follow.
 
+Repair stage after the route (eco2)
+-----------------------------------
+
+``staged-eco2`` took 13 min. On the tree stage's extraction it cut long
+nets along their routed wires, repaired hold and setup, and added 137
+cells, with 948 nets rerouted and 0 violations left after two antenna
+rounds. Its own report on the start's extraction and after the repair (ss,
+tt, ff; setup and hold WNS in ns, slew pins)::
+
+   eco2 before: slow          0.361      0.000      0.192      0.000    690      0
+   eco2 repaired: slow          0.361      0.000      0.192      0.000    127      0
+   eco2 repaired: typical       3.490      0.000      0.127      0.000     24      0
+
+Most of the slew pins left are constant-held gates in ``u_derotate`` (for
+example ``u_upper/_0596_``) whose nets are short (2 to 109 um), so a cut
+along the wire does not apply. ``staged-finish`` (fill, final report, GDS)
+took 3 min.
+
+Sign-off
+--------
+
+``signoff run signoff/ddc_rx.toml -D variant=staged_eco`` on the final
+layout (``build/signoff/staged_1``, 12 cores, 21 min)::
+
+   SIGNOFF FAIL ddc_rx (not signed off): 25 passed; failed: power, ir, parasitics, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+- ``parasitics``: 32 of 67,725 loaded nets have no or partial parasitics,
+  the scan ports' nets. ``power`` and ``ir`` stopped on the same cause
+  (``instance scan_in\[0\]_buffer:A not found``). The scan stitching names
+  the port buffers after the ports, with brackets, and sign-off's SPEF
+  round trip does not find them. The base flow's ECO renames them
+  (``flow/eco_names.tcl``); the staged flow had no such step. The tree stage
+  now renames them.
+- ``electrical``: 114 pins over 0.5 ns at ss and 13 at tt, worst
+  ``place32392/A`` and its diode at 0.935 ns; the rest are mostly the
+  constant-held gates above.
+- ``record``: the figures differ from release 1.1's committed record (cell
+  area 741,282 against 771,220 um2, wire length 3.26 against 3.59 mm, no
+  power figure), as a new layout must. The record is written again once the
+  staged flow signs off.
+
+Against release 1.1 (rebuild-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - staged-1
+     - release 1.1
+   * - Setup WNS, func ss / tt / ff (ns)
+     - +0.342 / +3.473 / +4.467
+     - +0.374 / +3.461 / +4.467
+   * - Setup WNS, shift ss (ns)
+     - +21.025
+     - +20.945
+   * - Hold WNS, ss / tt / ff (ns)
+     - +0.356 / +0.147 / +0.049
+     - +0.375 / +0.123 / +0.052
+   * - TNS, setup and hold
+     - 0
+     - 0
+   * - Slew pins over, ss / tt
+     - 114 / 13
+     - 0 / 0
+   * - Capacitance pins over
+     - 0
+     - 0
+   * - Sign-off clock skew / latency (ns)
+     - 0.701 / 3.508
+     - 0.399 / 3.602
+   * - Clock-pin slew at tt (ps)
+     - 136
+     - 135
+   * - Port skew (ns)
+     - 0.420
+     - 0.099 (func)
+   * - Detailed-route and DRC violations
+     - 0 / 0
+     - 0 / 0
+   * - Cell area (um2)
+     - 741,282
+     - 771,220
+   * - Wire length (mm)
+     - 3.26
+     - 3.59
+   * - Utilisation
+     - 44.8%
+     - 44.7%
+   * - Power, IR
+     - not measured (see above)
+     - 210.3 mW, 0.67%
+   * - Build time, revision A to GDS
+     - about 1 h 55 min of stage time
+     - about 11 h 45 min
+
+The skew and the port skew are worse than release 1.1's because the tree
+stage after the route trimmed on a prediction and left 0.664 ns of skew on
+its extraction (above). The stage times add up to about 1 h 55 min (13 min
+global placement, 5 min placement, 4 min tree, 9 min global route, 35 min
+detailed route, 23 min and 13 min for the two post-route stages, 3 min
+finish, and the synthesis and floorplan). The stages were run one by one
+with fixes in between, so this is not yet a clean rebuild's time.
+
 Tries
 -----
 
@@ -218,4 +321,8 @@ Tries
 Not run yet
 -----------
 
-The two post-route stages, fill, GDS and sign-off of this build. None of the figures above are sign-off figures.
+- The project's own checks (scan shift, start-up, floorplan, clock report
+  at every corner and mode, settling report) on this layout.
+- Revision B on it, ``--record``, a clean rebuild and the release.
+- The tree stage's fix of the port buffer names, which lands after this
+  build, is not yet run through a build.

@@ -109,14 +109,17 @@ A flow in named stages is being built in place of the round chain
 (`doc/flow.rst`, `flow/staged/`, `make staged`): placement with 546 spare
 cells and the early repairs, the designed clock tree on the placed design,
 global route with repair on its parasitics, one detailed route and two
-post-route stages. Its first build (run staged-1, `runs/staged_1.rst`)
-reached global route with no overflow, worst setup +0.02 ns and hold
-+0.05 ns on its parasitics, and a tree of 4.355 to 4.652 ns at ss (skew
-0.297 ns) on placement parasitics. It is not signed off, and it does not
-yet build what `make signoff` builds. The repair stops that kept repair on
-global-route parasitics off are answered in `runs/grt_stops.rst`. Until the
-staged flow signs off, `make signoff` builds release 1.1's layout; commit
-d5d1faf is the one that rebuild-1 ran.
+post-route stages. Its first build, run staged-1 (`runs/staged_1.rst`), went
+to GDS in about 1 h 55 min of stage time. `signoff run` on it ended `SIGNOFF
+FAIL`, with 25 checks passed (setup +0.342 ns and hold +0.049 ns worst, DRC,
+LVS, routing and antenna clean). It failed the parasitics, power and IR
+checks on the scan port nets' names, which the tree stage now changes, and
+`electrical` on 114 slew pins at ss, mostly constant-held gates in
+`u_derotate`. Its clock skew is 0.664 ns at ss on extraction (project's
+clock report after the tree stage), over the plan's 0.5 ns. The repair
+stops that kept repair on global-route parasitics off are answered in
+`runs/grt_stops.rst`. Until the staged flow signs off, `make signoff`
+builds release 1.1's layout. Commit d5d1faf is the one that rebuild-1 ran.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
