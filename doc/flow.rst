@@ -112,7 +112,10 @@ SDC's 0.5 ns, since routed wires run longer than their Steiner trees.
 Clock tree
 ----------
 
-``flow/staged/cts.tcl`` replaces the stock tree step. It places the root
+``flow/staged/cts.tcl`` replaces the stock tree step. It first renames the
+scan port buffers and their nets without brackets (``scan_in_2_buffer``),
+since sign-off's SPEF round trip does not find bracketed names again. It
+then places the root
 buffer at the ``clk`` pin and resizes the clock gates (``flow/pre_cts.tcl``),
 then builds the plan's tree with ``flow/clock_tree.tcl``: trunk along the
 write channel, hub at the middle gap, a branch per T cluster with a
@@ -158,7 +161,11 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
   (``flow/eco_tree.tcl`` with ``CT_REBALANCE`` and ``CT_TRIM``): the two
   branches nearest the latest pin leave their hub group for the last trunk
   repeater's net, and every node is padded on the predicted arrivals to
-  0.15 ns below the latest.
+  0.15 ns below the latest. In run staged-1 the prediction left 0.664 ns
+  of skew on the next extraction. The placement and global-route estimates
+  read the tree about 0.5 ns later than the extraction did, so their
+  padding overshoots. The tree stages' balancing must still be aimed at
+  that gap.
 - ``staged-eco2`` repairs hold, slew and setup on the next extraction
   (``flow/eco_round.tcl``): signal nets over 0.47 ns cut along their routed
   wires, hold and setup repaired with the changed nets estimated.
