@@ -226,6 +226,20 @@ layout (``build/signoff/staged_1``, 12 cores, 21 min)::
   power figure), as a new layout must. The record is written again once the
   staged flow signs off.
 
+The project's own checks on the same layout (``make signoff-own`` on the
+staged build's final database and sign-off's parasitics, 6 threads) failed
+on the clock report at ss, and passed the rest:
+
+- scan shift: ``PASS: 8176 flops in 8 chains of 1022 to 1022``, with
+  ``spare flops left out (spare_*): 84``;
+- four-state start-up of the final netlist: ``XCHECK PASS``;
+- floorplan: ``check_floorplan: 0 misses``, 84 spare flops left out;
+- clock report, func and shift: at ss ``insertion 3.304 to 3.976 ns (mean
+  3.683), skew 0.672 ns`` and ``clock_report: FAIL``; at tt 1.858 to
+  2.273 ns, skew 0.415 ns, worst clock-pin slew 136 ps, PASS; at ff 1.241
+  to 1.519 ns, skew 0.278 ns, PASS;
+- settling of ``scan_en`` and ``test_mode``: PASS.
+
 Against release 1.1 (rebuild-1):
 
 .. list-table::
@@ -321,8 +335,6 @@ Tries
 Not run yet
 -----------
 
-- The project's own checks (scan shift, start-up, floorplan, clock report
-  at every corner and mode, settling report) on this layout.
 - Revision B on it, ``--record``, a clean rebuild and the release.
 - The tree stage's fix of the port buffer names, which lands after this
   build, is not yet run through a build.
