@@ -222,7 +222,7 @@ layout (``build/signoff/staged_1``, 12 cores, 21 min)::
   ``place32392/A`` and its diode at 0.935 ns; the rest are mostly the
   constant-held gates above.
 - ``record``: the figures differ from release 1.1's committed record (cell
-  area 741,282 against 771,220 um2, wire length 3.26 against 3.59 mm, no
+  area 741,282 against 771,220 um2, wire length 3.26 against 3.59 m, no
   power figure), as a new layout must. The record is written again once the
   staged flow signs off.
 
@@ -281,7 +281,7 @@ Against release 1.1 (rebuild-1):
    * - Cell area (um2)
      - 741,282
      - 771,220
-   * - Wire length (mm)
+   * - Wire length (m)
      - 3.26
      - 3.59
    * - Utilisation
