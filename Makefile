@@ -419,7 +419,9 @@ STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/ec
 STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
 STAGED_FILES_place := flow/staged/spares.tcl flow/staged/place_repair.tcl
 STAGED_FILES_cts := flow/staged/cts.tcl
-STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl
+STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl \
+  flow/staged/drive_repair.tcl
+STAGED_FILES_eco1 := flow/staged/tree_pad.tcl
 
 .PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
 .NOTPARALLEL: staged
@@ -459,6 +461,14 @@ staged-eco1-steps:
 	  ECO_NAME=eco1 ECO_START=eco1_start CT_REBALANCE=1 CT_TRIM=1 CT_TRIM_MARGIN=0.15 CT_TRIM_PROMOTE=2 \
 	  ECO_KEPT_CAPACITY=1
 	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco1,5_6_eco1_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1b_start.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1b_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco1b_extract \
+	  ECO_NAME=eco1b ECO_START=eco1b_start
+	rm -f $(STAGED_ECO_RESULTS)/5_2_eco1b_routed.odb
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/tree_pad.tcl RUN_LOG_NAME_STEM=5_6_eco1b_pad \
+	  ECO_NAME=eco1b ECO_START=eco1b_start ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco1b,5_6_eco1b_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1_end.odb
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1_end.sdc
 

@@ -33,6 +33,8 @@ proc staged_drv_counts { label } {
   report_worst_slack -min
 }
 
+source [file join [file dirname [file normalize [info script]]] drive_repair.tcl]
+
 # PIN ACCESS AND ROUTE
 set pin_access_args {}
 append_env_var pin_access_args dbProcessNode -db_process_node 1
@@ -84,12 +86,7 @@ staged_drv_counts "global route, after repair_design"
 # estimate then replaces it.
 if { [llength [info procs staged_tree_rebalance]] } {
   staged_hold_clock 0
-  log_cmd global_route -start_incremental
   staged_tree_rebalance 0.95 0.05
-  log_cmd detailed_placement
-  log_cmd global_route -end_incremental
-  log_cmd estimate_parasitics -placement
-  log_cmd estimate_parasitics -global_routing
   staged_drv_counts "global route, after tree rebalance"
   staged_hold_clock 1
 }
@@ -120,7 +117,24 @@ repair_timing_helper
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental
+log_cmd estimate_parasitics -placement
+log_cmd estimate_parasitics -global_routing
+staged_drv_counts "global route, after repair"
+
+# DRIVE REPAIR
+# Nets over 0.40 ns at any corner on these parasitics take larger drivers
+# or a buffer at the driver (flow/staged/drive_repair.tcl), held clock nets
+# and cells aside. On run staged-1's routed nets the extraction at the slow
+# corner read a median 1.12 times this estimate (10% of pins 1.31 times or
+# more) on the 268 pins that it put over 0.47 ns, and 60 of those pins had
+# read 0.30 to 0.45 ns here. On that run's global-route database the pass
+# at 0.40 ns resized 1,658 drivers and added 276 buffers in 72 s; most nets
+# left over are a222oi_1 outputs (size 1 only) into one load, which the
+# estimate puts at 0.45 to 0.55 ns and which run staged-1's sign-off did
+# not list over the limit.
+staged_drive_repair 0.40 0.5 6
 staged_hold_clock 0
+staged_drv_counts "global route, after drive repair"
 
 # MACRO PIN ANTENNAS
 # No macro input may leave this stage over its ratio. On round 1's routed

@@ -7,8 +7,11 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] c
 # other, and padding the rest up to it took 603 cells and raised the mean
 # insertion at ss from 4.44 to 4.85 ns. Late branches are left to the tree
 # stage after the detailed route, on extracted parasitics. Nodes are padded
-# but never moved, since a moved node's new wire would carry no route until
-# the next incremental route.
+# but never moved. In run staged-1 all levels were padded in one incremental
+# route, so the pads' own nets carried no wire while the later levels were
+# timed: the stage read 4.018 to 4.413 ns after padding, and the extraction
+# of the routed tree 3.685 to 5.023 ns. Each level is now routed before the
+# next is timed.
 proc staged_tree_rebalance { quantile tolerance } {
   set ::ct_estimate_wires 0
   ct_from_db clk_root_buffer
@@ -19,6 +22,7 @@ proc staged_tree_rebalance { quantile tolerance } {
   set total 0
   foreach level {h t r gate c g c g} {
     set padded 0
+    global_route -start_incremental
     foreach node [ct_level_nodes $level] {
       set mean [ct_mean $arrivals [ct_leaf_cells $node]]
       if { $mean ne "" && $mean < $target - $tolerance } {
@@ -29,6 +33,12 @@ proc staged_tree_rebalance { quantile tolerance } {
         }
       }
     }
+    # Each level's pads are legalized and routed before the next level is
+    # timed, so that their nets carry global-route parasitics.
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set arrivals [ct_arrivals]
     set values [lsort -real [ct_clk_values $arrivals]]
     puts [format "clock tree: level %s, %d nodes padded, target %.3f ns, pins now %.3f to %.3f ns" \

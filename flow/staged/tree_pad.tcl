@@ -1,0 +1,151 @@
+# CLOCK TREE PADDING ON EXTRACTION
+# The second pass of the tree stage after the route. The first pass
+# (flow/eco_tree.tcl with CT_TRIM) removes the padding and pads again on
+# predicted arrivals; in run staged-1 the prediction put the pins at 3.443
+# to 3.791 ns at ss and the extraction of the routed result read 3.305 to
+# 3.969 ns, skew 0.664 ns. This pass reads the extraction of that routed
+# tree (ECO_START, a stem in the results folder) and pads every node whose
+# pins' mean arrival lies more than TREE_PAD_TOLERANCE ns (0.05) below the
+# TREE_PAD_QUANTILE (1.0, the latest pin) of the clk pins, level by level
+# from the branches down, with the delay cells of ct_pad_node. It builds,
+# moves and trims nothing: the latest pin and the insertion stay as they
+# are, and only the padded nodes' nets are routed again (flow/eco_route.tcl).
+set ::eco $::env(ECO_NAME)
+source $::env(SCRIPTS_DIR)/load.tcl
+set base [file dirname [file dirname [file normalize [info script]]]]
+source [file join $base eco_corners.tcl]
+source [file join $base eco_lib.tcl]
+source [file join $base clock_tree.tcl]
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set start [clock seconds]
+remove_fillers
+
+eco_open
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+  }
+}
+
+set quantile 1.0
+if { [info exists ::env(TREE_PAD_QUANTILE)] && $::env(TREE_PAD_QUANTILE) ne "" } {
+  set quantile $::env(TREE_PAD_QUANTILE)
+}
+set tolerance 0.05
+if { [info exists ::env(TREE_PAD_TOLERANCE)] && $::env(TREE_PAD_TOLERANCE) ne "" } {
+  set tolerance $::env(TREE_PAD_TOLERANCE)
+}
+
+# Arrivals from the extraction; no wire of the session's own is estimated.
+set ::ct_estimate_wires 0
+ct_from_db clk_root_buffer
+ct_report extracted
+ct_report_detail $::env(REPORTS_DIR)/eco_${::eco}_tree_extracted.rpt
+
+eco_step "padding"
+set arrivals [ct_arrivals]
+set target [ct_quantile [ct_clk_values $arrivals] $quantile]
+
+# The padding cells' delays on this extraction, each master's mean from
+# its input to the next cell's input, as ct_trim measures them (in run
+# staged-1 clkdlybuf4s50_2 read 1.038 ns against 0.95 nominal).
+set measured [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match ctree_d_* $name] && [dict exists $::ct_children $name] } {
+    set child [lindex [dict get $::ct_children $name] 0]
+    dict lappend measured [[$inst getMaster] getName] [expr { \
+      [get_property [ct_input_pin $child] arrival_max_rise] - [get_property [ct_input_pin $name] arrival_max_rise] }]
+  }
+}
+set pads {}
+foreach {master nominal} $::ct_pads {
+  set value $nominal
+  if { [dict exists $measured $master] } {
+    set list [dict get $measured $master]
+    set value [expr { [tcl::mathop::+ {*}$list] / [llength $list] }]
+  }
+  lappend pads [list $master $value]
+  puts [format "clock tree: %s padding cell at %.3f ns (nominal %.2f)" $master $value $nominal]
+}
+set ::ct_pads [concat {*}[lsort -real -decreasing -index 1 $pads]]
+
+# A pad's own nets carry no parasitics in this session, and a net whose
+# load a pad took over no longer matches its extraction, so the tree is not
+# timed again here. Each node is judged on the extraction's arrivals plus
+# the delay of the pads already placed above it, from the branches down.
+set offsets [dict create]
+set padding 0
+foreach level {h t r gate c g c g} {
+  set padded 0
+  foreach node [ct_level_nodes $level] {
+    set cells [ct_leaf_cells $node]
+    set sum 0.0
+    set n 0
+    foreach cell $cells {
+      if { [dict exists $arrivals $cell] && ![regexp {^u_reg_(front|reset)/} $cell] } {
+        set offset [expr { [dict exists $offsets $cell] ? [dict get $offsets $cell] : 0.0 }]
+        set sum [expr { $sum + [dict get $arrivals $cell] + $offset }]
+        incr n
+      }
+    }
+    if { $n == 0 } {
+      continue
+    }
+    set mean [expr { $sum / $n }]
+    if { $mean < $target - $tolerance } {
+      set before $::ct_pad_added
+      set added [ct_pad_node $node [expr { $target - $mean }]]
+      if { $added } {
+        set delay [expr { $::ct_pad_added - $before }]
+        foreach cell $cells {
+          dict set offsets $cell [expr { ([dict exists $offsets $cell] ? [dict get $offsets $cell] : 0.0) + $delay }]
+        }
+        incr padded
+        incr padding $added
+      }
+    }
+  }
+  set values {}
+  dict for {cell arrival} $arrivals {
+    if { ![regexp {^u_reg_(front|reset)/} $cell] } {
+      lappend values [expr { $arrival + ([dict exists $offsets $cell] ? [dict get $offsets $cell] : 0.0) }]
+    }
+  }
+  set values [lsort -real $values]
+  puts [format "clock tree: level %s, %d nodes padded, target %.3f ns, pins predicted %.3f to %.3f ns" \
+    $level $padded $target [lindex $values 0] [lindex $values end]]
+}
+puts "clock tree: $padding padding cells added on the extraction"
+
+eco_step "legalization"
+eco_legalize $block $cells_before
+global_connect
+ct_report final
+ct_report_detail $::env(REPORTS_DIR)/eco_${::eco}_tree_final.rpt
+eco_report tree
+
+# CHANGES
+set cells_after [eco_cells $block]
+eco_changes $cells_before $cells_after
+set reroute [eco_reroute_set $block $pins_before $changed_cells]
+set clock_rerouted 0
+foreach net $reroute {
+  if { [$net getSigType] eq "CLOCK" } {
+    incr clock_rerouted
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "removed $removed" \
+    "padding cells $padding" "nets rerouted [llength $reroute], clock nets among them $clock_rerouted"] \
+  $cells_before $cells_after $changed_cells $reroute
+
+# GLOBAL ROUTE AND HAND-OVER
+eco_hand_over $reroute $changed_cells
+eco_step "done"
+orfs_write_db $::env(RESULTS_DIR)/5_1_${::eco}_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_${::eco}_grt.sdc
