@@ -5,9 +5,12 @@
 # to 3.791 ns at ss and the extraction of the routed result read 3.305 to
 # 3.969 ns, skew 0.664 ns. This pass reads the extraction of that routed
 # tree (ECO_START, a stem in the results folder) and pads every node whose
-# pins' mean arrival lies more than TREE_PAD_TOLERANCE ns (0.05) below the
-# TREE_PAD_QUANTILE (1.0, the latest pin) of the clk pins, level by level
-# from the branches down, with the delay cells of ct_pad_node. It builds,
+# latest pin lies more than TREE_PAD_TOLERANCE ns (0.05) below the
+# TREE_PAD_QUANTILE (1.0, the latest pin) of the clk pins, by the
+# difference, level by level from the branches down, with the delay cells
+# of ct_pad_node. A node is judged by its latest pin, not its mean, so that
+# no pin is pushed past the target: on run staged-1's tree, padding to the
+# mean put the latest pins 0.17 ns past it. It builds,
 # moves and trims nothing: the latest pin and the insertion stay as they
 # are, and only the padded nodes' nets are routed again (flow/eco_route.tcl).
 set ::eco $::env(ECO_NAME)
@@ -82,22 +85,22 @@ foreach level {h t r gate c g c g} {
   set padded 0
   foreach node [ct_level_nodes $level] {
     set cells [ct_leaf_cells $node]
-    set sum 0.0
-    set n 0
+    set latest ""
     foreach cell $cells {
       if { [dict exists $arrivals $cell] && ![regexp {^u_reg_(front|reset)/} $cell] } {
         set offset [expr { [dict exists $offsets $cell] ? [dict get $offsets $cell] : 0.0 }]
-        set sum [expr { $sum + [dict get $arrivals $cell] + $offset }]
-        incr n
+        set arrival [expr { [dict get $arrivals $cell] + $offset }]
+        if { $latest eq "" || $arrival > $latest } {
+          set latest $arrival
+        }
       }
     }
-    if { $n == 0 } {
+    if { $latest eq "" } {
       continue
     }
-    set mean [expr { $sum / $n }]
-    if { $mean < $target - $tolerance } {
+    if { $latest < $target - $tolerance } {
       set before $::ct_pad_added
-      set added [ct_pad_node $node [expr { $target - $mean }]]
+      set added [ct_pad_node $node [expr { $target - $latest }]]
       if { $added } {
         set delay [expr { $::ct_pad_added - $before }]
         foreach cell $cells {
