@@ -449,8 +449,12 @@ staged-grt-steps:
 staged-route-steps:
 	$(STAGED) do-5_2_route
 
+# A stopped run's lists of nets that its route sessions gave up, and their
+# checkpoints, would be read by the next run's sessions: they are removed
+# first.
 staged-eco1-steps:
 	mkdir -p $(STAGED_ECO_RESULTS)
+	rm -f $(STAGED_ECO_RESULTS)/eco1*_taken_up.txt $(STAGED_ECO_RESULTS)/eco1*_retry $(STAGED_ECO_RESULTS)/5_2_eco1*_routed.odb
 	cp $(STAGED_RESULTS)/1_2_yosys.v $(STAGED_RESULTS)/1_2_yosys.sdc $(STAGED_ECO_RESULTS)/
 	cp $(STAGED_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1_start.odb
 	cp $(STAGED_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1_start.sdc
@@ -473,6 +477,7 @@ staged-eco1-steps:
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1_end.sdc
 
 staged-eco2-steps:
+	rm -f $(STAGED_ECO_RESULTS)/eco2*_taken_up.txt $(STAGED_ECO_RESULTS)/eco2*_retry $(STAGED_ECO_RESULTS)/5_2_eco2*_routed.odb
 	cp $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/eco2_start.odb
 	cp $(STAGED_ECO_RESULTS)/eco1_end.sdc $(STAGED_ECO_RESULTS)/eco2_start.sdc
 	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco2_extract \

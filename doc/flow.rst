@@ -136,9 +136,24 @@ Global route
 must end without overflow (no ``-allow_congestion``). Repair runs on the
 global route's parasitics with the clock nets held: ``repair_design``
 without a slew margin, the tree's early nodes padded up to the 95th
-percentile of its clock pins (``flow/staged/tree_rebalance.tcl``),
-``repair_timing``, antenna repair, a last repair after the diodes, and
-antenna rounds until no macro pin is over its ratio. Each edit is routed
+percentile of its clock pins (``flow/staged/tree_rebalance.tcl``; each
+level's padding is routed before the next level is timed, since a pad's net
+without a route reads no wire), ``repair_timing``, antenna repair, a last
+repair after the diodes, the drive repair below, and antenna rounds until
+no macro pin is over its ratio.
+
+The drive repair (``flow/staged/drive_repair.tcl``) takes the nets that
+``repair_design`` leaves over the target of 0.40 ns at either flow corner:
+nets whose driver the timer holds constant, which ``repair_design`` passes
+over, and small gates that are slow into large inputs or behind a slow
+input. Each of up to six rounds gives every such driver its next larger
+size, or, for a register or a driver at its largest size, a ``buf_4``
+beside it that takes the loads and grows in later rounds; a driver whose
+input net is over the target waits for that net. A gate with one nearby
+load and no larger size (the ``a222oi_1`` of the Booth selects) is left,
+since a buffer there does not help. The target lies 0.1 ns under the
+limit because the extraction at ss read a median 1.12 times the global
+route's estimate on the pins that run staged-1's sign-off found slow. Each edit is routed
 incrementally, and after every edit outside the resizer the parasitics are
 estimated from placement and then from the global route again, since the
 resizer refuses nets that such an edit left stale (``EST-0104``). The
@@ -157,15 +172,20 @@ rules, as sign-off does (``flow/eco_extract.tcl``), keep every unchanged
 cell locked, and route globally and in detail only the nets whose pins
 changed or moved, with antenna rounds (``flow/eco_route.tcl``).
 
-- ``staged-eco1`` trims and pads the tree on the extraction
-  (``flow/eco_tree.tcl`` with ``CT_REBALANCE`` and ``CT_TRIM``): the two
-  branches nearest the latest pin leave their hub group for the last trunk
-  repeater's net, and every node is padded on the predicted arrivals to
-  0.15 ns below the latest. In run staged-1 the prediction left 0.664 ns
-  of skew on the next extraction. The placement and global-route estimates
-  read the tree about 0.5 ns later than the extraction did, so their
-  padding overshoots. The tree stages' balancing must still be aimed at
-  that gap.
+- ``staged-eco1`` balances the tree in two passes. The first trims and
+  pads it on the extraction (``flow/eco_tree.tcl`` with ``CT_REBALANCE``
+  and ``CT_TRIM``): the two branches nearest the latest pin leave their hub
+  group for the last trunk repeater's net, and every node is padded on the
+  predicted arrivals to 0.15 ns below the latest. In run staged-1 that
+  prediction left 0.664 ns of skew on the next extraction (3.305 to
+  3.969 ns at ss), since the placement and global-route estimates read the
+  tree about 0.5 ns later than the extraction does. The second pass
+  (``flow/staged/tree_pad.tcl``) therefore extracts the routed result
+  again and only pads: each node whose latest pin lies more than 0.05 ns
+  under the tree's latest pin gets delay cells for the difference, from
+  the branches down, with the cells' delays measured on that extraction.
+  It moves and removes nothing, so the latest pin and the insertion stay.
+  Each pass routes only the nets it changed.
 - ``staged-eco2`` repairs hold, slew and setup on the next extraction
   (``flow/eco_round.tcl``): signal nets over 0.47 ns cut along their routed
   wires, hold and setup repaired with the changed nets estimated.
