@@ -499,33 +499,20 @@ staged-finish-steps:
 # For each stage of the staged flow up to the tree stage after the route:
 # the layout picture, the clk tree picture (from the tree stage on) and the
 # worst paths on the parasitics that the stage judged by
-# (scripts/stage_paths.tcl), in build/records/staged. The final layout's
+# (scripts/stage_record.sh), in build/records/staged. The final layout's
 # paths are sign-off's own reports.
 STAGED_RECORDS := $(CURDIR)/build/records/staged
-STAGED_RESULTS_ROOT := $(WORK_HOME)/results/sky130hd/ddc_rx
-# $(call staged_record,NAME,VARIANT,STEM,PARASITICS,SPEF_STEM,TREE)
-define staged_record
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/staged/config.mk WORK_HOME=$(WORK_HOME) \
-	  FLOW_VARIANT=$(2) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/stage_paths.tcl RUN_LOG_NAME_STEM=record_$(1) \
-	  STAGE_DB=$(3) PARASITICS=$(4) OUT=$(STAGED_RECORDS)/$(1)_paths.rpt \
-	  SPEF_SLOW=$(STAGED_ECO_RESULTS)/$(5)_slow.spef SPEF_FAST=$(STAGED_ECO_RESULTS)/$(5)_fast.spef
-	QT_QPA_PLATFORM=offscreen IMAGE=$(STAGED_RECORDS)/layout_$(1).png ODB=$(STAGED_RESULTS_ROOT)/$(2)/$(3).odb \
-	  openroad -no_init -no_splash -threads 4 -exit flow/image.tcl
-	if [ "$(6)" = tree ]; then \
-	  ODB=$(STAGED_RESULTS_ROOT)/$(2)/$(3).odb OUT=$(STAGED_RECORDS)/clock_tree_$(1).txt \
-	    openroad -no_init -no_splash -exit scripts/clock_tree_image.tcl && \
-	  $(PYTHON) scripts/clock_tree_image.py $(STAGED_RECORDS)/clock_tree_$(1).txt $(STAGED_RECORDS)/clock_tree_$(1).png; \
-	fi
-endef
+STAGED_RECORD = FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) OUT_DIR=$(STAGED_RECORDS) PYTHON=$(PYTHON) \
+  MAKE=$(MAKE) bash scripts/stage_record.sh
 
 .PHONY: staged-records
 staged-records:
 	mkdir -p $(STAGED_RECORDS)
-	$(call staged_record,place,staged,3_place,placement,,)
-	$(call staged_record,cts,staged,4_cts,placement,,tree)
-	$(call staged_record,grt,staged,5_1_grt,global_route,,tree)
-	$(call staged_record,route,staged,5_2_route,spef,eco1_start,tree)
-	$(call staged_record,eco1,staged_eco,eco1_end,spef,eco2_start,tree)
+	$(STAGED_RECORD) place staged 3_place placement - -
+	$(STAGED_RECORD) cts staged 4_cts placement - tree
+	$(STAGED_RECORD) grt staged 5_1_grt global_route - tree
+	$(STAGED_RECORD) route staged 5_2_route spef eco1_start tree
+	$(STAGED_RECORD) eco1 staged_eco eco1_end spef eco2_start tree
 
 # Synthesis, floorplan and global placement with its checks.
 ci-place: $(SRAM_VIEWS)
