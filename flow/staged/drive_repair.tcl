@@ -179,6 +179,15 @@ proc staged_drive_repair { target limit rounds } {
         dict incr weak_masters $master_name
         continue
       }
+      # A buffer behind a buffer only adds a stage: in run staged-2 a buf_16
+      # on an SRAM chip select (u_bank3/u_macro/csb1) took a buf_4 behind it,
+      # grown to buf_16 in later rounds, and the new net then gathered 55
+      # antenna diodes in the macro-pin antenna rounds (11 in run staged-1);
+      # sign-off read 1.73 ns at the pin.
+      if { [get_property [lindex [get_lib_cells */$master_name] 0] is_buffer] } {
+        dict incr counts stuck
+        continue
+      }
       set buffer [staged_drive_buffer $block $name $inst]
       if { $buffer eq "" } {
         dict incr counts stuck
