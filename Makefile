@@ -422,6 +422,7 @@ STAGED_FILES_cts := flow/staged/cts.tcl
 STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl \
   flow/staged/drive_repair.tcl
 STAGED_FILES_eco1 := flow/staged/tree_pad.tcl
+STAGED_FILES_eco2 := flow/staged/eco_round.tcl
 
 .PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
 .NOTPARALLEL: staged
@@ -483,7 +484,7 @@ staged-eco2-steps:
 	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco2_extract \
 	  ECO_NAME=eco2 ECO_START=eco2_start
 	rm -f $(STAGED_ECO_RESULTS)/5_2_eco2_routed.odb
-	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco2_repair \
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco2_repair \
 	  ECO_NAME=eco2 ECO_START=eco2_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 \
 	  ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
 	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco2,5_6_eco2_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)

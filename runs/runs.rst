@@ -216,3 +216,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs and routing clean; antenna passes
      - 741,282 (signoff's cell area)
      - staged_1.rst
+   * - staged-2 (second build of the staged flow: drive repair at global route, per-level tree padding routes, second tree pass after the route)
+     - GDS, full signoff: SIGNOFF FAIL (electrical, 74 slew pins at ss, nearly all on ``u_bank3/u_macro/csb1``; record)
+     - +0.534 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.051 (signoff, func and shift, ff); +0.114 at tt, +0.270 at ss
+     - 0 at global route; detailed route 1 short, 0 after the tree stage
+     - signoff drc, lvs, routing, antenna, parasitics, power and IR pass
+     - 747,600 (signoff's cell area)
+     - staged_2.rst
