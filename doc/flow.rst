@@ -187,7 +187,13 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
   It moves and removes nothing, so the latest pin and the insertion stay.
   Each pass routes only the nets it changed.
 - ``staged-eco2`` repairs hold, slew and setup on the next extraction
-  (``flow/eco_round.tcl``): signal nets over 0.47 ns cut along their routed
-  wires, hold and setup repaired with the changed nets estimated.
+  (``flow/eco_round.tcl``, through ``flow/staged/eco_round.tcl``): signal
+  nets over 0.47 ns cut along their routed wires, hold and setup repaired
+  with the changed nets estimated. The wrapper changes one rule of the
+  repeater pass: the ``buf_2`` that the pass puts beside a driver with no
+  larger size becomes a ``buf_8`` where that driver is a register, a buffer
+  or inverter, or of size 4 or more, since there the ``buf_2`` itself is the
+  weak stage (run staged-2: 0.65 ns on ``wr_row[7]``, 1.28 ns on an SRAM
+  chip select).
 
 ``staged-finish`` then runs the ORFS fill, final report and GDS steps.

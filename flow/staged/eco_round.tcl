@@ -9,22 +9,29 @@
 # (u_delay_write/write_index[11]) drove wr_row[7], a buf_8, a buf_6 and an
 # SRAM pin over 230 um at 0.65 ns at ss, and one behind a buf_16 on
 # u_bank3's chip select at 1.28 ns. Here each buf_2 that the pass puts in
-# becomes a buf_8 where its driver is a register, a buffer or an inverter,
-# or a cell of size 4 or more. flow/eco_round.tcl and flow/eco_repeaters.tcl
+# becomes a buf_8 where its driver is a register or a cell of size 4 or
+# more, and is taken out again where its driver is a buffer or an inverter
+# at its largest size. flow/eco_round.tcl and flow/eco_repeaters.tcl
 # themselves stay as release 1.1's rounds read them.
 set ::staged_dir [file dirname [file normalize [info script]]]
 set ::staged_flow_dir [file dirname $::staged_dir]
 
-proc staged_strong_driver { inst } {
+# buffer: the driver is a buffer or an inverter (at its largest size, or the
+# pass would have sized it up), behind which any buffer only adds a stage;
+# strong: a register or a cell of size 4 or more; weak: any other.
+proc staged_driver_kind { inst } {
   set master [$inst getMaster]
   if { [$master isSequential] } {
-    return 1
+    return strong
   }
   set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
   if { $cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
-    return 1
+    return buffer
   }
-  return [expr { [regexp {_([0-9]+)$} [$master getName] -> size] && $size >= 4 }]
+  if { [regexp {_([0-9]+)$} [$master getName] -> size] && $size >= 4 } {
+    return strong
+  }
+  return weak
 }
 
 proc staged_route_repeaters {} {
@@ -44,6 +51,7 @@ proc staged_wrap_repeaters {} {
     set before [staged_route_repeaters]
     set counts [::eco_repeaters_release $block $dbu $dont_use_patterns $dry_run]
     set strong 0
+    set taken_back 0
     dict for {name flag} [staged_route_repeaters] {
       if { [dict exists $before $name] } {
         continue
@@ -53,12 +61,22 @@ proc staged_wrap_repeaters {} {
         continue
       }
       set driver [[[$inst findITerm A] getNet] getFirstOutput]
-      if { $driver ne "NULL" && [staged_strong_driver [$driver getInst]] } {
-        replace_cell $name sky130_fd_sc_hd__buf_8
-        incr strong
+      if { $driver eq "NULL" } {
+        continue
+      }
+      switch [staged_driver_kind [$driver getInst]] {
+        strong {
+          replace_cell $name sky130_fd_sc_hd__buf_8
+          incr strong
+        }
+        buffer {
+          remove_buffers [get_cells $name]
+          incr taken_back
+        }
       }
     }
     dict set counts strong_driver_buf_8 $strong
+    dict set counts buffer_driver_taken_back $taken_back
     return $counts
   }
 }
