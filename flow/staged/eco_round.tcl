@@ -11,8 +11,9 @@
 # u_bank3's chip select at 1.28 ns. Here each buf_2 that the pass puts in
 # becomes a buf_8 where its driver is a register or a cell of size 4 or
 # more, and is taken out again where its driver is a buffer or an inverter
-# at its largest size. flow/eco_round.tcl and flow/eco_repeaters.tcl
-# themselves stay as release 1.1's rounds read them.
+# at its largest size. Two more changes follow below: DEFERRED DRIVERS and
+# SETUP MARGIN. flow/eco_round.tcl and flow/eco_repeaters.tcl themselves
+# stay as release 1.1's rounds read them.
 set ::staged_dir [file dirname [file normalize [info script]]]
 set ::staged_flow_dir [file dirname $::staged_dir]
 
@@ -48,8 +49,38 @@ proc staged_route_repeaters {} {
 proc staged_wrap_repeaters {} {
   rename ::eco_repeaters ::eco_repeaters_release
   proc ::eco_repeaters { block dbu dont_use_patterns {dry_run 0} } {
+    set first [expr { ![info exists ::staged_first_over] }]
+    if { $first } {
+      set ::staged_first_over [eco_limit_nets $block]
+    }
     set before [staged_route_repeaters]
     set counts [::eco_repeaters_release $block $dbu $dont_use_patterns $dry_run]
+    # DEFERRED DRIVERS
+    # The pass leaves a net alone while an input of its driver is over a
+    # limit too, and later passes judge it on the session's estimate: in
+    # run staged-4 u_carrier_lane/u_derotate/u_lower/_1163_, an o221ai_1
+    # into one o311ai_4, waited for its input and was then read under the
+    # limit, and sign-off found 0.642 ns on it. After the first pass every
+    # combinational driver of a net that the start's extraction put over
+    # the limit takes its family's largest size, unless it has it already.
+    set upsized 0
+    if { $first && !$dry_run } {
+      dict for {name pins} $::staged_first_over {
+        set net [$block findNet $name]
+        if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+          continue
+        }
+        set inst [[$net getFirstOutput] getInst]
+        if { [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
+             || [staged_driver_kind $inst] eq "buffer" } {
+          continue
+        }
+        set larger [eco_largest_size $inst $dont_use_patterns]
+        if { $larger ne "" && [replace_cell [$inst getName] $larger] } {
+          incr upsized
+        }
+      }
+    }
     set strong 0
     set taken_back 0
     dict for {name flag} [staged_route_repeaters] {
@@ -75,9 +106,33 @@ proc staged_wrap_repeaters {} {
         }
       }
     }
+    dict set counts deferred_drivers_upsized $upsized
     dict set counts strong_driver_buf_8 $strong
     dict set counts buffer_driver_taken_back $taken_back
     return $counts
+  }
+}
+
+# SETUP MARGIN
+# The setup repair in func that follows the repeater pass (ECO_SETUP_FUNC)
+# judges the nets that the pass cut on the session's estimate, with a margin
+# of 0.1 ns. In run staged-4 it ended at +0.107 ns, and sign-off found
+# -0.053 ns on the same path (u_carrier_lane/u_correlator/entry[255] to
+# phase_lock[1], through four repeaters on one cut net). Here that repair
+# asks for STAGED_SETUP_MARGIN ns (0.3).
+set ::staged_setup_margin 0.3
+if { [info exists ::env(STAGED_SETUP_MARGIN)] && $::env(STAGED_SETUP_MARGIN) ne "" } {
+  set ::staged_setup_margin $::env(STAGED_SETUP_MARGIN)
+}
+proc staged_wrap_repair_timing {} {
+  rename ::repair_timing ::repair_timing_release
+  proc ::repair_timing { args } {
+    set index [lsearch -exact $args -setup_margin]
+    if { [lsearch -exact $args -setup] >= 0 && $index >= 0 } {
+      lset args [expr { $index + 1 }] $::staged_setup_margin
+      puts "staged: repair_timing -setup with a margin of $::staged_setup_margin ns"
+    }
+    uplevel 1 [list ::repair_timing_release {*}$args]
   }
 }
 
@@ -92,4 +147,5 @@ proc source { args } {
   }
   return -options $options $result
 }
+staged_wrap_repair_timing
 source [file join $::staged_flow_dir eco_round.tcl]
