@@ -486,7 +486,7 @@ staged-eco2-steps:
 	rm -f $(STAGED_ECO_RESULTS)/5_2_eco2_routed.odb
 	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco2_repair \
 	  ECO_NAME=eco2 ECO_START=eco2_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 \
-	  ECO_REPEATER_DRIVERS=1 ECO_SPLIT_WEAK=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
+	  ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
 	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco2,5_6_eco2_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco2_end.odb
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco2_end.sdc
@@ -512,7 +512,7 @@ staged-records:
 	$(STAGED_RECORD) place staged 3_place placement - -
 	$(STAGED_RECORD) cts staged 4_cts placement - tree
 	$(STAGED_RECORD) grt staged 5_1_grt global_route - tree
-	$(STAGED_RECORD) route staged 5_2_route spef eco1_start tree
+	$(STAGED_RECORD) route staged 5_2_route spef eco1_start tree 5_1_grt
 	$(STAGED_RECORD) eco1 staged_eco eco1_end spef eco2_start tree
 
 # Synthesis, floorplan and global placement with its checks.

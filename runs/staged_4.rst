@@ -150,4 +150,39 @@ variant folder ``staged4``) ended::
   +0.107 ns.
 - Hold +0.055 ns at ff.
 
-The full run is recorded in the section below.
+The full run (``-j 8``, 22 min) then ended::
+
+   SIGNOFF FAIL ddc_rx (not signed off): 27 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+with DRC, LVS, routing, antenna, parasitics, power, IR and clocks passing,
+``record`` failing on the new layout's cell area, wire length and power.
+
+Run staged-5
+------------
+
+Run staged-5 ran the repair stage after the route again on run staged-4's
+tree stage, with two more changes in its wrapper (commit after run
+staged-4): every combinational driver of a net that the start's extraction
+put over the limit takes its largest size after the first repeater pass,
+and the setup repair in func asks for 0.3 ns. The stage's own figure ended
+at +0.352 ns. Sign-off's timing groups alone then passed slack (setup
++0.181 ns on the same path, hold at ff as before) and failed electrical on
+one net: ``u_carrier_lane/u_powers/u_m3/_1712_``, an ``a222oi_1``, read
+0.5047 ns at ss into the ``buf_1`` that the stage had moved beside it. The
+stage had run without ``ECO_SPLIT_WEAK``, which release 1.1's repair rounds
+set, so run staged-6 sets it.
+
+Run staged-6
+------------
+
+Run staged-6 ran the repair stage again with ``ECO_SPLIT_WEAK = 1``. The
+stage split 62 ``a222oi_1`` into an ``a22o_2`` and an ``a21oi_2``, and its
+own figures ended at +0.352 ns setup and 2 slew pins at ss. Sign-off's
+electrical check then failed on seven nets at ss, 0.502 to 0.559 ns, six
+of them inputs of the split cells (``u_carrier_lane/u_powers/u_m3/_1534_``
+into ``_1535__split_c/A1``, 0.559 ns): each split cell loads the nets of
+the a222oi_1's inputs more than the a222oi_1 did, and the session timed
+those nets on their old extraction, which held the old pins. The full run
+was stopped once that was seen. The wrapper now gives the drivers of a
+split cell's input nets their largest size (291 drivers on this
+extraction); run staged-7 is the repair stage with that rule.

@@ -4,13 +4,16 @@
 # the flow's `run` target (make staged-records), which loads the libraries
 # of both flow corners:
 #   STAGE_DB     the database's stem in the results folder;
+#   STAGE_SDC    the SDC's stem, where it is not STAGE_DB's (the detailed
+#                route writes none of its own);
 #   PARASITICS   placement, global_route, or spef (with SPEF_SLOW and
 #                SPEF_FAST, an extraction of this database at each corner);
 #   OUT          the report file.
 # Setup is read at the slow corner and hold at the fast one. Scan enable and
 # test mode are left free, as in the flow's SDC, so shift paths count too.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
+set sdc_stem [expr { [info exists ::env(STAGE_SDC)] && $::env(STAGE_SDC) ne "" ? $::env(STAGE_SDC) : $::env(STAGE_DB) }]
+load_design $::env(STAGE_DB).odb $sdc_stem.sdc
 switch $::env(PARASITICS) {
   placement {
     estimate_parasitics -placement

@@ -11,8 +11,12 @@
 # u_bank3's chip select at 1.28 ns. Here each buf_2 that the pass puts in
 # becomes a buf_8 where its driver is a register or a cell of size 4 or
 # more, and is taken out again where its driver is a buffer or an inverter
-# at its largest size. Three more changes follow below: SPLIT INPUTS,
-# DEFERRED DRIVERS and SETUP MARGIN. flow/eco_round.tcl and flow/eco_repeaters.tcl themselves
+# at its largest size. Two more changes follow below: DEFERRED DRIVERS and
+# SETUP MARGIN. The split of weak a222oi_1 (ECO_SPLIT_WEAK), which release
+# 1.1's rounds set, is not set here: in run staged-6 the split cells' heavier
+# inputs pushed six nets over the limit, and in run staged-7 the upsized
+# drivers of those inputs pushed a Booth select to 0.79 ns and setup to
+# -0.089 ns (runs/staged_4.rst). flow/eco_round.tcl and flow/eco_repeaters.tcl themselves
 # stay as release 1.1's rounds read them.
 set ::staged_dir [file dirname [file normalize [info script]]]
 set ::staged_flow_dir [file dirname $::staged_dir]
@@ -45,16 +49,6 @@ proc staged_route_repeaters {} {
   return $names
 }
 
-proc staged_split_cells { block } {
-  set names {}
-  foreach inst [$block getInsts] {
-    if { [string match *_split_ab [$inst getName]] || [string match *_split_c [$inst getName]] } {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
 # Wraps eco_repeaters once flow/eco_repeaters.tcl has defined it.
 proc staged_wrap_repeaters {} {
   rename ::eco_repeaters ::eco_repeaters_release
@@ -64,38 +58,7 @@ proc staged_wrap_repeaters {} {
       set ::staged_first_over [eco_limit_nets $block]
     }
     set before [staged_route_repeaters]
-    set splits_before [staged_split_cells $block]
     set counts [::eco_repeaters_release $block $dbu $dont_use_patterns $dry_run]
-    # SPLIT INPUTS
-    # An a222oi_1 split by the pass (ECO_SPLIT_WEAK) hands its C inputs to
-    # an a21oi_2 and its A and B inputs to an a22o_2, each a heavier load
-    # than the a222oi_1's pins. The session times those nets on their old
-    # extraction, which holds the old loads: in run staged-6 sign-off found
-    # six such nets at 0.502 to 0.559 ns at ss (u_carrier_lane/u_powers/u_m3/
-    # _1534_ into _1535__split_c/A1). The drivers of the split cells' input
-    # nets take their largest size.
-    set split_inputs 0
-    if { !$dry_run } {
-      foreach name [staged_split_cells $block] {
-        if { [lsearch -exact $splits_before $name] >= 0 } {
-          continue
-        }
-        foreach iterm [[$block findInst $name] getITerms] {
-          if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL" } {
-            continue
-          }
-          set inst [[[$iterm getNet] getFirstOutput] getInst]
-          if { [string match *_split_* [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
-               || [[$inst getMaster] isSequential] } {
-            continue
-          }
-          set larger [eco_largest_size $inst $dont_use_patterns]
-          if { $larger ne "" && [replace_cell [$inst getName] $larger] } {
-            incr split_inputs
-          }
-        }
-      }
-    }
     # DEFERRED DRIVERS
     # The pass leaves a net alone while an input of its driver is over a
     # limit too, and later passes judge it on the session's estimate: in
@@ -147,7 +110,6 @@ proc staged_wrap_repeaters {} {
         }
       }
     }
-    dict set counts split_input_drivers_upsized $split_inputs
     dict set counts deferred_drivers_upsized $upsized
     dict set counts strong_driver_buf_8 $strong
     dict set counts buffer_driver_taken_back $taken_back
