@@ -194,6 +194,33 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
   larger size becomes a ``buf_8`` where that driver is a register, a buffer
   or inverter, or of size 4 or more, since there the ``buf_2`` itself is the
   weak stage (run staged-2: 0.65 ns on ``wr_row[7]``, 1.28 ns on an SRAM
-  chip select).
+  chip select), and is taken out again where the driver is a buffer at its
+  largest size. After the first repeater pass every combinational driver
+  of a net that the start's extraction put over the limit takes its largest
+  size, since the pass defers such a net while its driver's input is over
+  too and later passes judge it on the session's estimate; and the setup
+  repair in func asks for 0.3 ns, since the session's estimate of the cut
+  nets read 0.16 ns better than sign-off in run staged-4. The split of
+  weak ``a222oi_1`` (``ECO_SPLIT_WEAK``) is not set: in runs staged-6 and
+  staged-7 the split cells' heavier inputs, and then their upsized
+  drivers, put other nets over the limit.
+
+Open in the staged flow
+-----------------------
+
+- Run staged-5's sign-off misses the 0.5 ns slew limit on one net by 5 ps
+  (an ``a222oi_1`` into one ``buf_1`` in ``u_carrier_lane/u_powers/u_m3``).
+- The detailed route ends with one short (``net36400`` against VSS on
+  met1 at 819.88, 728.72 um) in every build; the tree stage's route removes
+  it, but the stage's own goal of 0 violations is not met.
+- SRAM inputs fed from afar (329 of 456 on run staged-4's global route)
+  gather antenna diodes, up to 66 on one chip select, since the run-time
+  LEF gives each SRAM input 0.06 um2 of gate; buffers at the macro edge in
+  the placement stage would keep those wires short.
+- The latest clock pin lies 7 ps under the 4 ns insertion goal at ss.
+- Scan chains are stitched by place at global placement and checked after
+  the layout; they are not reordered after the tree.
+- Revision B, ``--record``, the clean rebuild, the switch of ``make
+  signoff`` and release 1.2 have not been run on the staged flow.
 
 ``staged-finish`` then runs the ORFS fill, final report and GDS steps.

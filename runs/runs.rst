@@ -225,3 +225,21 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs, routing, antenna, parasitics, power and IR pass
      - 747,600 (signoff's cell area)
      - staged_2.rst
+   * - staged-4 (drive repair without a buffer behind a buffer; tree padding pass that pulls the latest pin in; repair stage wrapper)
+     - GDS, full signoff: SIGNOFF FAIL (slack, setup -0.053 ns on two endpoints; electrical, 4 slew pins at ss; record)
+     - -0.053 (signoff, func, ss)
+     - -0.073 (signoff, func, ss; two endpoints)
+     - +0.055 (signoff, ff)
+     - 0 at global route; detailed route 1 short, 0 after the tree stage
+     - signoff drc, lvs, routing, antenna, power and IR pass
+     - 746,406 (signoff's cell area)
+     - staged_4.rst
+   * - staged-5 (run staged-4's tree stage; repair stage with deferred drivers sized and a 0.3 ns setup margin; main's flow, repeated byte for byte)
+     - GDS, full signoff: SIGNOFF FAIL (electrical, one net at 0.5047 ns at ss; record)
+     - +0.181 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - see staged_4.rst
+     - 0 at global route; detailed route 1 short, 0 after the tree stage
+     - signoff drc, lvs, routing, antenna, power and IR pass
+     - see staged_4.rst
+     - staged_4.rst

@@ -186,3 +186,190 @@ those nets on their old extraction, which held the old pins. The full run
 was stopped once that was seen. The wrapper now gives the drivers of a
 split cell's input nets their largest size (291 drivers on this
 extraction); run staged-7 is the repair stage with that rule.
+
+Run staged-7
+------------
+
+Run staged-7 ran the repair stage with the split on and, in the wrapper,
+the drivers of each split cell's input nets at their largest size (291 of
+them). Sign-off's timing groups then failed electrical and slack: the
+upsized drivers loaded the Booth select ``u_carrier_lane/u_derotate/u_k1/
+_1782_`` (0.79 ns at ss over its dozen loads) and a repeater input
+(0.878 ns), and setup fell to -0.089 ns (``u_derotate/k1_sum_4[15]`` to
+``z_i[2]``). The run was stopped there, and the repair stage went back to
+run staged-5's rules (no split, no such upsizing), which main now holds.
+
+Worst paths by stage
+--------------------
+
+Each stage's database on the parasitics that the stage judged by
+(``make staged-records``, ``scripts/stage_paths.tcl``; slow corner for
+setup, fast for hold, with ``scan_en`` and ``test_mode`` free, so the scan
+enable paths into ``u_tx_stream``'s SCE pins lead; sign-off holds them by
+case analysis). The ten worst endpoints of each path group and the worst
+hold path are in ``runs/staged_4/STAGE_paths.rpt``; layout and clock tree
+pictures of the stages are beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (database, parasitics)
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - placement (``3_place``, placement)
+     - +0.98
+     - +0.04
+   * - tree (``4_cts``, placement)
+     - +0.56
+     - +0.05
+   * - global route (``5_1_grt``, global route)
+     - +0.17
+     - +0.05
+   * - detailed route (``5_2_route``, its extraction)
+     - +0.16
+     - +0.00
+   * - tree stage after the route (``eco1_end``, its extraction)
+     - +0.40
+     - +0.04
+
+Clock tree by stage, ss, ``clk`` pins
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Insertion (ns)
+     - Skew (ns)
+   * - tree stage, placement estimate, padded
+     - 4.006 to 4.337
+     - 0.331
+   * - global route estimate, before its padding
+     - 3.890 to 4.696
+     - 0.806
+   * - global route estimate, padded (74 cells)
+     - 4.024 to 4.686
+     - 0.662
+   * - extraction of the detailed route
+     - 3.661 to 4.156
+     - 0.495
+   * - extraction after the trim pass
+     - 3.319 to 3.993
+     - 0.675
+   * - extraction after the padding pass (project's clock report)
+     - 3.682 to 3.993
+     - 0.310
+
+The estimates at placement and global route read the tree later than its
+extraction does (4.34 against 4.16 ns at the latest pin here, about 0.5 ns
+on the padded tree of run staged-1), and the padding there is aimed at
+those estimates; the balance that counts is made on the extraction, by the
+tree stage after the route.
+
+Run staged-5, full sign-off and own checks
+------------------------------------------
+
+Run staged-5's layout is what main's staged flow builds now: ``make
+staged`` at commit after run staged-7 ran the repair stage again and wrote
+a final DEF and database equal byte for byte to run staged-5's. Sign-off
+on it (``-D variant=staged5``, a copy of the final files, 22 min)::
+
+   SIGNOFF FAIL ddc_rx (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+- ``electrical``: one net over the 0.5 ns slew limit at ss, in func and
+  shift: ``u_carrier_lane/u_powers/u_m3/_1712_``, an ``a222oi_1`` into the
+  ``buf_1`` ``wire36518``, 0.5047 ns. None at tt or ff, no capacitance or
+  fanout miss.
+- ``record``: cell area (746,451 against 771,218 um2) and wire length
+  (3.26 against 3.59 m) lie outside 2% of release 1.1's recorded figures;
+  the new figures have not been recorded.
+- Every other check passed: DRC, LVS, routing, antenna, parasitics, power,
+  IR, clocks, slack, corners, equivalence, gate-level simulation, mutants.
+
+The ten worst lines of sign-off's setup report (func, ss; its listing
+holds five paths per group; ``scripts/worst_paths.py``)::
+
+     0.181 ns  u_carrier_lane -> u_carrier_lane  26 cells  launch clock 3.959  capture clock 3.510  clk  u_carrier_lane/u_correlator/entry[255]$_DFF_PN0_ -> u_carrier_lane/phase_lock[1]$_DFFE_PN0P_
+     0.213 ns  u_carrier_lane -> u_carrier_lane  26 cells  launch clock 3.959  capture clock 3.510  clk  u_carrier_lane/u_correlator/entry[255]$_DFF_PN0_ -> u_carrier_lane/phase_lock[4]$_DFFE_PN0P_
+     0.235 ns  u_carrier_lane -> u_carrier_lane  26 cells  launch clock 3.959  capture clock 3.583  clk  u_carrier_lane/u_correlator/entry[255]$_DFF_PN0_ -> u_carrier_lane/phase_lock[0]$_DFFE_PN0P_
+     0.244 ns  u_carrier_lane -> u_carrier_lane  26 cells  launch clock 3.959  capture clock 3.583  clk  u_carrier_lane/u_correlator/entry[255]$_DFF_PN0_ -> u_carrier_lane/phase_lock[2]$_DFFE_PN0P_
+     0.260 ns  u_carrier_lane -> u_carrier_lane  26 cells  launch clock 3.959  capture clock 3.583  clk  u_carrier_lane/u_correlator/entry[255]$_DFF_PN0_ -> u_carrier_lane/phase_lock[5]$_DFFE_PN0P_
+     5.002 ns  u_reg_front -> u_reg_file  16 cells  launch clock 0.000  capture clock -  path  u_reg_front/req_addr[0]$_DFF_P_ -> u_reg_file/ack_rdata[6]$_DFF_P_
+     5.079 ns  u_reg_front -> u_reg_file  16 cells  launch clock 0.000  capture clock -  path  u_reg_front/req_addr[0]$_DFF_P_ -> u_reg_file/ack_rdata[10]$_DFF_P_
+     5.113 ns  u_reg_front -> u_reg_file  19 cells  launch clock 0.000  capture clock -  path  u_reg_front/req_addr[0]$_DFF_P_ -> u_reg_file/ack_rdata[8]$_DFF_P_
+     5.127 ns  u_reg_front -> u_reg_file  16 cells  launch clock 0.000  capture clock -  path  u_reg_front/req_addr[0]$_DFF_P_ -> u_reg_file/ack_rdata[11]$_DFF_P_
+     5.142 ns  u_reg_front -> u_reg_file  19 cells  launch clock 0.000  capture clock -  path  u_reg_front/req_addr[0]$_DFF_P_ -> u_reg_file/ack_rdata[9]$_DFF_P_
+
+The worst hold path at ff is from the port ``reg_wdata[18]`` to
+``u_reg_front/req_wdata[18]``, +0.055 ns (12 cells).
+
+The project's own checks on the layout (``make signoff-own``): scan shift
+``PASS: 8176 flops in 8 chains of 1022 to 1022`` (84 spare flops left out),
+``XCHECK PASS``, ``check_floorplan: 0 misses``, clock report PASS at ss, tt
+and ff in func and shift, settling PASS.
+
+.. list-table:: Run staged-5 against release 1.1 (sign-off's figures)
+   :header-rows: 1
+
+   * - Figure
+     - staged-5
+     - Release 1.1
+   * - Setup WNS, func, ss (ns)
+     - +0.181
+     - +0.374
+   * - Hold WNS, ff (ns)
+     - +0.055
+     - +0.052
+   * - Hold WNS, tt / ss (ns)
+     - +0.119 / +0.278
+     - not listed in runs/release_1_1.rst
+   * - TNS, setup and hold
+     - 0
+     - 0
+   * - Slew pins over, ss / tt / ff
+     - 2 / 0 / 0
+     - 0 / 0 / 0
+   * - Capacitance pins over
+     - 0
+     - 0
+   * - ``clk`` at ss, project's clock report
+     - 3.682 to 3.993 ns, skew 0.310 ns
+     - 3.586 to 3.907 ns, skew 0.320 ns
+   * - Sign-off clock latency / skew (ns)
+     - 3.649 / 0.669
+     - 3.602 / 0.399
+   * - Clock-pin slew at tt (ps)
+     - 138
+     - 135
+   * - Port skew, func, ss, clk / reg_clk (ns)
+     - 0.124 / 0.300
+     - 0.099 (clk)
+   * - Overflow at global route
+     - 0
+     - not reported (incremental routes)
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+   * - Power, workload at tt
+     - 206.1 mW
+     - 210.3 mW
+   * - IR drop
+     - 0.65%
+     - 0.67%
+   * - Cells placed / cell area
+     - 67,527 / 746,451 um2
+     - 771,218 um2 (area)
+   * - Wire
+     - 3.26 m
+     - 3.594 m
+   * - Build time, revision A to GDS
+     - about 1 h 40 min of stage time
+     - about 11 h 45 min
+
+Setup margin is half of release 1.1's: the worst path crosses
+``u_carrier_lane`` through four repeaters that the repair stage put on one
+long net. Sign-off's skew figure (0.669 ns) is larger than the project's
+clock report (0.310 ns), as it was for runs staged-1 and staged-2 against
+their own reports; the plan's clock goals are judged by the project's
+report. The insertion meets the 4 ns goal by 7 ps. Sign-off's port-skew
+figure (0.528 ns) is the shift mode's, whose limit is 1.5 ns.

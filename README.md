@@ -108,18 +108,23 @@ one session (round-1, round-2).
 A flow in named stages is being built in place of the round chain
 (`doc/flow.rst`, `flow/staged/`, `make staged`): placement with 546 spare
 cells and the early repairs, the designed clock tree on the placed design,
-global route with repair on its parasitics, one detailed route and two
-post-route stages. Its first build, run staged-1 (`runs/staged_1.rst`), went
-to GDS in about 1 h 55 min of stage time. `signoff run` on it ended `SIGNOFF
-FAIL`, with 25 checks passed (setup +0.342 ns and hold +0.049 ns worst, DRC,
-LVS, routing and antenna clean). It failed the parasitics, power and IR
-checks on the scan port nets' names, which the tree stage now changes, and
-`electrical` on 114 slew pins at ss, mostly constant-held gates in
-`u_derotate`. Its clock skew is 0.664 ns at ss on extraction (project's
-clock report after the tree stage), over the plan's 0.5 ns. The repair
-stops that kept repair on global-route parasitics off are answered in
-`runs/grt_stops.rst`. Until the staged flow signs off, `make signoff`
-builds release 1.1's layout. Commit d5d1faf is the one that rebuild-1 ran.
+global route with repair on its parasitics (a drive repair of nets over
+0.40 ns among them), one detailed route and two post-route stages (the
+tree, balanced in two passes on extraction; repair of slew, hold and setup
+through the staged flow's wrapper of `flow/eco_round.tcl`). Its builds are
+runs staged-1 (`runs/staged_1.rst`), staged-2 (`runs/staged_2.rst`) and
+staged-3 to staged-7 (`runs/staged_4.rst`), about 1 h 40 min of stage time
+to GDS at 12 threads. Its best layout so far, run staged-5, meets both
+clock goals at ss on extraction (insertion 3.682 to 3.993 ns, skew
+0.310 ns; project's clock report) and setup (+0.181 ns), but sign-off's
+`electrical` check fails on one net, an `a222oi_1` in
+`u_carrier_lane/u_powers/u_m3`, at 0.5047 ns against the 0.5 ns slew
+limit; `record` fails on the new layout's figures, which have not been
+recorded. The staged flow has not signed off, so `make signoff` still
+builds release 1.1's layout, and revision B has not been run on the staged
+layout. The repair stops that kept repair on global-route parasitics off
+are answered in `runs/grt_stops.rst`. Commit d5d1faf is the one that
+rebuild-1 ran.
 
 The RTL is frozen at commit 80222d3, and the outline is fixed from its
 synthesized area. A later RTL change needs a reason from a report, a review
