@@ -270,7 +270,7 @@ Run staged-5, full sign-off and own checks
 ------------------------------------------
 
 Run staged-5's layout is what main's staged flow builds now: ``make
-staged`` at commit after run staged-7 ran the repair stage again and wrote
+staged`` at commit 3bea2a0 ran the repair stage again and wrote
 a final DEF and database equal byte for byte to run staged-5's. Sign-off
 on it (``-D variant=staged5``, a copy of the final files, 22 min)::
 
