@@ -168,6 +168,7 @@ SRAM macros.
 | `make signoff` | builds through the ECO and the repair rounds, runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`); the ECO and each round run only when the content of their inputs or recipe changed (`flow/stage.sh`), so a stopped build goes on from the last stage that ended |
 | `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
 | `make staged` | the staged flow for revision A (`doc/flow.rst`): `staged-synth`, then `staged-gp`, `staged-place`, `staged-cts`, `staged-grt`, `staged-route`, `staged-eco1`, `staged-eco2` and `staged-finish`, each on a content stamp, 12 threads |
+| `make staged-records` | each stage of the staged flow: its worst setup endpoints and hold path on the parasitics it judged by, its layout picture and, from the tree stage on, its clock tree picture, in `build/records/staged` |
 | `make images` | a layout picture of the latest database |
 | `make clock-image` | the final layout's `clk` tree as flylines coloured by level (`build/images/clock_tree.png`) |
 | `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
