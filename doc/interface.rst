@@ -3,7 +3,7 @@ Interface of ddc_rx
 
 This note specifies what is seen at the ports and registers of ``ddc_rx``,
 fully enough to write a testbench from. The numerics behind the carrier words
-are in the plan (doc/plan.rst, sections Analysis bank and Carrier lane).
+are in the plan, sections Analysis bank and Carrier lane.
 
 Ports
 -----
@@ -140,10 +140,13 @@ performed before it.
 
 The samples taken after a core reset are numbered 0, 1, 2 and so on. Sample
 0 is the one presented at the third rising edge of ``clk`` after ``rst_n``
-rises, where ``rst_n`` rises at least 1 ns before the first of those edges. Sample
-``8h`` to ``8h+7`` form hop ``h``. The carrier lane works hop by hop, and a
-strobe in sample ``i`` belongs to hop ``floor(i/8)`` with offset ``i mod 8``.
-Two strobes in one hop count as one, at the later offset. The strobe period
+rises, where ``rst_n`` rises at least 1 ns before the first of those edges. Edge
+``i`` is the rising edge of ``clk`` that takes sample ``i`` and the frame
+strobe beside it. Every register access is performed on one edge of ``clk``,
+where a write takes effect and after which a read returns the registers as
+they stand. Sample ``8h`` to ``8h+7`` form hop ``h``. The carrier lane works
+hop by hop, and a strobe in sample ``i`` belongs to hop ``floor(i/8)`` with
+offset ``i mod 8``. Two strobes in one hop count as one, at the later offset. The strobe period
 must be a whole number of output samples (a multiple of 10 cycles) for the
 delay loops to settle to a constant timing.
 
@@ -155,13 +158,23 @@ are both high. ``tx_valid``, ``tx_i``, ``tx_q`` and ``tx_carrier`` hold while
 ``tx_valid`` is high and ``tx_ready`` is low. ``tx_i``, ``tx_q`` and
 ``tx_carrier`` change only when a new word is presented, so they keep the last
 word while ``tx_valid`` is low (0 after a core reset). Words leave in the order in
-which the lane makes them: by hop, and within a hop by carrier index.
+which the lane makes them: by hop, and within a hop by carrier index. Carrier
+``c``'s word of hop ``h`` reaches the stream on edge ``8h + c + 31``. It is
+presented from that edge when no other word is held, and it counts among the
+held words until it is transferred.
 
-The stream holds 16 words. The lane never waits: a word that finds 16 words
-held when it arrives is dropped, even if one of them leaves in that cycle, and the carrier's sticky bit ``CSTATUS.drop`` is set. At full
-rate six carriers make 0.6 words a cycle, so the stream only fills when
-``tx_ready`` is held low. A sink that stops for less than 26 cycles loses no
-word.
+The stream holds 21 words, the one presented and 20 behind it. The lane never
+waits: a word that finds 21 words held when it arrives is dropped, even if one
+of them leaves in that cycle, and the carrier's sticky bit ``CSTATUS.drop`` is
+set. At full rate six carriers make 0.6 words a cycle on average, so the
+stream only fills when ``tx_ready`` is held low. That is the mean rate, not
+the peak. In each hop with output, carriers 0 to 5 give their words on six
+consecutive cycles of the eight-cycle hop, so a stop of 25 cycles that begins
+at such a burst sees up to 19 arrivals on top of the presented word. The word
+that arrives on the cycle the sink resumes then finds 20 held. With six
+carriers at full rate and any output pattern that the delay loops can
+produce, a sink that was ready before it stops, and stops for less than 26
+cycles, loses no word.
 
 Each enabled carrier gives four words in every five hops (7.68 MS/s at a
 76.8 MHz clock). ``tx_valid`` is low from a core reset until the first word.
@@ -182,8 +195,10 @@ A transfer is a four-phase handshake on ``reg_clk``:
 For a read, ``reg_rdata`` is the register's value. For a write,
 ``reg_rdata`` is the value that a read of the same address returns just after
 the write, so a clamped field shows the clamped value. ``reg_rdata`` has no
-meaning while ``reg_ack`` is low. A transfer takes about 3 ``reg_clk``
-cycles and 4 ``clk`` cycles each way, about 0.35 us.
+meaning while ``reg_ack`` is low. The host sees ``reg_ack`` high 5 or 6
+``reg_clk`` cycles after it raises ``reg_req``, and low 5 cycles after it
+lowers it. Transfers started at the earliest moment therefore follow each
+other every 11 ``reg_clk`` cycles, about 0.44 us at 25 MHz.
 
 Resets
 ------
@@ -228,7 +243,8 @@ The behaviour at the ports:
   the other registers.
 - During a register-port reset ``reg_ack`` is 0 and ``reg_req`` is ignored.
   A request that was in flight when the reset came may still be performed
-  once in the core. The core's registers and traffic are not disturbed.
+  once in the core, no later than the second rising edge of ``clk`` after
+  ``reg_rst_n`` falls. The core's registers and traffic are not disturbed.
 - When both resets overlap, a request that was in flight is not performed
   after they end: the register-port reset withdraws it and the core reset
   clears the core's copy of the request level.
@@ -276,7 +292,8 @@ Global registers
      - [12:0]
      - RW
      - 16
-     - Fiber delay D in samples, clamped to 16 ... 8128
+     - Fiber delay D in samples, clamped to 16 ... 8192 - 16K - 16 (8128 at
+       K = 3, 8112 at K = 4), with K the top-level parameter ``K``
    * - 0x03
      - ``STATUS``
      - [0] adc_gap
@@ -294,7 +311,8 @@ Global registers
      - [13:0]
      - RO
      - 0
-     - Samples written since reset, saturating at 8192
+     - Samples taken before the edge ``t`` on which the read is performed,
+       ``min(t, 8192)``
 
 Carrier registers
 ~~~~~~~~~~~~~~~~~
@@ -408,6 +426,30 @@ the 13-bit field, so bits above it are ignored before the clamp.
 Where requests meet
 -------------------
 
+The core takes ``DELAY`` at the start of each hop, and the lane reads each
+carrier setting as the carrier's slot passes the stage that uses it. Hop
+``h`` of carrier ``c`` sees every write that takes effect on an edge ``t``
+within the bound below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Setting
+     - Hop ``h`` of carrier ``c`` sees the write if
+   * - ``DELAY`` (revision A, every carrier)
+     - ``t <= 8h``
+   * - ``ENABLE`` bit ``c``, ``BIN``
+     - ``t <= 8h + c + 19``
+   * - ``AGC`` target, ``LOOP`` kc, ``TARGET``
+     - ``t <= 8h + c + 29``
+   * - ``FREQ``, ``AGC`` rate, ``LOOP`` kpf, kif, kpt and kit
+     - ``t <= 8h + c + 30``
+
+A carrier setting can therefore reach hops whose window closed before the
+write, and the fields of one ``AGC`` or ``LOOP`` write can take effect one hop
+apart.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -421,15 +463,15 @@ Where requests meet
        mixes two delays. The carriers see a step in their input, and a change
        of D by an odd amount turns each odd bin's phase.
    * - ``ENABLE`` bit cleared
-     - From the next hop on, the carrier makes no words and its loop state,
-       gain and resampler history return to their reset values. Words already
-       in the stream still leave.
+     - From the first hop that sees the write on, the carrier makes no words
+       and its loop state, gain and resampler history return to their reset
+       values. Words already in the stream still leave.
    * - ``ENABLE`` bit set
-     - The carrier starts from its reset state in the next hop. Which hop
-       that is depends on the crossing from ``reg_clk``.
+     - The carrier starts from its reset state in the first hop that sees
+       the write.
    * - ``BIN`` changed while enabled
-     - The carrier takes its samples from the new bin from the next hop on,
-       and keeps its loop state.
+     - The carrier takes its samples from the new bin from the first hop that
+       sees the write on, and keeps its loop state.
    * - Two carriers on one bin
      - Each gets its own copy of the bin's samples and its own loops.
    * - A register request across a core reset
@@ -438,8 +480,11 @@ Where requests meet
      - See Resets. The request may be performed once or not at all.
    * - A register access while the core is in reset
      - Not performed until the reset ends.
-   * - ``FILL``, ``CSTATUS`` lock bits read while they change
-     - The value of one cycle is returned; the order is free.
+   * - ``CSTATUS`` read while its bits change
+     - A read performed on edge ``t`` returns the lock bits of carrier
+       ``c``'s last hop ``h`` with ``8h + c + 33 <= t``. ``saturated`` and
+       ``drop`` are set on the edge on which the hop's word reaches the
+       stream (``8h + c + 31``).
 
 Revision B
 ----------
@@ -454,10 +499,8 @@ those of revision A. The revision is chosen by the top-level parameter
 Active delay
 ~~~~~~~~~~~~
 
-Below, edge ``i`` is the rising edge of ``clk`` that takes sample ``i`` and
-the frame strobe beside it, and a ``DELAY`` write takes effect, clamped, on
-one edge of ``clk``. In these terms revision A's hop ``h`` sees every write
-that takes effect on an edge ``t <= 8h``.
+Edges are numbered as in ADC input, and revision A's rule for ``DELAY`` is
+given in Where requests meet.
 
 - A frame strobe taken on edge ``i`` loads the active delay on edge
   ``i + 1`` with the value that ``DELAY`` holds between edges ``i`` and

@@ -8,7 +8,7 @@ filterbank, and recovers up to six carriers in one time-shared carrier lane.
 Each carrier leaves as 16-bit I/Q words at 7.68 MS/s on a valid/ready stream
 to the transmit DFE. The block is one flat level on sky130hd with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The ports and registers are in
-doc/interface.rst. This plan is the specification: the Python model in
+the Interface of ddc_rx. This plan is the specification: the Python model in
 ``model/`` follows it bit for bit, and so does the RTL.
 
 Notation: ``>>`` is an arithmetic shift right (floor), ``sat(x, n)`` clips
@@ -61,7 +61,7 @@ Units
      - clk
      - south region
    * - ``tx_stream``
-     - 16-word output FIFO, valid/ready
+     - 21-word output FIFO, valid/ready
      - clk
      - east edge, south
    * - ``reg_front``
@@ -115,7 +115,7 @@ cycle.
 
 K is set by trial synthesis to whichever of 3 and 4 comes nearer the planned
 38,000 cells. The first synthesis gave 48,655 cells at K = 4 and 47,247 at
-K = 3 (runs/trial_synthesis.rst), so K = 3. Both counts miss the plan, so the
+K = 3 (run record Trial synthesis), so K = 3. Both counts miss the plan, so the
 planned size is corrected to about 47,000 cells, most of the excess in the
 carrier lane's Farrow products and the register rings of the slot state. The
 RTL and the model take K as a parameter and the testbench runs K = 3. At
@@ -302,12 +302,14 @@ Per hop
    ``(carrier, o_I, o_Q)`` goes to the stream. Then
    ``mag = max(|o_I|, |o_Q|) + (min(|o_I|, |o_Q|) >> 1)`` and
    ``A <- clamp(A + ((target - mag) >> (rate + 4)), 0, 65535)``. The lower
-   bound is never reached, because ``mag`` is at most ``8A`` and the shift is at
-   least 4, so the step is never below ``-A``.
+   bound is never passed. Each clipped part is at most ``8A``, so ``mag`` is
+   at most ``12A``. With a shift of at least 4 the step is then at least
+   ``-0.75A`` rounded down, and the gain never falls below 0.
 5. Pilot correlator, on output hops:
-   ``C <- C + (((o << 8) - C) >> kc)`` for I and Q, in 24 bits. The phase
-   error is ``e = C_Q`` after this update (24-bit, held on other hops), and
-   ``e32 = e << 8``.
+   ``C <- C + (((o << 8) - C) >> kc)`` for I and Q. The difference is formed
+   exactly, in 25 bits, and the new ``C`` lies between the old ``C`` and
+   ``o << 8``, so it fits in 24 bits. The phase error is ``e = C_Q`` after
+   this update (24-bit, held on other hops), and ``e32 = e << 8``.
 6. Frequency loop, every hop: ``F <- F + (e32 >> (kif + 8))`` (32-bit, wraps)
    and ``inc = FREQ + F_new + (e32 >> kpf)``. ``P`` is updated by the
    recursion above.
@@ -457,8 +459,8 @@ the core before it raises the acknowledge level. The held words have no reset.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` has about 7,000 ungated register pins, 48 clock gates with about
-1,200 registers behind them, 16 SRAM clock pins and the clock mux's ``clk``
+``clk`` has about 7,000 ungated register pins, 53 clock gates with about
+1,300 registers behind them, 16 SRAM clock pins and the clock mux's ``clk``
 input. The SRAMs block met1 to met4, so a clock wire between the corridor,
 the north strip and the south region must pass through the gaps between
 macros or the west strip.
@@ -833,7 +835,7 @@ keep-out and row heights with the core.
 - Each read edge sits just inside a boundary of the 6.9 um global-routing
   cells, so the row of cells in front of the read pins is free of the macro.
   With the edge 0.8 um past a boundary, global routing found no vertical
-  capacity in that row and overflowed along it (runs/cts_1.rst).
+  capacity in that row and overflowed along it (run record cts-1).
 - The keep-out for the ADC's PLL is 946 x 709 um at the southwest corner, a
   tenth of the outline. It has a hard placement blockage and routing
   blockages on met1 to met4, so only met5 straps cross it.

@@ -1,4 +1,4 @@
-// Sixteen-word carrier stream with valid/ready output from flops.
+// Twenty-one-word carrier stream with valid/ready output from flops.
 module tx_stream (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,9 +15,12 @@ module tx_stream (
   output logic [5:0]  drop_event
 );
 
-  // The output register is the head of the stream and holds the 16th word,
-  // so the buffer behind it has 15 entries.
-  localparam int ENTRIES = 15;
+  // The output register is the head of the stream and holds the 21st word,
+  // so the buffer behind it has 20 entries. The lane gives at most six words
+  // in any eight cycles, on six consecutive cycles, so a stop of 25 cycles
+  // that begins with one word presented sees at most 19 more arrive, and the
+  // word that arrives on the cycle the sink takes one finds 20 held.
+  localparam int ENTRIES = 20;
 
   typedef struct packed {
     logic [2:0]  carrier;
@@ -27,9 +30,9 @@ module tx_stream (
 
   word_t       incoming;
   word_t       buffer [ENTRIES];
-  logic [3:0]  write_ptr;
-  logic [3:0]  read_ptr;
-  logic [3:0]  count;        // words in the buffer
+  logic [4:0]  write_ptr;
+  logic [4:0]  read_ptr;
+  logic [4:0]  count;        // words in the buffer
   logic        full;
   logic        push;
   logic        advance;
@@ -39,11 +42,11 @@ module tx_stream (
   assign incoming = {word_carrier, word_i, word_q};
 
   // FLOW CONTROL
-  assign full = tx_valid & (count == 4'(ENTRIES));
+  assign full = tx_valid & (count == 5'(ENTRIES));
   assign push = word_valid & ~full;
   assign advance = ~tx_valid | tx_ready;
-  assign from_buffer = advance & (count != 4'd0);
-  assign bypass = advance & (count == 4'd0) & push;
+  assign from_buffer = advance & (count != 5'd0);
+  assign bypass = advance & (count == 5'd0) & push;
 
   for (genvar c = 0; c < 6; c++) begin : g_drop
     assign drop_event[c] = word_valid & full & (word_carrier == 3'(c));
@@ -59,7 +62,7 @@ module tx_stream (
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (push & (write_ptr == 4'(e))),
+      .enable    (push & (write_ptr == 5'(e))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -74,15 +77,15 @@ module tx_stream (
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= 4'd0;
-      read_ptr <= 4'd0;
-      count <= 4'd0;
+      write_ptr <= 5'd0;
+      read_ptr <= 5'd0;
+      count <= 5'd0;
     end else begin
       if (push && !bypass)
-        write_ptr <= write_ptr == 4'(ENTRIES - 1) ? 4'd0 : write_ptr + 4'd1;
+        write_ptr <= write_ptr == 5'(ENTRIES - 1) ? 5'd0 : write_ptr + 5'd1;
       if (from_buffer)
-        read_ptr <= read_ptr == 4'(ENTRIES - 1) ? 4'd0 : read_ptr + 4'd1;
-      count <= count + 4'(push && !bypass) - 4'(from_buffer);
+        read_ptr <= read_ptr == 5'(ENTRIES - 1) ? 5'd0 : read_ptr + 5'd1;
+      count <= count + 5'(push && !bypass) - 5'(from_buffer);
     end
   end
 
