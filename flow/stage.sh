@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Content stamps for the flow's post-route stages (the ECO and each repair
-# round), so that `make` redoes a stage when the content of its inputs
-# changes, not their dates, and a build that stopped goes on from the last
-# stage that ended.
+# Content stamps for the stages of the staged flow, so that `make` redoes a
+# stage when the content of its inputs changes, not their dates, and a build
+# that stopped goes on from the last stage that ended.
 #
 #   flow/stage.sh check STAMP NAME OUTPUT INPUT...
 #       exit 0 when STAMP records the same input digest as now and OUTPUT
@@ -17,7 +16,7 @@
 # The input digest covers NAME, the content of each INPUT (a missing input
 # counts as the word "missing"), and the text of NAME's recipe in the
 # Makefile (the lines from "NAME-steps:" to the next blank line) with the
-# Makefile's define blocks, which hold the round macros.
+# Makefile's define blocks, which hold the stage macros.
 set -euo pipefail
 
 action=$1 stamp=$2 name=$3 output=$4

@@ -2,11 +2,10 @@ include = "signoff/ddc_rx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's variant: round, the repair rounds on the ECO's layout (run
-# round-3, runs/round_3.rst); eco, the repair on the routed database
-# (eco-1); or base.
+# The flow's variant: staged_eco, the staged flow's final layout (make
+# staged); staged, its variant up to the detailed route; or base.
 [vars]
-variant = "round"
+variant = "staged_eco"
 
 [files]
 synth = "build/flow/results/sky130hd/ddc_rx/$variant/1_2_yosys.v"

@@ -948,8 +948,9 @@ place_repair_rounds
 # Y = !((C1 & C2) | (A1 & A2 | B1 & B2)). Their inputs load the select nets
 # as the a222oi_1 did (2.4 fF at ss), where the a21oi_2 of the post-route
 # rounds took 4.6 fF. The lower target of the other classes would split
-# all 1,133 of them.
-set weak_slew 0.45
+# all 1,133 of them. The threshold is 0.40 ns: with 0.45 ns, run staged-5
+# kept an a222oi_1 in u_powers that sign-off read at 0.505 ns at ss.
+set weak_slew 0.40
 proc place_repair_split_a222oi { inst } {
   set block $::place_repair_block
   set name [$inst getName]
