@@ -51,7 +51,8 @@
       "+test=strobe_800",
       "+test=freq_lock",
       "+test=backpressure",
-      "+test=gaps_enable"
+      "+test=gaps_enable",
+      "+test=stream_stops"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,7 +10,7 @@
  
    // CONSTANTS
  
-@@ -43,6 +45,7 @@
+@@ -45,6 +47,7 @@
    real         period_ns = 13.0208;
    logic        clk = 1'b0;
    logic        reg_clk = 1'b0;
@@ -18,7 +18,7 @@
    logic        rst_n = 1'b1;
    logic        reg_rst_n = 1'b1;
    logic [13:0] adc_data = '0;
-@@ -61,7 +64,7 @@
+@@ -63,7 +66,7 @@
    logic [31:0] reg_rdata;
    logic [7:0]  scan_out;
  
@@ -27,7 +27,7 @@
      .clk          (clk),
      .rst_n        (rst_n),
      .adc_data     (adc_data),
-@@ -89,6 +92,7 @@
+@@ -91,6 +94,7 @@
    // RESULTS
  
    string test_name = "workload";
@@ -35,7 +35,7 @@
    int    errors = 0;
    int    error_lines = 0;
    bit    checks_on = 1'b0;
-@@ -107,6 +111,7 @@
+@@ -109,6 +113,7 @@
    int  edge_count = 0;
    int  sample_edge0 = 32'h4000_0000;
    int  now_sample = -32'h4000_0000;
@@ -43,7 +43,7 @@
    real rst_fall_ns = 0.0;
    real rst_rise_ns = 0.0;
  
-@@ -114,6 +119,7 @@
+@@ -116,6 +121,7 @@
  
    logic [31:0] meta_mem [0:7];
    logic [15:0] stim_mem [0:65535];
@@ -51,7 +51,7 @@
    logic [39:0] config_mem [0:255];
    logic [35:0] expect_mem [0:65535];
    logic [15:0] lock_mem [0:LOCK_HOPS_MAX-1];  // model's CSTATUS lock bits after each hop
-@@ -178,6 +184,7 @@
+@@ -185,6 +191,7 @@
    logic [31:0] pair_words_b [0:16383];
    int          pair_count_a = 0;
    int          pair_count_b = 0;
@@ -59,7 +59,7 @@
  
    // REGISTER PORT STATE
  
-@@ -224,12 +231,17 @@
+@@ -231,12 +238,17 @@
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -78,7 +78,7 @@
        end
        begin
          #3ms;
-@@ -243,6 +255,7 @@
+@@ -250,6 +262,7 @@
    always @(posedge clk) begin
      edge_count = edge_count + 1;
      now_sample = edge_count - sample_edge0;
@@ -86,7 +86,7 @@
      if (now_sample == window_start)
        window_start_ns = $realtime;
      if (now_sample == window_end)
-@@ -326,7 +339,7 @@
+@@ -340,7 +353,7 @@
        return;
      while (exp_ptr < case_e && skip_mask[expect_mem[exp_ptr][34:32]])
        exp_ptr = exp_ptr + 1;
@@ -95,7 +95,7 @@
        return;
      if (cmp_mode == CMP_EXACT) begin
        if (expect_mem[exp_ptr] != word) begin
-@@ -368,6 +381,7 @@
+@@ -382,6 +395,7 @@
      forbid_mask = '0;
      pair_count_a = 0;
      pair_count_b = 0;
@@ -103,7 +103,7 @@
      for (int c = 0; c < 8; c++) begin
        lost[c] = 0;
        words_total[c] = 0;
-@@ -385,7 +399,7 @@
+@@ -399,7 +413,7 @@
      next_sample = now_sample + 1;
      line = 16'h4000;
      if (stim_mode == STIM_CASE && next_sample >= 0 && next_sample < case_n)
@@ -112,7 +112,7 @@
      else if (stim_mode == STIM_TONE)
        line = {2'b01, tone_table[next_sample & 15]};
  
-@@ -774,6 +788,7 @@
+@@ -789,6 +803,7 @@
      logic [15:0] line;
      case_name = name;
      dir = {"tests/cases/", name, "/"};
@@ -120,7 +120,7 @@
  
      // A missing file leaves the marker in place.
      for (int k = 0; k < 8; k++)
-@@ -1645,6 +1660,132 @@
+@@ -1903,6 +1918,132 @@
      case_end_checks(1'b0);
    endtask
  
@@ -253,7 +253,7 @@
    // MAIN
  
    initial begin
-@@ -1664,6 +1805,8 @@
+@@ -1923,6 +2064,8 @@
        "freq_lock": test_freq_lock();
        "backpressure": test_backpressure();
        "gaps_enable": test_gaps_enable();

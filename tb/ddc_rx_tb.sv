@@ -11,6 +11,7 @@ module ddc_rx_tb;
   localparam int FILL_MAX = 8192;
   localparam int LATENCY_MARGIN = 128;        // samples from a hop to its words at the port, with room
   localparam int LOCK_HOPS_MAX = 8448;        // lock history of a case and its quiet tail
+  localparam int RUN_WORDS = 65536;           // words recorded from one run
   localparam real RESET_NS = 200.0;
   localparam real REG_HALF_NS = 20.0;
 
@@ -33,6 +34,7 @@ module ddc_rx_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_STOPS = 2;
+  localparam int READY_PLAN = 3;
 
   localparam int CMP_OFF = 0;
   localparam int CMP_EXACT = 1;
@@ -143,6 +145,7 @@ module ddc_rx_tb;
   int          ready_count = 0;
   int          ready_stops = 0;
   int          ready_longest = 0;
+  bit          stop_plan [0:65535];           // tx_ready low on the edge of each marked sample
 
   // STREAM STATE
 
@@ -172,6 +175,10 @@ module ddc_rx_tb;
   int          zero_checked = 0;
   logic [7:0]  forbid_mask = '0;
   int          forbid_from = 0;
+  int          record_run = -1;               // run whose words are recorded, -1 for none
+  logic [34:0] run_words [0:1][0:RUN_WORDS-1];
+  int          run_samples [0:1][0:RUN_WORDS-1];
+  int          run_counts [0:1];
   int          pair_a = -1;
   int          pair_b = -1;
   logic [31:0] pair_words_a [0:16383];
@@ -321,6 +328,13 @@ module ddc_rx_tb;
       pair_count_b = pair_count_b + 1;
     end
 
+    // recorded runs
+    if (record_run >= 0 && run_counts[record_run] < RUN_WORDS) begin
+      run_words[record_run][run_counts[record_run]] = word[34:0];
+      run_samples[record_run][run_counts[record_run]] = now_sample;
+      run_counts[record_run] = run_counts[record_run] + 1;
+    end
+
     // model compare
     if (cmp_mode == CMP_OFF || !case_mask[carrier] || skip_mask[carrier])
       return;
@@ -429,6 +443,7 @@ module ddc_rx_tb;
         end
         ready_count = ready_count - 1;
       end
+      READY_PLAN: tx_ready = !(next_sample >= 0 && next_sample <= 65535 && stop_plan[next_sample]);
       default: tx_ready = 1'b1;
     endcase
   end
@@ -1596,6 +1611,249 @@ module ddc_rx_tb;
       check_write_masked(carrier_addr(c, O_CSTATUS), 32'h200, 32'h0, 32'h200, "CSTATUS.drop cleared");
   endtask
 
+  // TEST: STREAM STOPS
+
+  localparam int STOP_LONGEST = 25;           // longest stop that must lose no word
+  localparam int PATTERN_CYCLES = 40;         // five hops
+  localparam int PATTERN_WORDS = 24;          // words of six carriers in five hops
+  localparam int STOPS_MAX = 1 + STOP_LONGEST * PATTERN_CYCLES;
+  localparam int SWEEP_FROM = 480;
+  localparam int ALIGN_WINDOW = 64;           // reference words searched for the next word of the run with stops
+
+  int          stop_from [0:STOPS_MAX-1];
+  int          stop_cycles [0:STOPS_MAX-1];
+  int          stop_lost [0:STOPS_MAX-1];
+  int          first_lost [0:STOPS_MAX-1];    // reference index of the first word lost in the stop
+  int          stop_count = 0;
+  int          lost_unplaced = 0;             // words lost before the first stop
+
+  function automatic void plan_stop(input int from, input int cycles);
+    stop_from[stop_count] = from;
+    stop_cycles[stop_count] = cycles;
+    stop_lost[stop_count] = 0;
+    first_lost[stop_count] = -1;
+    stop_count = stop_count + 1;
+    for (int s = from; s < from + cycles; s++)
+      stop_plan[s] = 1'b1;
+  endfunction
+
+  function automatic string stop_text(input int k);
+    return $sformatf("stop %0d (edges %0d to %0d, %0d cycles)", k, stop_from[k], stop_from[k] + stop_cycles[k] - 1,
+                     stop_cycles[k]);
+  endfunction
+
+  function automatic string word_text(input logic [34:0] word);
+    return $sformatf("c%0d %h %h", word[34:32], word[31:16], word[15:0]);
+  endfunction
+
+  // Whether the reference run took a word on the edge of sample s
+  function automatic bit reference_takes(input int s);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = run_counts[0] - 1;
+    while (low <= high) begin
+      middle = (low + high) / 2;
+      if (run_samples[0][middle] == s)
+        return 1'b1;
+      if (run_samples[0][middle] < s)
+        low = middle + 1;
+      else
+        high = middle - 1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A lost word counts against the last stop that began at or before the edge on which the reference
+  // run took it.
+  function automatic void lose_word(input int index);
+    int stop;
+    stop = -1;
+    for (int k = 0; k < stop_count; k++)
+      if (stop_from[k] <= run_samples[0][index])
+        stop = k;
+    if (stop < 0) begin
+      lost_unplaced = lost_unplaced + 1;
+      fail($sformatf("word %s lost before any stop (taken on edge %0d in the reference run)",
+                     word_text(run_words[0][index]), run_samples[0][index]));
+      return;
+    end
+    if (stop_lost[stop] == 0)
+      first_lost[stop] = index;
+    stop_lost[stop] = stop_lost[stop] + 1;
+  endfunction
+
+  function automatic void compare_runs(input int run_end);
+    int next;
+    int found;
+    int lost_total;
+    int nonzero;
+    int reference_before;
+    int stopped_before;
+    int lost_before;
+    int extra_before;
+    int bursts;
+    int at_burst [1:STOP_LONGEST];
+    int losing [1:STOP_LONGEST];
+    int extra_samples [$];
+
+    // The reference repeats every five hops, so 40 offsets cover every phase. Each length must have
+    // stops that begin with the first word of a burst.
+    for (int k = 0; k + PATTERN_WORDS < run_counts[0]; k++)
+      if (run_samples[0][k] >= SWEEP_FROM && run_samples[0][k] + PATTERN_CYCLES <= run_end &&
+          run_samples[0][k + PATTERN_WORDS] != run_samples[0][k] + PATTERN_CYCLES) begin
+        fail($sformatf("reference run: word %0d on edge %0d, %0d words later on edge %0d, not %0d", k,
+                       run_samples[0][k], PATTERN_WORDS, run_samples[0][k + PATTERN_WORDS],
+                       run_samples[0][k] + PATTERN_CYCLES));
+        break;
+      end
+    bursts = 0;
+    for (int s = SWEEP_FROM; s < SWEEP_FROM + PATTERN_CYCLES; s++)
+      if (reference_takes(s) && !reference_takes(s - 1))
+        bursts = bursts + 1;
+    for (int cycles = 1; cycles <= STOP_LONGEST; cycles++)
+      at_burst[cycles] = 0;
+    for (int k = 1; k < stop_count; k++)
+      if (reference_takes(stop_from[k]) && !reference_takes(stop_from[k] - 1))
+        at_burst[stop_cycles[k]] = at_burst[stop_cycles[k]] + 1;
+    for (int cycles = 1; cycles <= STOP_LONGEST; cycles++)
+      if (at_burst[cycles] == 0)
+        fail($sformatf("no stop of %0d cycles began at a burst", cycles));
+    $display("reference run: %0d bursts in every %0d cycles, %0d to %0d stops of each length begin at one",
+             bursts, PATTERN_CYCLES, at_burst.min()[0], at_burst.max()[0]);
+    if (reference_takes(stop_from[0]) && !reference_takes(stop_from[0] - 1))
+      $display("%s began at a burst", stop_text(0));
+    else
+      $display("%s did not begin at a burst", stop_text(0));
+    nonzero = 0;
+    for (int k = 0; k < run_counts[0]; k++)
+      if (run_words[0][k][31:0] != 0)
+        nonzero = nonzero + 1;
+    if (nonzero < run_counts[0] / 2)
+      fail($sformatf("reference run: only %0d of %0d words nonzero", nonzero, run_counts[0]));
+
+    // The run with stops is aligned on the reference run. A reference word that it skips is lost, and a
+    // word of its own that is not among the next reference words is extra or out of order.
+    lost_unplaced = 0;
+    next = 0;
+    for (int k = 0; k < run_counts[1]; k++) begin
+      found = next;
+      while (found < run_counts[0] && found < next + ALIGN_WINDOW && run_words[0][found] != run_words[1][k])
+        found = found + 1;
+      if (found >= run_counts[0] || found >= next + ALIGN_WINDOW) begin
+        extra_samples.push_back(run_samples[1][k]);
+        fail($sformatf("word %s on edge %0d of the run with stops is not next in the reference run",
+                       word_text(run_words[1][k]), run_samples[1][k]));
+        continue;
+      end
+      while (next < found) begin
+        lose_word(next);
+        next = next + 1;
+      end
+      next = found + 1;
+    end
+    if (next < run_counts[0])
+      fail($sformatf("%0d words of the reference run did not leave by edge %0d, the first %s", run_counts[0] - next,
+                     run_end, word_text(run_words[0][next])));
+
+    // lost words by stop and by length
+    lost_total = lost_unplaced;
+    for (int cycles = 1; cycles <= STOP_LONGEST; cycles++)
+      losing[cycles] = 0;
+    for (int k = 0; k < stop_count; k++)
+      if (stop_lost[k] > 0) begin
+        lost_total = lost_total + stop_lost[k];
+        losing[stop_cycles[k]] = losing[stop_cycles[k]] + 1;
+        fail($sformatf("%s: %0d lost, the first %s (taken on edge %0d in the reference run)", stop_text(k),
+                       stop_lost[k], word_text(run_words[0][first_lost[k]]), run_samples[0][first_lost[k]]));
+      end
+    for (int cycles = 1; cycles <= STOP_LONGEST; cycles++)
+      if (losing[cycles] > 0)
+        $display("stops of %0d cycles: %0d of %0d lost words", cycles, losing[cycles], PATTERN_CYCLES);
+
+    // every stop from a drained stream
+    reference_before = 0;
+    stopped_before = 0;
+    lost_before = lost_unplaced;
+    extra_before = 0;
+    for (int k = 0; k < stop_count; k++) begin
+      while (reference_before < run_counts[0] && run_samples[0][reference_before] < stop_from[k])
+        reference_before = reference_before + 1;
+      while (stopped_before < run_counts[1] && run_samples[1][stopped_before] < stop_from[k])
+        stopped_before = stopped_before + 1;
+      while (extra_before < extra_samples.size() && extra_samples[extra_before] < stop_from[k])
+        extra_before = extra_before + 1;
+      if (stopped_before - extra_before + lost_before != reference_before)
+        fail($sformatf("%s began with %0d words still held that the reference run had passed", stop_text(k),
+                       reference_before - stopped_before + extra_before - lost_before));
+      lost_before = lost_before + stop_lost[k];
+    end
+    $display("%0d stops, %0d words in the reference run, %0d in the run with stops, %0d lost, %0d extra",
+             stop_count, run_counts[0], run_counts[1], lost_total, extra_samples.size());
+  endfunction
+
+  task automatic test_stream_stops();
+    int    from;
+    int    spacing;
+    int    run_end;
+    string run_name;
+
+    // random samples with no strobe and no register write
+    for (int s = 0; s < 65536; s++)
+      stim_mem[s] = {2'b01, 14'($urandom)};
+    case_n = 65536;
+    stim_mode = STIM_CASE;
+
+    // The stop on edges 80 to 98, then 40 stops of each length. A spacing coprime with 40 starts them at 40
+    // different offsets, and the stream drains within twice the length plus 20 cycles.
+    for (int s = 0; s < 65536; s++)
+      stop_plan[s] = 1'b0;
+    stop_count = 0;
+    plan_stop(80, 19);
+    from = SWEEP_FROM;
+    for (int cycles = 1; cycles <= STOP_LONGEST; cycles++) begin
+      spacing = 3 * cycles + 20;
+      while (spacing % 2 == 0 || spacing % 5 == 0)
+        spacing = spacing + 1;
+      for (int k = 0; k < PATTERN_CYCLES; k++) begin
+        plan_stop(from, cycles);
+        from = from + spacing;
+      end
+    end
+    run_end = from + 200;
+    if (run_end >= case_n)
+      fatal($sformatf("stream stops: the runs need %0d samples", run_end));
+
+    // reference run with the sink always ready, then the run with stops, each from a core reset
+    for (int run = 0; run < 2; run++) begin
+      ready_mode = READY_HIGH;
+      core_reset_pulse();
+      wait_clocks(1);
+      run_counts[run] = 0;
+      record_run = run;
+      if (run == 1) begin
+        ready_mode = READY_PLAN;
+        wait_sample(stop_from[0] + stop_cycles[0] + 20);
+        for (int c = 0; c < CARRIERS; c++)
+          check_read(carrier_addr(c, O_CSTATUS), 32'h0, 32'h200,
+                     $sformatf("CSTATUS.drop of carrier %0d after the stop on edges 80 to 98", c));
+        if (now_sample >= SWEEP_FROM)
+          fatal($sformatf("stream stops: CSTATUS reads ran to sample %0d", now_sample));
+      end
+      wait_sample(run_end);
+      record_run = -1;
+      run_name = "the run with stops";
+      if (run == 0)
+        run_name = "the reference run";
+      for (int c = 0; c < CARRIERS; c++)
+        check_read(carrier_addr(c, O_CSTATUS), 32'h0, 32'h200,
+                   $sformatf("CSTATUS.drop of carrier %0d after %s", c, run_name));
+    end
+    ready_mode = READY_HIGH;
+    compare_runs(run_end);
+  endtask
+
   // TEST: GAPS AND ENABLES
 
   task automatic test_gaps_enable();
@@ -1661,6 +1919,7 @@ module ddc_rx_tb;
       "fill_dmax": run_case("fill_dmax");
       "strobe_770": test_strobe_770();
       "strobe_800": test_strobe_800();
+      "stream_stops": test_stream_stops();
       "freq_lock": test_freq_lock();
       "backpressure": test_backpressure();
       "gaps_enable": test_gaps_enable();
