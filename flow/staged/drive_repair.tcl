@@ -83,12 +83,22 @@ proc staged_drive_over { target limit } {
 
 # A buf_4 at the driver of net NAME takes all its loads, by odb calls:
 # insert_buffer inside an incremental route stopped with EST-0104 (replace_cell
-# did not). A net that reaches a port is left alone. Returns the buffer's
-# name, or "".
+# did not). A net that reaches a port is left alone. Loads on dont_touch
+# cells (the clock gates) stay on the net, since odb refuses to disconnect
+# them. Returns the buffer's name, or "".
 set ::staged_drive_count 0
 proc staged_drive_buffer { block name driver_inst } {
   set net [$block findNet $name]
   if { [llength [$net getBTerms]] > 0 } {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] ne $driver_inst && ![[$iterm getInst] isDoNotTouch] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
     return ""
   }
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
@@ -103,11 +113,9 @@ proc staged_drive_buffer { block name driver_inst } {
   set box [$driver_inst getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getInst] ne $driver_inst } {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $new_net
