@@ -51,8 +51,7 @@
       "+test=strobe_800",
       "+test=freq_lock",
       "+test=backpressure",
-      "+test=gaps_enable",
-      "+test=stream_stops"
+      "+test=gaps_enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -120,7 +120,7 @@
  
      // A missing file leaves the marker in place.
      for (int k = 0; k < 8; k++)
-@@ -1903,6 +1918,132 @@
+@@ -1906,6 +1921,132 @@
      case_end_checks(1'b0);
    endtask
  
@@ -253,7 +253,7 @@
    // MAIN
  
    initial begin
-@@ -1923,6 +2064,8 @@
+@@ -1925,6 +2066,8 @@
        "freq_lock": test_freq_lock();
        "backpressure": test_backpressure();
        "gaps_enable": test_gaps_enable();

@@ -1609,6 +1609,9 @@ module ddc_rx_tb;
       fail("the long stop lost no word");
     for (int c = 0; c < CARRIERS; c++)
       check_write_masked(carrier_addr(c, O_CSTATUS), 32'h200, 32'h0, 32'h200, "CSTATUS.drop cleared");
+
+    // stops of up to 25 cycles at every offset of the output pattern
+    test_stream_stops();
   endtask
 
   // TEST: STREAM STOPS
@@ -1919,7 +1922,6 @@ module ddc_rx_tb;
       "fill_dmax": run_case("fill_dmax");
       "strobe_770": test_strobe_770();
       "strobe_800": test_strobe_800();
-      "stream_stops": test_stream_stops();
       "freq_lock": test_freq_lock();
       "backpressure": test_backpressure();
       "gaps_enable": test_gaps_enable();
