@@ -93,7 +93,7 @@ define eco_routes
 	done
 endef
 
-STAGED_NAMES := gp place cts grt route eco1 eco2 finish
+STAGED_NAMES := gp place cts grt route eco1 eco2 eco3 finish
 STAGED_OUTPUT_gp := $(STAGED_RESULTS)/3_3_place_gp.odb
 STAGED_OUTPUT_place := $(STAGED_RESULTS)/3_place.odb
 STAGED_OUTPUT_cts := $(STAGED_RESULTS)/4_cts.odb
@@ -101,6 +101,7 @@ STAGED_OUTPUT_grt := $(STAGED_RESULTS)/5_1_grt.odb
 STAGED_OUTPUT_route := $(STAGED_RESULTS)/5_2_route.odb
 STAGED_OUTPUT_eco1 := $(STAGED_ECO_RESULTS)/eco1_end.odb
 STAGED_OUTPUT_eco2 := $(STAGED_ECO_RESULTS)/eco2_end.odb
+STAGED_OUTPUT_eco3 := $(STAGED_ECO_RESULTS)/eco3_end.odb
 STAGED_OUTPUT_finish := $(STAGED_ECO_RESULTS)/6_final.odb
 STAGED_START_gp := $(STAGED_RESULTS)/2_floorplan.odb $(STAGED_RESULTS)/2_floorplan.sdc
 STAGED_START_place := $(STAGED_RESULTS)/3_3_place_gp.odb
@@ -109,13 +110,15 @@ STAGED_START_grt := $(STAGED_RESULTS)/4_cts.odb $(STAGED_RESULTS)/4_cts.sdc
 STAGED_START_route := $(STAGED_RESULTS)/5_1_grt.odb $(STAGED_RESULTS)/5_1_grt.sdc
 STAGED_START_eco1 := $(STAGED_RESULTS)/5_2_route.odb $(STAGED_RESULTS)/5_1_grt.sdc
 STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/eco1_end.sdc
-STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
+STAGED_START_eco3 := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
+STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/eco3_end.sdc
 STAGED_FILES_place := flow/staged/spares.tcl flow/staged/place_repair.tcl
 STAGED_FILES_cts := flow/staged/cts.tcl
 STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl \
   flow/staged/drive_repair.tcl
 STAGED_FILES_eco1 := flow/staged/tree_pad.tcl
 STAGED_FILES_eco2 := flow/staged/eco_round.tcl
+STAGED_FILES_eco3 := flow/staged/clock_slew.tcl flow/staged/eco_round.tcl
 
 .PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
 .NOTPARALLEL: staged
@@ -184,9 +187,32 @@ staged-eco2-steps:
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco2_end.odb
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco2_end.sdc
 
+# The last repair stage: clock nets over 0.47 ns (flow/staged/clock_slew.tcl),
+# then, on the extraction of that result, the repair stage's rules once more
+# for the signal nets that its own edits and route left over the limit.
+staged-eco3-steps:
+	rm -f $(STAGED_ECO_RESULTS)/eco3*_taken_up.txt $(STAGED_ECO_RESULTS)/eco3*_retry $(STAGED_ECO_RESULTS)/5_2_eco3*_routed.odb
+	cp $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco3_start.odb
+	cp $(STAGED_ECO_RESULTS)/eco2_end.sdc $(STAGED_ECO_RESULTS)/eco3_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
+	  ECO_NAME=eco3 ECO_START=eco3_start
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/clock_slew.tcl RUN_LOG_NAME_STEM=5_6_eco3_clock \
+	  ECO_NAME=eco3 ECO_START=eco3_start ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco3,5_6_eco3_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco3b_start.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco3b_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3b_extract \
+	  ECO_NAME=eco3b ECO_START=eco3b_start
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco3b_repair \
+	  ECO_NAME=eco3b ECO_START=eco3b_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 \
+	  ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco3b,5_6_eco3b_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco3_end.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco3_end.sdc
+
 staged-finish-steps:
-	cp $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
-	cp $(STAGED_ECO_RESULTS)/eco2_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
+	cp $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
+	cp $(STAGED_ECO_RESULTS)/eco3_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
 	$(STAGED_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # STAGE RECORDS
@@ -517,8 +543,12 @@ xcheck-revb:
 # (REVB_START, the staged flow's by default) in the variant revb_eco. The start is
 # extracted at each corner first. The detailed route may take several
 # sessions, each of which routes the nets that the one before found in its
-# way (flow/eco_route.tcl). The stock fill, final report and GDS steps
-# follow. The variant keeps revision B's synthesized netlist
+# way (flow/eco_route.tcl). A second session cuts the signal nets that the
+# ECO left over the slew limit on the extraction of its routed result, by the
+# staged flow's repair rules (flow/staged/eco_round.tcl, repeaters only): on
+# run staged-8 the registered strobe drove the 13 new load muxes at 0.715 ns
+# and the reset buffer the 13 new flops at 0.619 ns at ss. The stock fill,
+# final report and GDS steps follow. The variant keeps revision B's synthesized netlist
 # beside the layout, which sign-off compares against.
 REVB_START ?= $(STAGED_ECO_RESULTS)/6_final
 REVB_ECO_RESULTS := $(WORK_HOME)/results/sky130hd/ddc_rx/revb_eco
@@ -545,6 +575,14 @@ eco-revb:
 	    && break; \
 	  test -f $(REVB_ECO_RESULTS)/revb_retry -a $$session -lt 6 || exit 1; \
 	done
+	cp $(REVB_ECO_RESULTS)/5_2_route.odb $(REVB_ECO_RESULTS)/revb2_start.odb
+	cp $(REVB_ECO_RESULTS)/5_1_grt.sdc $(REVB_ECO_RESULTS)/revb2_start.sdc
+	$(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_revb2_extract \
+	  ECO_NAME=revb2 ECO_START=revb2_start
+	$(REVB_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/eco_round.tcl RUN_LOG_NAME_STEM=5_4_revb2_repair \
+	  ECO_NAME=revb2 ECO_START=revb2_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 \
+	  ECO_REPEATER_DRIVERS=1 ECO_HOLD=0 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(REVB_ECO),$(REVB_ECO_RESULTS),revb2,5_4_revb2_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 	$(REVB_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # The whole of signoff on revision B's layout (the ECO on revision A's final

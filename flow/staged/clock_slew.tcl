@@ -1,0 +1,132 @@
+# CLOCK NET SLEW AFTER THE REPAIR STAGE
+# The first pass of the last repair stage. It reads the extraction of the
+# repair stage's routed result (ECO_START) and mends each clock net whose
+# slowest pin passes CLOCK_SLEW_LIMIT ns (0.47) at any corner, where the
+# tree stages left it. In run staged-8 two such nets missed the 0.5 ns limit
+# at ss: ctree_h_13, a branch that the tree stage moved up to the loaded
+# trunk net, drove one branch buffer 640 um away at 0.620 ns; and the clock
+# gate of u_tx_stream's entry 0, already an sdlclkp_4, drove four gate
+# buffers over 200 um at 0.504 ns. A clock gate moves to the centre of its
+# loads, since its own inputs are short. Any other driver gets a clkbuf_16
+# half way to its loads' centre, which takes every load; only the pins
+# below see the extra stage. Only the changed cells' nets are routed again
+# (flow/eco_route.tcl).
+set ::eco $::env(ECO_NAME)
+source $::env(SCRIPTS_DIR)/load.tcl
+set base [file dirname [file dirname [file normalize [info script]]]]
+source [file join $base eco_corners.tcl]
+source [file join $base eco_lib.tcl]
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set start [clock seconds]
+remove_fillers
+
+eco_open
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+  }
+}
+
+set limit 0.47
+if { [info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne "" } {
+  set limit $::env(CLOCK_SLEW_LIMIT)
+}
+
+# SLOW CLOCK NETS
+eco_step "clock nets"
+set slow {}
+foreach net [sta::find_all_clk_nets] {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  if { $worst > $limit } {
+    lappend slow [list $net $worst]
+  }
+}
+
+# EDITS
+set moved_gates 0
+set buffers 0
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach item $slow {
+  lassign $item net worst
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2" } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 } {
+    puts [format "clock slew: %s at %.3f ns has no driver or no load, left" [$net getName] $worst]
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set centre_x [expr { int($sum_x / [llength $loads]) }]
+  set centre_y [expr { int($sum_y / [llength $loads]) }]
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  if { [string match *sdlclkp* [[$inst getMaster] getName]] } {
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+    dict set ::eco_unlocked [$inst getName] 1
+    incr moved_gates
+    puts [format "clock slew: %s at %.3f ns, gate %s moved to its %d loads' centre" \
+      [$net getName] $worst [$inst getName] [llength $loads]]
+    continue
+  }
+  incr buffers
+  set name clock_slew_buffer_$buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block clock_slew_net_$buffers]
+  $new_net setSigType CLOCK
+  $buffer setLocation [expr { ($x + $centre_x) / 2 }] [expr { ($y + $centre_y) / 2 }]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  puts [format "clock slew: %s at %.3f ns, %s half way to its %d loads" [$net getName] $worst $name [llength $loads]]
+}
+puts "clock slew: [llength $slow] clock nets over $limit ns, $moved_gates gates moved, $buffers buffers added"
+
+eco_step "legalization"
+eco_legalize $block $cells_before
+global_connect
+
+# CHANGES
+set cells_after [eco_cells $block]
+eco_changes $cells_before $cells_after
+set reroute [eco_reroute_set $block $pins_before $changed_cells]
+foreach net $reroute {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+eco_write_changes [list "cells added $added" "resized $resized" "moved $moved" "removed $removed" \
+    "clock nets over $limit ns [llength $slow]" "nets rerouted [llength $reroute]"] \
+  $cells_before $cells_after $changed_cells $reroute
+
+# GLOBAL ROUTE AND HAND-OVER
+eco_hand_over $reroute $changed_cells
+eco_step "done"
+orfs_write_db $::env(RESULTS_DIR)/5_1_${::eco}_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_${::eco}_grt.sdc
