@@ -7,10 +7,12 @@
 # trunk net, drove one branch buffer 640 um away at 0.620 ns; and the clock
 # gate of u_tx_stream's entry 0, already an sdlclkp_4, drove four gate
 # buffers over 200 um at 0.504 ns. A clock gate moves to the centre of its
-# loads, since its own inputs are short. Any other driver gets a clkbuf_16
-# half way to its loads' centre, which takes every load; only the pins
-# below see the extra stage. Only the changed cells' nets are routed again
-# (flow/eco_route.tcl).
+# loads. Its enable then comes from farther away: on run staged-8 the nor3_4
+# that drives entry 0's enable read 0.570 ns at the moved gate, 150 um off,
+# so an enable whose driver ends up over 50 um from the gate gets a buf_4
+# beside that driver. Any other driver gets a clkbuf_16 half way to its
+# loads' centre, which takes every load; only the pins below see the extra
+# stage. Only the changed cells' nets are routed again (flow/eco_route.tcl).
 set ::eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file dirname [file dirname [file normalize [info script]]]]
@@ -55,6 +57,7 @@ foreach net [sta::find_all_clk_nets] {
 # EDITS
 set moved_gates 0
 set buffers 0
+set enable_buffers 0
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 foreach item $slow {
   lassign $item net worst
@@ -89,6 +92,26 @@ foreach item $slow {
     incr moved_gates
     puts [format "clock slew: %s at %.3f ns, gate %s moved to its %d loads' centre" \
       [$net getName] $worst [$inst getName] [llength $loads]]
+    set enable [$inst findITerm GATE]
+    set enable_net [$enable getNet]
+    if { $enable_net ne "NULL" && [$enable_net getFirstOutput] ne "NULL" } {
+      set source [[$enable_net getFirstOutput] getInst]
+      lassign [$source getLocation] source_x source_y
+      set distance [expr { (abs($source_x - $centre_x) + abs($source_y - $centre_y)) / [$block getDbUnitsPerMicron] }]
+      if { $distance > 50 } {
+        incr enable_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] clock_slew_enable_$enable_buffers]
+        set buffered [odb::dbNet_create $block clock_slew_enable_net_$enable_buffers]
+        $buffer setLocation $source_x $source_y
+        $buffer setPlacementStatus PLACED
+        $enable disconnect
+        $enable connect $buffered
+        [$buffer findITerm A] connect $enable_net
+        [$buffer findITerm X] connect $buffered
+        puts [format "clock slew: enable of %s from %s %.0f um away, buf_4 beside the driver" \
+          [$inst getName] [$source getName] $distance]
+      }
+    }
     continue
   }
   incr buffers
@@ -106,7 +129,7 @@ foreach item $slow {
   [$buffer findITerm X] connect $new_net
   puts [format "clock slew: %s at %.3f ns, %s half way to its %d loads" [$net getName] $worst $name [llength $loads]]
 }
-puts "clock slew: [llength $slow] clock nets over $limit ns, $moved_gates gates moved, $buffers buffers added"
+puts "clock slew: [llength $slow] clock nets over $limit ns, $moved_gates gates moved, $enable_buffers enable buffers and $buffers clock buffers added"
 
 eco_step "legalization"
 eco_legalize $block $cells_before
