@@ -189,9 +189,9 @@ staged-eco2-steps:
 
 # The last repair stage: clock nets over 0.47 ns (flow/staged/clock_slew.tcl),
 # then, on the extraction of that result, the repair stage's rules once more
-# for the signal nets that its own edits and route left over the limit, with
-# a 0.06 ns margin: on run staged-8 sign-off read 0.504 ns on a buf_4's net
-# (place32127) that this pass, at 0.03 ns, had left alone.
+# for the signal nets that its own edits and route left over the limit. With
+# a 0.06 ns margin in place of 0.03 it took 87 cells in run staged-8, and
+# sign-off then read up to 0.605 ns behind four of its own buf_2 repeaters.
 staged-eco3-steps:
 	rm -f $(STAGED_ECO_RESULTS)/eco3*_taken_up.txt $(STAGED_ECO_RESULTS)/eco3*_retry $(STAGED_ECO_RESULTS)/5_2_eco3*_routed.odb
 	cp $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco3_start.odb
@@ -206,7 +206,7 @@ staged-eco3-steps:
 	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3b_extract \
 	  ECO_NAME=eco3b ECO_START=eco3b_start
 	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco3b_repair \
-	  ECO_NAME=eco3b ECO_START=eco3b_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.06 \
+	  ECO_NAME=eco3b ECO_START=eco3b_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 \
 	  ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
 	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco3b,5_6_eco3b_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco3_end.odb

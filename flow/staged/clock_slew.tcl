@@ -12,7 +12,11 @@
 # so an enable whose driver ends up over 50 um from the gate gets a buf_4
 # beside that driver. Any other driver gets a clkbuf_16 half way to its
 # loads' centre, which takes every load; only the pins below see the extra
-# stage. Only the changed cells' nets are routed again (flow/eco_route.tcl).
+# stage. Then each signal net driven by a buffer that has a larger size, and
+# over BUFFER_SLEW_LIMIT ns (0.45) at any corner, takes that size: on run
+# staged-8 sign-off read 0.504 ns on a buf_4's net of 484 um (place32127)
+# that the signal repair after this pass judged under its limit. Only the
+# changed cells' nets are routed again (flow/eco_route.tcl).
 set ::eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file dirname [file dirname [file normalize [info script]]]]
@@ -130,6 +134,47 @@ foreach item $slow {
   puts [format "clock slew: %s at %.3f ns, %s half way to its %d loads" [$net getName] $worst $name [llength $loads]]
 }
 puts "clock slew: [llength $slow] clock nets over $limit ns, $moved_gates gates moved, $enable_buffers enable buffers and $buffers clock buffers added"
+
+# BUFFERS ON SLOW SIGNAL NETS
+set buffer_limit 0.45
+if { [info exists ::env(BUFFER_SLEW_LIMIT)] && $::env(BUFFER_SLEW_LIMIT) ne "" } {
+  set buffer_limit $::env(BUFFER_SLEW_LIMIT)
+}
+set sizes {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 \
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+set clock_names [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_names [$net getName] 1
+}
+set upsized 0
+foreach inst [$block getInsts] {
+  set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if { $index < 0 || $index == [llength $sizes] - 1 || [$inst isDoNotTouch] } {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if { $net eq "NULL" || [dict exists $clock_names [$net getName]] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  if { $worst > $buffer_limit } {
+    set larger [lindex $sizes [expr { $index + 1 }]]
+    puts [format "clock slew: signal net %s at %.3f ns, %s to %s" [$net getName] $worst [$inst getName] $larger]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    dict set ::eco_unlocked [$inst getName] 1
+    incr upsized
+  }
+}
+puts "clock slew: $upsized buffers on signal nets over $buffer_limit ns sized up"
 
 eco_step "legalization"
 eco_legalize $block $cells_before
