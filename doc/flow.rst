@@ -53,9 +53,13 @@ Stages
      - ``staged-eco2``
      - ``eco1_end.odb``
      - ``eco2_end.odb``
+   * - Last repair ECO
+     - ``staged-eco3``
+     - ``eco2_end.odb``
+     - ``eco3_end.odb``
    * - Fill, report, GDS
      - ``staged-finish``
-     - ``eco2_end.odb``
+     - ``eco3_end.odb``
      - ``6_final.odb``, ``6_final.gds``
 
 ``make staged`` runs them in order. To restart from a stage, remove its
@@ -103,8 +107,10 @@ routing:
   the gaps between the banks at global route (run staged-1), and such nets
   are repaired on global-route parasitics instead;
 - constant-held nets and wide-fanout nets get larger drivers or a driving
-  buffer, and ``a222oi_1`` Booth-select cells still over 0.45 ns at ss are
-  split into an ``a22o_1`` and an ``a21oi_1``.
+  buffer, and ``a222oi_1`` Booth-select cells still over 0.40 ns at ss are
+  split into an ``a22o_1`` and an ``a21oi_1`` (977 of them in run
+  staged-8; run staged-5 split those over 0.45 ns and kept one that
+  sign-off read at 0.505 ns).
 
 Nets are repaired to 0.3 ns at ss on the placement estimate, against the
 SDC's 0.5 ns, since routed wires run longer than their Steiner trees.
@@ -167,7 +173,7 @@ The ORFS detailed route on the global route's guides, once.
 Post-route stages
 -----------------
 
-Both stages extract the routed database at ss, tt and ff with the kit's
+The three stages extract the routed database at ss, tt and ff with the kit's
 rules, as sign-off does (``flow/eco_extract.tcl``), keep every unchanged
 cell locked, and route globally and in detail only the nets whose pins
 changed or moved, with antenna rounds (``flow/eco_route.tcl``).
@@ -205,22 +211,34 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
   staged-7 the split cells' heavier inputs, and then their upsized
   drivers, put other nets over the limit.
 
+- ``staged-eco3`` takes what the repair stage's own edits and route left.
+  Its first pass (``flow/staged/clock_slew.tcl``) reads the extraction of
+  the repair stage's result. A clock gate whose output net is over
+  0.47 ns moves to its loads' centre, and its enable gets a ``buf_4``
+  beside the enable's driver when that driver ends up over 50 um away. Any
+  other clock net over 0.47 ns gets a ``clkbuf_16`` half way to its loads.
+  A buffer below its largest size whose signal net is over 0.45 ns takes
+  the next size. The second pass runs the repair stage's rules once more
+  (repeaters, hold and setup) on the extraction of the first pass's routed
+  result, with the same 0.03 ns slew margin.
+
 Open in the staged flow
 -----------------------
 
-- Run staged-5's sign-off misses the 0.5 ns slew limit on one net by 5 ps
-  (an ``a222oi_1`` into one ``buf_1`` in ``u_carrier_lane/u_powers/u_m3``).
-- The detailed route ends with one short (``net36400`` against VSS on
-  met1 at 819.88, 728.72 um) in every build; the tree stage's route removes
-  it, but the stage's own goal of 0 violations is not met.
-- SRAM inputs fed from afar (329 of 456 on run staged-4's global route)
-  gather antenna diodes, up to 66 on one chip select, since the run-time
-  LEF gives each SRAM input 0.06 um2 of gate; buffers at the macro edge in
-  the placement stage would keep those wires short.
-- The latest clock pin lies 7 ps under the 4 ns insertion goal at ss.
+- On run staged-8 the tree meets its skew goal but not the plan's 4 ns
+  insertion at ss (3.929 to 4.297 ns on sign-off's extraction). The
+  latest pins lie behind no padding, nine stages from the pin, under a
+  trunk net that drives 0.264 pF at 0.41 ns; the tree's construction
+  (``flow/clock_tree.tcl``) would have to give them a shallower path or
+  the trunk a lighter net.
+- The repair stage's own edits and route leave nets over the limit that
+  the last repair stage then takes; in run staged-8 it needed three tries,
+  and the repeater pass put ``buf_2`` behind ``mux4_4`` drivers where the
+  staged wrapper should give ``buf_8`` (not traced).
+- SRAM inputs fed from afar gather antenna diodes, since the run-time LEF
+  gives each SRAM input 0.06 um2 of gate; buffers at the macro edge in the
+  placement stage would keep those wires short.
 - Scan chains are stitched by place at global placement and checked after
   the layout; they are not reordered after the tree.
-- Revision B, ``--record``, the clean rebuild, the switch of ``make
-  signoff`` and release 1.2 have not been run on the staged flow.
 
 ``staged-finish`` then runs the ORFS fill, final report and GDS steps.

@@ -243,3 +243,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs, routing, antenna, power and IR pass
      - see staged_4.rst
      - staged_4.rst
+   * - staged-8 (21-word carrier stream; the build of ``make signoff``; last repair stage added)
+     - GDS, full signoff: SIGNOFF PASS (29 checks, ``--record``); revision B on it passes too; the project's clock report fails on the 4 ns insertion (4.297 ns at ss)
+     - +0.231 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.051 (signoff, ff)
+     - 0 at global route; 0 detailed-route violations
+     - signoff drc, lvs, routing, antenna, power and IR pass
+     - 754,424 (signoff's cell area)
+     - staged_8.rst
