@@ -6,30 +6,35 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
 3047.50 x 2292.96 um and a core inset by 10.12 um (x) and 10.88 um (y). It
 runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
 one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are
-built from the final database of run round-6, and those of revision B from
-the ECO on it (run record handoff-5).
+built from the final database of run staged-8, the staged flow's layout of
+the RTL with the 21-word carrier stream. Those of revision B are built from
+the ECO on it. Figures below name the run that made them.
 
-Both revisions are signed off: ``signoff run`` ends ``SIGNOFF PASS`` on
-revision A's layout (run record round-6) and on revision B's (the ECO on
-it), with nothing pending, and so do their ``--release`` runs (run record
-Release 1.1, commit a703635). Figures below name the run that made them.
-The pins and the macros have not moved since eco-1, so the pin table, taken
-then, stands.
-The LEF abstract of handoff-4 has the same SHA-256 as that of handoff-1,
-which was built on eco-1.
+``signoff run`` on run staged-8's layout ends ``SIGNOFF PASS ddc_rx: 29
+passed``, with ``frozen``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` not applicable. It was not a ``--release`` run, and its
+``record`` check wrote the new figures without comparing them. The
+project's own clock report fails on the same layout, because the ``clk``
+tree's insertion at ss is over the plan's 4 ns (see Clocks). On revision
+B's layout (the ECO on staged-8) ``signoff run`` ends ``SIGNOFF PASS
+ddc_rx_revb: 30 passed``, ``frozen`` included, with ``rebuilt``,
+``levels``, ``faults`` and ``record`` not applicable. It was not a
+``--release`` run either.
 
-Release 1.1 replaces release 1.0, which shipped round-4's layout. Run
-round-5 replaced revision A's clock tree with the plan's designed tree, and
-run round-6 trimmed it, so the clock now reaches the registers earlier and
-more evenly than in the views of release 1.0 (see Clocks).
+Release 1.1 shipped both revisions on run round-6's layout, and release 1.0
+on round-4's. Both were built from the RTL with the 16-word carrier stream,
+by the base flow and post-route rounds. The pins and the macros are where
+they were in those releases, but the netlist, the clock tree and every
+timing figure are new, so a top built against release 1.1's views must take
+these views whole.
 
 Pins
 ----
 
 Signal pins are placed by the floorplan script on routing tracks, as the
-plan lays them out (plan, section Floorplan). The table is taken from the
-final database of eco-1 by query. Positions are pin centres in um from the
-die origin.
+plan lays them out (plan, section Floorplan). The table is read from the
+final database of run staged-8 by query, and it is the same as on eco-1.
+Positions are pin centres in um from the die origin.
 
 .. list-table::
    :header-rows: 1
@@ -113,13 +118,13 @@ Clocks
    * - ``clk``
      - func
      - 13.0208
-     - every core flop and the SRAMs (8,111 register and SRAM clock pins
-       on round-6)
+     - every core flop and the SRAMs (8,289 register and SRAM clock pins
+       on staged-8, and the 92 spare flops)
    * - ``reg_clk``
      - func
      - 40.0
      - ``reg_front`` and its reset synchronizer (81 register clock pins on
-       round-6), through the clock mux
+       staged-8), through the clock mux
    * - ``clk``
      - shift
      - 50.0
@@ -129,13 +134,17 @@ Clocks
 through two-flop synchronizers and held words (plan, section Clocks, resets
 and modes), so the top needs no timing relation between the clocks.
 
-Insertion delay at the register and SRAM clock pins in mode func, from the
-project's clock report on round-6's layout with sign-off's extracted
-parasitics, the SDC's 5% derates and a ``buf_2`` driving the port, is in
-the table below. The ``clk`` tree is the plan's designed tree, built by run
-round-5 and trimmed by run round-6. At ss it meets the plan's 4 ns of
-insertion by 0.093 ns and its 0.5 ns of skew, and it misses the 0.3 ns aim
-by 0.020 ns (see Weaknesses).
+The table below gives the insertion delay at the register and SRAM clock
+pins in mode func. It comes from the project's clock report on run
+staged-8's layout, with sign-off's extracted parasitics, the SDC's 5%
+derates and a ``buf_2`` driving the port. The report leaves the spare flops
+out. The ``clk`` tree is the plan's designed tree, built by the staged flow
+on the placed design and balanced on extraction after the route.
+
+At ss the ``clk`` tree misses the plan's 4 ns of insertion. Its latest pin
+comes at 4.297 ns and its earliest at 3.929 ns, so the clock report fails
+on staged-8. Its skew, 0.367 ns, meets the plan's 0.5 ns and misses the
+0.3 ns aim (see Weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -146,48 +155,48 @@ by 0.020 ns (see Weaknesses).
      - Skew (ns)
      - Worst clock-pin slew (ns)
    * - ``clk``, ss
-     - 3.586 to 3.907
-     - 3.782
-     - 0.320
+     - 3.929 to 4.297
+     - 4.119
+     - 0.367
      - 0.220
    * - ``clk``, tt
-     - 2.015 to 2.224
-     - 2.148
-     - 0.209
-     - 0.135
+     - 2.193 to 2.446
+     - 2.331
+     - 0.253
+     - 0.137
    * - ``clk``, ff
-     - 1.311 to 1.481
-     - 1.428
-     - 0.170
-     - 0.100
+     - 1.449 to 1.623
+     - 1.552
+     - 0.174
+     - 0.101
    * - ``reg_clk``, ss
-     - 1.727 to 2.137
-     - 2.014
-     - 0.410
-     - 0.132
+     - 1.455 to 1.949
+     - 1.781
+     - 0.494
+     - 0.171
    * - ``reg_clk``, tt
-     - 0.945 to 1.150
-     - 1.081
-     - 0.205
-     - 0.086
+     - 0.793 to 1.043
+     - 0.948
+     - 0.251
+     - 0.112
    * - ``reg_clk``, ff
-     - 0.615 to 0.742
-     - 0.697
-     - 0.127
-     - 0.065
+     - 0.529 to 0.684
+     - 0.623
+     - 0.155
+     - 0.083
 
-In shift, ``clk`` reaches the same pins at the same times, and it reaches
-``reg_front``'s registers through the clock mux at 3.488 to 3.898 ns at ss
-(round-6). Revision B's report (the ECO on round-6) has the same earliest
-pins, means and slews for ``clk`` and the same figures for ``reg_clk``. Its
-latest ``clk`` pins come at 3.931 ns at ss (skew 0.344 ns), 2.236 ns at tt
-(skew 0.220 ns) and 1.499 ns at ff (skew 0.188 ns), and at ss the latest is
-one of the 13 flops that the ECO adds.
+In shift, ``clk`` reaches the same pins at the same times. Through the clock
+mux it reaches ``reg_front``'s registers at 3.596 to 4.090 ns at ss (mean
+3.921 ns, staged-8), so they too come later than 4 ns. On revision B,
+sign-off's own clock figures put the mean ``clk`` arrival within 1 ps of
+revision A's at every corner (3.923 ns at ss, without derate or port
+driver). The project's clock report, and with it revision B's insertion
+range and skew, was not measured on revision B on staged-8.
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. They differ from the table because they have
-no derate and no port driver. In the revision A views of handoff-4 (rising
-edge):
+no derate and no port driver. In the revision A views built from staged-8
+(rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -196,36 +205,32 @@ edge):
      - ``clk`` (ns)
      - ``reg_clk`` (ns)
    * - ss_100C_1v60
-     - 3.226 to 3.531
-     - 1.454 to 1.845
+     - 3.552 to 3.902
+     - 1.186 to 1.658
    * - tt_025C_1v80
-     - 1.813 to 2.012
-     - 0.794 to 0.989
+     - 1.982 to 2.223
+     - 0.644 to 0.883
    * - ff_n40C_1v95
-     - 1.177 to 1.338
-     - 0.514 to 0.635
+     - 1.308 to 1.473
+     - 0.429 to 0.577
 
-In revision B's views of handoff-4 the latest ``clk`` arc is 3.553 ns at ss,
-2.023 ns at tt and 1.356 ns at ff, and the other figures are revision A's.
-In the views of handoff-3 (round-4, release 1.0) ``clk`` ran from 4.520 to
-7.252 ns at ss, so a top that was balanced to those views must be balanced
-again to these.
+In revision B's views every tree arc is within 1 ps of revision A's.
+The ``clk`` arcs of release 1.1's views (round-6) ended at 3.531 ns at ss,
+so a top that was balanced to those views must be balanced again to these.
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDCs express this with ``-reference_pin`` on a
 register clock pin that sits near the mean at every corner. The budgets
-themselves are the plan's (section Timing plan). On eco-1 four port
-registers in the lane arrived up to 0.72 ns after the mean at ss, over the
-0.5 ns that sign-off allows for port registers; the worst,
-``u_carrier_lane/emit[12]``, is the first flop of chain 7, which
-``scan_in[7]`` reaches, and the ``scan_in`` and ``scan_out`` budgets hold in
-func too. On round-6, with the designed tree, sign-off's ``clocks`` check
-puts every ``clk`` port register in func within 0.099 ns of the mean at ss
-(``u_tx_stream/tx_q[15]``), 0.076 ns at tt and 0.073 ns at ff. The
-``reg_clk`` port registers lie within 0.273 ns of their mean at ss, where
-sign-off allows 1.2 ns. In shift the largest is 0.280 ns at ss
-(``u_reg_front/req_level``, where sign-off allows 1.5 ns), and that is the
-port skew figure that sign-off reports for round-6.
+themselves are the plan's (section Timing plan). On staged-8, sign-off's
+``clocks`` check puts each of the 82 ``clk`` port registers in func within
+0.126 ns of the mean at ss (``u_tx_stream/tx_i[8]``), 0.079 ns at tt and
+0.058 ns at ff, where sign-off allows 0.5 ns. The 75 ``reg_clk`` port
+registers lie within 0.309 ns of their mean at ss
+(``u_reg_front/reg_ack``), where sign-off allows 1.2 ns. In shift the
+largest is 0.496 ns at ss (``u_reg_front/reg_ack``, against 1.5 ns), and
+that is the port skew figure that sign-off reports for staged-8 and for
+revision B on it. Revision B's port registers lie within 1 ps of these
+figures. The ``scan_in`` and ``scan_out`` budgets hold in func too.
 
 Resets
 ------
@@ -265,13 +270,17 @@ deselected. The scan ports get 40% of the shift period on each side.
      - Run
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 8
-     - 1,022 flops each (8,176 in all)
-     - round-6 (revision B on round-6: 1,023 in chain 1 and 1,034 in
-       chain 2), shift simulation of the final netlist
+     - 1,044 flops in chains 0 to 2 and 4 to 6, 1,045 in chains 3 and 7
+       (8,354 in all)
+     - staged-8, shift simulation of the final netlist
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 8
+     - 1,057 flops in chain 2, the others as on staged-8 (8,367 in all)
+     - revision B on staged-8
 
-Every clock gate is ``sdlclkp`` with its test enable on ``scan_en``. In the
-Liberty views (mode func) ``test_mode`` and ``scan_en`` carry no arcs,
-because case analysis holds them.
+The 92 spare flops are on no chain. Every clock gate is ``sdlclkp`` with its
+test enable on ``scan_en``. In the Liberty views (mode func) ``test_mode``
+and ``scan_en`` carry no arcs, because case analysis holds them.
 
 Supply
 ------
@@ -290,18 +299,21 @@ see more drop than the figures here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 24 26 24 26
 
    * - Figure
-     - round-6 (revision B on round-6 the same)
+     - staged-8
+     - Revision B on staged-8
      - Assumptions
    * - Static IR drop, worst
-     - 12.1 mV, or 0.67% on ``VDD`` and on ``VSS``
+     - 11.7 mV (0.65%) on ``VDD``, 11.5 mV (0.64%) on ``VSS``
+     - 11.7 mV (0.65%) on ``VDD``, 11.5 mV (0.64%) on ``VSS``
      - Supplies ideal at the 166 ``VDD`` and 168 ``VSS`` strap ends, at the
        power below. The specification's limit is 3% per rail.
    * - Power
-     - 210.3 mW, an estimate, of which 98.3 mW in the SRAMs and 23.2 mW
+     - 207.3 mW, an estimate, of which 98.2 mW in the SRAMs and 25.0 mW
        in the clock
+     - 207.3 mW, of which 98.2 mW in the SRAMs and 25.0 mW in the clock
      - Workload bench run at tt. Each SRAM is given the specification's 8
        mW, which sign-off adds to the SRAM Liberty's own power (about 4 mW).
 
@@ -313,46 +325,57 @@ every corner. The SDCs derate the SRAM cell delays by 10% (0.90 early, 1.10
 late) against 5% for the rest. Every figure that rests on SRAM timing is an
 estimate.
 
-Sign-off on round-6 found no failing path. Worst slack in ns:
+Sign-off on staged-8 found no failing path. Worst slack in ns (hold counts
+register and SRAM pins, removal the reset pins):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Setup, func
-     - Hold, func
-     - Hold, shift
+     - Setup, shift
+     - Hold, func and shift
+     - Removal, func
    * - ss_100C_1v60
-     - +0.374
-     - +0.375
-     - +0.375
+     - +0.231
+     - +21.280
+     - +0.300
+     - +0.248
    * - tt_025C_1v80
-     - +3.461
-     - +0.123
-     - +0.123
+     - +3.272
+     - +22.629
+     - +0.097
+     - +0.103
    * - ff_n40C_1v95
-     - +4.467
-     - +0.052
-     - +0.052
+     - +4.342
+     - +23.160
+     - +0.051
+     - +0.053
 
-On round-6 the worst setup path in func at ss runs inside the carrier lane
-(``u_derotate/k1_sum_4[15]`` to ``u_derotate/z_i[7]``, +0.374 ns). Its logic
-depth and a launch 0.36 ns after its capture limit it. At tt and ff the
-worst runs from ``tx_ready`` to the stream's count register (+3.461 and
-+4.467 ns). Neither touches an SRAM. In shift the worst setup path at ss
-starts at bank 3's ``dout1[13]`` (+20.945 ns). On eco-1's revision A
-hand-off build the worst setup path in func through an SRAM read
-(``dout1`` to ``u_history_read``) had +1.712 ns at ss, and the worst into an
-SRAM pin +3.111 ns. Those two were measured on eco-1 and not measured again
-on round-4 or round-6, and they are estimates. No port path enters or
-leaves an SRAM, so the Liberty views do not rest on the SRAM's timing, only
-on its clock pin load.
+On staged-8 the worst setup path in func at ss runs inside the carrier lane
+(``u_carrier_lane/u_correlator/entry[261]`` to
+``u_carrier_lane/phase_lock[5]``, +0.231 ns). At tt and ff the worst runs
+from ``tx_ready`` to the stream's count register (+3.272 and +4.342 ns).
+Neither touches an SRAM. In shift the worst setup path starts at bank 3's
+``dout1[22]`` (+21.280 ns at ss). The worst hold path at ss and tt ends at
+an SRAM pin (``u_history_read/rd_row[6]`` to bank 0's ``addr1[6]``, +0.300
+and +0.097 ns), so those two are estimates. At ff the worst runs inside the
+carrier stream, from ``u_tx_stream/buffer[693]`` to the scan input of
+``u_tx_stream/buffer[378]`` (+0.051 ns). The worst removal path at every
+corner runs from ``u_reg_reset/held`` to ``u_reg_front/req_level``, and the
++0.248 ns at ss is the hold figure that sign-off records. The worst func
+setup path through an SRAM read and the worst into an SRAM pin were not
+measured on staged-8. No port path enters or leaves an SRAM, so the Liberty
+views do not rest on the SRAM's timing, only on its clock pin load.
+
+Sign-off on revision B (the ECO on staged-8) reports the same worst paths
+and the same figures, except setup in func at ss, which is +0.233 ns.
 
 Hand-off views
 --------------
 
 ``make handoff REVISION=a`` (or ``b``) builds the views into
-``build/handoff/a`` from the final database of the flow variant ``round``
+``build/handoff/a`` from the final database of the flow variant ``staged_eco``
 (``revb_eco`` for revision B). ``HANDOFF_ODB`` and ``HANDOFF_VARIANT`` point
 it at another database. Every OpenROAD session runs with four threads. The
 views are checked after they are built, and ``MANIFEST.tsv`` then lists every
@@ -416,15 +439,18 @@ Choices behind the views:
   slow corner, min at the fast one), not the flow's single nominal rule
   file, with the PDK's nominal via resistances in place of the flow's (via3
   3.41 ohm, via4 0.38 ohm). Read with the written func SDC, the three SPEFs
-  of handoff-4 gave setup +0.374, +3.463 and +4.462 ns and hold +0.375,
-  +0.123 and +0.052 ns at ss, tt and ff, within 5 ps of round-6's sign-off
-  run (setup 3.463 against 3.461 ns at tt and 4.462 against 4.467 ns at ff).
+  of revision A's views built from staged-8 gave setup +0.231, +3.270 and
+  +4.344 ns and hold +0.248, +0.097 and +0.051 ns (removal included) at
+  ss, tt and ff, within 2 ps of staged-8's sign-off run (setup 3.270
+  against 3.272 ns at tt and 4.344 against 4.342 ns at ff). Revision B's
+  views came within 3 ps of its own sign-off run.
 - The SDCs are written out rather than copied, so they need neither the
   sign-off helper that the project's SDCs source nor the flow's variables,
   and their reference pins are fixed for this layout.
 
 The check after the build reads every view back and fails the target on
-any miss. On each revision all 74 items passed (handoff-5, on round-6):
+any miss. All 74 items passed on revision A's views built from staged-8,
+and all 74 on revision B's:
 
 - The GDS is identical to the flow's.
 - The LEF, read by OpenROAD, has the die size and the design's 152 pins,
@@ -440,11 +466,12 @@ any miss. On each revision all 74 items passed (handoff-5, on round-6):
   its clock's period.
 - Clock-to-output and tree delays grow from ff to tt to ss.
 - Both netlists read into Yosys with ``hierarchy -check``. In revision A's
-  views of handoff-4 the powered one has the database's 527,994 instances
+  views (staged-8) the powered one has the database's 530,440 instances
   and 152 port bits, and the other, without fill, tap, decap and diode
-  cells, has 66,251 instances and 150 port bits.
-- Each SPEF holds all the nets with two or more terminals, 72,864 in
-  revision A's views of handoff-4.
+  cells, has 62,777 instances and 150 port bits. In revision B's views they
+  have 530,409 and 62,804 instances.
+- Each SPEF holds all the nets with two or more terminals, 68,884 in
+  revision A's views (staged-8) and 68,911 in revision B's.
 - Each mode's SDC reads with each corner's SPEF, with unmatched names as
   errors and no partly annotated driver.
 
@@ -453,10 +480,11 @@ without ``scan_out[3]``, an ss view without the hold arc of ``adc_valid``, an
 ff view written with all three corners loaded, a tt SPEF without one net and
 a powered netlist without one tap cell. It reported all five and exited 1. A
 truncated netlist, given to the check's Yosys step, stopped it with Yosys's
-syntax error and exit 1. On the views of handoff-4, whose supplies were plain
-pins, the supply items failed five times in each corner (15 in all), and an
-ss view with one arc related to ``VDD`` and one misspelled timing type failed
-the supply arc and warning items. Each run exited 1.
+syntax error and exit 1. On release 1.1's views of handoff-4, whose
+supplies were plain pins, the supply items failed five times in each corner
+(15 in all), and an ss view with one arc related to ``VDD`` and one
+misspelled timing type failed the supply arc and warning items. Each run
+exited 1.
 
 Known limits of the views:
 
@@ -467,22 +495,21 @@ Known limits of the views:
 Spare cells
 -----------
 
-The staged flow's layouts carry 546 spare cells in 42 clusters (release
-1.1's layout has none). Each cluster holds 13 cells: a ``conb_1`` tie,
-two ``inv_2``, two ``nand2_1``, two ``nor2_1``, an ``a21oi_1``, an
-``o21ai_1``, a ``mux2_1``, a ``buf_2`` and two ``sdfrtp_1`` scan flops. The
-gates' inputs are tied and the gates and tie nets are ``dont_touch``. The
-flops have D, SCD and SCE tied low and RESET_B tied high, hang on ``clk``'s
-leaves, leave Q open and are on no scan chain. Names follow
-``spare_<cluster>_<n>``; the cluster letter gives the region (c corridor,
-n north strip, s south region). For any point of the core,
-``scripts/nearest_spare.tcl`` lists the nearest spare of each kind and its
-distance.
+Run staged-8's layout carries 598 spare cells in 46 clusters: 13 in the
+corridor, 12 in the north strip and 21 in the south region. Each cluster
+holds 13 cells: a ``conb_1`` tie, two ``inv_2``, two ``nand2_1``, two
+``nor2_1``, an ``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, a ``buf_2`` and
+two ``sdfrtp_1`` scan flops. The gates' inputs are tied and the gates and
+tie nets are ``dont_touch``. The flops have D, SCD and SCE tied low and
+RESET_B tied high, hang on ``clk``'s leaves, leave Q open and are on no scan
+chain. Names follow ``spare_<cluster>_<n>``, and the cluster letter gives
+the region (c corridor, n north strip, s south region). For any point of
+the core, ``scripts/nearest_spare.tcl`` lists the nearest spare of each kind
+and its distance. Release 1.1's layout had no spare cells.
 
 The table below gives each cluster's extent after legalization on run
-staged-5's final layout (``make staged`` at commit 3bea2a0). It is
-generated by ``scripts/spare_table.tcl`` (``ODB=... OUT=...``) and is to be
-generated again from the released layout.
+staged-8's final layout. It is generated by ``scripts/spare_table.tcl``
+(``ODB=... OUT=...``) and is to be generated again from the released layout.
 
 .. list-table::
    :header-rows: 1
@@ -494,213 +521,233 @@ generated again from the released layout.
      - Cells
    * - ``spare_c01``
      - corridor
-     - 181.24 to 197.34
+     - 169.74 to 187.68
      - 1400.80 to 1408.96
      - 13
    * - ``spare_c02``
      - corridor
-     - 507.84 to 528.08
-     - 1398.08 to 1408.96
+     - 457.24 to 484.84
+     - 1400.80 to 1408.96
      - 13
    * - ``spare_c03``
      - corridor
-     - 840.88 to 864.34
-     - 1400.80 to 1411.68
+     - 756.24 to 776.48
+     - 1398.08 to 1408.96
      - 13
    * - ``spare_c04``
      - corridor
-     - 1175.30 to 1195.54
-     - 1398.08 to 1411.68
+     - 1059.38 to 1082.38
+     - 1400.80 to 1411.68
      - 13
    * - ``spare_c05``
      - corridor
-     - 1507.42 to 1527.66
-     - 1398.08 to 1411.68
+     - 1362.98 to 1385.98
+     - 1398.08 to 1414.40
      - 13
    * - ``spare_c06``
      - corridor
-     - 1840.46 to 1856.56
-     - 1400.80 to 1411.68
+     - 1661.06 to 1679.92
+     - 1398.08 to 1411.68
      - 13
    * - ``spare_c07``
      - corridor
-     - 2172.58 to 2202.48
+     - 1959.14 to 1982.14
      - 1400.80 to 1411.68
      - 13
    * - ``spare_c08``
      - corridor
-     - 2504.70 to 2528.62
-     - 1398.08 to 1411.68
+     - 2255.38 to 2285.28
+     - 1400.80 to 1411.68
      - 13
    * - ``spare_c09``
      - corridor
-     - 2836.36 to 2864.88
-     - 1403.52 to 1408.96
+     - 2550.24 to 2573.70
+     - 1398.08 to 1411.68
      - 13
    * - ``spare_c10``
      - corridor
-     - 1674.86 to 1696.94
-     - 1395.36 to 1411.68
+     - 2853.38 to 2871.32
+     - 1403.52 to 1411.68
      - 13
    * - ``spare_c11``
      - corridor
-     - 2001.92 to 2024.92
-     - 1400.80 to 1411.68
+     - 1807.34 to 1830.34
+     - 1398.08 to 1411.68
      - 13
    * - ``spare_c12``
      - corridor
-     - 2330.82 to 2360.26
+     - 2106.34 to 2133.48
      - 1400.80 to 1411.68
      - 13
    * - ``spare_c13``
      - corridor
-     - 1340.90 to 1361.14
-     - 1398.08 to 1411.68
+     - 1505.12 to 1527.20
+     - 1398.08 to 1408.96
      - 13
    * - ``spare_n01``
      - north strip
-     - 184.46 to 201.48
-     - 2148.80 to 2156.96
+     - 164.68 to 187.68
+     - 2151.52 to 2156.96
      - 13
    * - ``spare_n02``
      - north strip
-     - 517.50 to 533.14
-     - 2148.80 to 2156.96
+     - 465.98 to 483.92
+     - 2151.52 to 2159.68
      - 13
    * - ``spare_n03``
      - north strip
-     - 848.70 to 865.26
+     - 765.44 to 782.00
      - 2148.80 to 2156.96
      - 13
    * - ``spare_n04``
      - north strip
-     - 1178.52 to 1206.58
+     - 1059.84 to 1084.68
      - 2151.52 to 2156.96
      - 13
    * - ``spare_n05``
      - north strip
-     - 1512.02 to 1530.42
-     - 2151.52 to 2159.68
+     - 1359.30 to 1386.44
+     - 2151.52 to 2156.96
      - 13
    * - ``spare_n06``
      - north strip
-     - 1842.30 to 1859.32
-     - 2146.08 to 2156.96
+     - 1658.30 to 1675.78
+     - 2148.80 to 2156.96
      - 13
    * - ``spare_n07``
      - north strip
-     - 2175.34 to 2200.18
+     - 1956.84 to 1981.68
      - 2146.08 to 2156.96
      - 13
    * - ``spare_n08``
      - north strip
-     - 2506.54 to 2531.38
-     - 2151.52 to 2156.96
+     - 2255.84 to 2275.62
+     - 2151.52 to 2159.68
      - 13
    * - ``spare_n09``
      - north strip
-     - 2836.82 to 2857.52
-     - 2151.52 to 2159.68
+     - 2558.98 to 2575.08
+     - 2148.80 to 2156.96
      - 13
    * - ``spare_n10``
      - north strip
-     - 2005.14 to 2036.88
-     - 2148.80 to 2159.68
+     - 2852.92 to 2878.68
+     - 2151.52 to 2156.96
      - 13
    * - ``spare_n11``
      - north strip
-     - 1548.36 to 1569.52
-     - 2053.60 to 2067.20
+     - 1806.88 to 1828.50
+     - 2146.08 to 2162.40
+     - 13
+   * - ``spare_n12``
+     - north strip
+     - 1546.98 to 1574.12
+     - 2053.60 to 2064.48
      - 13
    * - ``spare_s01``
      - south region
-     - 1176.68 to 1199.68
-     - 214.88 to 220.32
+     - 1062.60 to 1081.92
+     - 214.88 to 223.04
      - 13
    * - ``spare_s02``
      - south region
-     - 1508.80 to 1531.80
+     - 1362.52 to 1379.54
      - 212.16 to 220.32
      - 13
    * - ``spare_s03``
      - south region
-     - 1840.46 to 1863.46
-     - 209.44 to 225.76
+     - 1658.76 to 1683.14
+     - 212.16 to 220.32
      - 13
    * - ``spare_s04``
      - south region
-     - 2168.44 to 2195.58
+     - 1956.84 to 1986.74
      - 209.44 to 220.32
      - 13
    * - ``spare_s05``
      - south region
-     - 2504.70 to 2521.72
-     - 212.16 to 220.32
+     - 2255.38 to 2278.38
+     - 214.88 to 220.32
      - 13
    * - ``spare_s06``
      - south region
-     - 2836.36 to 2852.92
-     - 212.16 to 220.32
+     - 2554.84 to 2572.78
+     - 214.88 to 223.04
      - 13
    * - ``spare_s07``
      - south region
-     - 1182.20 to 1200.14
-     - 584.80 to 595.68
+     - 2853.84 to 2881.44
+     - 214.88 to 220.32
      - 13
    * - ``spare_s08``
      - south region
-     - 1508.34 to 1531.80
-     - 582.08 to 592.96
+     - 1060.76 to 1089.74
+     - 587.52 to 592.96
      - 13
    * - ``spare_s09``
      - south region
-     - 1840.46 to 1862.54
-     - 584.80 to 595.68
+     - 1359.30 to 1375.86
+     - 584.80 to 592.96
      - 13
    * - ``spare_s10``
      - south region
-     - 2174.88 to 2197.42
+     - 1657.84 to 1680.38
      - 582.08 to 592.96
      - 13
    * - ``spare_s11``
      - south region
-     - 2506.08 to 2524.94
-     - 584.80 to 592.96
+     - 1957.76 to 1984.44
+     - 582.08 to 592.96
      - 13
    * - ``spare_s12``
      - south region
-     - 2834.52 to 2856.14
-     - 582.08 to 595.68
+     - 2259.06 to 2278.84
+     - 582.08 to 592.96
      - 13
    * - ``spare_s13``
      - south region
-     - 1679.46 to 1696.94
-     - 582.08 to 592.96
+     - 2554.38 to 2573.24
+     - 587.52 to 595.68
      - 13
    * - ``spare_s14``
      - south region
-     - 2008.36 to 2029.98
+     - 2846.48 to 2870.86
      - 584.80 to 592.96
      - 13
    * - ``spare_s15``
      - south region
-     - 1837.70 to 1862.54
-     - 399.84 to 410.72
+     - 1807.34 to 1834.94
+     - 584.80 to 595.68
      - 13
    * - ``spare_s16``
      - south region
-     - 1679.92 to 1696.94
-     - 397.12 to 408.00
+     - 2106.34 to 2124.28
+     - 584.80 to 592.96
      - 13
    * - ``spare_s17``
      - south region
-     - 2008.82 to 2029.06
-     - 397.12 to 410.72
+     - 1658.76 to 1678.08
+     - 402.56 to 410.72
      - 13
    * - ``spare_s18``
      - south region
-     - 2828.54 to 2856.14
-     - 598.40 to 612.00
+     - 1959.14 to 1984.44
+     - 397.12 to 410.72
+     - 13
+   * - ``spare_s19``
+     - south region
+     - 1805.50 to 1834.94
+     - 394.40 to 408.00
+     - 13
+   * - ``spare_s20``
+     - south region
+     - 2101.28 to 2124.28
+     - 399.84 to 408.00
+     - 13
+   * - ``spare_s21``
+     - south region
+     - 2706.64 to 2729.64
+     - 584.80 to 592.96
      - 13
 
 Weaknesses
@@ -719,26 +766,30 @@ From the project's list of weaknesses not yet answered by a test:
   input is known while the core is in reset, since the clock runs during
   reset (shown with ``tx_valid`` in route-1).
 
-From the project's status and the run records:
+From the project's status, sign-off and the run records:
 
 - One mutant, the load enable of ``rfft16``'s strobe offset, is taken to be
   equivalent after a 200,000-cycle differential run, without a proof.
-- 36 compare points of ``wola_weight`` that synthesis reshaped rest on
-  sign-off's random runs from reset, not on the proof.
+- Sign-off's mutant run on staged-8 leaves one control mutant alive:
+  ``u_tx_stream.tx_valid`` stuck at 1 in the logic of ``u_tx_stream.full``.
+- 35 compare points of ``wola_weight`` that synthesis reshaped rest on
+  sign-off's 20,000 random cycles, not on the proof (staged-8).
 - Timing, power and IR figures that involve the SRAMs rest on the kit's
   typical-only view and are estimates.
-- The ``clk`` tree meets the plan's 4 ns of insertion at ss by only
-  0.093 ns (3.907 ns, round-6). Its skew at ss, 0.320 ns on round-6 and
-  0.344 ns on revision B on round-6, meets the plan's 0.5 ns but misses
-  its 0.3 ns aim.
-- Hold margins are thin. The worst is +0.052 ns at ff, in func and in
-  shift, on both revisions on round-6 (``u_tx_stream/buffer[301]`` to the
-  scan input of ``u_tx_stream/buffer[511]``).
-- The repair round's chain-start swap split scan chain 5: 33 flops ended
-  nowhere, and only the project's shift simulation saw it, since sign-off
-  does not trace chains. The chain round after it mends such a split by
-  script (run record round-3).
-- Sign-off's DRC did not check density (round-6, both revisions).
+- The ``clk`` tree misses the plan's 4 ns of insertion at ss by 0.297 ns
+  (4.297 ns, staged-8), and ``reg_front`` in shift misses it by 0.090 ns.
+  The project's clock report fails on it. Its skew at ss, 0.367 ns, meets
+  the plan's 0.5 ns but misses its 0.3 ns aim. The clock report was not
+  measured on revision B on staged-8.
+- Hold margins are thin. The worst is +0.051 ns at ff, in func and in
+  shift, on staged-8 (``u_tx_stream/buffer[693]`` to the scan input of
+  ``u_tx_stream/buffer[378]``). Revision B on staged-8 has the same path
+  and slack.
+- Sign-off does not trace scan chains, so the project's shift simulation is
+  their only check. In release 1.1's post-route rounds a chain-start swap
+  split scan chain 5, and only that simulation saw it (run record round-3).
+- Sign-off's DRC did not check density (staged-8 and revision B on it).
 - In route-1 the detailed router reported one met1 short on the ground rail
   of the first row above the keep-out, which neither ``routing`` nor ``drc``
-  reported. eco-1's route ended with no router violation.
+  reported. Staged-8's detailed route ended with 0 violations, and
+  sign-off's ``routing`` check found 0 shorts on it.

@@ -569,8 +569,11 @@ take about 1.9 ns before the branch drivers. The trim (below) took out the
 padding left on the latest paths and two stages from the south region's
 branches, which now leave the trunk at the write channel (a hub there, for
 the south only), and it put the five register-file branches on one. On
-round-6's layout sign-off's extraction reads 3.586 to 3.907 ns at ss (run
-record round-6). A trunk from the pin to the hub in two long stages has
+round-6's layout, which release 1.1 shipped, sign-off's extraction read
+3.586 to 3.907 ns at ss (run record round-6). On run staged-8, the current
+layout, the clock report on sign-off's extraction reads 3.929 to 4.297 ns
+at ss (skew 0.367 ns), so the tree misses the 4 ns goal by 0.297 ns and
+the report fails. A trunk from the pin to the hub in two long stages has
 not been tried.
 
 Where it is built. On the routed layout of the post-route rounds, the tree
@@ -654,12 +657,13 @@ pins spread from 4.946 to 7.107 ns at ss. A balanced stock tree (cts-3) and
 three region trees built by the stock builder did no better (run record
 cts-3).
 
-Post-route repair rounds
-~~~~~~~~~~~~~~~~~~~~~~~~
+Post-route repair rounds of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Repair rounds run after the ECO (eco-1), on its routed layout (``make
-round``, variant ``round``); revision A signs off on their final layout
-(run record round-4). Each round reads the extraction of the layout
+Release 1.1's layout was built by repair rounds after the ECO (eco-1), on
+its routed layout (``make round``, variant ``round``, at commit d5d1faf; the
+scripts are kept in ``flow/release_1_1/``). The current layout is built by
+the staged flow instead (Implementation flow). Each round reads the extraction of the layout
 it starts from at ss, tt and ff, so unchanged nets are timed on their real
 wires and only changed nets on Steiner estimates. An edit made by ``odb``
 calls (a clock net split, a diode removed) leaves the old wires' extraction
@@ -694,7 +698,7 @@ The rounds, in order:
   Q reaches two scan data pins, and a flop whose Q reaches none and no scan
   output, show a chain split by a chain-start swap whose search missed the
   old successor; the branch that does not lead to the dead end moves, from
-  its head, to the dead end's Q (``flow/eco_chains.tcl``).
+  its head, to the dead end's Q (``flow/release_1_1/eco_chains.tcl``).
 - **clocks3** and **clocks4.** Clock nets still over 0.45 ns are cut along
   their routed wires (below), every 600 um and then every 400 um, with a
   clkbuf_16 at each cut; the ``reg_clk`` port's net gets a clkbuf_16 beside
