@@ -4,10 +4,11 @@
 # buffer at the clk pin. Every register, SRAM and clock-mux clock pin on
 # clk is reached through the same stages before balancing:
 #
-#   root (clkbuf_16 at the pin) -> P1 -> P2 (trunk along the write channel
-#   to the mouth of the 90 um gap) -> hub groups (CT_HUB_GROUP branch
-#   drivers each) -> hub drivers -> branch repeaters -> T -> R (or a clock
-#   gate) -> C -> register or SRAM pin
+#   root (clkbuf_16 at the pin) -> trunk repeaters along the write channel
+#   -> hub groups (CT_HUB_GROUP branch drivers each; at the hub, or beside
+#   the last trunk repeater at the mouth of the 90 um gap) -> hub drivers
+#   -> branch repeaters -> T -> R (or a clock gate) -> C -> register or
+#   SRAM pin
 #
 # C buffers drive clusters of at most CT_LEAF sinks within CT_LEAF_SPAN um,
 # R buffers at most CT_R nodes within CT_R_SPAN um and T buffers at most
@@ -273,7 +274,10 @@ proc ct_level { level nodes maxn span } {
 # Removes the tree below the root buffer ROOT (a cell name) and the subtrees
 # of the clock gates that it feeds, and builds the designed tree. HUB and
 # TRUNK are points in um: {x y} of the hub, and the trunk repeaters' points.
-proc ct_rebuild { root_name hub trunk } {
+# GROUPS, a point in um, places the hub groups' buffers there (beside the
+# last trunk repeater) rather than at the hub: each group's net then runs
+# from that point to its branch drivers at the hub.
+proc ct_rebuild { root_name hub trunk {groups ""} } {
   set block [ord::get_db_block]
   set ::ct_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ::ct_count [dict create]
@@ -465,15 +469,24 @@ proc ct_rebuild { root_name hub trunk } {
   }
 
   # HUB: the branch drivers in groups of at most CT_HUB_GROUP, each group
-  # driven by a buffer of its own at the hub, so that the last trunk
-  # repeater drives a few inputs.
+  # driven by a buffer of its own, so that the last trunk repeater drives a
+  # few inputs. The group buffers stand at the hub, or at GROUPS.
+  if { $groups eq "" } {
+    set gx $hx
+    set gy $hy
+  } else {
+    lassign $groups gx gy
+    set gx [ct_dbu $gx]
+    set gy [ct_dbu $gy]
+  }
   set hub_inputs {}
   for { set i 0 } { $i < [llength $hub_loads] } { incr i $::env(CT_HUB_GROUP) } {
     set group [lrange $hub_loads $i [expr { $i + $::env(CT_HUB_GROUP) - 1 }]]
-    set inst [ct_new_buffer q $hx $hy]
+    set inst [ct_new_buffer q $gx $gy]
     ct_drives $inst $group
     dict set ::ct_children [$inst getName] [lmap iterm $group { [$iterm getInst] getName }]
     lappend hub_inputs [ct_input $inst]
+    set last_group $inst
   }
 
   # TRUNK: root -> trunk repeaters -> hub.
@@ -487,11 +500,17 @@ proc ct_rebuild { root_name hub trunk } {
   # CLOCK MUX: in shift, clk reaches reg_front through the clock mux and
   # the tree below it, which takes about a nanosecond; the mux's clk input
   # hangs on a driver of its own at the hub, on the last trunk net, some
-  # four stages ahead of the registers.
+  # four stages ahead of the registers. With the group buffers away from
+  # the hub, the driver hangs on the last group's net, which ends there.
   foreach iterm $mux_inputs {
     set inst [ct_new_buffer m $hx $hy]
     ct_connect $iterm [[$inst findITerm X] getNet]
-    lappend hub_inputs [ct_input $inst]
+    if { $groups eq "" } {
+      lappend hub_inputs [ct_input $inst]
+    } else {
+      ct_connect [ct_input $inst] [[$last_group findITerm X] getNet]
+      dict lappend ::ct_children [$last_group getName] [$inst getName]
+    }
     ct_rebuild_mux [$iterm getInst]
   }
   ct_drives $previous $hub_inputs
@@ -805,6 +824,24 @@ proc ct_quantile { values q } {
 # Moves NODE's clock input from its parent's output net to the parent's
 # input net, where the parent is a buffer of the designed tree; returns the
 # parent's name, or "" where nothing moved. ct_demote moves it back.
+# Whether NET has a load within DIST um of INST's clock input: a node moved
+# onto a net that ends far from it would take a new spur of that length.
+proc ct_net_reaches { net inst dist } {
+  lassign [ct_point [ct_input $inst]] x y
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [$iterm getInst] eq $inst } {
+      continue
+    }
+    lassign [ct_point $iterm] lx ly
+    if { abs($lx - $x) + abs($ly - $y) <= [ct_dbu $dist] } {
+      return 1
+    }
+  }
+  return 0
+}
+# A branch driver moves up only onto a net that reaches the hub: with the
+# hub groups at the last trunk repeater, their input net ends 650 um from
+# the branch drivers.
 proc ct_promote { node } {
   set block [ord::get_db_block]
   set input [ct_input [$block findInst $node]]
@@ -813,6 +850,9 @@ proc ct_promote { node } {
     return ""
   }
   set above [[ct_input $parent] getNet]
+  if { [string match ctree_h_* $node] && ![ct_net_reaches $above [$block findInst $node] 200] } {
+    return ""
+  }
   set grand [[$above getFirstOutput] getInst]
   ct_connect $input $above
   dict set ::ct_children [$parent getName] [lsearch -all -inline -not -exact \
@@ -1310,8 +1350,8 @@ proc ct_place_mux { offset } {
 # trial), to the latest predicted pin less CT_TRIM_MARGIN, so that a
 # subtree predicted too early ends early rather than late: the next round,
 # on the next extraction, pads it up. The clock mux's driver goes to the
-# trunk or hub-group net that puts reg_front nearest to 0.1 ns before the
-# core.
+# trunk or hub-group net, among those that reach the hub, that puts
+# reg_front nearest to 0.1 ns before the core.
 proc ct_is_diode { name } {
   set inst [[ord::get_db_block] findInst $name]
   expr { $inst ne "NULL" && [string match *diode* [[$inst getMaster] getName]] }
@@ -1584,8 +1624,7 @@ proc ct_trim { margin } {
   # The taps hang on a south trunk repeater of their own beside P1, on the
   # root's net: hung on P1's net itself (the first trimmed tree), they
   # slowed P1 and P2, and every pin behind the hub came 0.27 ns later.
-  set trunk_net [[ct_input [$block findInst $trunk]] getNet]
-  set trunk_parent [[$trunk_net getFirstOutput] getInst]
+  set trunk_parent [$block findInst ctree_p_1]
   set root_net [[ct_input $trunk_parent] getNet]
   set tap_in [expr { [get_property [ct_input_pin [$trunk_parent getName]] arrival_max_rise] \
     + $::env(CT_TRIM_TRUNK) + $::env(CT_TRIM_TAP) }]
@@ -1661,7 +1700,7 @@ proc ct_trim { margin } {
   # from the hub to the register file's gates on round-5, each over
   # 1,000 um) merge into the one whose input slew is least, and that
   # branch's driver hangs on the last trunk repeater's net, skipping its hub
-  # group.
+  # group, where that net reaches the hub.
   set candidates {}
   foreach t [ct_level_nodes t] {
     if { ![dict exists $::ct_children $t] } {
@@ -1726,7 +1765,9 @@ proc ct_trim { margin } {
     # The branch driver above the kept T buffer, if it drives nothing else.
     set head [ct_head $keep]
     set h [ct_driver_name [ct_input [$block findInst $head]]]
-    if { [regexp {^ctree_h_[0-9]+$} $h] && [ct_real_children $h] eq [list $keep] } {
+    set trunk_net [[[$block findInst $trunk] findITerm X] getNet]
+    if { [regexp {^ctree_h_[0-9]+$} $h] && [ct_real_children $h] eq [list $keep]
+         && [ct_net_reaches $trunk_net [$block findInst [ct_head $h]] 200] } {
       set h_head [ct_head $h]
       set input [ct_input [$block findInst $h_head]]
       set old [ct_unpadded_in $h]
@@ -1824,7 +1865,7 @@ proc ct_trim { margin } {
   # lies within 0.08 ns of the latest of all leave their hub group for the
   # last trunk repeater's net, as ct_pad's late nodes move up; their input
   # then takes that net's slew (about 0.4 ns at ss against 0.16), counted
-  # as 0.08 ns.
+  # as 0.08 ns. None moves where that net does not reach the hub.
   set latest_all [lindex $values end]
   set late {}
   foreach h [ct_level_nodes h] {
@@ -1849,6 +1890,10 @@ proc ct_trim { margin } {
     }
   }
   set trunk_x [[[$block findInst $trunk] findITerm X] getNet]
+  set late [lmap item $late {
+    if { ![ct_net_reaches $trunk_x [$block findInst [ct_head [lindex $item 0]]] 200] } continue
+    set item
+  }]
   foreach item [lrange [lsort -real -decreasing -index 1 $late] 0 [expr { $::env(CT_TRIM_PROMOTE) - 1 }]] {
     lassign $item h latest driver
     ct_replace_child $driver $h {}
@@ -1857,6 +1902,67 @@ proc ct_trim { margin } {
     ct_add_shift $h [expr { [dict get $hub_nets $trunk] + 0.02 + 0.08 - [dict get $hub_nets $driver] }]
     puts [format "clock tree trim: %s (latest pin %.3f ns) leaves %s for %s's net" $h $latest $driver $trunk]
   }
+  # LATE GATES: a clock gate on a T buffer's net whose latest pin lies past
+  # the latest pin behind no gate takes the T buffer's input net, where the
+  # gate stands within 100 um of the T buffer and that input's slew is at
+  # most CT_TRIM_SLEW; counted as the T buffer's input arrival plus
+  # 0.10 ns, as for the gates handed their T buffer's net above. On the
+  # first tree with the hub groups at the gap's mouth, 237 register-file
+  # pins behind gates lay up to 0.24 ns past the latest ungated pin, each
+  # gate a slow stage of its own (an sdlclkp_4 into up to three buffers).
+  set ::ct_predicted [dict create]
+  ct_shift_walk $root 0.0
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match *sdlclkp* [[$inst getMaster] getName]] && [dict exists $::ct_children [$inst getName]] } {
+      foreach leaf [ct_leaf_cells [$inst getName]] {
+        dict set gated $leaf [$inst getName]
+      }
+    }
+  }
+  set ungated_latest ""
+  dict for {leaf value} $::ct_predicted {
+    if { ![dict exists $gated $leaf] && ($ungated_latest eq "" || $value > $ungated_latest) } {
+      set ungated_latest $value
+    }
+  }
+  set gate_latest [dict create]
+  dict for {leaf gate} $gated {
+    if { [dict exists $::ct_predicted $leaf] } {
+      set value [dict get $::ct_predicted $leaf]
+      if { ![dict exists $gate_latest $gate] || $value > [dict get $gate_latest $gate] } {
+        dict set gate_latest $gate $value
+      }
+    }
+  }
+  set lifted 0
+  if { $ungated_latest ne "" } {
+    dict for {gate latest} $gate_latest {
+      if { $latest <= $ungated_latest } {
+        continue
+      }
+      set inst [$block findInst $gate]
+      set t [ct_driver_name [ct_input $inst]]
+      if { ![regexp {^ctree_t_[0-9]+$} $t] } {
+        continue
+      }
+      set t_inst [$block findInst $t]
+      set t_net [[ct_input $t_inst] getNet]
+      set parent [ct_driver_name [ct_input $t_inst]]
+      if { [ct_pin_slew [ct_input_pin $t]] > $::env(CT_TRIM_SLEW) || ![ct_net_reaches $t_net $inst 100] } {
+        continue
+      }
+      set t_shift [expr { [dict exists $::ct_shift $t] ? [dict get $::ct_shift $t] : 0.0 }]
+      ct_add_shift $gate [expr { [ct_unpadded_in $t] + $t_shift - [ct_unpadded_in $gate] + 0.10 }]
+      ct_replace_child $t $gate {}
+      ct_connect [ct_input $inst] $t_net
+      dict lappend ::ct_children $parent $gate
+      incr lifted
+    }
+  }
+  puts [format "clock tree trim: %d clock gates take their T buffer's input net, past the latest ungated pin (%s ns)" \
+    $lifted $ungated_latest]
+  set dead [ct_remove_dead]
   set ::ct_predicted [dict create]
   ct_shift_walk $root 0.0
   set values [lsort -real [dict values $::ct_predicted]]
@@ -1904,7 +2010,8 @@ proc ct_trim { margin } {
   if { $mux_driver ne "NULL" } {
     set best ""
     dict for {name arrival} $hub_nets {
-      if { [$block findInst $name] eq "NULL" } {
+      if { [$block findInst $name] eq "NULL"
+           || ![ct_net_reaches [[[$block findInst $name] findITerm X] getNet] $mux_driver 200] } {
         continue
       }
       set miss [expr { abs($front_offset + $arrival - ($core - 0.1)) }]

@@ -70,11 +70,19 @@ source $flow_dir/pre_cts.tcl
 # DESIGNED TREE
 # The plan's tree in place of the stock one: root, trunk along the write
 # channel, hub at the middle gap, branches per region, T/R/C clusters.
+# One trunk repeater, and the hub groups' buffers at the mouth of the
+# middle gap, each driving its net up the gap to its branch drivers at the
+# hub. On run staged-8's extraction at ss, the second trunk repeater at the
+# gap's mouth drove the 650 um net to the hub groups (0.26 pF, 0.54 ns, 0.41
+# ns of slew at their inputs) and the groups took 0.45 ns more: the root
+# buffer, two trunk repeaters and a hub group made 1.9 ns before the branch
+# drivers, and the latest pins came at 4.30 ns against the plan's 4 ns.
 eco_step "clock tree"
 set cells_before [eco_cells $block]
 set hub {1511 1400}
-set trunk {{700 755} {1420 755}}
-ct_rebuild clk_root_buffer $hub $trunk
+set trunk {{700 755}}
+set groups {1420 755}
+ct_rebuild clk_root_buffer $hub $trunk $groups
 eco_legalize $block $cells_before
 global_connect
 set cells_tree [eco_cells $block]
