@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) K=$(K) NUM_CORES=$(NUM_CORES)
 SRAM_VIEWS := $(WORK_HOME)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: synth floorplan place cts grt route final eco eco-steps ci-place images clock-image model cases test-model test-banks test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
+.PHONY: synth floorplan place cts grt route final eco eco-steps ci-place images clock-image model cases test-model test-banks test-formal test-xcheck bench ci-signoff ci-early ci-floorplan ci-scan ci signoff signoff-run signoff-own
 
 $(SRAM_VIEWS): flow/kit/sram_views.py
 	$(PYTHON) flow/kit/sram_views.py $(WORK_HOME)/kit
@@ -268,6 +268,10 @@ test-model:
 test-banks:
 	BUILD_DIR=build/tests/bank_schedule bash tests/bank_schedule/run.sh
 
+# The carrier stream's control by k-induction (tests/formal).
+test-formal:
+	bash tests/formal/run.sh build/tests/formal
+
 # Four-state start-up on the RTL; XCHECK_DESIGN=NETLIST.v runs it on a netlist.
 XCHECK_DESIGN ?= rtl
 test-xcheck:
@@ -295,7 +299,7 @@ ci-scan:
 # CI
 # Function first, then the flow through placement and the checks on its
 # database.
-ci: test-model test-banks test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
+ci: test-model test-banks test-formal test-xcheck ci-signoff place ci-early ci-floorplan ci-scan bench-revb
 
 # SIGN-OFF
 # The whole of signoff on the staged flow's final layout, then the

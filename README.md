@@ -110,13 +110,13 @@ read from the sign-off runs of both revisions and from `make signoff-own`.
 ## Using it
 
 Tools that the project needs: `signoff` (the sign-off command installed on
-the machine), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK with its
+the machine), OpenROAD-flow-scripts with OpenROAD and Yosys, SymbiYosys with Yices,
+Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK with its
 SRAM macros.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and bank-schedule tests, bench with coverage and mutants, flow through placement, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: model and bank-schedule tests, the stream's control proof, bench with coverage and mutants, flow through placement, early sign-off, floorplan and scan checks |
 | `make bench` | the bench runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
@@ -165,7 +165,16 @@ one-LSB rounding error and an off-by-one lower clamp, planted in copies of the
 RTL, fail them. Mutants: 30 of 30 caught over all modules and 19 of 20 in
 control logic. The one left, the load enable of `rfft16`'s strobe offset,
 changed no output in a 200,000-cycle differential run and is taken to be
-equivalent, though no proof of that was run. Coverage is 98.9% of lines and
+equivalent, though no proof of that was run. A second control mutant
+survives in every sign-off run since the stream grew: `tx_valid` held at 1
+in the stream's full flag (`tx_valid & (count == ENTRIES)`). `make
+test-formal` (`tests/formal`, SymbiYosys and Yices, in CI) proves by
+k-induction from a core reset that the buffer holds at most 20 words, that
+it holds words only while `tx_valid` is high, and that the full flag equals
+`count == 20` alone, so that mutant is equivalent; the proof's clock gate
+model passes `clk` (only the entries' data flops sit behind the gates) and
+scan shift is not modelled. The same proof fails on a copy of the stream
+whose output register presents a word only when a new one arrives. Coverage is 98.9% of lines and
 96.7% of branches.
 
 Weaknesses found so far and not yet answered by a test:
@@ -190,11 +199,6 @@ Weaknesses found so far and not yet answered by a test:
 - The four-state start-up check's revision A register sequence does not
   apply to revision B, whose delay setting waits for a strobe, so revision
   B's own checks run the start-up alone for 20,000 cycles.
-- One control mutant survives in every sign-off run since the stream grew:
-  `tx_valid` stuck at 1 in the stream's full flag
-  (`tx_valid & (count == ENTRIES)`). The buffer holds words only while a
-  word is presented, so `count` reaches 20 only with `tx_valid` high and
-  the mutant is taken to be equivalent; no proof of that was run.
 - The last repair stage of the staged flow answers what the repair stage's
   own edits left over the slew limit, and took three tries on run staged-8
   (`runs/staged_8.rst`); the repeater pass put `buf_2` repeaters behind
