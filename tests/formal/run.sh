@@ -11,6 +11,7 @@ root=$(cd "$here/../.." && pwd)
 out=${1:-$root/build/tests/formal}
 rm -rf "$out"
 mkdir -p "$out"
+out=$(cd "$out" && pwd)   # sby reads [files] relative to its own folder
 
 command -v sby >/dev/null || { echo "formal: FAIL, sby not found"; exit 1; }
 command -v yices-smt2 >/dev/null || { echo "formal: FAIL, yices-smt2 not found"; exit 1; }
