@@ -218,11 +218,13 @@ staged-finish-steps:
 	$(STAGED_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # STAGE RECORDS
-# For each stage of the staged flow up to the tree stage after the route:
+# For each stage of the staged flow up to the repair stage after the route:
 # the layout picture, the clk tree picture (from the tree stage on) and the
-# worst paths on the parasitics that the stage judged by
-# (scripts/stage_record.sh), in build/records/staged. The final layout's
-# paths are sign-off's own reports.
+# worst paths on the parasitics that the stage judged by, or for a
+# post-route stage on the extraction of its result that the next stage
+# reads (scripts/stage_record.sh), in build/records/staged. The last
+# repair stage's result differs from the final layout only by fill, and
+# the final layout's paths are sign-off's own reports.
 STAGED_RECORDS := $(CURDIR)/build/records/staged
 STAGED_RECORD = FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) OUT_DIR=$(STAGED_RECORDS) PYTHON=$(PYTHON) \
   MAKE=$(MAKE) bash scripts/stage_record.sh
@@ -235,6 +237,7 @@ staged-records:
 	$(STAGED_RECORD) grt staged 5_1_grt global_route - tree
 	$(STAGED_RECORD) route staged 5_2_route spef eco1_start tree 5_1_grt
 	$(STAGED_RECORD) eco1 staged_eco eco1_end spef eco2_start tree
+	$(STAGED_RECORD) eco2 staged_eco eco2_end spef eco3_start tree
 
 # Synthesis, floorplan and global placement with its checks.
 ci-place: $(SRAM_VIEWS)

@@ -123,13 +123,16 @@ scan port buffers and their nets without brackets (``scan_in_2_buffer``),
 since sign-off's SPEF round trip does not find bracketed names again. It
 then places the root
 buffer at the ``clk`` pin and resizes the clock gates (``flow/pre_cts.tcl``),
-then builds the plan's tree with ``flow/clock_tree.tcl``: trunk along the
-write channel, hub at the middle gap, a branch per T cluster with a
-repeater halfway, R and C clusters within each region, a buffer of its own
-for every clock gate's registers. The south region's branches then move to
-taps beside the first trunk repeater, and single-child buffers merge with
-their parents, and the clock mux's driver goes to the hub net that clocks
-``reg_front`` nearest 0.1 ns before the core in shift (``ct_trim``). The
+then builds the plan's tree with ``flow/clock_tree.tcl``: one trunk
+repeater along the write channel, the hub groups' buffers at the mouth of
+the middle gap, each driving its net up the gap to the branch drivers at
+the hub, a branch per T cluster with a repeater halfway, R and C clusters
+within each region, a buffer of its own for every clock gate's registers.
+The south region's branches then move to taps beside the trunk repeater,
+single-child buffers merge with their parents, a clock gate whose latest
+pin lies past every ungated pin takes its T buffer's input net, and the
+clock mux's driver goes to the hub net that clocks ``reg_front`` nearest
+0.1 ns before the core in shift (``ct_trim``). The
 tree is padded on placement parasitics to 0.05 ns below its latest pin
 (``ct_pad``), and ``reg_clk`` gets a ``clkbuf_16`` beside its pin. Slew,
 capacitance, setup and hold are then repaired with the tree's cells left in
@@ -180,9 +183,11 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
 
 - ``staged-eco1`` balances the tree in two passes. The first trims and
   pads it on the extraction (``flow/eco_tree.tcl`` with ``CT_REBALANCE``
-  and ``CT_TRIM``): the two branches nearest the latest pin leave their hub
-  group for the last trunk repeater's net, and every node is padded on the
-  predicted arrivals to 0.15 ns below the latest. In run staged-1 that
+  and ``CT_TRIM``): late clock gates take their T buffer's input net as in
+  the tree stage, and every node is padded on the predicted arrivals to
+  0.15 ns below the latest. Branches no longer leave their hub group for
+  the trunk net, since that net now ends at the gap's mouth, 650 um from
+  the branch drivers. In run staged-1 that
   prediction left 0.664 ns of skew on the next extraction (3.305 to
   3.969 ns at ss), since the placement and global-route estimates read the
   tree about 0.5 ns later than the extraction does. The second pass

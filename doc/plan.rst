@@ -477,18 +477,23 @@ pin is reached through the same stages:
 
 .. code-block:: text
 
-   clk pin -> root -> P1 -> P2 -> hub group -> hub driver
+   clk pin -> root -> P1 -> hub group -> hub driver
            -> branch repeater -> T -> R (or a clock gate) -> C
            -> register or SRAM clock pin
 
 - **Root and trunk.** The root buffer stands at the ``clk`` pin, just above
-  the keep-out. Two trunk repeaters run along the write channel: P1 at
-  (700, 755) and P2 at (1420, 755), at the mouth of the 90 um gap between
-  banks 1 and 2.
+  the keep-out. One trunk repeater, P1 at (700, 755), drives the write
+  channel to the mouth of the 90 um gap between banks 1 and 2 at
+  (1420, 755).
 - **Hub.** Each T buffer has a branch driver at the hub (1511, 1400), where
   the middle gap crosses the corridor. The drivers come in groups of eight,
-  each group behind a buffer of its own at the hub, so that P2 drives only
-  a few inputs.
+  each group behind a buffer of its own. The group buffers stand at the
+  gap's mouth, on P1's net, and each drives its net up the gap to its
+  drivers at the hub. Until run staged-8 a second trunk repeater, P2,
+  stood at the gap's mouth and drove one 650 um net to the group buffers
+  at the hub: on staged-8's extraction at ss it drove 0.26 pF in 0.54 ns,
+  with 0.41 ns of slew at the groups' inputs, and the groups took 0.45 ns
+  more.
 - **Branches.** Each driver feeds one repeater and that repeater one T
   buffer. A branch to the north strip or the south region climbs or drops
   the middle gap to 25 um past its far mouth and then runs along the strip;
@@ -616,23 +621,33 @@ at ss and times nothing again:
 - a T buffer that drives only one to three gates, with at most 0.38 ns of
   slew at its input, hands the gates its input net;
 - gates-only T buffers within 100 um of each other merge into the one with
-  the least input slew, and its branch driver hangs on P2's net;
+  the least input slew, and its branch driver hangs on the last trunk
+  repeater's net where that net reaches the hub (it does not, with the
+  group buffers at the gap's mouth);
 - a T or R buffer whose only child is a buffer within 100 um drives that
   child's loads itself;
 - every padding cell outside the clock mux's subtree goes; a node that
   loses the padding in front of it is counted a quarter of the added input
   slew later (an assumed figure for a clkbuf_16 at ss);
 - on the prediction, the two branch drivers whose latest pins lie within
-  0.08 ns of the latest of all leave their hub group for P2's net, counted
-  0.08 ns slower for the net's slew. Two, since each clkbuf_16 input adds
-  7.5 fF to P2's net, whose slew was 0.43 ns on round-5.
+  0.08 ns of the latest of all leave their hub group for the last trunk
+  repeater's net, counted 0.08 ns slower for the net's slew, where that net
+  reaches the hub (with the group buffers at the gap's mouth it does not,
+  and no driver moves). Two, since each clkbuf_16 input adds 7.5 fF to the
+  net, whose slew was 0.43 ns on round-5;
+- on the prediction, a clock gate on a T buffer's net whose latest pin lies
+  past the latest pin behind no gate takes the T buffer's input net, where
+  it stands within 100 um of the T buffer and that input's slew is at most
+  0.38 ns, counted 0.10 ns after the T buffer's input. In the first trial
+  with the group buffers at the gap's mouth, 237 register-file pins behind
+  gates lay up to 0.24 ns past the latest ungated pin.
 
 Each pin's arrival is then predicted from these figures, and the tree is
 padded on the prediction, level by level, by each node's latest pin, to the
 latest predicted pin less 0.15 ns. A subtree predicted wrong then ends early
 rather than late, and treepad, on the next extraction, pads it up. The
-clock mux's driver goes to the trunk or hub-group net that puts
-``reg_front`` nearest to 0.1 ns before the core.
+clock mux's driver goes to the trunk or hub-group net, among those that
+reach the hub, that puts ``reg_front`` nearest to 0.1 ns before the core.
 
 Unpadding (treeunpad, ``ct_unpad_remove``). On fixup7's layout sign-off's
 extraction put the latest pin at 4.026 ns at ss, behind two clkbuf_2
