@@ -252,3 +252,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs, routing, antenna, power and IR pass
      - 754,424 (signoff's cell area)
      - staged_8.rst
+   * - staged-9 (one trunk repeater, hub groups at the gap's mouth, late clock gates moved up; the build of ``make signoff``)
+     - GDS, full signoff: SIGNOFF PASS (29 checks, ``--record``); revision B on it passes too; the project's clock report fails on the 4 ns insertion (4.121 ns at ss); a trial insertion stage after it left 4.070 ns on the flow's extraction and was not taken
+     - +0.387 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.050 (signoff, ff)
+     - 0 at global route; 0 detailed-route violations
+     - signoff drc, lvs, routing, antenna, power and IR pass
+     - 754,638 (signoff's cell area)
+     - staged_9.rst
