@@ -230,12 +230,14 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
 Open in the staged flow
 -----------------------
 
-- On run staged-8 the tree meets its skew goal but not the plan's 4 ns
-  insertion at ss (3.929 to 4.297 ns on sign-off's extraction). The
-  latest pins lie behind no padding, nine stages from the pin, under a
-  trunk net that drives 0.264 pF at 0.41 ns; the tree's construction
-  (``flow/clock_tree.tcl``) would have to give them a shallower path or
-  the trunk a lighter net.
+- On run staged-9 the tree meets its skew goal but not the plan's 4 ns
+  insertion at ss (3.694 to 4.121 ns on sign-off's extraction). Without padding the pins would reach
+  4.045 ns, below the two branches farthest from the hub, nine clkbuf_16
+  stages from the pin. Drivers of their own for those two branches did not
+  help, since the 640 um wire up the middle gap sets their slew (a trial
+  stage, ``runs/staged_9.rst``); the tree's construction
+  (``flow/clock_tree.tcl``) would have to give them fewer stages or a hub
+  nearer to them.
 - The repair stage's own edits and route leave nets over the limit that
   the last repair stage then takes; in run staged-8 it needed three tries,
   and the repeater pass put ``buf_2`` behind ``mux4_4`` drivers where the

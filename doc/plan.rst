@@ -575,11 +575,15 @@ padding left on the latest paths and two stages from the south region's
 branches, which now leave the trunk at the write channel (a hub there, for
 the south only), and it put the five register-file branches on one. On
 round-6's layout, which release 1.1 shipped, sign-off's extraction read
-3.586 to 3.907 ns at ss (run record round-6). On run staged-8, the current
-layout, the clock report on sign-off's extraction reads 3.929 to 4.297 ns
-at ss (skew 0.367 ns), so the tree misses the 4 ns goal by 0.297 ns and
-the report fails. A trunk from the pin to the hub in two long stages has
-not been tried.
+3.586 to 3.907 ns at ss (run record round-6). On run staged-9, the current
+layout, with one trunk repeater and the hub groups at the gap's mouth, the
+clock report on sign-off's extraction reads 3.694 to 4.121 ns at ss (skew
+0.427 ns), so the tree misses the 4 ns goal by 0.121 ns and the report fails. Without
+padding the pins would reach 4.045 ns, below the two branches farthest
+from the hub, nine clkbuf_16 stages from the pin. The 640 um wire from a
+hub group up the middle gap gives 0.31 ns of slew at the branch buffer
+whatever drives it (run record staged-9), so those branches need fewer
+stages or a hub nearer to them.
 
 Where it is built. On the routed layout of the post-route rounds, the tree
 round (``flow/eco_tree.tcl``) removes the tree below the root buffer: the
@@ -616,7 +620,7 @@ at ss and times nothing again:
 - the branches whose first nodes all lie in the south region hang on taps
   along the write channel, in groups of at most 10 within 400 um, behind a
   south trunk repeater beside P1 on the root's net (taps on P1's own net,
-  in the first trim, slowed P1 and P2 so that every pin behind the hub
+  in the first trim, slowed the trunk so that every pin behind the hub
   came 0.27 ns later than predicted);
 - a T buffer that drives only one to three gates, with at most 0.38 ns of
   slew at its input, hands the gates its input net;

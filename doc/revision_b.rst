@@ -22,7 +22,7 @@ What changed
   ``make bench-revb`` runs them with 11 revision A runs on revision B's RTL,
   in CI.
 - Layout: ``make eco-revb`` edits revision A's final routed database, run
-  staged-8's by default. It adds 13 scan flops with load muxes in
+  staged-9's by default. It adds 13 scan flops with load muxes in
   ``history_read``, moves the 17 loads of ``delay`` onto them, hangs each
   flop on the clock leaf, scan enable and reset of its nearest
   ``history_read`` flop, threads them into a scan chain, repairs only the
@@ -33,25 +33,24 @@ What changed
   (``flow/staged/eco_round.tcl``, repeaters only), and routes what it
   changed.
 
-Changes on staged-8's database
+Changes on staged-9's database
 ------------------------------
 
-From ``make eco-revb`` on run staged-8's final database (variant
+From ``make eco-revb`` on run staged-9's final database (variant
 ``revb_eco``). The ECO session started from a layout with no failing
-endpoint on the flow's estimates (setup +0.094 ns at ss, hold +0.051 ns at
+endpoint on the flow's estimates (setup +0.266 ns at ss, hold +0.050 ns at
 ff) and ended with the same figures. All 13 flops went into chain 2, which
 grew from 1,044 to 1,057 flops. The flops joined two existing clock leaves
 (``ctree_c_31`` and ``ctree_c_32``), and no clock buffer was added. The hold
-repair found 84 endpoints under its margin, none failing, and changed
-nothing. One route session routed the 52 nets to 0 violations, with no
-antenna net, and put new wires on 4 of the 1,295 clock nets.
+repair found 66 endpoints under its margin, none failing, and changed
+nothing. One route session routed the 51 nets to 0 violations, with no
+antenna net, and put new wires on 4 of the 1,290 clock nets.
 
 On the extraction of that result the second session counted 43 pins over
-the slew limit at ss. The registered strobe (``u_adc_capture/strobe``),
-which drives the 13 new load muxes, got a ``buf_8`` beside it. The reset
-buffer ``place30342``, which drives the 13 new flops, went from ``buf_4``
-to ``buf_16``, and ``wire36811`` on ``rd_enable[4]`` from ``buf_6`` to
-``buf_16``. One route session routed its 6 nets to 0 violations, with no
+the slew limit at ss. The registered strobe (net ``strobe``), which drives
+the 13 new load muxes, got a ``buf_8`` beside it, and the reset buffer
+``place30342``, which drives the 13 new flops, went from ``buf_4`` to
+``buf_16``. One route session routed its 4 nets to 0 violations, with no
 antenna net and no clock net changed.
 
 .. list-table::
@@ -68,68 +67,73 @@ antenna net and no clock net changed.
      - 27
    * - Cells resized
      - 0
-     - 2
-     - 2
+     - 1
+     - not counted
    * - Cells moved
      - 0
-     - 1
-     - 1
+     - 0
+     - 0
    * - Nets routed again
-     - 52
-     - 6
-     - 84
+     - 51
+     - 4
+     -
    * - Clock tree cells changed
      - 0, the 13 flops join two existing leaves
      - 0
-     -
+     - 0 (``frozen``)
 
-``signoff run signoff/ddc_rx_revb.toml`` on the result ended ``SIGNOFF
-PASS ddc_rx_revb: 30 passed``. ``frozen`` passed 8 of 8 (ports, clock
-tree, pins, pin order, outline, met5 and via4 unchanged, beyond the 13
-clock tree changes that ``frozen.except`` allows). The goals passed with
-``cells_added`` 27 of at most 150 and ``cells_moved`` 1 of at most 300. The
-second session is there because an earlier revision B layout of this RTL,
-made without it, failed sign-off's ``electrical`` check with 58 pins over
-the slew limit at ss, the worst the select pins of the new load muxes at
+``signoff run signoff/ddc_rx_revb.toml --record`` on the result ended
+``SIGNOFF PASS ddc_rx_revb: 30 passed``. ``frozen`` passed 8 of 8 (ports,
+clock tree, pins, pin order, outline, met5 and via4 unchanged). The goals
+passed with ``cells_added`` 27 of at most 150 and ``cells_moved`` 0 of at
+most 300. The second
+session is there because an earlier revision B layout of this RTL, made
+without it, failed sign-off's ``electrical`` check with 58 pins over the
+slew limit at ss, the worst the select pins of the new load muxes at
 0.715 ns.
 
-On revision B's layout the project's scan shift of the final netlist
-passed through 8,367 flops in 8 chains of 1,044 to 1,057. Its clock
-report, four-state start-up and test-enable settling were not measured on
-revision B on staged-8.
+On revision B's layout the project's own checks (``make signoff-revb``)
+passed the scan shift of the final netlist through 8,367 flops in 8 chains
+of 1,044 to 1,057, the four-state start-up for 20,000 cycles, the
+floorplan rules and the test-enable settling. The clock report fails at
+ss, as on revision A: 8,302 ``clk`` pins at 3.694 to 4.121 ns, skew
+0.427 ns.
 
 Figures of each revision
 ------------------------
 
-Both columns come from full sign-off runs: revision A from run staged-8's
-layout, revision B from the ECO on it. Timing is worst slack in ns, with
-hold over register and SRAM pins. No path fails in either, so the total
-negative slack is 0 at every mode and corner.
+Both columns come from full sign-off runs with ``--record``: revision A
+from run staged-9's layout, revision B from the ECO on it. Timing is worst
+slack in ns, with hold over register and SRAM pins. No path fails in
+either, so the total negative slack is 0 at every mode and corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Revision A (staged-8)
-     - Revision B (ECO on staged-8)
+     - Revision A (staged-9)
+     - Revision B (ECO on staged-9)
    * - Global-route overflow
      - 0 at the global-route stage
      - not reported by the ECO's incremental global routes
    * - Routed wire (m), signal nets
-     - 3.296, 69,266 nets
-     - 3.298, 69,293 nets
+     - 3.295, 69,266 nets
+     - 3.297, 69,293 nets
+   * - Cell area (um2), placed cells
+     - 754,638, 68,330
+     - 755,228, 68,357
    * - Setup, func, ss / tt / ff
-     - +0.231 / +3.272 / +4.342
-     - +0.233 / +3.272 / +4.342
+     - +0.387 / +3.268 / +4.337
+     - +0.386 / +3.268 / +4.337
    * - Setup, shift, ss / tt / ff
-     - +21.280 / +22.629 / +23.160
-     - +21.280 / +22.629 / +23.160
+     - +21.397 / +22.652 / +23.184
+     - +21.397 / +22.652 / +23.184
    * - Hold, func and shift, ss / tt / ff
-     - +0.300 / +0.097 / +0.051
-     - +0.300 / +0.097 / +0.051
+     - +0.316 / +0.124 / +0.050
+     - +0.317 / +0.124 / +0.050
    * - Removal, func, ss / tt / ff
-     - +0.248 / +0.103 / +0.053
-     - +0.248 / +0.103 / +0.053
+     - +0.274 / +0.117 / +0.061
+     - +0.274 / +0.117 / +0.061
    * - Static IR drop, VDD / VSS
      - 0.65% / 0.64%
      - 0.65% / 0.64%
@@ -137,14 +141,14 @@ negative slack is 0 at every mode and corner.
      - 0
      - 0
    * - Power on the workload at tt
-     - 207.3 mW
-     - 207.3 mW
+     - 207.4 mW
+     - 207.5 mW
 
-Revision B's worst paths are revision A's. Its worst hold, at ff in func
-and in shift, runs from ``u_tx_stream/buffer[693]`` to the scan input of
-``u_tx_stream/buffer[378]`` with the same slack, and its worst setup in
-func at ss runs from ``u_carrier_lane/u_correlator/entry[261]`` to
-``u_carrier_lane/phase_lock[5]``, 2 ps better.
+Revision B's worst paths are revision A's: its worst hold, at ff in func
+and in shift, runs from ``u_carrier_lane/u_phase/entry[10]`` to the scan
+input of ``u_carrier_lane/freq_13[4]`` with the same slack, and its worst
+setup in func runs from the input ``tx_ready`` to
+``u_tx_stream/count[4]``, 0.3 ps worse at ss.
 
 Release history
 ---------------

@@ -11,7 +11,7 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Routed layout of run staged-8](runs/layout_staged8.png)
+![Routed layout of run staged-9](runs/layout_staged9.png)
 
 Revision A is built in named stages by the staged flow (`make signoff`,
 `doc/flow.rst`): synthesis and floorplan; placement with 598 spare cells and
@@ -20,53 +20,58 @@ route with repair on its parasitics; one detailed route; three post-route
 stages on extracted parasitics (the tree balanced and padded; hold, slew and
 setup repair; a last pass on the clock and signal nets still over the slew
 limit); fill and GDS. Each stage writes its database and runs again only
-when the content of its inputs changes (`flow/stage.sh`). Run staged-8
-(`runs/staged_8.rst`) built the current layout in a clean work area, in
-about 2 h 15 min of stage time at 12 threads.
+when the content of its inputs changes (`flow/stage.sh`). Run staged-9
+(`runs/staged_9.rst`) built the current layout, in about 2 h of stage time
+at 12 threads, in the work area of run staged-8 (`runs/staged_8.rst`,
+which built its netlist and placement in a clean one).
 
-`signoff run signoff/ddc_rx.toml --record` on run staged-8's final layout
+`signoff run signoff/ddc_rx.toml --record` on run staged-9's final layout
 ends `SIGNOFF PASS` (29 checks passed; `record` wrote the layout's figures
 to `runs/signoff.csv`). The project's own checks (`make signoff-own`) all
 pass but the clock report, which fails on one goal, the plan's 4 ns
 insertion at ss (below). Revision A is therefore not signed off by the
 project's rule, which asks for both.
 
-![Clock tree of run staged-8, drawn as flylines from each driver to its loads](runs/clock_tree_staged8.png)
+![Clock tree of run staged-9, drawn as flylines from each driver to its loads](runs/clock_tree_staged9.png)
 
 The clock tree runs from a clkbuf_16 at the `clk` pin along the write
-channel. One trunk climbs the middle gap to a hub where the gap crosses the
-corridor; from there, branches go to T, R and C clusters in the north strip
-and the corridor. A second trunk repeater feeds taps along the write
-channel for the south region's branches. The picture is drawn by `make
+channel to one trunk repeater, which drives the hub-group buffers at the
+mouth of the middle gap; their wires climb the gap to a hub where it
+crosses the corridor, and from there branches go to T, R and C clusters in
+the north strip and the corridor. A south trunk repeater on the root's net
+feeds taps along the write channel for the south region's branches. The picture is drawn by `make
 clock-image` as straight lines from each driver to its loads, not as the
 routed wires. Colours: black for the trunks, red for the hub and the taps,
 orange for branch repeaters, purple for T, blue for R, green for clock
 gates, brown for padding cells and teal for C buffers.
 
 On sign-off's ss extraction the `clk` register and SRAM clock pins arrive
-between 3.929 and 4.297 ns (skew 0.367 ns, within the plan's 0.5 ns but over
-its 0.3 ns aim), so the plan's 4 ns insertion is missed by 0.297 ns and the
-project's clock report fails. The latest pins are `u_reg_file`'s carrier 2
-and 3 registers, nine stages from the pin behind a 640 um branch with no
-padding above them, under a trunk net that drives 0.264 pF. A trial that
-moved late branches up a level was predicted to leave the latest pin at
-4.009 ns or worse and was not taken. Meeting 4 ns needs a change to the
-tree's construction and a rebuild from the tree stage
-(`runs/staged_8.rst`). Release 1.1's tree on round-6 read 3.586 to
+between 3.694 and 4.121 ns (skew 0.427 ns, within the plan's 0.5 ns but over
+its 0.3 ns aim), so the plan's 4 ns insertion is missed by 0.121 ns and the
+project's clock report fails. Without
+their padding cells the pins would reach 4.045 ns, all of those past
+3.905 ns below the two branches farthest from the hub, nine clkbuf_16
+stages from the pin. A trial stage after the last repair stage gave those two
+branches drivers of their own and removed padding on the latest paths; the
+latest pin stayed at 4.070 ns on the flow's own extraction and the stage
+was not taken (`runs/staged_9.rst`). Meeting 4 ns needs fewer stages or a
+hub nearer to those branches: a change to the tree's construction and a
+rebuild from the tree stage. Release 1.1's tree on round-6 read 3.586 to
 3.907 ns.
 
 Revision B, the frame-strobe delay shadow, is a scripted ECO on revision
-A's routed database (`make eco-revb`). On run staged-8's layout it added 26
+A's routed database (`make eco-revb`). On run staged-9's layout it added 26
 cells (13 flops and 13 muxes), and its second session, which cuts what the
 ECO left over the slew limit, put a `buf_8` behind the registered strobe
-that loads the 13 muxes and sized up 2 cells: 27 cells added and 1 moved in
-all, against the 150 and 300 allowed. `signoff run
-signoff/ddc_rx_revb.toml --record` on it ends `SIGNOFF PASS` (30 checks
-passed, `frozen` 8 of 8). Its own checks run as for revision A, with the
-four-state start-up alone for 20,000 cycles (`make signoff-revb`).
-On revision B's layout the scan shift (chains of 1,044 to 1,057 flops), the
-20,000-cycle start-up and the floorplan rules pass, and the clock report
-fails at ss on the same insertion as revision A's.
+that loads the 13 muxes and sized up the reset buffer of the 13 flops:
+27 cells added and none moved in all (sign-off's count), against the 150
+and 300 allowed. `signoff run signoff/ddc_rx_revb.toml --record` on it
+ends `SIGNOFF PASS` (30 checks passed, `frozen` 8 of 8). Its own checks
+run as for revision A, with the four-state start-up alone for 20,000
+cycles (`make signoff-revb`). On revision B's layout the scan shift
+(chains of 1,044 to 1,057 flops), the 20,000-cycle start-up, the
+floorplan rules and the test-pin settling pass, and the clock report fails
+at ss on the same insertion as revision A's (3.694 to 4.121 ns).
 
 Release history. Release 1.1 (commit a703635, `runs/release_1_1.rst`) is
 both revisions on run round-6's layout, built from the RTL with a 16-word
@@ -79,32 +84,32 @@ in `flow/release_1_1/`; they run at commit d5d1faf, where `make signoff`
 rebuilt release 1.1's layout (run rebuild-1, `runs/rebuild_1.rst`; run
 replay-1, `runs/replay_1.rst`). Release 1.0 (commit 27e0259,
 `runs/release_1_0.rst`) is both revisions on round-4's layout. The hand-off
-views of the current layouts are built by `make handoff` (run handoff-6, `runs/handoff_6.rst`).
+views of the current layouts are built by `make handoff` (run handoff-7, `runs/handoff_7.rst`).
 
 The outline is fixed from the synthesized area of the first freeze. The
-table shows where each target stands on run staged-8 (flow at commit 6f142c5),
+table shows where each target stands on run staged-9 (flow at commit 9da2010),
 read from the sign-off runs of both revisions and from `make signoff-own`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
 | Carrier stream | no word lost on a sink stop under 26 cycles | 21 words held; stops of 1 to 25 cycles at 40 offsets lose no word (back-pressure run) | bench |
-| Setup, 13.0208 ns | no negative slack | +0.231 ns worst over both modes and all corners (func, ss: `u_carrier_lane/u_correlator/entry[261]` to `phase_lock[5]`); +3.272 at tt, +4.342 at ff | staged-8 |
-| Hold | no negative slack | +0.300 / +0.097 / +0.051 ns at ss / tt / ff in func and in shift (ff: `u_tx_stream/buffer[693]` to the scan input of `buffer[378]`); removal at the register port's reset +0.248 / +0.103 / +0.053 | staged-8 |
-| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19; worst 0.465 ns at ss, an SRAM address pin) | staged-8 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port registers within 0.126 ns of the mean `clk` in func at ss (0.496 ns in shift, where the limit is 1.5 ns), clock-pin slew 137 ps at tt; project's clock report at ss: 3.929 to 4.297 ns, skew 0.367 ns, **insertion over 4 ns by 0.297 ns** | staged-8 |
-| Cells | about 38,000 planned | 48,466 at synthesis (K = 3); plan corrected to about 47,000 | staged-8 |
-| Outline | about 4:3 at 45% | 3027 x 2271 um core (unchanged), 45.0% by signoff's rule on the final layout; cell area 754,424 um2 | staged-8 |
-| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | staged-8 |
-| Spare cells | | 598 in 46 clusters (1.04% of the 57,412 cells at placement) | staged-8 |
-| Scan | 8 chains within 5% | 1,044 to 1,045 flops; shift simulation of the final netlist passes | staged-8 |
-| Routing, DRC, LVS | no overflow, clean | overflow 0 at global route; 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets) | staged-8 |
-| IR drop | 3% per rail | 0.65% (11.7 mV), supplies ideal at the met5 pin shapes | staged-8 |
-| Power | | 207.3 mW on the workload at tt (SRAMs 98.2 mW at their stated figures; clock 25.0 mW), an estimate | staged-8 |
-| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | staged-8 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | staged-8 |
-| Revision B ECO size | at most 150 cells added, 300 moved | 27 added, 1 moved (sign-off's count), clock tree unchanged, chains of 1,044 to 1,057; `frozen` 8 of 8 | ECO on staged-8 |
-| Revision B timing | as revision A | setup +0.233 ns, hold +0.051 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass | ECO on staged-8 |
+| Setup, 13.0208 ns | no negative slack | +0.387 ns worst over both modes and all corners (func, ss: input `tx_ready` to `u_tx_stream/count[4]`); +3.268 at tt, +4.337 at ff | staged-9 |
+| Hold | no negative slack | +0.316 / +0.124 / +0.050 ns at ss / tt / ff in func and in shift (ff: `u_carrier_lane/u_phase/entry[10]` to the scan input of `freq_13[4]`); removal at the register port's reset +0.274 / +0.117 / +0.061 | staged-9 |
+| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19; worst 0.465 ns at ss, an SRAM address pin) | staged-9 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port registers within 0.129 ns of the mean `clk` in func at ss (0.556 ns in shift, where the limit is 1.5 ns), clock-pin slew 140 ps at tt; project's clock report at ss: 3.694 to 4.121 ns, skew 0.427 ns, **insertion over 4 ns by 0.121 ns** | staged-9 |
+| Cells | about 38,000 planned | 48,466 at synthesis (K = 3); plan corrected to about 47,000 | staged-9 |
+| Outline | about 4:3 at 45% | 3027 x 2271 um core (unchanged), 45.0% by signoff's rule on the final layout; cell area 754,638 um2, 68,330 placed cells | staged-9 |
+| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | staged-9 |
+| Spare cells | | 598 in 46 clusters (1.04% of the 57,412 cells at placement) | staged-9 |
+| Scan | 8 chains within 5% | 1,044 to 1,045 flops; shift simulation of the final netlist passes | staged-9 |
+| Routing, DRC, LVS | no overflow, clean | overflow 0 at global route; 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets) | staged-9 |
+| IR drop | 3% per rail | 0.65% (11.7 mV), supplies ideal at the met5 pin shapes | staged-9 |
+| Power | | 207.4 mW on the workload at tt (SRAMs 98.2 mW at their stated figures; clock 25.1 mW), an estimate | staged-9 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | staged-9 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | staged-9 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 27 added, 0 moved (sign-off's count), clock tree unchanged, chains of 1,044 to 1,057; `frozen` 8 of 8 | ECO on staged-9 |
+| Revision B timing | as revision A | setup +0.386 ns, hold +0.050 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass; cell area 755,228 um2, 207.5 mW, IR drop 0.65% | ECO on staged-9 |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
 ## Using it
@@ -122,8 +127,8 @@ SRAM macros.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
 | `make signoff` | builds revision A through the staged flow (`make staged`), runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`); each stage runs only when the content of its inputs or recipe changed (`flow/stage.sh`), so a stopped build goes on from the last stage that ended |
 | `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
-| `make staged` | the staged flow for revision A (`doc/flow.rst`): `staged-synth`, then `staged-gp`, `staged-place`, `staged-cts`, `staged-grt`, `staged-route`, `staged-eco1`, `staged-eco2`, `staged-eco3` and `staged-finish`, each on a content stamp, 12 threads, about 2 h 15 min |
-| `make staged-records` | each stage of the staged flow: its worst setup endpoints and hold path on the parasitics it judged by, its layout picture and, from the tree stage on, its clock tree picture, in `build/records/staged` |
+| `make staged` | the staged flow for revision A (`doc/flow.rst`): `staged-synth`, then `staged-gp`, `staged-place`, `staged-cts`, `staged-grt`, `staged-route`, `staged-eco1`, `staged-eco2`, `staged-eco3` and `staged-finish`, each on a content stamp, 12 threads, about 2 h 15 min from a clean work area |
+| `make staged-records` | each stage of the staged flow up to the repair stage after the route: its worst setup endpoints and hold path on the parasitics it judged by (for a post-route stage, the extraction of its result that the next stage reads), its layout picture and, from the tree stage on, its clock tree picture, in `build/records/staged`; the last repair stage's result differs from the final layout only by fill |
 | `make images` | a layout picture of the latest database |
 | `make clock-image` | the final layout's `clk` tree as flylines coloured by level (`build/images/clock_tree.png`) |
 | `make revb-rtl`, `revb-synth`, `revb-equiv` | revision B's RTL (the patch in `eco/` on a copy), its synthesis, and the proof that the copy at its default is revision A |
@@ -162,12 +167,13 @@ reordered, and `CSTATUS.drop` must stay 0. On the earlier 16-word stream it
 fails (173 words lost, the first on edge 99). Case `faint` puts derotation sums on the rounding edge, and
 case `strobe_drift` holds the delay-loop integrator at its lower clamp; a
 one-LSB rounding error and an off-by-one lower clamp, planted in copies of the
-RTL, fail them. Mutants: 30 of 30 caught over all modules and 19 of 20 in
-control logic. The one left, the load enable of `rfft16`'s strobe offset,
-changed no output in a 200,000-cycle differential run and is taken to be
-equivalent, though no proof of that was run. A second control mutant
-survives in every sign-off run since the stream grew: `tx_valid` held at 1
-in the stream's full flag (`tx_valid & (count == ENTRIES)`). `make
+RTL, fail them. Mutants (sign-off on staged-9): 30 of 30 caught over all
+modules and 19 of 20 in control logic. The one left, in every sign-off run
+since the stream grew, is `tx_valid` held at 1 in the stream's full flag
+(`tx_valid & (count == ENTRIES)`). Before that, the one left was the load
+enable of `rfft16`'s strobe offset, which changed no output in a
+200,000-cycle differential run and is taken to be equivalent, though no
+proof of that was run. `make
 test-formal` (`tests/formal`, SymbiYosys and Yices, in CI) proves by
 k-induction from a core reset that the buffer holds at most 20 words, that
 it holds words only while `tx_valid` is high, and that the full flag equals
@@ -204,18 +210,18 @@ Weaknesses found so far and not yet answered by a test:
   (`runs/staged_8.rst`); the repeater pass put `buf_2` repeaters behind
   `mux4_4` drivers where the staged rules call for `buf_8`, which was not
   traced.
-- Hold margins at sign-off: +0.051 ns at ff in both modes on revision A
-  (staged-8).
-- The clock tree misses the plan's 4 ns insertion at ss by 0.297 ns
-  (4.297 ns on sign-off's extraction, staged-8), so the project's clock
-  report fails; its skew, 0.367 ns, meets the 0.5 ns goal and misses the
+- Hold margins at sign-off: +0.050 ns at ff in both modes on revision A
+  (staged-9).
+- The clock tree misses the plan's 4 ns insertion at ss by 0.121 ns
+  (4.121 ns on sign-off's extraction, staged-9), so the project's clock
+  report fails; its skew, 0.427 ns, meets the 0.5 ns goal and misses the
   0.3 ns aim.
 
 Sign-off runs every check on the staged flow's final layout (`make signoff`); CI runs
 the function group and the flow through placement (`make ci`). Timing, power
 and IR figures that involve the SRAMs rest on the kit's typical-only Liberty
-view and are estimates. `rtl` proves all but 35 compare points (staged-8); those, the
-fold sums and Booth carry registers of `wola_weight` that synthesis
+view and are estimates. `rtl` proves all but 36 compare points (staged-9); those, the
+fold sums of `wola_weight` (`fold_high`, `fold_low`) that synthesis
 reshaped, rest on signoff's random runs from reset (`[[retimed]]` in
 `signoff/ddc_rx.toml`).
 
@@ -227,7 +233,7 @@ from signoff's extracted parasitics (`scripts/clock_report.tcl`), and the
 settling of `scan_en` and `test_mode` at every pin they reach, at ss, within
 one 50 ns shift cycle (`scripts/test_enable_report.tcl`). The clock report
 also fails a clock whose register and SRAM clock pins spread over 0.5 ns,
-or whose latest pin passes 4 ns, at ss. On staged-8 the clock report fails
+or whose latest pin passes 4 ns, at ss. On staged-9 the clock report fails
 on that insertion at ss in func and in shift; the scan shift (eight chains
 of 1,044 to 1,045 flops), the four-state start-up, the floorplan rules, the
 clock-pin slew at every corner and mode, and the test-pin settling pass.
