@@ -228,5 +228,14 @@ pictures, and the layout pictures after placement, the detailed route and
 the repair stage. The final layout is ``runs/layout_staged9.png`` and its
 tree ``runs/clock_tree_staged9.png``.
 
+``signoff run --release`` on both layouts, each into its own folder
+(``build/signoff/release_a``, ``release_b``), compared the figures with
+``runs/signoff.csv``::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ddc_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ddc_rx_revb: 31 passed; not applicable: rebuilt, levels, faults
+
 Not run on staged-9: a rebuild of the layout from a clean checkout of the
-final commit, and ``signoff run --release``.
+final commit.

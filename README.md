@@ -27,7 +27,9 @@ which built its netlist and placement in a clean one).
 
 `signoff run signoff/ddc_rx.toml --record` on run staged-9's final layout
 ends `SIGNOFF PASS` (29 checks passed; `record` wrote the layout's figures
-to `runs/signoff.csv`). The project's own checks (`make signoff-own`) all
+to `runs/signoff.csv`), and `signoff run --release` on it ends `SIGNOFF
+PASS` (30 checks, those figures compared); revision B's release run passes
+31. The project's own checks (`make signoff-own`) all
 pass but the clock report, which fails on one goal, the plan's 4 ns
 insertion at ss (below). Revision A is therefore not signed off by the
 project's rule, which asks for both.
