@@ -758,8 +758,8 @@ From the project's list of weaknesses not yet answered by a test:
   caught; it differs only when the sum lands exactly one past the bound.
 - The bench's check that overlapping resets withdraw a request depends on the
   core counting as in reset until sample 0, as the interface now states.
-- The bench allows a hop's lock bits 128 samples to reach ``CSTATUS``; the
-  interface gives no bound.
+- The bench allows a hop's lock bits 128 samples to reach ``CSTATUS``, where
+  the interface gives ``8h + c + 33``.
 - The four-state start-up check cannot see a missing reset on a flop whose
   input is known while the core is in reset, since the clock runs during
   reset (shown with ``tx_valid`` in route-1).
