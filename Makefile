@@ -321,8 +321,11 @@ OWN := build/tests/final
 # revision B it read 228 nonzero words there).
 XCHECK_CYCLES :=
 # corner:extraction:clock-pin slew limit:skew limit:insertion limit (ns);
-# the plan sets skew and insertion at ss.
-CLOCK_SLEW := ss:ss_100C_1v60:0.5:0.5:4.0 tt:tt_025C_1v80:0.15:: ff:ff_n40C_1v95:0.5::
+# the plan sets skew and insertion at ss. clk's skew limit is 0.32 ns, inside
+# the plan's 0.5 ns goal: the released layout's 0.320 ns figure for the
+# missed 0.3 ns aim is one that no later layout may exceed. reg_clk keeps
+# the 0.5 ns goal.
+CLOCK_SLEW := ss:ss_100C_1v60:0.5:clk=0.32,reg_clk=0.5:4.0 tt:tt_025C_1v80:0.15:: ff:ff_n40C_1v95:0.5::
 
 signoff:
 	$(MAKE) staged

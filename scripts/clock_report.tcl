@@ -7,7 +7,9 @@
 # With SLEW_LIMIT, any register clock pin slower than it fails the run. With
 # SKEW_LIMIT or INSERTION_LIMIT, a clock whose register and SRAM clock pins
 # spread over more than SKEW_LIMIT, or whose latest pin lies past
-# INSERTION_LIMIT, fails it.
+# INSERTION_LIMIT, fails it. SKEW_LIMIT is one figure for every clock, or
+# CLOCK=ns pairs separated by commas (clk=0.32,reg_clk=0.5); a clock that a
+# list leaves out fails the run.
 set libs [dict create \
   ss $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   tt $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -76,9 +78,24 @@ dict for {name latencies} $groups {
   set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
   puts [format "%s %s: %d register and SRAM clock pins, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, worst clock-pin slew %.3f ns" \
     $corner $name $count $low $high $mean [expr {$high - $low}] [dict get $slews $name]]
-  if { [info exists ::env(SKEW_LIMIT)] && $::env(SKEW_LIMIT) ne "" && $high - $low > $::env(SKEW_LIMIT) } {
-    puts [format "%s %s: skew over %.3f ns" $corner $name $::env(SKEW_LIMIT)]
-    incr misses
+  if { [info exists ::env(SKEW_LIMIT)] && $::env(SKEW_LIMIT) ne "" } {
+    set skew_limit $::env(SKEW_LIMIT)
+    if { [string match *=* $skew_limit] } {
+      set limits [dict create]
+      foreach pair [split $skew_limit ,] {
+        lassign [split $pair =] clock value
+        dict set limits [string trim $clock] [string trim $value]
+      }
+      if { ![dict exists $limits $name] } {
+        puts "clock_report: FAIL, SKEW_LIMIT gives no figure for $name"
+        exit 1
+      }
+      set skew_limit [dict get $limits $name]
+    }
+    if { $high - $low > $skew_limit } {
+      puts [format "%s %s: skew over %.3f ns" $corner $name $skew_limit]
+      incr misses
+    }
   }
   if { [info exists ::env(INSERTION_LIMIT)] && $::env(INSERTION_LIMIT) ne "" && $high > $::env(INSERTION_LIMIT) } {
     puts [format "%s %s: insertion over %.3f ns" $corner $name $::env(INSERTION_LIMIT)]
