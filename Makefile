@@ -113,10 +113,10 @@ STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/ec
 STAGED_START_eco3 := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
 STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/eco3_end.sdc
 STAGED_FILES_place := flow/staged/spares.tcl flow/staged/place_repair.tcl
-STAGED_FILES_cts := flow/staged/cts.tcl
+STAGED_FILES_cts := flow/staged/cts.tcl flow/staged/branches.tcl
 STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl \
   flow/staged/drive_repair.tcl
-STAGED_FILES_eco1 := flow/staged/tree_pad.tcl
+STAGED_FILES_eco1 := flow/staged/tree_pad.tcl flow/staged/clock_slew.tcl
 STAGED_FILES_eco2 := flow/staged/eco_round.tcl
 STAGED_FILES_eco3 := flow/staged/clock_slew.tcl flow/staged/eco_round.tcl
 
@@ -153,8 +153,16 @@ staged-eco1-steps:
 	mkdir -p $(STAGED_ECO_RESULTS)
 	rm -f $(STAGED_ECO_RESULTS)/eco1*_taken_up.txt $(STAGED_ECO_RESULTS)/eco1*_retry $(STAGED_ECO_RESULTS)/5_2_eco1*_routed.odb
 	cp $(STAGED_RESULTS)/1_2_yosys.v $(STAGED_RESULTS)/1_2_yosys.sdc $(STAGED_ECO_RESULTS)/
-	cp $(STAGED_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1_start.odb
-	cp $(STAGED_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1_start.sdc
+	cp $(STAGED_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1s_start.odb
+	cp $(STAGED_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1s_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco1s_extract \
+	  ECO_NAME=eco1s ECO_START=eco1s_start
+	rm -f $(STAGED_ECO_RESULTS)/5_2_eco1s_routed.odb
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/clock_slew.tcl RUN_LOG_NAME_STEM=5_6_eco1s_clock \
+	  ECO_NAME=eco1s ECO_START=eco1s_start CLOCK_SLEW_SIGNALS=0 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco1s,5_6_eco1s_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco1_start.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco1_start.sdc
 	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco1_extract \
 	  ECO_NAME=eco1 ECO_START=eco1_start
 	rm -f $(STAGED_ECO_RESULTS)/5_2_eco1_routed.odb

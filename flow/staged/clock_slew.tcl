@@ -1,6 +1,7 @@
 # CLOCK NET SLEW AFTER THE REPAIR STAGE
-# The first pass of the last repair stage. It reads the extraction of the
-# repair stage's routed result (ECO_START) and mends each clock net whose
+# The first pass of the tree stage after the route (clock nets alone), and
+# of the last repair stage. It reads the extraction of a routed result
+# (ECO_START) and mends each clock net whose
 # slowest pin passes CLOCK_SLEW_LIMIT ns (0.47) at any corner, where the
 # tree stages left it. In run staged-8 two such nets missed the 0.5 ns limit
 # at ss: ctree_h_13, a branch that the tree stage moved up to the loaded
@@ -135,7 +136,9 @@ foreach item $slow {
 }
 puts "clock slew: [llength $slow] clock nets over $limit ns, $moved_gates gates moved, $enable_buffers enable buffers and $buffers clock buffers added"
 
-# BUFFERS ON SLOW SIGNAL NETS
+# BUFFERS ON SLOW SIGNAL NETS (left out with CLOCK_SLEW_SIGNALS = 0, the
+# first pass of the tree stage after the route)
+set signals [expr { ![info exists ::env(CLOCK_SLEW_SIGNALS)] || $::env(CLOCK_SLEW_SIGNALS) ne "0" }]
 set buffer_limit 0.45
 if { [info exists ::env(BUFFER_SLEW_LIMIT)] && $::env(BUFFER_SLEW_LIMIT) ne "" } {
   set buffer_limit $::env(BUFFER_SLEW_LIMIT)
@@ -149,7 +152,7 @@ foreach net [sta::find_all_clk_nets] {
 set upsized 0
 foreach inst [$block getInsts] {
   set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-  if { $index < 0 || $index == [llength $sizes] - 1 || [$inst isDoNotTouch] } {
+  if { !$signals || $index < 0 || $index == [llength $sizes] - 1 || [$inst isDoNotTouch] } {
     continue
   }
   set output [$inst findITerm X]

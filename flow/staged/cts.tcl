@@ -83,6 +83,8 @@ set hub {1511 1400}
 set trunk {{700 755}}
 set groups {1420 755}
 ct_rebuild clk_root_buffer $hub $trunk $groups
+source $flow_dir/staged/branches.tcl
+ct_branch_layout $hub
 eco_legalize $block $cells_before
 global_connect
 set cells_tree [eco_cells $block]
