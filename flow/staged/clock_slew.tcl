@@ -60,6 +60,16 @@ foreach net [sta::find_all_clk_nets] {
 }
 
 # EDITS
+# New cells and nets take the first number that neither name holds yet, since
+# the pass runs twice on one layout.
+proc clock_slew_index { cell_stem net_stem } {
+  set block [ord::get_db_block]
+  set index 1
+  while { [$block findInst ${cell_stem}_$index] ne "NULL" || [$block findNet ${net_stem}_$index] ne "NULL" } {
+    incr index
+  }
+  return $index
+}
 set moved_gates 0
 set buffers 0
 set enable_buffers 0
@@ -105,8 +115,9 @@ foreach item $slow {
       set distance [expr { (abs($source_x - $centre_x) + abs($source_y - $centre_y)) / [$block getDbUnitsPerMicron] }]
       if { $distance > 50 } {
         incr enable_buffers
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] clock_slew_enable_$enable_buffers]
-        set buffered [odb::dbNet_create $block clock_slew_enable_net_$enable_buffers]
+        set index [clock_slew_index clock_slew_enable clock_slew_enable_net]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] clock_slew_enable_$index]
+        set buffered [odb::dbNet_create $block clock_slew_enable_net_$index]
         $buffer setLocation $source_x $source_y
         $buffer setPlacementStatus PLACED
         $enable disconnect
@@ -120,9 +131,10 @@ foreach item $slow {
     continue
   }
   incr buffers
-  set name clock_slew_buffer_$buffers
+  set index [clock_slew_index clock_slew_buffer clock_slew_net]
+  set name clock_slew_buffer_$index
   set buffer [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block clock_slew_net_$buffers]
+  set new_net [odb::dbNet_create $block clock_slew_net_$index]
   $new_net setSigType CLOCK
   $buffer setLocation [expr { ($x + $centre_x) / 2 }] [expr { ($y + $centre_y) / 2 }]
   $buffer setPlacementStatus PLACED
