@@ -339,8 +339,11 @@ signoff:
 	$(MAKE) staged
 	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-own; own=$$?; test $$run -eq 0 -a $$own -eq 0
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, as a new
+# layout needs (the record check compares the run's figures with it).
+SIGNOFF_FLAGS ?=
 signoff-run:
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 signoff-own:
 	mkdir -p $(OWN)
@@ -618,7 +621,7 @@ signoff-revb:
 	  OWN=build/tests/final_revb XCHECK_CYCLES=20000; own=$$?; test $$run -eq 0 -a $$own -eq 0
 
 signoff-revb-run:
-	signoff run signoff/ddc_rx_revb.toml -j $(NUM_CORES) --out $(REVB_SIGNOFF_OUT)
+	signoff run signoff/ddc_rx_revb.toml -j $(NUM_CORES) --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # A design file sets no parameters, so sign-off reads revision B from a copy
 # of the patched RTL whose top defaults to REVISION = 1. Its bench is
