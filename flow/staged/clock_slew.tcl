@@ -11,8 +11,8 @@
 # loads. Its enable then comes from farther away: on run staged-8 the nor3_4
 # that drives entry 0's enable read 0.570 ns at the moved gate, 150 um off,
 # so an enable whose driver ends up over 50 um from the gate gets a buf_4
-# beside that driver. Any other driver gets a clkbuf_16 half way to its
-# loads' centre, which takes every load; only the pins below see the extra
+# beside that driver. Any other driver gets a clkbuf_16 (ctree_s_N) half
+# way to its loads' centre, which takes every load; only the pins below see the extra
 # stage. Then each signal net driven by a buffer that has a larger size, and
 # over BUFFER_SLEW_LIMIT ns (0.45) at any corner, takes that size: on run
 # staged-8 sign-off read 0.504 ns on a buf_4's net of 484 um (place32127)
@@ -62,10 +62,15 @@ foreach net [sta::find_all_clk_nets] {
 # EDITS
 # New cells and nets take the first number that neither name holds yet, since
 # the pass runs twice on one layout.
-proc clock_slew_index { cell_stem net_stem } {
+# A clock buffer is a node of the designed tree (ctree_s_N, driving
+# ctree_s_N_clk), so that the tree's later passes (flow/eco_tree.tcl,
+# flow/staged/tree_pad.tcl) walk through it to the pins below; named
+# otherwise, ct_from_db took it for a leaf and lost its subtree.
+proc clock_slew_index { cell_stem net_stem {net_suffix ""} } {
   set block [ord::get_db_block]
   set index 1
-  while { [$block findInst ${cell_stem}_$index] ne "NULL" || [$block findNet ${net_stem}_$index] ne "NULL" } {
+  while { [$block findInst ${cell_stem}_$index] ne "NULL"
+          || [$block findNet ${net_stem}_$index$net_suffix] ne "NULL" } {
     incr index
   }
   return $index
@@ -131,10 +136,10 @@ foreach item $slow {
     continue
   }
   incr buffers
-  set index [clock_slew_index clock_slew_buffer clock_slew_net]
-  set name clock_slew_buffer_$index
+  set index [clock_slew_index ctree_s ctree_s _clk]
+  set name ctree_s_$index
   set buffer [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block clock_slew_net_$index]
+  set new_net [odb::dbNet_create $block ctree_s_${index}_clk]
   $new_net setSigType CLOCK
   $buffer setLocation [expr { ($x + $centre_x) / 2 }] [expr { ($y + $centre_y) / 2 }]
   $buffer setPlacementStatus PLACED
