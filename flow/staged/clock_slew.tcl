@@ -11,7 +11,7 @@
 # loads. Its enable then comes from farther away: on run staged-8 the nor3_4
 # that drives entry 0's enable read 0.570 ns at the moved gate, 150 um off,
 # so an enable whose driver ends up over 50 um from the gate gets a buf_4
-# beside that driver. Any other driver gets a clkbuf_16 (ctree_k_N) half
+# beside that driver. Any other driver gets a clkbuf_16 (ctree_s_N) half
 # way to its loads' centre, which takes every load; only the pins below see the extra
 # stage. Then each signal net driven by a buffer that has a larger size, and
 # over BUFFER_SLEW_LIMIT ns (0.45) at any corner, takes that size: on run
@@ -62,8 +62,8 @@ foreach net [sta::find_all_clk_nets] {
 # EDITS
 # New cells and nets take the first number that neither name holds yet, since
 # the pass runs twice on one layout.
-# A clock buffer is a node of the designed tree (ctree_k_N, driving
-# ctree_k_N_clk), so that the tree's later passes (flow/eco_tree.tcl,
+# A clock buffer is a node of the designed tree (ctree_s_N, driving
+# ctree_s_N_clk), so that the tree's later passes (flow/eco_tree.tcl,
 # flow/staged/tree_pad.tcl) walk through it to the pins below; named
 # otherwise, ct_from_db took it for a leaf and lost its subtree.
 proc clock_slew_index { cell_stem net_stem {net_suffix ""} } {
@@ -136,10 +136,10 @@ foreach item $slow {
     continue
   }
   incr buffers
-  set index [clock_slew_index ctree_k ctree_k _clk]
-  set name ctree_k_$index
+  set index [clock_slew_index ctree_s ctree_s _clk]
+  set name ctree_s_$index
   set buffer [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block ctree_k_${index}_clk]
+  set new_net [odb::dbNet_create $block ctree_s_${index}_clk]
   $new_net setSigType CLOCK
   $buffer setLocation [expr { ($x + $centre_x) / 2 }] [expr { ($y + $centre_y) / 2 }]
   $buffer setPlacementStatus PLACED
