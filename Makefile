@@ -93,7 +93,7 @@ define eco_routes
 	done
 endef
 
-STAGED_NAMES := gp place cts grt route eco1 eco2 eco3 finish
+STAGED_NAMES := gp place cts grt route eco1 eco2 eco3 eco4 finish
 STAGED_OUTPUT_gp := $(STAGED_RESULTS)/3_3_place_gp.odb
 STAGED_OUTPUT_place := $(STAGED_RESULTS)/3_place.odb
 STAGED_OUTPUT_cts := $(STAGED_RESULTS)/4_cts.odb
@@ -102,6 +102,7 @@ STAGED_OUTPUT_route := $(STAGED_RESULTS)/5_2_route.odb
 STAGED_OUTPUT_eco1 := $(STAGED_ECO_RESULTS)/eco1_end.odb
 STAGED_OUTPUT_eco2 := $(STAGED_ECO_RESULTS)/eco2_end.odb
 STAGED_OUTPUT_eco3 := $(STAGED_ECO_RESULTS)/eco3_end.odb
+STAGED_OUTPUT_eco4 := $(STAGED_ECO_RESULTS)/eco4_end.odb
 STAGED_OUTPUT_finish := $(STAGED_ECO_RESULTS)/6_final.odb
 STAGED_START_gp := $(STAGED_RESULTS)/2_floorplan.odb $(STAGED_RESULTS)/2_floorplan.sdc
 STAGED_START_place := $(STAGED_RESULTS)/3_3_place_gp.odb
@@ -111,7 +112,8 @@ STAGED_START_route := $(STAGED_RESULTS)/5_1_grt.odb $(STAGED_RESULTS)/5_1_grt.sd
 STAGED_START_eco1 := $(STAGED_RESULTS)/5_2_route.odb $(STAGED_RESULTS)/5_1_grt.sdc
 STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/eco1_end.sdc
 STAGED_START_eco3 := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
-STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/eco3_end.sdc
+STAGED_START_eco4 := $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/eco3_end.sdc
+STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/eco4_end.sdc
 STAGED_FILES_place := flow/staged/spares.tcl flow/staged/place_repair.tcl
 STAGED_FILES_cts := flow/staged/cts.tcl flow/staged/branches.tcl
 STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl \
@@ -119,6 +121,7 @@ STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tc
 STAGED_FILES_eco1 := flow/staged/tree_pad.tcl flow/staged/clock_slew.tcl
 STAGED_FILES_eco2 := flow/staged/eco_round.tcl
 STAGED_FILES_eco3 := flow/staged/clock_slew.tcl flow/staged/eco_round.tcl
+STAGED_FILES_eco4 := flow/staged/tree_pad.tcl flow/staged/eco_round.tcl
 
 .PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
 .NOTPARALLEL: staged
@@ -220,9 +223,36 @@ staged-eco3-steps:
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco3_end.odb
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco3_end.sdc
 
+# The tree's last pass: the last repair stage's clock buffers come after the
+# tree was padded, so its extraction is padded again (flow/staged/tree_pad.tcl:
+# padding on the latest pin's path made faster while that pin lies past
+# 3.92 ns, then every node padded up to the latest pin less 0.05 ns), and the
+# repair stage's rules run once more on the extraction of that result. In
+# run staged-10 the last repair stage's clkbuf_16 on the south trunk
+# repeater's net (0.576 ns of slew) took 866 south-region pins past 4 ns.
+staged-eco4-steps:
+	rm -f $(STAGED_ECO_RESULTS)/eco4*_taken_up.txt $(STAGED_ECO_RESULTS)/eco4*_retry $(STAGED_ECO_RESULTS)/5_2_eco4*_routed.odb
+	cp $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/eco4_start.odb
+	cp $(STAGED_ECO_RESULTS)/eco3_end.sdc $(STAGED_ECO_RESULTS)/eco4_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco4_extract \
+	  ECO_NAME=eco4 ECO_START=eco4_start
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/tree_pad.tcl RUN_LOG_NAME_STEM=5_6_eco4_pad \
+	  ECO_NAME=eco4 ECO_START=eco4_start ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco4,5_6_eco4_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco4b_start.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco4b_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco4b_extract \
+	  ECO_NAME=eco4b ECO_START=eco4b_start
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco4b_repair \
+	  ECO_NAME=eco4b ECO_START=eco4b_start ECO_REPEATERS=1 ECO_REPEATER_PASSES=3 ECO_SLEW_MARGIN=0.03 \
+	  ECO_REPEATER_DRIVERS=1 ECO_HOLD=1 ECO_SETUP_FUNC=1 ECO_PORTS=0 ECO_REPAIR=0 ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco4b,5_6_eco4b_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco4_end.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco4_end.sdc
+
 staged-finish-steps:
-	cp $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
-	cp $(STAGED_ECO_RESULTS)/eco3_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
+	cp $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
+	cp $(STAGED_ECO_RESULTS)/eco4_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
 	$(STAGED_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # STAGE RECORDS

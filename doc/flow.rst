@@ -126,9 +126,13 @@ buffer at the ``clk`` pin and resizes the clock gates (``flow/pre_cts.tcl``),
 then builds the plan's tree with ``flow/clock_tree.tcl``: one trunk
 repeater along the write channel, the hub groups' buffers at the mouth of
 the middle gap, each driving its net up the gap to the branch drivers at
-the hub, a branch per T cluster with a repeater halfway, R and C clusters
-within each region, a buffer of its own for every clock gate's registers.
-The south region's branches then move to taps beside the trunk repeater,
+the hub, a branch per T cluster, R and C clusters within each region, a
+buffer of its own for every clock gate's registers. Each branch to the
+north strip or along the corridor then has its T buffer moved to the
+branch's entry (the point of its loads' x-span nearest the hub) and its
+repeaters spaced evenly along its path, at most 800 um apart
+(``flow/staged/branches.tcl``). The south region's branches then move to
+taps beside the trunk repeater,
 single-child buffers merge with their parents, a clock gate whose latest
 pin lies past every ungated pin takes its T buffer's input net, and the
 clock mux's driver goes to the hub net that clocks ``reg_front`` nearest
@@ -181,7 +185,11 @@ rules, as sign-off does (``flow/eco_extract.tcl``), keep every unchanged
 cell locked, and route globally and in detail only the nets whose pins
 changed or moved, with antenna rounds (``flow/eco_route.tcl``).
 
-- ``staged-eco1`` balances the tree in two passes. The first trims and
+- ``staged-eco1`` first mends the clock nets that the route left over
+  0.47 ns at any corner, as the last repair stage's first pass does below
+  but for clock nets alone (``flow/staged/clock_slew.tcl`` with
+  ``CLOCK_SLEW_SIGNALS=0``), so that the balance sees the buffers that this
+  adds. It then balances the tree in two passes. The first trims and
   pads it on the extraction (``flow/eco_tree.tcl`` with ``CT_REBALANCE``
   and ``CT_TRIM``): late clock gates take their T buffer's input net as in
   the tree stage, and every node is padded on the predicted arrivals to
@@ -221,7 +229,8 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
   the repair stage's result. A clock gate whose output net is over
   0.47 ns moves to its loads' centre, and its enable gets a ``buf_4``
   beside the enable's driver when that driver ends up over 50 um away. Any
-  other clock net over 0.47 ns gets a ``clkbuf_16`` half way to its loads.
+  other clock net over 0.47 ns gets a ``clkbuf_16`` (``ctree_s_N``, a node
+  of the tree) half way to its loads.
   A buffer below its largest size whose signal net is over 0.45 ns takes
   the next size. The second pass runs the repair stage's rules once more
   (repeaters, hold and setup) on the extraction of the first pass's routed
