@@ -57,9 +57,13 @@ Stages
      - ``staged-eco3``
      - ``eco2_end.odb``
      - ``eco3_end.odb``
+   * - Last tree pass
+     - ``staged-eco4``
+     - ``eco3_end.odb``
+     - ``eco4_end.odb``
    * - Fill, report, GDS
      - ``staged-finish``
-     - ``eco3_end.odb``
+     - ``eco4_end.odb``
      - ``6_final.odb``, ``6_final.gds``
 
 ``make staged`` runs them in order. To restart from a stage, remove its
@@ -180,7 +184,7 @@ The ORFS detailed route on the global route's guides, once.
 Post-route stages
 -----------------
 
-The three stages extract the routed database at ss, tt and ff with the kit's
+The post-route stages extract the routed database at ss, tt and ff with the kit's
 rules, as sign-off does (``flow/eco_extract.tcl``), keep every unchanged
 cell locked, and route globally and in detail only the nets whose pins
 changed or moved, with antenna rounds (``flow/eco_route.tcl``).
@@ -236,17 +240,23 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
   (repeaters, hold and setup) on the extraction of the first pass's routed
   result, with the same 0.03 ns slew margin.
 
+- ``staged-eco4`` pads the tree again on the extraction of the last repair
+  stage's result (``flow/staged/tree_pad.tcl``, as the second pass of
+  ``staged-eco1``), since that stage's clock buffers come after the tree was
+  padded, and then runs the repair stage's rules once more on the
+  extraction of its routed result.
+
 Open in the staged flow
 -----------------------
 
-- On run staged-9 the tree meets its skew goal but not the plan's 4 ns
-  insertion at ss (3.694 to 4.121 ns on sign-off's extraction). Without padding the pins would reach
-  4.045 ns, below the two branches farthest from the hub, nine clkbuf_16
-  stages from the pin. Drivers of their own for those two branches did not
-  help, since the 640 um wire up the middle gap sets their slew (a trial
-  stage, ``runs/staged_9.rst``); the tree's construction
-  (``flow/clock_tree.tcl``) would have to give them fewer stages or a hub
-  nearer to them.
+- On run staged-10 the tree misses the plan's 4 ns insertion at ss by
+  0.035 ns and the 0.32 ns skew (3.656 to 4.035 ns, skew 0.379 ns, on
+  sign-off's extraction). The trim in ``staged-eco1`` hangs the south
+  branches behind a new south trunk repeater whose net came out over
+  0.47 ns again, so the last repair stage's buffer there comes after the
+  padding, and ``staged-eco4``'s padding pass stopped at its 40 steps with
+  its latest pin predicted at 3.989 ns. The pins past 4 ns are south-region
+  registers.
 - The repair stage's own edits and route leave nets over the limit that
   the last repair stage then takes; in run staged-8 it needed three tries,
   and the repeater pass put ``buf_2`` behind ``mux4_4`` drivers where the

@@ -467,39 +467,42 @@ macros or the west strip.
 
 The goals at ss are a skew of at most 0.5 ns over every ``clk`` register and
 SRAM clock pin (aim 0.3 ns), an insertion of at most 4 ns, and clock-pin
-slew within the SDC's 0.5 ns at ss and ff and 150 ps at tt.
-``scripts/clock_report.tcl`` measures them on a layout with sign-off's
-parasitics, and fails on any of them.
+slew within the SDC's 0.5 ns at ss and ff and 150 ps at tt. The layout
+holds ``clk``'s skew to 0.32 ns, the figure given for the missed aim on an
+earlier layout. ``scripts/clock_report.tcl`` measures them on a layout
+with sign-off's parasitics, and fails on any of them.
 
-Designed tree. ``flow/clock_tree.tcl`` builds it from the floorplan and the
-sinks' places, all in clkbuf_16 unless balancing steps a buffer down. Every
-pin is reached through the same stages:
+Structure. ``flow/clock_tree.tcl`` builds the tree in the tree stage of the
+staged flow, from the floorplan and the sinks' places, all in clkbuf_16
+with ``sdlclkp_4`` clock gates. Every pin is reached through the same
+levels:
 
 .. code-block:: text
 
    clk pin -> root -> P1 -> hub group -> hub driver
-           -> branch repeater -> T -> R (or a clock gate) -> C
+           -> branch repeaters -> T -> R (or a clock gate) -> C
            -> register or SRAM clock pin
 
 - **Root and trunk.** The root buffer stands at the ``clk`` pin, just above
   the keep-out. One trunk repeater, P1 at (700, 755), drives the write
   channel to the mouth of the 90 um gap between banks 1 and 2 at
   (1420, 755).
-- **Hub.** Each T buffer has a branch driver at the hub (1511, 1400), where
-  the middle gap crosses the corridor. The drivers come in groups of eight,
+- **Hub.** Each branch has a driver at the hub (1511, 1400), where the
+  middle gap crosses the corridor. The drivers come in groups of eight,
   each group behind a buffer of its own. The group buffers stand at the
   gap's mouth, on P1's net, and each drives its net up the gap to its
-  drivers at the hub. Until run staged-8 a second trunk repeater, P2,
-  stood at the gap's mouth and drove one 650 um net to the group buffers
-  at the hub: on staged-8's extraction at ss it drove 0.26 pF in 0.54 ns,
-  with 0.41 ns of slew at the groups' inputs, and the groups took 0.45 ns
-  more.
-- **Branches.** Each driver feeds one repeater and that repeater one T
-  buffer. A branch to the north strip or the south region climbs or drops
-  the middle gap to 25 um past its far mouth and then runs along the strip;
-  a corridor branch runs along the corridor. The repeater stands halfway
-  along the path. With it at the gap's far mouth, the branches to the far
-  ends of the strips had over 0.5 ns of slew at their T buffers.
+  drivers at the hub.
+- **Branches** (``flow/staged/branches.tcl``). Each branch runs from its
+  hub driver to one T buffer. A branch to the north strip climbs the
+  middle gap to 25 um past its far mouth and then runs along the strip; a
+  corridor branch runs along the corridor. The T buffer stands at its
+  branch's entry: the point of its loads' x-span nearest the hub, at their
+  mean y, so that a branch along a strip stops at its first load rather
+  than running on to the loads' centre and back. Repeaters stand evenly
+  along the path, as many as keep every segment within 800 um, at least
+  one; a point inside a gap's soft band moves to the band's nearer end.
+  South-region branches leave the hub for taps on the write channel
+  (below).
 - **Regions.** Below the branches no wire crosses a macro row. Each pin
   belongs to the north strip, the corridor or the south region. A pin in a
   macro row's band (a gap, or an SRAM clock pin inside its macro's outline)
@@ -507,174 +510,77 @@ pin is reached through the same stages:
 - **Clusters.** Recursive bisection along the longer side makes the levels
   within a region: C buffers over at most 20 pins within 120 um, R buffers
   over at most 6 C nodes within 300 um, T buffers over at most 4 R nodes
-  within 600 um. Each buffer stands at its group's centroid, moved out of
-  macros, blockages and the gaps' soft bands.
+  within 600 um.
 - **Clock gates.** Each gate stays where placement put it, beside its
   enable logic, and takes the place of an R buffer: it hangs on a T net and
   drives C buffers of its own, over at most 32 registers within 250 um.
-  Moved to its registers' centroid (first tree rounds), a gate left its
-  enable and scan enable nets up to 400 um long on small drivers, at up to
-  5 ns of slew at ss, and the repair round after it could not bring them
-  all under the limit. A gate that drove its registers directly (first
-  trials, up to 16 registers within 150 um) came 0.2 ns late, since an
-  ``sdlclkp_4`` is slower than a clkbuf_16 under the same load. With the
-  ungated clusters' limits (20 within 120 um) a gate drove up to eight C
-  buffers and its output slew reached 0.88 ns.
 - **Clock mux.** In ``shift``, ``clk`` reaches ``reg_front`` through the
-  clock mux and the tree below it. That part is rebuilt the same way: each
-  of its two gates drives C buffers, and its ungated registers hang on C
-  buffers below an R buffer. The mux's ``clk`` input has a driver of its
-  own at the hub. With ``test_mode`` held high, ``reg_front``'s mean clock
-  arrival is read against the core's. The driver's input then goes to the
-  hub net (the last trunk repeater's, a hub group's or a branch driver's
-  output) that brings ``reg_front`` nearest to 0.1 ns before the core.
-  With the input on a C net, as an ordinary pin, ``reg_front`` was clocked
-  1.5 ns after the core, and its ports missed hold by that much in the
-  first trial.
-- **Timing the tree.** The tree is timed at ss with every net's wires
-  estimated from its pins, after each change to its nets. Nets made by
-  ``odb`` calls carry no wire in a session that read an extraction. The
-  first routed tree (first tree round) came out 1.7 ns later on average
-  than the session had timed it, with a skew of 2.0 ns. On that tree the
-  estimate put the mean at 4.33 ns against the extraction's 4.12 ns.
-- **Late nodes.** At the hub-driver, T, R and gate levels, a node whose
-  pins' mean arrival lies more than 0.1 ns after the median of all pins
-  hangs one stage up. Its input moves from its parent's output to the
-  parent's input net. A move that leaves the node's input slower than
-  0.4 ns is taken back.
-- **Padding.** The target is then the latest pin less 0.05 ns. Level by
-  level, from the hub drivers down to the C buffers, a node whose pins'
-  mean lies more than 0.05 ns before the target gets a chain of padding
-  cells in front of its input. No cell of the chain takes the node more
-  than 0.03 ns past the target. A padding cell drives only the next cell's
-  input, so its delay hardly depends on its place. At ss a clkbuf_2 takes
-  about 0.26 ns, a clkdlybuf4s18_2 0.41, a clkdlybuf4s25_2 0.55 and a
-  clkdlybuf4s50_2 0.95. Trials that stepped buffers down a size instead
-  changed each delay with its load, and on real wire loads most steps broke
-  the slew limit.
-- **Balance on the routed tree.** Once the tree is routed, a second
-  session reads its extraction (``CT_REBALANCE``). It splits each C buffer
-  whose pins see over 0.22 ns of slew at ss, which is about 0.14 ns at tt.
-  It gives each gate whose output sees over 0.45 ns a clkbuf_16 beside it,
-  which takes over the gate's net. Then it pads as above, to the latest pin
-  less 0.05 ns. No node moves up there, since a moved node's new wire would
-  not be timed. Only the changed nets are routed again.
-- **No patches.** No leaf is patched after the tree. A far or slow leaf is
-  a clustering fault, and is fixed in the clustering.
-- **Setup relief.** The earlier rounds put hold delay cells on paths whose
-  capture clock came late in the old tree. On a path that fails setup in
-  ``func`` with the balanced tree, such a cell becomes a buf_2 where the
-  hold slack at its output exceeds the cell's own delay by 0.15 ns.
+  clock mux and the tree below it, which is built the same way: each of its
+  two gates drives C buffers, and its ungated registers hang on C buffers
+  below an R buffer. The mux's ``clk`` input has a driver of its own at the
+  hub, whose input goes to the trunk or hub-group net that puts
+  ``reg_front``'s mean arrival, with ``test_mode`` held high, nearest to
+  0.1 ns before the core's.
+- **reg_clk.** The port's net runs from the west edge to the clock mux; a
+  clkbuf_16 stands beside the pin.
 
-Expected at ss, on real wire loads: each stage takes 0.35 to 0.6 ns (a
+Balance. The tree is balanced three times, each on the best parasitics
+that its stage has:
+
+- **Tree stage** (``flow/staged/cts.tcl``, placement estimates, met3 wire).
+  C buffers whose pins see over 0.22 ns of slew at ss (about 0.14 ns at tt)
+  are split; a gate whose output sees over 0.40 ns gets a clkbuf_16 beside
+  it that takes over its net. The trim (``ct_trim``) then hangs the south
+  branches on taps along the write channel, in groups of at most 10 within
+  400 um, behind a south trunk repeater beside P1 on the root's net; hands
+  a T buffer's input net to the one to three gates that are its only loads,
+  where that input's slew is at most 0.38 ns; merges gates-only T buffers
+  within 100 um of each other; lets a T or R buffer whose only child is a
+  buffer within 100 um drive that child's loads; and lifts a gate whose
+  latest pin lies past the latest ungated pin onto its T buffer's input
+  net. Every node is then padded (``ct_pad``) to the latest pin less
+  0.05 ns: level by level, from the hub drivers down to the C buffers, a
+  node whose pins' mean lies more than 0.05 ns before that target gets a
+  chain of padding cells in front of its input, none of which takes it
+  more than 0.03 ns past the target. A padding cell drives only the next
+  cell's input, so its delay hardly depends on its place: at ss a
+  clkbuf_2 takes about 0.26 ns, a clkdlybuf4s18_2 0.41, a clkdlybuf4s25_2
+  0.55 and a clkdlybuf4s50_2 0.95.
+- **Global-route stage** (``flow/staged/tree_rebalance.tcl``, global-route
+  parasitics). Early nodes are padded up to the 95th percentile of the clock
+  pins, level by level, each level routed before the next is timed. Late
+  branches are left to the stage after the detailed route.
+- **Tree stage after the route** (extracted parasitics). Its first pass
+  (``flow/staged/clock_slew.tcl``, clock nets alone) gives each clock net
+  over 0.47 ns of slew at any corner a clkbuf_16 half way to its loads, or
+  moves a slow gate to its loads' centre with a buf_4 beside its enable's
+  driver, and routes the changed nets. On that extraction
+  (``flow/eco_tree.tcl``) slow C buffers are split and slow gates
+  buffered; the trim reads each padding cell's delay and each pin's
+  arrival without the padding above it, removes every padding cell outside
+  the clock mux's subtree, and pads again on the prediction, by each
+  node's latest pin, to the latest predicted pin less 0.15 ns. On the
+  extraction of that routed tree, ``flow/staged/tree_pad.tcl`` first makes
+  padding cells on the latest pin's path faster, or removes a clkbuf_2,
+  while that pin lies past 3.92 ns; then it pads every node whose latest
+  pin lies more than 0.05 ns before the latest pin by the difference. No node moves after the route, since a moved node's new
+  wire would not be timed, and only the changed nets are routed again.
+
+The last repair stage runs the clock-net pass once more, for nets that the
+repair stage's edits left over 0.47 ns, and a last tree pass
+(``staged-eco4``) then runs ``flow/staged/tree_pad.tcl`` again on the
+extraction of that result, so that the tree is padded with those buffers in
+place, followed by the repair stage's rules once more.
+
+Expected at ss, on real wire loads: a stage takes 0.35 to 0.6 ns (a
 clkbuf_16 takes about 0.17 ns plus 1.1 ns per pF of load, with 1.5 ns of
-slew per pF), so the nine stages from the pin gave about 4.5 ns of
-insertion on round-5's tree, over the 4 ns goal. The trunk and the hub
-take about 1.9 ns before the branch drivers. The trim (below) took out the
-padding left on the latest paths and two stages from the south region's
-branches, which now leave the trunk at the write channel (a hub there, for
-the south only), and it put the five register-file branches on one. On
-round-6's layout, which release 1.1 shipped, sign-off's extraction read
-3.586 to 3.907 ns at ss (run record round-6). On run staged-9, the current
-layout, with one trunk repeater and the hub groups at the gap's mouth, the
-clock report on sign-off's extraction reads 3.694 to 4.121 ns at ss (skew
-0.427 ns), so the tree misses the 4 ns goal by 0.121 ns and the report fails. Without
-padding the pins would reach 4.045 ns, below the two branches farthest
-from the hub, nine clkbuf_16 stages from the pin. The 640 um wire from a
-hub group up the middle gap gives 0.31 ns of slew at the branch buffer
-whatever drives it (run record staged-9), so those branches need fewer
-stages or a hub nearer to them.
-
-Where it is built. On the routed layout of the post-route rounds, the tree
-round (``flow/eco_tree.tcl``) removes the tree below the root buffer: the
-builder's buffers, dummy loads and diodes, the subtrees of the gates and the
-earlier rounds' cuts. It builds the designed tree with every other cell
-locked and routes only the nets whose pins changed or moved. Then, each
-on the extraction of the round before:
-
-- treebal splits slow C buffers, buffers slow gates and pads;
-- treebal2 and treebal3 pad alone;
-- fixup5 makes the repairs of the earlier fixup rounds;
-- treegates buffers a gate that the padding had left slow;
-- fixup6 repairs again;
-- treetrim trims the tree (below);
-- treepad pads on the trimmed tree's extraction, after making the padding
-  cells on the latest path faster (a clkdlybuf4s18_2 became a clkbuf_2);
-- fixup7 repairs again;
-- treeunpad removes padding cells from the latest paths (below);
-- fixup8 repairs hold again.
-
-Trimming (treetrim, ``ct_trim``). On round-5's signed layout the latest pin
-(5.21 ns at ss) had 1.24 ns of padding cells on its own path: the padding
-of the first rounds stayed in place when later rounds made other paths
-later. Without the padding above them the pins ran from 3.19 to 4.25 ns.
-The south region's branches also climbed the middle gap to the hub and came
-back down it to the write channel, through a hub group and a branch driver,
-and five branches ran side by side over 1,000 um from the hub to the
-register file's gates. The trim session reads the routed tree's extraction
-at ss and times nothing again:
-
-- each padding cell's delay is read (arrival at the cell it drives less
-  arrival at its own input), and each pin's arrival without the padding
-  above it;
-- the branches whose first nodes all lie in the south region hang on taps
-  along the write channel, in groups of at most 10 within 400 um, behind a
-  south trunk repeater beside P1 on the root's net (taps on P1's own net,
-  in the first trim, slowed the trunk so that every pin behind the hub
-  came 0.27 ns later than predicted);
-- a T buffer that drives only one to three gates, with at most 0.38 ns of
-  slew at its input, hands the gates its input net;
-- gates-only T buffers within 100 um of each other merge into the one with
-  the least input slew, and its branch driver hangs on the last trunk
-  repeater's net where that net reaches the hub (it does not, with the
-  group buffers at the gap's mouth);
-- a T or R buffer whose only child is a buffer within 100 um drives that
-  child's loads itself;
-- every padding cell outside the clock mux's subtree goes; a node that
-  loses the padding in front of it is counted a quarter of the added input
-  slew later (an assumed figure for a clkbuf_16 at ss);
-- on the prediction, the two branch drivers whose latest pins lie within
-  0.08 ns of the latest of all leave their hub group for the last trunk
-  repeater's net, counted 0.08 ns slower for the net's slew, where that net
-  reaches the hub (with the group buffers at the gap's mouth it does not,
-  and no driver moves). Two, since each clkbuf_16 input adds 7.5 fF to the
-  net, whose slew was 0.43 ns on round-5;
-- on the prediction, a clock gate on a T buffer's net whose latest pin lies
-  past the latest pin behind no gate takes the T buffer's input net, where
-  it stands within 100 um of the T buffer and that input's slew is at most
-  0.38 ns, counted 0.10 ns after the T buffer's input. In the first trial
-  with the group buffers at the gap's mouth, 237 register-file pins behind
-  gates lay up to 0.24 ns past the latest ungated pin.
-
-Each pin's arrival is then predicted from these figures, and the tree is
-padded on the prediction, level by level, by each node's latest pin, to the
-latest predicted pin less 0.15 ns. A subtree predicted wrong then ends early
-rather than late, and treepad, on the next extraction, pads it up. The
-clock mux's driver goes to the trunk or hub-group net, among those that
-reach the hub, that puts ``reg_front`` nearest to 0.1 ns before the core.
-
-Unpadding (treeunpad, ``ct_unpad_remove``). On fixup7's layout sign-off's
-extraction put the latest pin at 4.026 ns at ss, behind two clkbuf_2
-padding cells, the fastest padding master. On the extraction, each padding
-cell's delay is read; then, until the latest pin is predicted at 3.85 ns
-or has no padding above it, one padding cell on the latest pin's path is
-removed. It is the lowest one that gains enough, else the lowest, and
-never one that would take a pin below it more than 0.45 ns under 3.85 ns.
-The pins below it are moved earlier by its delay, less a quarter of the
-added slew at its load. Taking the cell that gained most instead removed a
-south tap's padding in a trial, and put 686 pins 0.8 ns early.
-
-A full run from placement could build the same tree in place of the stock
-builder. That run has not been made.
-
-Earlier trees. eco-1 to round-4 used the stock tree builder, grown from a
-clkbuf_16 at the pin, with the 50 RTL gates resized to ``sdlclkp_4``. Its
-builder put the gates and SRAM pins on a separate tree, balanced it with
-delay buffers, and served leaves across macro rows. Post-route rounds then
-split and cut its clock nets. On round-4's signed layout, ``clk`` register
-pins spread from 4.946 to 7.107 ns at ss. A balanced stock tree (cts-3) and
-three region trees built by the stock builder did no better (run record
-cts-3).
+slew per pF), and the trunk and the hub take about 1.5 ns before the
+branch drivers. On run staged-10, the current layout, sign-off's
+extraction puts the ``clk`` register and SRAM clock pins at 3.656 to
+4.035 ns at ss (skew 0.379 ns), so the tree misses the 4 ns insertion by
+0.035 ns and the 0.32 ns skew, and the project's clock report fails. The
+215 pins past 4 ns lie in the south region, most of them behind the south
+taps' branch drivers ``ctree_h_68`` to ``ctree_h_70``.
 
 Post-route repair rounds of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
