@@ -261,3 +261,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs, routing, antenna, power and IR pass
      - 754,638 (signoff's cell area)
      - staged_9.rst
+   * - staged-10 (T buffers at their branch's entry, branch repeaters evenly spaced, clock-net pass before the balance, last tree pass; ``make signoff`` in a clean clone)
+     - GDS, full signoff: SIGNOFF PASS (28 checks, ``--record``; ``lock`` passes in the repository); revision B on it passes too; the project's clock report fails at ss (3.656 to 4.035 ns, skew 0.379 ns); the first final layout, before the last tree pass, read 4.131 ns and 0.515 ns
+     - +0.369 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.051 (signoff, ff)
+     - 0 at global route; 0 detailed-route violations
+     - signoff drc, lvs, routing, antenna, power and IR pass
+     - 754,929 (signoff's cell area)
+     - staged_10.rst

@@ -135,4 +135,88 @@ target unmet, and the south trunk repeater's net is the cause to mend in
 the trim: it should be built with the clock-net pass's buffer in place, or
 the trim should leave it as the first pass made it. Neither was tried.
 
-SIGNOFF_A
+Sign-off
+--------
+
+``make signoff-run NUM_CORES=8 SIGNOFF_FLAGS=--record`` on the final
+layout (32 min, DRC the longest at 1,961 s)::
+
+   PASS  electrical   19 of 19 items passed, 332 s
+   PASS  slack        45 of 45 items passed, 336 s
+   PASS  clocks       13 of 13 items passed, 486 s
+   PASS  mutants      2 of 2 items passed, 682 s
+   PASS  lvs          10 of 10 items passed, 1210 s
+   PASS  drc          3 of 3 items passed, 1961 s
+   SIGNOFF PASS ddc_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` is not applicable in the clone, which has no locked files beside
+it; ``signoff run --only lock`` passes in the repository. The worst setup
+path at ss runs from ``u_carrier_lane/u_correlator/entry[276]`` to
+``phase_lock[5]`` (+0.369 ns). ``make signoff-own NUM_CORES=4``::
+
+   PASS: 8354 flops in 8 chains of 1044 to 1045
+   XCHECK PASS
+   check_floorplan: 0 misses
+   func ss clk: 8289 register and SRAM clock pins, insertion 3.656 to 4.035 ns (mean 3.878), skew 0.379 ns, worst clock-pin slew 0.220 ns
+   func clock_report: FAIL, skew or insertion over the limit
+   func tt clk: 8289 register and SRAM clock pins, insertion 2.056 to 2.303 ns (mean 2.194), skew 0.247 ns, worst clock-pin slew 0.137 ns
+   func ff clk: 8289 register and SRAM clock pins, insertion 1.363 to 1.541 ns (mean 1.462), skew 0.178 ns, worst clock-pin slew 0.101 ns
+   test_enable_report: PASS, every pin settles within one shift cycle (50.0 ns)
+
+The clock report passes at tt and ff in both modes and fails at ss in both,
+on the insertion and on ``clk``'s 0.32 ns skew limit.
+
+Revision B on this layout: ``make revb-synth``, ``make eco-revb`` and
+``make revb-design`` at 8 threads (the steps of ``make signoff-revb``),
+then ``make signoff-revb-run SIGNOFF_FLAGS=--record`` and revision B's own
+checks. The ECO and its second session added 27 cells, moved none and
+resized 1 (sign-off's count), and left the clock tree unchanged::
+
+   SIGNOFF PASS ddc_rx_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Setup +0.370 ns, hold +0.051 ns, cell area 755,520 um2, 207.6 mW. Its own
+checks: scan chains of 1,044 to 1,057 flops, the 20,000-cycle start-up and
+the floorplan rules and the test-pin settling pass; the clock report fails
+at ss on the same figures
+as revision A's (8,302 pins, 3.656 to 4.035 ns, skew 0.379 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - staged-9
+     - staged-10
+   * - Placed cells
+     - 68,330
+     - 68,449
+   * - Cell area (um2)
+     - 754,638
+     - 754,929
+   * - Utilization
+     - 45.0%
+     - 45.0%
+   * - Wire length (m)
+     - 3.29
+     - 3.30
+   * - Setup, worst (ns)
+     - +0.387
+     - +0.369
+   * - Hold, worst (ns, ff)
+     - +0.050
+     - +0.051
+   * - Power (mW)
+     - 207.4
+     - 207.6
+   * - IR drop
+     - 0.65%
+     - 0.65%
+   * - ``clk`` at ss, clock report (ns)
+     - 3.694 to 4.121, skew 0.427
+     - 3.656 to 4.035, skew 0.379
+   * - Scan chains (flops)
+     - 1,044 to 1,045
+     - 1,044 to 1,045
+
+Layout picture: ``runs/layout_staged10.png``; clock tree:
+``runs/clock_tree_staged10.png``. The stage records of ``make
+staged-records`` were not made for this run.

@@ -11,69 +11,68 @@ frame-locked delay loop). Each carrier leaves as 16-bit I/Q words at
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan and repair
 scripts.
 
-![Routed layout of run staged-9](runs/layout_staged9.png)
+![Routed layout of run staged-10](runs/layout_staged10.png)
 
 Revision A is built in named stages by the staged flow (`make signoff`,
 `doc/flow.rst`): synthesis and floorplan; placement with 598 spare cells and
 early repair; the plan's designed clock tree on the placed design; global
-route with repair on its parasitics; one detailed route; three post-route
+route with repair on its parasitics; one detailed route; four post-route
 stages on extracted parasitics (the tree balanced and padded; hold, slew and
 setup repair; a last pass on the clock and signal nets still over the slew
-limit); fill and GDS. Each stage writes its database and runs again only
-when the content of its inputs changes (`flow/stage.sh`). Run staged-9
-(`runs/staged_9.rst`) built the current layout, in about 2 h of stage time
-at 12 threads, in the work area of run staged-8 (`runs/staged_8.rst`,
-which built its netlist and placement in a clean one).
+limit; the tree padded once more); fill and GDS. Each stage writes its
+database and runs again only when the content of its inputs changes
+(`flow/stage.sh`). Run staged-10 (`runs/staged_10.rst`) built the current
+layout by `make signoff` in a clean clone with an empty build folder, in
+about 2 h 10 min of stage time at 12 threads.
 
-`signoff run signoff/ddc_rx.toml --record` on run staged-9's final layout
-ends `SIGNOFF PASS` (29 checks passed; `record` wrote the layout's figures
-to `runs/signoff.csv`), and `signoff run --release` on it ends `SIGNOFF
-PASS` (30 checks, those figures compared); revision B's release run passes
-31. The project's own checks (`make signoff-own`) all
-pass but the clock report, which fails on one goal, the plan's 4 ns
-insertion at ss (below). Revision A is therefore not signed off by the
-project's rule, which asks for both.
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` there ends `SIGNOFF PASS
+ddc_rx: 28 passed` (`record` wrote the layout's figures to
+`runs/signoff.csv`; `lock`, not applicable in a clone that has no locked
+files beside it, passes in this checkout). The project's own checks
+(`make signoff-own`) all pass but the clock report, which fails on the
+plan's 4 ns insertion and on the 0.32 ns skew at ss (below). Revision A is
+therefore not signed off by the project's rule, which asks for both.
 
-![Clock tree of run staged-9, drawn as flylines from each driver to its loads](runs/clock_tree_staged9.png)
+![Clock tree of run staged-10, drawn as flylines from each driver to its loads](runs/clock_tree_staged10.png)
 
 The clock tree runs from a clkbuf_16 at the `clk` pin along the write
 channel to one trunk repeater, which drives the hub-group buffers at the
 mouth of the middle gap; their wires climb the gap to a hub where it
 crosses the corridor, and from there branches go to T, R and C clusters in
-the north strip and the corridor. A south trunk repeater on the root's net
-feeds taps along the write channel for the south region's branches. The picture is drawn by `make
-clock-image` as straight lines from each driver to its loads, not as the
-routed wires. Colours: black for the trunks, red for the hub and the taps,
-orange for branch repeaters, purple for T, blue for R, green for clock
-gates, brown for padding cells and teal for C buffers.
+the north strip and the corridor, each T buffer at its branch's entry and
+the branch's repeaters evenly spaced. A south trunk repeater on the root's
+net feeds taps along the write channel for the south region's branches.
+The picture is drawn by `make clock-image` as straight lines from each
+driver to its loads, not as the routed wires. Colours: black for the
+trunks, red for the hub and the taps, orange for branch repeaters, purple
+for T, blue for R, green for clock gates, brown for padding cells and teal
+for C buffers.
 
 On sign-off's ss extraction the `clk` register and SRAM clock pins arrive
-between 3.694 and 4.121 ns (skew 0.427 ns, within the plan's 0.5 ns but over
-its 0.3 ns aim), so the plan's 4 ns insertion is missed by 0.121 ns and the
-project's clock report fails. Without
-their padding cells the pins would reach 4.045 ns, all of those past
-3.905 ns below the two branches farthest from the hub, nine clkbuf_16
-stages from the pin. A trial stage after the last repair stage gave those two
-branches drivers of their own and removed padding on the latest paths; the
-latest pin stayed at 4.070 ns on the flow's own extraction and the stage
-was not taken (`runs/staged_9.rst`). Meeting 4 ns needs fewer stages or a
-hub nearer to those branches: a change to the tree's construction and a
-rebuild from the tree stage. Release 1.1's tree on round-6 read 3.586 to
-3.907 ns.
+between 3.656 and 4.035 ns (skew 0.379 ns), so the plan's 4 ns insertion is
+missed by 0.035 ns and the 0.32 ns skew (the figure given for the missed
+0.3 ns aim on release 1.1's layout, within the plan's 0.5 ns goal) by
+0.059 ns, and the project's clock report fails (`signoff/pending`). The
+215 pins past 4 ns are south-region registers behind the south taps and
+14 register-file pins behind their gates. The tree stage after the route
+mends the south trunk repeater's slow net, but its trim then rebuilds the
+taps behind a new repeater whose net comes out as slow, and the last
+repair stage's buffer there comes after the padding; the last tree pass
+won back most of that (4.131 ns before it). Mending it in the trim needs
+another run from the tree stage after the route, which was not made.
 
 Revision B, the frame-strobe delay shadow, is a scripted ECO on revision
-A's routed database (`make eco-revb`). On run staged-9's layout it added 26
-cells (13 flops and 13 muxes), and its second session, which cuts what the
-ECO left over the slew limit, put a `buf_8` behind the registered strobe
-that loads the 13 muxes and sized up the reset buffer of the 13 flops:
-27 cells added and none moved in all (sign-off's count), against the 150
-and 300 allowed. `signoff run signoff/ddc_rx_revb.toml --record` on it
-ends `SIGNOFF PASS` (30 checks passed, `frozen` 8 of 8). Its own checks
-run as for revision A, with the four-state start-up alone for 20,000
-cycles (`make signoff-revb`). On revision B's layout the scan shift
-(chains of 1,044 to 1,057 flops), the 20,000-cycle start-up, the
-floorplan rules and the test-pin settling pass, and the clock report fails
-at ss on the same insertion as revision A's (3.694 to 4.121 ns).
+A's routed database (`make eco-revb`). On run staged-10's layout it added
+27 cells and moved none (sign-off's count), against the 150 and 300
+allowed, and left the clock tree unchanged. `signoff run
+signoff/ddc_rx_revb.toml --record` on it (`make signoff-revb-run
+SIGNOFF_FLAGS=--record`, in the same clone) ends `SIGNOFF PASS
+ddc_rx_revb: 29 passed`, `frozen` 8 of 8, with `lock` not applicable
+there. Its own checks run as for revision A, with the four-state start-up
+alone for 20,000 cycles (`make signoff-revb`): the scan shift passes on
+chains of 1,044 to 1,057 flops, and the 20,000-cycle start-up and the
+floorplan rules and the test-pin settling pass. The clock report fails at
+ss, in func and in shift, on the same figures as revision A's (8,302 `clk` pins, 3.656 to 4.035 ns, skew 0.379 ns).
 
 Release history. Release 1.1 (commit a703635, `runs/release_1_1.rst`) is
 both revisions on run round-6's layout, built from the RTL with a 16-word
@@ -86,32 +85,35 @@ in `flow/release_1_1/`; they run at commit d5d1faf, where `make signoff`
 rebuilt release 1.1's layout (run rebuild-1, `runs/rebuild_1.rst`; run
 replay-1, `runs/replay_1.rst`). Release 1.0 (commit 27e0259,
 `runs/release_1_0.rst`) is both revisions on round-4's layout. The hand-off
-views of the current layouts are built by `make handoff` (run handoff-7, `runs/handoff_7.rst`).
+views of the current layouts are built by `make handoff` (run handoff-8, `runs/handoff_8.rst`).
+The trial insertion stage tried on run staged-9 is kept, outside the
+build, in `flow/trials/`; it runs at commit dc93fd0 (`make staged-eco4`
+there).
 
 The outline is fixed from the synthesized area of the first freeze. The
-table shows where each target stands on run staged-9 (flow at commit 9da2010),
+table shows where each target stands on run staged-10,
 read from the sign-off runs of both revisions and from `make signoff-own`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, six carriers | 99.9% of 7.68 MS/s each | 100% (`bench_carrier_rate_pct`) | bench, workload |
 | Carrier stream | no word lost on a sink stop under 26 cycles | 21 words held; stops of 1 to 25 cycles at 40 offsets lose no word (back-pressure run) | bench |
-| Setup, 13.0208 ns | no negative slack | +0.387 ns worst over both modes and all corners (func, ss: input `tx_ready` to `u_tx_stream/count[4]`); +3.268 at tt, +4.337 at ff | staged-9 |
-| Hold | no negative slack | +0.316 / +0.124 / +0.050 ns at ss / tt / ff in func and in shift (ff: `u_carrier_lane/u_phase/entry[10]` to the scan input of `freq_13[4]`); removal at the register port's reset +0.274 / +0.117 / +0.061 | staged-9 |
-| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19; worst 0.465 ns at ss, an SRAM address pin) | staged-9 |
-| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port registers within 0.129 ns of the mean `clk` in func at ss (0.556 ns in shift, where the limit is 1.5 ns), clock-pin slew 140 ps at tt; project's clock report at ss: 3.694 to 4.121 ns, skew 0.427 ns, **insertion over 4 ns by 0.121 ns** | staged-9 |
-| Cells | about 38,000 planned | 48,466 at synthesis (K = 3); plan corrected to about 47,000 | staged-9 |
-| Outline | about 4:3 at 45% | 3027 x 2271 um core (unchanged), 45.0% by signoff's rule on the final layout; cell area 754,638 um2, 68,330 placed cells | staged-9 |
-| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | staged-9 |
-| Spare cells | | 598 in 46 clusters (1.04% of the 57,412 cells at placement) | staged-9 |
-| Scan | 8 chains within 5% | 1,044 to 1,045 flops; shift simulation of the final netlist passes | staged-9 |
-| Routing, DRC, LVS | no overflow, clean | overflow 0 at global route; 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets) | staged-9 |
-| IR drop | 3% per rail | 0.65% (11.7 mV), supplies ideal at the met5 pin shapes | staged-9 |
-| Power | | 207.4 mW on the workload at tt (SRAMs 98.2 mW at their stated figures; clock 25.1 mW), an estimate | staged-9 |
-| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | staged-9 |
-| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | staged-9 |
-| Revision B ECO size | at most 150 cells added, 300 moved | 27 added, 0 moved (sign-off's count), clock tree unchanged, chains of 1,044 to 1,057; `frozen` 8 of 8 | ECO on staged-9 |
-| Revision B timing | as revision A | setup +0.386 ns, hold +0.050 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass; cell area 755,228 um2, 207.5 mW, IR drop 0.65% | ECO on staged-9 |
+| Setup, 13.0208 ns | no negative slack | +0.369 ns worst over both modes and all corners (func, ss: `u_carrier_lane/u_correlator/entry[276]` to `phase_lock[5]`); +3.292 at tt, +4.359 at ff | staged-10 |
+| Hold | no negative slack | +0.279 / +0.118 / +0.051 ns at ss / tt / ff in func, +0.337 / +0.118 / +0.051 in shift | staged-10 |
+| Slew and capacitance | Liberty's and 0.5 ns | 0 pins over at every mode and corner (`electrical` 19 of 19; worst 0.466 ns at ss, an SRAM address pin) | staged-10 |
+| Clock tree | 150 ps clock-pin slew at tt, port registers within 0.5 ns of the mean; the plan's 0.5 ns skew (aim 0.3) and 4 ns insertion at ss | `clocks` passes: port registers within 0.114 ns of the mean `clk` in func at ss (0.517 ns in shift, where the limit is 1.5 ns), clock-pin slew 137 ps at tt; project's clock report at ss: 3.656 to 4.035 ns, **skew 0.379 ns, over the 0.32 ns given before, and insertion over 4 ns by 0.035 ns** | staged-10 |
+| Cells | about 38,000 planned | 48,466 at synthesis (K = 3); plan corrected to about 47,000 | staged-10 |
+| Outline | about 4:3 at 45% | 3027 x 2271 um core (unchanged), 45.0% by signoff's rule on the final layout; cell area 754,929 um2, 68,449 placed cells | staged-10 |
+| Keep-out | southwest tenth, met5 only | 957 x 718 um, empty, met1-met4 blocked, only met5 straps | staged-10 |
+| Spare cells | | 598 in 46 clusters (1.04% of the 57,412 cells at placement) | staged-10 |
+| Scan | 8 chains within 5% | 1,044 to 1,045 flops; shift simulation of the final netlist passes | staged-10 |
+| Routing, DRC, LVS | no overflow, clean | overflow 0 at global route; 0 detailed-route violations; `routing`, `drc` and `lvs` pass; `antenna` passes (0 nets) | staged-10 |
+| IR drop | 3% per rail | 0.65% (11.6 mV), supplies ideal at the met5 pin shapes | staged-10 |
+| Power | | 207.6 mW on the workload at tt (SRAMs 98.2 mW at their stated figures; clock 25.3 mW), an estimate | staged-10 |
+| Equivalence, RTL match, gate simulation | pass | `equiv`, `rtl` and `gatesim` pass | staged-10 |
+| Crossings, netlist structure | every crossing listed | `crossings` 8 of 8, `structure` 6 of 6 | staged-10 |
+| Revision B ECO size | at most 150 cells added, 300 moved | 27 added, 0 moved, 1 resized (sign-off's count), clock tree unchanged, chains of 1,044 to 1,057; `frozen` 8 of 8 | ECO on staged-10 |
+| Revision B timing | as revision A | setup +0.370 ns, hold +0.051 ns worst (ff), no slew or capacitance miss; `slack`, `electrical` and `clocks` pass; cell area 755,520 um2, 207.6 mW, IR drop 0.65% | ECO on staged-10 |
 | Revision B function | strobe-loaded delay, reset to 16 | four revision B cases and 11 revision A runs pass on revision B's RTL; 20,000-cycle start-up of its netlist passes | bench-revb, xcheck-revb |
 
 ## Using it
@@ -127,9 +129,9 @@ SRAM macros.
 | `make bench` | the bench runs on the RTL under `signoff` |
 | `make cases` | regenerates the bench's cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages; `K=4` builds the overlap not chosen in a variant of its own |
-| `make signoff` | builds revision A through the staged flow (`make staged`), runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`); each stage runs only when the content of its inputs or recipe changed (`flow/stage.sh`), so a stopped build goes on from the last stage that ended |
+| `make signoff` | builds revision A through the staged flow (`make staged`), runs the whole of `signoff`, then the project's own checks on the final layout (`make signoff-own`); each stage runs only when the content of its inputs or recipe changed (`flow/stage.sh`), so a stopped build goes on from the last stage that ended; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a layout change |
 | `make signoff-revb` | revision B's synthesis, its ECO on revision A's final database, its design files, the whole of `signoff` on `signoff/ddc_rx_revb.toml`, then the project's own checks on revision B's layout |
-| `make staged` | the staged flow for revision A (`doc/flow.rst`): `staged-synth`, then `staged-gp`, `staged-place`, `staged-cts`, `staged-grt`, `staged-route`, `staged-eco1`, `staged-eco2`, `staged-eco3` and `staged-finish`, each on a content stamp, 12 threads, about 2 h 15 min from a clean work area |
+| `make staged` | the staged flow for revision A (`doc/flow.rst`): `staged-synth`, then `staged-gp`, `staged-place`, `staged-cts`, `staged-grt`, `staged-route`, `staged-eco1`, `staged-eco2`, `staged-eco3`, `staged-eco4` and `staged-finish`, each on a content stamp, 12 threads, about 2 h 10 min from a clean work area |
 | `make staged-records` | each stage of the staged flow up to the repair stage after the route: its worst setup endpoints and hold path on the parasitics it judged by (for a post-route stage, the extraction of its result that the next stage reads), its layout picture and, from the tree stage on, its clock tree picture, in `build/records/staged`; the last repair stage's result differs from the final layout only by fill |
 | `make images` | a layout picture of the latest database |
 | `make clock-image` | the final layout's `clk` tree as flylines coloured by level (`build/images/clock_tree.png`) |
@@ -169,7 +171,7 @@ reordered, and `CSTATUS.drop` must stay 0. On the earlier 16-word stream it
 fails (173 words lost, the first on edge 99). Case `faint` puts derotation sums on the rounding edge, and
 case `strobe_drift` holds the delay-loop integrator at its lower clamp; a
 one-LSB rounding error and an off-by-one lower clamp, planted in copies of the
-RTL, fail them. Mutants (sign-off on staged-9): 30 of 30 caught over all
+RTL, fail them. Mutants (sign-off on staged-10): 30 of 30 caught over all
 modules and 19 of 20 in control logic. The one left, in every sign-off run
 since the stream grew, is `tx_valid` held at 1 in the stream's full flag
 (`tx_valid & (count == ENTRIES)`). Before that, the one left was the load
@@ -212,17 +214,19 @@ Weaknesses found so far and not yet answered by a test:
   (`runs/staged_8.rst`); the repeater pass put `buf_2` repeaters behind
   `mux4_4` drivers where the staged rules call for `buf_8`, which was not
   traced.
-- Hold margins at sign-off: +0.050 ns at ff in both modes on revision A
-  (staged-9).
-- The clock tree misses the plan's 4 ns insertion at ss by 0.121 ns
-  (4.121 ns on sign-off's extraction, staged-9), so the project's clock
-  report fails; its skew, 0.427 ns, meets the 0.5 ns goal and misses the
-  0.3 ns aim.
+- Hold margins at sign-off: +0.051 ns at ff in both modes on revision A
+  (staged-10).
+- The clock tree misses the plan's 4 ns insertion at ss by 0.035 ns and
+  the 0.32 ns skew (3.656 to 4.035 ns, skew 0.379 ns, on sign-off's
+  extraction, staged-10), so the project's clock report fails; the skew
+  meets the plan's 0.5 ns goal. The tree stage after the route rebuilds the
+  south taps behind a repeater whose net is over the clock-net slew limit
+  again, and the last tree pass's padding stops after 40 steps.
 
 Sign-off runs every check on the staged flow's final layout (`make signoff`); CI runs
 the function group and the flow through placement (`make ci`). Timing, power
 and IR figures that involve the SRAMs rest on the kit's typical-only Liberty
-view and are estimates. `rtl` proves all but 36 compare points (staged-9); those, the
+view and are estimates. `rtl` proves all but 36 compare points (staged-10); those, the
 fold sums of `wola_weight` (`fold_high`, `fold_low`) that synthesis
 reshaped, rest on signoff's random runs from reset (`[[retimed]]` in
 `signoff/ddc_rx.toml`).
@@ -234,15 +238,17 @@ netlist in Icarus (`tests/xcheck`), the floorplan rules on the final layout
 from signoff's extracted parasitics (`scripts/clock_report.tcl`), and the
 settling of `scan_en` and `test_mode` at every pin they reach, at ss, within
 one 50 ns shift cycle (`scripts/test_enable_report.tcl`). The clock report
-also fails a clock whose register and SRAM clock pins spread over 0.5 ns,
-or whose latest pin passes 4 ns, at ss. On staged-9 the clock report fails
-on that insertion at ss in func and in shift; the scan shift (eight chains
-of 1,044 to 1,045 flops), the four-state start-up, the floorplan rules, the
-clock-pin slew at every corner and mode, and the test-pin settling pass.
+also fails `clk` where its register and SRAM clock pins spread over
+0.32 ns at ss (`reg_clk` over 0.5 ns), or where its latest pin passes 4 ns
+at ss. On staged-10 the clock report fails on that skew and insertion at ss
+in func and in shift; the scan shift (eight chains of 1,044 to 1,045
+flops), the four-state start-up, the floorplan rules, the clock-pin slew at
+every corner and mode, and the test-pin settling pass.
 Each check has been seen to fail on a bad input. For the clock report's
 slew limit that was a trial tree with one register clock pin at 0.261 ns at
 tt (`runs/cts_2.rst`). Its skew and insertion limits failed on round-4's
-stock tree (skew 2.869 ns). The settling report failed with a 15 ns cycle
+stock tree (skew 2.869 ns), and its per-clock skew limits on run
+staged-9's layout (0.427 ns against 0.32 ns for `clk`). The settling report failed with a 15 ns cycle
 on eco-1. On revision B's layout the same
 checks run with the four-state check's start-up alone for 20,000 cycles
 (`make signoff-revb`); read on revision B's flat final netlist, that
