@@ -22,7 +22,7 @@ What changed
   ``make bench-revb`` runs them with 11 revision A runs on revision B's RTL,
   in CI.
 - Layout: ``make eco-revb`` edits revision A's final routed database, run
-  staged-9's by default. It adds 13 scan flops with load muxes in
+  staged-10's by default. It adds 13 scan flops with load muxes in
   ``history_read``, moves the 17 loads of ``delay`` onto them, hangs each
   flop on the clock leaf, scan enable and reset of its nearest
   ``history_read`` flop, threads them into a scan chain, repairs only the
@@ -33,18 +33,18 @@ What changed
   (``flow/staged/eco_round.tcl``, repeaters only), and routes what it
   changed.
 
-Changes on staged-9's database
-------------------------------
+Changes on staged-10's database
+-------------------------------
 
-From ``make eco-revb`` on run staged-9's final database (variant
+From ``make eco-revb`` on run staged-10's final database (variant
 ``revb_eco``). The ECO session started from a layout with no failing
-endpoint on the flow's estimates (setup +0.266 ns at ss, hold +0.050 ns at
+endpoint on the flow's estimates (setup +0.126 ns at ss, hold +0.051 ns at
 ff) and ended with the same figures. All 13 flops went into chain 2, which
 grew from 1,044 to 1,057 flops. The flops joined two existing clock leaves
 (``ctree_c_31`` and ``ctree_c_32``), and no clock buffer was added. The hold
-repair found 66 endpoints under its margin, none failing, and changed
-nothing. One route session routed the 51 nets to 0 violations, with no
-antenna net, and put new wires on 4 of the 1,290 clock nets.
+repair found 56 endpoints under its margin, none failing, and changed
+nothing. One route session routed the 52 nets to 0 violations, with no
+antenna net, and put new wires on 4 of the 1,349 clock nets.
 
 On the extraction of that result the second session counted 43 pins over
 the slew limit at ss. The registered strobe (net ``strobe``), which drives
@@ -68,42 +68,42 @@ antenna net and no clock net changed.
    * - Cells resized
      - 0
      - 1
-     - not counted
+     - 1
    * - Cells moved
      - 0
      - 0
      - 0
    * - Nets routed again
-     - 51
+     - 52
      - 4
-     -
+     - 78 with changed wires
    * - Clock tree cells changed
      - 0, the 13 flops join two existing leaves
      - 0
      - 0 (``frozen``)
 
 ``signoff run signoff/ddc_rx_revb.toml --record`` on the result ended
-``SIGNOFF PASS ddc_rx_revb: 30 passed``. ``frozen`` passed 8 of 8 (ports,
-clock tree, pins, pin order, outline, met5 and via4 unchanged). The goals
-passed with ``cells_added`` 27 of at most 150 and ``cells_moved`` 0 of at
-most 300. The second
-session is there because an earlier revision B layout of this RTL, made
-without it, failed sign-off's ``electrical`` check with 58 pins over the
-slew limit at ss, the worst the select pins of the new load muxes at
-0.715 ns.
+``SIGNOFF PASS ddc_rx_revb: 29 passed``, with ``lock``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` not applicable. ``frozen`` passed 8 of
+8 (ports, clock tree, pins, pin order, outline, met5 and via4 unchanged).
+The goals passed with ``cells_added`` 27 of at most 150 and ``cells_moved``
+0 of at most 300. The second session is there because an earlier revision
+B layout of this RTL, made without it, failed sign-off's ``electrical``
+check with 58 pins over the slew limit at ss, the worst the select pins of
+the new load muxes at 0.715 ns.
 
 On revision B's layout the project's own checks (``make signoff-revb``)
 passed the scan shift of the final netlist through 8,367 flops in 8 chains
 of 1,044 to 1,057, the four-state start-up for 20,000 cycles, the
 floorplan rules and the test-enable settling. The clock report fails at
-ss, as on revision A: 8,302 ``clk`` pins at 3.694 to 4.121 ns, skew
-0.427 ns.
+ss, as on revision A: 8,302 ``clk`` pins at 3.656 to 4.035 ns, skew
+0.379 ns against its limit of 0.32 ns.
 
 Figures of each revision
 ------------------------
 
 Both columns come from full sign-off runs with ``--record``: revision A
-from run staged-9's layout, revision B from the ECO on it. Timing is worst
+from run staged-10's layout, revision B from the ECO on it. Timing is worst
 slack in ns, with hold over register and SRAM pins. No path fails in
 either, so the total negative slack is 0 at every mode and corner.
 
@@ -111,29 +111,29 @@ either, so the total negative slack is 0 at every mode and corner.
    :header-rows: 1
 
    * - Figure
-     - Revision A (staged-9)
-     - Revision B (ECO on staged-9)
+     - Revision A (staged-10)
+     - Revision B (ECO on staged-10)
    * - Global-route overflow
-     - 0 at the global-route stage
+     - 0 (global route stage, all layers)
      - not reported by the ECO's incremental global routes
    * - Routed wire (m), signal nets
-     - 3.295, 69,266 nets
-     - 3.297, 69,293 nets
+     - 3.297, 69,321 nets
+     - 3.298, 69,348 nets
    * - Cell area (um2), placed cells
-     - 754,638, 68,330
-     - 755,228, 68,357
+     - 754,929, 68,449
+     - 755,520, 68,476
    * - Setup, func, ss / tt / ff
-     - +0.387 / +3.268 / +4.337
-     - +0.386 / +3.268 / +4.337
+     - +0.369 / +3.292 / +4.359
+     - +0.370 / +3.292 / +4.359
    * - Setup, shift, ss / tt / ff
-     - +21.397 / +22.652 / +23.184
-     - +21.397 / +22.652 / +23.184
+     - +21.461 / +22.723 / +23.222
+     - +21.461 / +22.723 / +23.221
    * - Hold, func and shift, ss / tt / ff
-     - +0.316 / +0.124 / +0.050
-     - +0.317 / +0.124 / +0.050
+     - +0.337 / +0.118 / +0.051
+     - +0.339 / +0.118 / +0.051
    * - Removal, func, ss / tt / ff
-     - +0.274 / +0.117 / +0.061
-     - +0.274 / +0.117 / +0.061
+     - +0.279 / +0.120 / +0.062
+     - +0.279 / +0.120 / +0.062
    * - Static IR drop, VDD / VSS
      - 0.65% / 0.64%
      - 0.65% / 0.64%
@@ -141,14 +141,14 @@ either, so the total negative slack is 0 at every mode and corner.
      - 0
      - 0
    * - Power on the workload at tt
-     - 207.4 mW
-     - 207.5 mW
+     - 207.6 mW
+     - 207.6 mW
 
 Revision B's worst paths are revision A's: its worst hold, at ff in func
-and in shift, runs from ``u_carrier_lane/u_phase/entry[10]`` to the scan
-input of ``u_carrier_lane/freq_13[4]`` with the same slack, and its worst
-setup in func runs from the input ``tx_ready`` to
-``u_tx_stream/count[4]``, 0.3 ps worse at ss.
+and in shift, runs from ``u_tx_stream/buffer[205]`` to the scan input of
+``u_tx_stream/buffer[415]`` with the same slack, and its worst setup in
+func at ss runs from ``u_carrier_lane/u_correlator/entry[276]`` to
+``u_carrier_lane/phase_lock[5]``, 0.8 ps better.
 
 Release history
 ---------------
