@@ -22,8 +22,10 @@ setup repair; a last pass on the clock and signal nets still over the slew
 limit; the tree padded once more); fill and GDS. Each stage writes its
 database and runs again only when the content of its inputs changes
 (`flow/stage.sh`). Run staged-10 (`runs/staged_10.rst`) built the current
-layout by `make signoff` in a clean clone with an empty build folder, in
-about 2 h 10 min of stage time at 12 threads.
+layout in a clean clone that started with an empty build folder, in about
+2 h 10 min of stage time at 12 threads: `make signoff`, then, once the last
+tree pass was added, `make staged` (every earlier stage up to date by its
+stamp) and sign-off again.
 
 `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` there ends `SIGNOFF PASS
 ddc_rx: 28 passed` (`record` wrote the layout's figures to
