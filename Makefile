@@ -93,7 +93,7 @@ define eco_routes
 	done
 endef
 
-STAGED_NAMES := gp place cts grt route eco1 eco2 eco3 eco4 finish
+STAGED_NAMES := gp place cts grt route eco1 eco2 eco3 eco4 eco5 finish
 STAGED_OUTPUT_gp := $(STAGED_RESULTS)/3_3_place_gp.odb
 STAGED_OUTPUT_place := $(STAGED_RESULTS)/3_place.odb
 STAGED_OUTPUT_cts := $(STAGED_RESULTS)/4_cts.odb
@@ -103,6 +103,7 @@ STAGED_OUTPUT_eco1 := $(STAGED_ECO_RESULTS)/eco1_end.odb
 STAGED_OUTPUT_eco2 := $(STAGED_ECO_RESULTS)/eco2_end.odb
 STAGED_OUTPUT_eco3 := $(STAGED_ECO_RESULTS)/eco3_end.odb
 STAGED_OUTPUT_eco4 := $(STAGED_ECO_RESULTS)/eco4_end.odb
+STAGED_OUTPUT_eco5 := $(STAGED_ECO_RESULTS)/eco5_end.odb
 STAGED_OUTPUT_finish := $(STAGED_ECO_RESULTS)/6_final.odb
 STAGED_START_gp := $(STAGED_RESULTS)/2_floorplan.odb $(STAGED_RESULTS)/2_floorplan.sdc
 STAGED_START_place := $(STAGED_RESULTS)/3_3_place_gp.odb
@@ -113,7 +114,8 @@ STAGED_START_eco1 := $(STAGED_RESULTS)/5_2_route.odb $(STAGED_RESULTS)/5_1_grt.s
 STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/eco1_end.sdc
 STAGED_START_eco3 := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
 STAGED_START_eco4 := $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/eco3_end.sdc
-STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/eco4_end.sdc
+STAGED_START_eco5 := $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/eco4_end.sdc
+STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco5_end.odb $(STAGED_ECO_RESULTS)/eco5_end.sdc
 STAGED_FILES_place := flow/staged/spares.tcl flow/staged/place_repair.tcl
 STAGED_FILES_cts := flow/staged/cts.tcl flow/staged/branches.tcl
 STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl \
@@ -122,6 +124,7 @@ STAGED_FILES_eco1 := flow/staged/tree_pad.tcl flow/staged/clock_slew.tcl
 STAGED_FILES_eco2 := flow/staged/eco_round.tcl
 STAGED_FILES_eco3 := flow/staged/clock_slew.tcl flow/staged/eco_round.tcl
 STAGED_FILES_eco4 := flow/staged/tree_pad.tcl flow/staged/eco_round.tcl
+STAGED_FILES_eco5 := flow/staged/tree_tune.tcl
 
 .PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
 .NOTPARALLEL: staged
@@ -250,9 +253,36 @@ staged-eco4-steps:
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco4_end.odb
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco4_end.sdc
 
+# The tree's tuning (flow/staged/tree_tune.tcl): masters of tree cells and
+# clock gates swapped, and padding cells taken out or pushed down a level,
+# on the extraction of the last tree pass's result, so that the clk pins
+# lie between 3.685 and 3.975 ns at ss; then the same once more on the
+# extraction of that routed result, since the route moves the pins again
+# (by up to 0.019 ns in a trial on run staged-10's tree). The padding
+# passes move arrivals in steps of a padding cell, and run staged-10 ended
+# at 3.656 to 4.035 ns on sign-off's extraction.
+staged-eco5-steps:
+	rm -f $(STAGED_ECO_RESULTS)/eco5*_taken_up.txt $(STAGED_ECO_RESULTS)/eco5*_retry $(STAGED_ECO_RESULTS)/5_2_eco5*_routed.odb
+	cp $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/eco5_start.odb
+	cp $(STAGED_ECO_RESULTS)/eco4_end.sdc $(STAGED_ECO_RESULTS)/eco5_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco5_extract \
+	  ECO_NAME=eco5 ECO_START=eco5_start
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/tree_tune.tcl RUN_LOG_NAME_STEM=5_6_eco5_tune \
+	  ECO_NAME=eco5 ECO_START=eco5_start ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco5,5_6_eco5_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco5b_start.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco5b_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco5b_extract \
+	  ECO_NAME=eco5b ECO_START=eco5b_start
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/tree_tune.tcl RUN_LOG_NAME_STEM=5_6_eco5b_tune \
+	  ECO_NAME=eco5b ECO_START=eco5b_start ECO_KEPT_CAPACITY=1
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco5b,5_6_eco5b_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco5_end.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco5_end.sdc
+
 staged-finish-steps:
-	cp $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
-	cp $(STAGED_ECO_RESULTS)/eco4_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
+	cp $(STAGED_ECO_RESULTS)/eco5_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
+	cp $(STAGED_ECO_RESULTS)/eco5_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
 	$(STAGED_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # STAGE RECORDS
