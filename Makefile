@@ -93,7 +93,7 @@ define eco_routes
 	done
 endef
 
-STAGED_NAMES := gp place cts grt route eco1 eco2 eco3 eco4 eco5 finish
+STAGED_NAMES := gp place cts grt route eco1 eco2 eco3 eco4 eco5 eco6 finish
 STAGED_OUTPUT_gp := $(STAGED_RESULTS)/3_3_place_gp.odb
 STAGED_OUTPUT_place := $(STAGED_RESULTS)/3_place.odb
 STAGED_OUTPUT_cts := $(STAGED_RESULTS)/4_cts.odb
@@ -104,6 +104,7 @@ STAGED_OUTPUT_eco2 := $(STAGED_ECO_RESULTS)/eco2_end.odb
 STAGED_OUTPUT_eco3 := $(STAGED_ECO_RESULTS)/eco3_end.odb
 STAGED_OUTPUT_eco4 := $(STAGED_ECO_RESULTS)/eco4_end.odb
 STAGED_OUTPUT_eco5 := $(STAGED_ECO_RESULTS)/eco5_end.odb
+STAGED_OUTPUT_eco6 := $(STAGED_ECO_RESULTS)/eco6_end.odb
 STAGED_OUTPUT_finish := $(STAGED_ECO_RESULTS)/6_final.odb
 STAGED_START_gp := $(STAGED_RESULTS)/2_floorplan.odb $(STAGED_RESULTS)/2_floorplan.sdc
 STAGED_START_place := $(STAGED_RESULTS)/3_3_place_gp.odb
@@ -115,7 +116,8 @@ STAGED_START_eco2 := $(STAGED_ECO_RESULTS)/eco1_end.odb $(STAGED_ECO_RESULTS)/ec
 STAGED_START_eco3 := $(STAGED_ECO_RESULTS)/eco2_end.odb $(STAGED_ECO_RESULTS)/eco2_end.sdc
 STAGED_START_eco4 := $(STAGED_ECO_RESULTS)/eco3_end.odb $(STAGED_ECO_RESULTS)/eco3_end.sdc
 STAGED_START_eco5 := $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/eco4_end.sdc
-STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco5_end.odb $(STAGED_ECO_RESULTS)/eco5_end.sdc
+STAGED_START_eco6 := $(STAGED_ECO_RESULTS)/eco5_end.odb $(STAGED_ECO_RESULTS)/eco5_end.sdc
+STAGED_START_finish := $(STAGED_ECO_RESULTS)/eco6_end.odb $(STAGED_ECO_RESULTS)/eco6_end.sdc
 STAGED_FILES_place := flow/staged/spares.tcl flow/staged/place_repair.tcl
 STAGED_FILES_cts := flow/staged/cts.tcl flow/staged/branches.tcl
 STAGED_FILES_grt := flow/staged/global_route.tcl flow/staged/pre_global_route.tcl flow/staged/tree_rebalance.tcl \
@@ -125,6 +127,7 @@ STAGED_FILES_eco2 := flow/staged/eco_round.tcl
 STAGED_FILES_eco3 := flow/staged/clock_slew.tcl flow/staged/eco_round.tcl
 STAGED_FILES_eco4 := flow/staged/tree_pad.tcl flow/staged/eco_round.tcl
 STAGED_FILES_eco5 := flow/staged/tree_tune.tcl
+STAGED_FILES_eco6 := flow/staged/tree_tune.tcl
 
 .PHONY: staged staged-synth $(STAGED_NAMES:%=staged-%) $(STAGED_NAMES:%=staged-%-steps)
 .NOTPARALLEL: staged
@@ -280,9 +283,29 @@ staged-eco5-steps:
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco5_end.odb
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco5_end.sdc
 
+# The tree's last tuning round, in a window narrowed to 3.700 to 3.960 ns,
+# so that a shift of the south region as a whole by up to 0.03 ns still
+# leaves the pins within 4 ns and 0.32 ns of skew. In run staged-11 the
+# second round predicted 3.694 to 3.974 ns, and sign-off read 3.694 to
+# 4.001 ns: the route had given the south trunk nets (ctree_s_2_clk,
+# ctree_s_3_clk) new wires while it cleared its violations, and every south
+# branch came 0.022 to 0.030 ns later than predicted, the north ones within
+# 0.002 ns.
+staged-eco6-steps:
+	rm -f $(STAGED_ECO_RESULTS)/eco6*_taken_up.txt $(STAGED_ECO_RESULTS)/eco6*_retry $(STAGED_ECO_RESULTS)/5_2_eco6*_routed.odb
+	cp $(STAGED_ECO_RESULTS)/eco5_end.odb $(STAGED_ECO_RESULTS)/eco6_start.odb
+	cp $(STAGED_ECO_RESULTS)/eco5_end.sdc $(STAGED_ECO_RESULTS)/eco6_start.sdc
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco6_extract \
+	  ECO_NAME=eco6 ECO_START=eco6_start
+	$(STAGED_ECO) run RUN_SCRIPT=$(CURDIR)/flow/staged/tree_tune.tcl RUN_LOG_NAME_STEM=5_6_eco6_tune \
+	  ECO_NAME=eco6 ECO_START=eco6_start ECO_KEPT_CAPACITY=1 TREE_TUNE_LATEST=3.96 TREE_TUNE_EARLIEST=3.70
+	$(call eco_routes,$(STAGED_ECO),$(STAGED_ECO_RESULTS),eco6,5_6_eco6_route,ECO_DIODES_GROW=1 ECO_KEPT_CAPACITY=1)
+	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco6_end.odb
+	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco6_end.sdc
+
 staged-finish-steps:
-	cp $(STAGED_ECO_RESULTS)/eco5_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
-	cp $(STAGED_ECO_RESULTS)/eco5_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
+	cp $(STAGED_ECO_RESULTS)/eco6_end.odb $(STAGED_ECO_RESULTS)/5_2_route.odb
+	cp $(STAGED_ECO_RESULTS)/eco6_end.sdc $(STAGED_ECO_RESULTS)/5_1_grt.sdc
 	$(STAGED_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # STAGE RECORDS
