@@ -24,8 +24,14 @@
 #   other tree buffers: clkbuf_4, _8 and _16;
 #   clock gates (but the register front's and reset's): sdlclkp_1, _2, _4.
 # A trial is timed at once on the pins of the cell's parent net, and counts
-# only if no pin on the cell's input net or its own net is slower than
-# TREE_TUNE_SLEW (0.40 ns). Of the first pin whose path gives a trial that
+# only if, on the cell's input net and its own net, no tree cell or gate
+# input is slower than TREE_TUNE_SLEW (0.40 ns) and no register or SRAM
+# clock pin slower than TREE_TUNE_LEAF_SLEW (0.22 ns at ss, or its slew
+# before the trial where that was more). Sign-off limits clock pins to
+# 150 ps at tt; run staged-10's tree read 0.220 ns at ss and 137 ps at tt,
+# and a first tuning run with the 0.40 ns limit alone on every pin left 17
+# register clock pins at up to 197 ps at tt (0.323 ns at ss), behind a
+# clock gate's clkbuf_16 made a clkbuf_8. Of the first pin whose path gives a trial that
 # lowers the cost, the trial that lowers it most is kept (on a tie, the one
 # that moves fewer pins). Where no swap lowers the cost, a padding cell on
 # a late pin's path is taken out, or pushed down: taken out, with a new
@@ -64,7 +70,7 @@ foreach net [$block getNets] {
 }
 
 foreach {name value} {TREE_TUNE_LATEST 3.975 TREE_TUNE_EARLIEST 3.685 TREE_TUNE_SLEW 0.40
-                      TREE_TUNE_STEPS 200} {
+                      TREE_TUNE_LEAF_SLEW 0.22 TREE_TUNE_STEPS 200} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     set ::env($name) $value
   }
@@ -72,6 +78,7 @@ foreach {name value} {TREE_TUNE_LATEST 3.975 TREE_TUNE_EARLIEST 3.685 TREE_TUNE_
 set ::latest_limit $::env(TREE_TUNE_LATEST)
 set ::earliest_limit $::env(TREE_TUNE_EARLIEST)
 set ::slew_limit $::env(TREE_TUNE_SLEW)
+set ::leaf_slew_limit $::env(TREE_TUNE_LEAF_SLEW)
 
 set ::ct_estimate_wires 0
 ct_from_db clk_root_buffer
@@ -131,12 +138,14 @@ proc tune_summary { arrivals label } {
     $late $::latest_limit $early $::earliest_limit $cost]
   return $cost
 }
-# The worst clock-pin slew at the cell's input, on its own net and on its
-# parent's net.
+# The worst slew on the cell's input net and its own net: {leaf other},
+# where leaf is the worst at a register or SRAM clock pin and other the
+# worst at a tree cell's or clock gate's input.
 proc tune_slew { name } {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
-  set worst 0.0
+  set leaf 0.0
+  set other 0.0
   set output [$inst findITerm X]
   if { $output eq "NULL" } {
     set output [$inst findITerm GCLK]
@@ -145,12 +154,27 @@ proc tune_slew { name } {
   foreach net $nets {
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr { max($worst, [ct_pin_slew $pin]) }]
+        set load [$iterm getInst]
+        set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        set slew [ct_pin_slew $pin]
+        if { [string match ctree_* [$load getName]] || [string match *sdlclkp* [[$load getMaster] getName]]
+             || [ct_is_diode [$load getName]] } {
+          set other [expr { max($other, $slew) }]
+        } else {
+          set leaf [expr { max($leaf, $slew) }]
+        }
       }
     }
   }
-  return $worst
+  return [list $leaf $other]
+}
+# A trial's slews are acceptable if no tree cell or gate input passes
+# TREE_TUNE_SLEW and no register or SRAM clock pin passes
+# TREE_TUNE_LEAF_SLEW or, where one already did, its worst before the trial.
+proc tune_slew_ok { before after } {
+  set leaf_before [lindex $before 0]
+  lassign $after leaf other
+  expr { $other <= $::slew_limit && $leaf <= max($::leaf_slew_limit, $leaf_before) }
 }
 
 set ::pad_family {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
@@ -246,6 +270,7 @@ for { set step 0 } { $step < $::env(TREE_TUNE_STEPS) && $cost > 0.0 } { incr ste
       foreach cell $moved {
         set old_cost [expr { $old_cost + [tune_cost_of [dict get $arrivals $cell]] }]
       }
+      set slew_before [tune_slew $name]
       foreach master_name $family {
         if { $master_name eq [$current getName] } {
           continue
@@ -259,7 +284,7 @@ for { set step 0 } { $step < $::env(TREE_TUNE_STEPS) && $cost > 0.0 } { incr ste
           set new_cost [expr { $new_cost + [tune_cost_of $value] }]
         }
         set gain [expr { $old_cost - $new_cost }]
-        if { $gain > 1e-4 && [tune_slew $name] <= $::slew_limit } {
+        if { $gain > 1e-4 && [tune_slew_ok $slew_before [tune_slew $name]] } {
           if { $best eq "" || $gain > [lindex $best 2] + 1e-6
                || (abs($gain - [lindex $best 2]) <= 1e-6 && [dict size $values] < [dict size [lindex $best 3]]) } {
             set best [list $name $master_name $gain $values $worst]
@@ -299,6 +324,11 @@ for { set step 0 } { $step < $::env(TREE_TUNE_STEPS) && $cost > 0.0 } { incr ste
           continue
         }
         set child [lindex $children 0]
+        # Only in front of a tree cell or gate, so that no register clock
+        # pin changes its driver.
+        if { ![dict exists $::ct_children $child] } {
+          continue
+        }
         set shift [expr { [get_property [ct_input_pin $child] arrival_max_rise]
                           - [get_property [ct_input_pin $node] arrival_max_rise] }]
         # Removal.
@@ -310,10 +340,7 @@ for { set step 0 } { $step < $::env(TREE_TUNE_STEPS) && $cost > 0.0 } { incr ste
         if { $gain > 1e-4 && ($change eq "" || $gain > [lindex $change 1]) } {
           set change [list $node $gain $shift $worst {}]
         }
-        # Push-down, where the child is a node with two or more children.
-        if { ![dict exists $::ct_children $child] } {
-          continue
-        }
+        # Push-down, where the child has two or more children.
         set kids [lmap kid [dict get $::ct_children $child] { expr { [ct_is_diode $kid] ? [continue] : $kid } }]
         if { [llength $kids] < 2 } {
           continue
