@@ -270,3 +270,12 @@ standard-cell area without the SRAMs.
      - signoff drc, lvs, routing, antenna, power and IR pass
      - 754,929 (signoff's cell area)
      - staged_10.rst
+   * - staged-11 (tree tuned on extraction in three rounds after the last padding pass; the clone of staged-10 at 1f53a84)
+     - GDS, full signoff: SIGNOFF PASS (28 checks, ``--record``; ``lock`` passes in the repository); revision B on it passes too (29 checks); the project's clock report passes at every corner and mode (3.695 to 3.968 ns at ss, skew 0.273 ns); two earlier tries failed, one on insertion by 1 ps, one on sign-off's clock-pin slew at tt
+     - +0.345 (signoff, func, ss)
+     - 0 (signoff, every mode and corner)
+     - +0.036 (signoff, ff)
+     - 0 at global route; 0 detailed-route violations
+     - signoff drc, lvs, routing, antenna, power and IR pass
+     - 754,731 (signoff's cell area)
+     - staged_11.rst
