@@ -260,10 +260,7 @@ staged-eco4-steps:
 # clock gates swapped, and padding cells taken out or pushed down a level,
 # on the extraction of the last tree pass's result, so that the clk pins
 # lie between 3.685 and 3.975 ns at ss; then the same once more on the
-# extraction of that routed result, since the route moves the pins again
-# (by up to 0.019 ns in a trial on run staged-10's tree). The padding
-# passes move arrivals in steps of a padding cell, and run staged-10 ended
-# at 3.656 to 4.035 ns on sign-off's extraction.
+# extraction of that routed result, since the route moves the pins again.
 staged-eco5-steps:
 	rm -f $(STAGED_ECO_RESULTS)/eco5*_taken_up.txt $(STAGED_ECO_RESULTS)/eco5*_retry $(STAGED_ECO_RESULTS)/5_2_eco5*_routed.odb
 	cp $(STAGED_ECO_RESULTS)/eco4_end.odb $(STAGED_ECO_RESULTS)/eco5_start.odb
@@ -283,14 +280,11 @@ staged-eco5-steps:
 	cp $(STAGED_ECO_RESULTS)/5_2_route.odb $(STAGED_ECO_RESULTS)/eco5_end.odb
 	cp $(STAGED_ECO_RESULTS)/5_1_grt.sdc $(STAGED_ECO_RESULTS)/eco5_end.sdc
 
-# The tree's last tuning round, in a window narrowed to 3.700 to 3.960 ns,
-# so that a shift of the south region as a whole by up to 0.03 ns still
-# leaves the pins within 4 ns and 0.32 ns of skew. In run staged-11 the
-# second round predicted 3.694 to 3.974 ns, and sign-off read 3.694 to
-# 4.001 ns: the route had given the south trunk nets (ctree_s_2_clk,
-# ctree_s_3_clk) new wires while it cleared its violations, and every south
-# branch came 0.022 to 0.030 ns later than predicted, the north ones within
-# 0.002 ns.
+# The tree's last tuning round, in a window narrowed to 3.700 to 3.960 ns.
+# The route after a round rewires neighbouring nets while it clears its
+# violations, the south trunk nets among them, and that moved the whole
+# south region by up to 0.030 ns in run staged-11; the narrower window
+# keeps that much margin to 4 ns and to the 0.32 ns skew.
 staged-eco6-steps:
 	rm -f $(STAGED_ECO_RESULTS)/eco6*_taken_up.txt $(STAGED_ECO_RESULTS)/eco6*_retry $(STAGED_ECO_RESULTS)/5_2_eco6*_routed.odb
 	cp $(STAGED_ECO_RESULTS)/eco5_end.odb $(STAGED_ECO_RESULTS)/eco6_start.odb

@@ -57,13 +57,21 @@ Stages
      - ``staged-eco3``
      - ``eco2_end.odb``
      - ``eco3_end.odb``
-   * - Last tree pass
+   * - Last padding pass
      - ``staged-eco4``
      - ``eco3_end.odb``
      - ``eco4_end.odb``
+   * - Tree tuning
+     - ``staged-eco5``
+     - ``eco4_end.odb``
+     - ``eco5_end.odb``
+   * - Last tree tuning
+     - ``staged-eco6``
+     - ``eco5_end.odb``
+     - ``eco6_end.odb``
    * - Fill, report, GDS
      - ``staged-finish``
-     - ``eco4_end.odb``
+     - ``eco6_end.odb``
      - ``6_final.odb``, ``6_final.gds``
 
 ``make staged`` runs them in order. To restart from a stage, remove its
@@ -246,17 +254,49 @@ changed or moved, with antenna rounds (``flow/eco_route.tcl``).
   padded, and then runs the repair stage's rules once more on the
   extraction of its routed result.
 
+- ``staged-eco5`` tunes the tree on the extraction of the last padding
+  pass's result (``flow/staged/tree_tune.tcl``), twice, the second time on
+  the extraction of the first's routed result, since the route moves the
+  pins again. The padding passes move a node in steps of a padding cell
+  (0.25 ns and up), so they leave a spread of about 0.25 ns below the
+  latest pin, and the latest pin moves with each route. The tuning pass
+  judges every ``clk`` register and SRAM clock pin against a window of
+  3.685 to 3.975 ns at ss, and the cost is the time by which the pins lie
+  outside it. Each step tries every other master of its family on each
+  tree cell and clock gate on the paths of the pins outside the window
+  (padding cells among ``clkbuf_1`` to ``_4`` and the ``clkdlybuf4s``
+  cells, other tree buffers among ``clkbuf_4`` to ``_16``, gates among
+  ``sdlclkp_1`` to ``_4``), timed at once on the extraction, since a swap
+  keeps every net. It keeps the trial that lowers the cost most, provided
+  that no tree cell or gate input on the cell's nets is then slower than
+  0.40 ns and no register or SRAM clock pin slower than 0.22 ns (or than
+  its slew before the trial). The 0.22 ns keeps sign-off's 150 ps
+  clock-pin limit at tt, since a swap that weakens a gate's buffer slows
+  its registers' clock pins most. Where no swap helps, a padding cell in
+  front of a tree cell or gate on a late path is taken out, or pushed down
+  a level (taken out, with a new padding cell in front of those children
+  of the node below it whose pins that keeps nearer the window), on a
+  prediction from the padding cells' measured delays.
+
+- ``staged-eco6`` runs the tuning once more, in a window narrowed to 3.700
+  to 3.960 ns. The route after a tuning round clears its violations by
+  rewiring neighbouring nets, the south trunk nets among them, and that
+  can move a whole region of the tree by 0.03 ns (run staged-11), so the
+  narrower window keeps that much margin to 4 ns and to the 0.32 ns skew.
+
 Open in the staged flow
 -----------------------
 
-- On run staged-10 the tree misses the plan's 4 ns insertion at ss by
-  0.035 ns and the 0.32 ns skew (3.656 to 4.035 ns, skew 0.379 ns, on
-  sign-off's extraction). The trim in ``staged-eco1`` hangs the south
-  branches behind a new south trunk repeater whose net came out over
-  0.47 ns again, so the last repair stage's buffer there comes after the
-  padding, and ``staged-eco4``'s padding pass stopped at its 40 steps with
-  its latest pin predicted at 3.989 ns. The pins past 4 ns are south-region
-  registers.
+- The trim in ``staged-eco1`` hangs the south branches behind a new south
+  trunk repeater whose net comes out over 0.47 ns again, so the last
+  repair stage's buffer there comes after the padding, and the padding and
+  tuning passes then have to win back a stage in front of every south
+  pin. Building the trim's south trunk with the clock-net pass's buffer in
+  place was not tried.
+- The tuning predicts on the extraction of the stage before it, and the
+  route after a round moves the pins again. On run staged-11 the last
+  round predicted 3.700 to 3.976 ns and sign-off read 3.695 to 3.968 ns,
+  32 ps inside 4 ns.
 - The repair stage's own edits and route leave nets over the limit that
   the last repair stage then takes; in run staged-8 it needed three tries,
   and the repeater pass put ``buf_2`` behind ``mux4_4`` drivers where the

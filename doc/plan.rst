@@ -572,15 +572,32 @@ repair stage's edits left over 0.47 ns, and a last tree pass
 extraction of that result, so that the tree is padded with those buffers in
 place, followed by the repair stage's rules once more.
 
+The padding moves a node in steps of a padding cell and pads only where a
+node lies more than 0.15 ns early, so a padded tree keeps a spread of about
+0.25 ns below its latest pin, and each route moves the latest pin again.
+The tuning stage (``staged-eco5``, ``flow/staged/tree_tune.tcl``) therefore
+ends the tree: on the extraction of the padded, routed tree it puts every
+``clk`` register and SRAM clock pin between 3.685 and 3.975 ns at ss, by
+swapping masters of tree buffers (``clkbuf_4`` to ``_16``), padding cells
+(``clkbuf_1`` to ``_4`` and the ``clkdlybuf4s`` cells) and clock gates
+(``sdlclkp_1`` to ``_4``), each swap timed on the extraction and kept only
+if no tree cell or gate input on its nets is then slower than 0.40 ns and
+no register or SRAM clock pin slower than 0.22 ns; where no swap helps, a
+padding cell in front of a tree cell or gate on a late path is taken out,
+or pushed down in front of those children of the node below it that would
+otherwise fall early. It runs twice, the second time on the extraction of
+the first's routed result, and a third time (``staged-eco6``) in a window
+narrowed to 3.700 to 3.960 ns, since the route after each round rewires the
+south trunk nets while it clears its violations and can move the whole
+south region by 0.03 ns.
+
 Expected at ss, on real wire loads: a stage takes 0.35 to 0.6 ns (a
 clkbuf_16 takes about 0.17 ns plus 1.1 ns per pF of load, with 1.5 ns of
 slew per pF), and the trunk and the hub take about 1.5 ns before the
-branch drivers. On run staged-10, the current layout, sign-off's
-extraction puts the ``clk`` register and SRAM clock pins at 3.656 to
-4.035 ns at ss (skew 0.379 ns), so the tree misses the 4 ns insertion by
-0.035 ns and the 0.32 ns skew, and the project's clock report fails. The
-215 pins past 4 ns lie in the south region, most of them behind the south
-taps' branch drivers ``ctree_h_68`` to ``ctree_h_70``.
+branch drivers. On run staged-11, the current layout, sign-off's
+extraction puts the ``clk`` register and SRAM clock pins at 3.695 to
+3.968 ns at ss (mean 3.845 ns, skew 0.273 ns), within the 4 ns insertion
+and the 0.3 ns aim, and the project's clock report passes.
 
 Post-route repair rounds of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
