@@ -6,21 +6,22 @@ with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, a die of
 3047.50 x 2292.96 um and a core inset by 10.12 um (x) and 10.88 um (y). It
 runs on ``clk`` at 76.8 MHz and on ``reg_clk`` at 25 MHz, and is supplied by
 one ``VDD`` and one ``VSS`` net at 1.8 V. The views for revision A are
-built from the final database of run staged-10, the staged flow's layout of
+built from the final database of run staged-11, the staged flow's layout of
 the RTL with the 21-word carrier stream. Those of revision B are built from
 the ECO on it. Figures below name the run that made them.
 
-``signoff run`` on run staged-10's layout ends ``SIGNOFF PASS ddc_rx: 28
+``signoff run`` on run staged-11's layout ends ``SIGNOFF PASS ddc_rx: 28
 passed``, with ``lock``, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and
 ``record`` not applicable. ``lock`` compared nothing because the run's
-checkout had no locked files beside it. It was not a ``--release`` run, and
-its ``record`` check wrote the new figures without comparing them. The
-project's own clock report fails on the same layout, because the ``clk``
-tree's insertion at ss is over the plan's 4 ns and its skew at ss is over
-the report's 0.32 ns (see Clocks). On revision B's layout (the ECO on
-staged-10) ``signoff run`` ends ``SIGNOFF PASS ddc_rx_revb: 29 passed``,
-``frozen`` included, with ``lock``, ``rebuilt``, ``levels``, ``faults`` and
-``record`` not applicable. It was not a ``--release`` run either.
+checkout had no locked files beside it. Run on its own in the repository,
+the ``lock`` check passes (0 of 1 locked files missing or changed). The
+sign-off run was not a ``--release`` run, and its ``record`` check wrote
+the new figures without comparing them. On revision B's layout (the ECO on
+staged-11) ``signoff run`` ends ``SIGNOFF PASS ddc_rx_revb: 29 passed``, ``frozen`` included,
+with ``lock``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+applicable. It was not a ``--release`` run either. The project's own clock
+report passes on both layouts at every corner, in func and in shift (see
+Clocks).
 
 Release 1.1 shipped both revisions on run round-6's layout, and release 1.0
 on round-4's. Both were built from the RTL with the 16-word carrier stream,
@@ -34,7 +35,7 @@ Pins
 
 Signal pins are placed by the floorplan script on routing tracks, as the
 plan lays them out (plan, section Floorplan). The table is read from the
-final database of run staged-10 by query, and it is the same as on eco-1.
+final database of run staged-11 by query, and it is the same as on eco-1.
 Positions are pin centres in um from the die origin.
 
 .. list-table::
@@ -120,12 +121,12 @@ Clocks
      - func
      - 13.0208
      - every core flop and the SRAMs (8,289 register and SRAM clock pins
-       on staged-10, and the 92 spare flops)
+       on staged-11, and the 92 spare flops)
    * - ``reg_clk``
      - func
      - 40.0
      - ``reg_front`` and its reset synchronizer (81 register clock pins on
-       staged-10), through the clock mux
+       staged-11), through the clock mux
    * - ``clk``
      - shift
      - 50.0
@@ -137,17 +138,22 @@ and modes), so the top needs no timing relation between the clocks.
 
 The table below gives the insertion delay at the register and SRAM clock
 pins in mode func. It comes from the project's clock report on run
-staged-10's layout, with sign-off's extracted parasitics, the SDC's 5%
+staged-11's layout, with sign-off's extracted parasitics, the SDC's 5%
 derates and a ``buf_2`` driving the port. The report leaves the spare flops
 out. The ``clk`` tree is the plan's designed tree, built by the staged flow
-on the placed design and balanced on extraction after the route.
+on the placed design and balanced on extraction after the route. Tree tuning
+stages follow the last padding pass (``staged-eco5``, two rounds, and
+``staged-eco6``, one round, both ``flow/staged/tree_tune.tcl``). On the
+extraction at ss they swap the masters of tree buffers, padding cells and
+clock gates, and take out or push down padding cells, to draw every ``clk``
+register and SRAM clock pin into a narrow window below 4 ns.
 
-At ss the ``clk`` tree misses the plan's 4 ns of insertion. Its latest pin
-comes at 4.035 ns and its earliest at 3.656 ns. Its skew, 0.379 ns, meets
-the plan's 0.5 ns goal but misses the 0.3 ns aim and the clock report's
-limit of 0.32 ns (``reg_clk`` is held to 0.5 ns). The clock report
-therefore fails on staged-10 on insertion and on ``clk``'s skew (see
-Weaknesses).
+At ss the ``clk`` tree meets the plan's 4 ns of insertion. Its latest pin
+comes at 3.968 ns and its earliest at 3.695 ns. Its skew, 0.273 ns, meets
+the plan's 0.5 ns goal, its 0.3 ns aim and the clock report's limit of
+0.32 ns (``reg_clk`` is held to 0.5 ns). No register clock pin is over the
+report's slew limit at any corner, so the report passes at every corner,
+in func and in shift.
 
 .. list-table::
    :header-rows: 1
@@ -158,20 +164,20 @@ Weaknesses).
      - Skew (ns)
      - Worst clock-pin slew (ns)
    * - ``clk``, ss
-     - 3.656 to 4.035
-     - 3.878
-     - 0.379
+     - 3.695 to 3.968
+     - 3.845
+     - 0.273
      - 0.220
    * - ``clk``, tt
-     - 2.056 to 2.303
-     - 2.194
-     - 0.247
+     - 2.059 to 2.254
+     - 2.179
+     - 0.195
      - 0.137
    * - ``clk``, ff
-     - 1.363 to 1.541
-     - 1.462
-     - 0.178
-     - 0.101
+     - 1.364 to 1.508
+     - 1.451
+     - 0.144
+     - 0.102
    * - ``reg_clk``, ss
      - 1.445 to 1.926
      - 1.769
@@ -189,17 +195,18 @@ Weaknesses).
      - 0.076
 
 In shift, ``clk`` reaches the same pins at the same times. Through the clock
-mux it reaches ``reg_front``'s registers at 3.333 to 3.814 ns at ss (mean
-3.657 ns, staged-10). On revision B the project's clock report gives the
-same ranges, skews and slews at every corner, over 8,302 ``clk`` pins (its
-13 new flops included). Its means lie within 1 ps of revision A's (``clk``
-at 2.195 ns at tt and 1.463 ns at ff), and in shift ``reg_front``'s
-registers are reached 1 ps later.
+mux it reaches ``reg_front``'s registers at 3.333 to 3.815 ns at ss (mean
+3.658 ns, staged-11). On revision B the clock report passes in the same
+way, over 8,302 ``clk`` pins (its 13 new flops included). Its figures are
+revision A's, with the same means and slews at every corner, except that at
+tt and ff the earliest ``clk`` pin comes 1 ps later (2.060 and 1.365 ns),
+which takes 1 ps off the skew. In shift ``reg_front``'s registers are
+reached up to 2 ps later (3.335 to 3.816 ns at ss).
 
 The Liberty views carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. They differ from the table because they have
-no derate and no port driver. In revision A's views of run handoff-8, built
-from staged-10 (rising edge):
+no derate and no port driver. In revision A's views of run handoff-9, built
+from staged-11 (rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -208,31 +215,33 @@ from staged-10 (rising edge):
      - ``clk`` (ns)
      - ``reg_clk`` (ns)
    * - ss_100C_1v60
-     - 3.292 to 3.653
+     - 3.329 to 3.589
      - 1.177 to 1.636
    * - tt_025C_1v80
-     - 1.851 to 2.086
+     - 1.855 to 2.040
      - 0.640 to 0.869
    * - ff_n40C_1v95
-     - 1.226 to 1.395
+     - 1.227 to 1.364
      - 0.426 to 0.567
 
-In revision B's views of the same run every tree arc equals revision A's.
-The ``clk`` arcs of release 1.1's views (round-6) ended at 3.531 ns at ss,
-so a top that was balanced to earlier views must be balanced again to these.
+In revision B's views of the same run the tree arcs are revision A's,
+except that the earliest ``clk`` arc comes up to 1 ps later at tt
+(1.856 ns) and at ff (1.228 ns). The ``clk`` arcs of release 1.1's views
+(round-6) ended at 3.531 ns at ss, so a top that was balanced to earlier
+views must be balanced again to these.
 
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The SDCs express this with ``-reference_pin`` on a
 register clock pin that sits near the mean at every corner. The budgets
-themselves are the plan's (section Timing plan). On staged-10, sign-off's
+themselves are the plan's (section Timing plan). On staged-11, sign-off's
 ``clocks`` check puts each of the 82 ``clk`` port registers in func within
-0.114 ns of the mean at ss (``u_tx_stream/tx_i[12]``), 0.064 ns at tt
-and 0.040 ns at ff, where sign-off allows 0.5 ns. The 75 ``reg_clk`` port
+0.143 ns of the mean at ss (``u_tx_stream/write_ptr[4]``), 0.069 ns at tt
+and 0.049 ns at ff, where sign-off allows 0.5 ns. The 75 ``reg_clk`` port
 registers lie within 0.308 ns of their mean at ss
 (``u_reg_front/req_level``), where sign-off allows 1.2 ns. In shift the
-largest is 0.517 ns at ss (``u_reg_front/req_level``, against 1.5 ns), and
-that is the port skew figure that sign-off reports for staged-10. Revision
-B's port registers lie within 1 ps of these figures (0.516 ns in shift).
+largest is 0.486 ns at ss (``u_reg_front/req_level``, against 1.5 ns), and
+that is the port skew figure that sign-off reports for staged-11. Revision
+B's port registers lie within 1 ps of these figures (0.485 ns in shift).
 The ``scan_in`` and ``scan_out`` budgets hold in func too.
 
 Resets
@@ -275,11 +284,11 @@ deselected. The scan ports get 40% of the shift period on each side.
      - 8
      - 1,044 flops in chains 0 to 2 and 4 to 6, 1,045 in chains 3 and 7
        (8,354 in all)
-     - staged-10, shift simulation of the final netlist
+     - staged-11, shift simulation of the final netlist
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 8
-     - 1,057 flops in chain 2, the others as on staged-10 (8,367 in all)
-     - revision B on staged-10
+     - 1,057 flops in chain 2, the others as on staged-11 (8,367 in all)
+     - revision B on staged-11
 
 The 92 spare flops are on no chain. Every clock gate is ``sdlclkp`` with its
 test enable on ``scan_en``. In the Liberty views (mode func) ``test_mode``
@@ -305,8 +314,8 @@ see more drop than the figures here.
    :widths: 24 26 24 26
 
    * - Figure
-     - staged-10
-     - Revision B on staged-10
+     - staged-11
+     - Revision B on staged-11
      - Assumptions
    * - Static IR drop, worst
      - 11.6 mV (0.65%) on ``VDD``, 11.5 mV (0.64%) on ``VSS``
@@ -314,9 +323,9 @@ see more drop than the figures here.
      - Supplies ideal at the 166 ``VDD`` and 168 ``VSS`` strap ends, at the
        power below. The specification's limit is 3% per rail.
    * - Power
-     - 207.6 mW, an estimate, of which 98.2 mW in the SRAMs and 25.3 mW
+     - 207.4 mW, an estimate, of which 98.2 mW in the SRAMs and 25.1 mW
        in the clock
-     - 207.6 mW, of which 98.2 mW in the SRAMs and 25.3 mW in the clock
+     - 207.5 mW, of which 98.2 mW in the SRAMs and 25.2 mW in the clock
      - Workload bench run at tt. Each SRAM is given the specification's 8
        mW, which sign-off adds to the SRAM Liberty's own power (about 4 mW).
 
@@ -328,7 +337,7 @@ every corner. The SDCs derate the SRAM cell delays by 10% (0.90 early, 1.10
 late) against 5% for the rest. Every figure that rests on SRAM timing is an
 estimate.
 
-Sign-off on staged-10 found no failing path. Worst slack in ns (hold counts
+Sign-off on staged-11 found no failing path. Worst slack in ns (hold counts
 register and SRAM pins, removal the reset pins):
 
 .. list-table::
@@ -340,41 +349,39 @@ register and SRAM pins, removal the reset pins):
      - Hold, func and shift
      - Removal, func
    * - ss_100C_1v60
-     - +0.369
-     - +21.461
-     - +0.337
+     - +0.345
+     - +21.467
+     - +0.313
      - +0.279
    * - tt_025C_1v80
-     - +3.292
-     - +22.723
-     - +0.118
+     - +3.261
+     - +22.729
+     - +0.115
      - +0.120
    * - ff_n40C_1v95
-     - +4.359
-     - +23.222
-     - +0.051
+     - +4.336
+     - +23.224
+     - +0.036
      - +0.062
 
-On staged-10 the worst setup path in func at ss runs from
+On staged-11 the worst setup path in func at ss runs from
 ``u_carrier_lane/u_correlator/entry[276]`` to
-``u_carrier_lane/phase_lock[5]`` (+0.369 ns). At tt and ff it runs from the
+``u_carrier_lane/phase_lock[5]`` (+0.345 ns). At tt and ff it runs from the
 input ``tx_ready`` to the stream's count register (``u_tx_stream/count[4]``).
 Neither path touches an SRAM. In shift the worst setup path starts at bank
-3's ``dout1[22]`` (+21.461 ns at ss). At ss the worst hold path, in func and
-in shift, runs from ``u_history_read/rd_row[61]`` into bank 6's
-``addr1[7]`` (+0.337 ns), so it rests on the SRAM's typical view. At tt and
-ff it ends at a scan input, from ``u_tx_stream/buffer[205]`` to
-``buffer[415]``. The worst removal path at every corner runs from
+3's ``dout1[22]`` (+21.467 ns at ss). At ss the worst hold path, in func and
+in shift, runs from ``u_history_read/rd_row[16]`` into bank 1's
+``addr1[7]`` (+0.313 ns), so it rests on the SRAM's typical view. At tt and
+ff it runs from ``u_carrier_lane/u_integrator/entry[143]`` to
+``entry[171]``. The worst removal path at every corner runs from
 ``u_reg_reset/held`` to ``u_reg_front/reg_ack``, and the +0.279 ns at ss is
 the hold figure that sign-off records there. The worst func setup path
 through an SRAM read and the worst setup path into an SRAM pin were not
-measured on staged-10. No port path enters or leaves an SRAM, so the Liberty
+measured on staged-11. No port path enters or leaves an SRAM, so the Liberty
 views do not rest on the SRAM's timing, only on its clock pin load.
 
-Sign-off on revision B (the ECO on staged-10) reports the same worst paths.
-Its figures round to revision A's except setup in func at ss (+0.370 ns),
-setup in shift at ff (+23.221 ns) and hold at ss in func and in shift
-(+0.339 ns).
+Sign-off on revision B (the ECO on staged-11) reports the same worst paths.
+Its figures round to revision A's except setup in func at ss (+0.346 ns).
 
 Hand-off views
 --------------
@@ -444,17 +451,17 @@ Choices behind the views:
   slow corner, min at the fast one), not the flow's single nominal rule
   file, with the PDK's nominal via resistances in place of the flow's (via3
   3.41 ohm, via4 0.38 ohm). Read with the written func SDC, the three SPEFs
-  of revision A's views of run handoff-8 gave setup +0.369, +3.295 and
-  +4.362 ns and hold +0.279, +0.118 and +0.051 ns (removal included) at
-  ss, tt and ff, within 3 ps of staged-10's sign-off run (setup 3.295
-  against 3.292 ns at tt and 4.362 against 4.359 ns at ff). Revision B's
-  views gave the same figures, except setup at ss (+0.370 ns).
+  of revision A's views of run handoff-9 gave setup +0.345, +3.258 and
+  +4.338 ns and hold +0.279, +0.115 and +0.036 ns (removal included) at
+  ss, tt and ff, within 3 ps of staged-11's sign-off run (setup 3.258
+  against 3.261 ns at tt and 4.338 against 4.336 ns at ff). Revision B's
+  views gave the same figures, except setup at ss (+0.346 ns).
 - The SDCs are written out rather than copied, so they need neither the
   sign-off helper that the project's SDCs source nor the flow's variables,
   and their reference pins are fixed for this layout.
 
 The check after the build reads every view back and fails the target on
-any miss. In run handoff-8 all 74 items passed on revision A's views and
+any miss. In run handoff-9 all 74 items passed on revision A's views and
 all 74 on revision B's:
 
 - The GDS is identical to the flow's.
@@ -471,12 +478,12 @@ all 74 on revision B's:
   its clock's period.
 - Clock-to-output and tree delays grow from ff to tt to ss.
 - Both netlists read into Yosys with ``hierarchy -check``. In revision A's
-  views the powered one has the database's 530,682 instances and 152 port
-  bits, and the other, without fill, tap, decap and diode cells, has 62,832
-  instances and 150 port bits. In revision B's views they have 530,653 and
-  62,859 instances.
-- Each SPEF holds all the nets with two or more terminals, 68,939 in
-  revision A's views and 68,966 in revision B's.
+  views the powered one has the database's 530,720 instances and 152 port
+  bits, and the other, without fill, tap, decap and diode cells, has 62,829
+  instances and 150 port bits. In revision B's views they have 530,691 and
+  62,856 instances.
+- Each SPEF holds all the nets with two or more terminals, 68,936 in
+  revision A's views and 68,963 in revision B's.
 - Each mode's SDC reads with each corner's SPEF, with unmatched names as
   errors and no partly annotated driver.
 
@@ -500,7 +507,7 @@ Known limits of the views:
 Spare cells
 -----------
 
-Run staged-10's layout carries 598 spare cells in 46 clusters: 13 in the
+Run staged-11's layout carries 598 spare cells in 46 clusters: 13 in the
 corridor, 12 in the north strip and 21 in the south region. Each cluster
 holds 13 cells: a ``conb_1`` tie, two ``inv_2``, two ``nand2_1``, two
 ``nor2_1``, an ``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, a ``buf_2`` and
@@ -513,8 +520,9 @@ the core, ``scripts/nearest_spare.tcl`` lists the nearest spare of each kind
 and its distance. Release 1.1's layout had no spare cells.
 
 The table below gives each cluster's extent after legalization on run
-staged-10's final layout. It is generated by ``scripts/spare_table.tcl``
-(``ODB=... OUT=...``) and is to be generated again from the released layout.
+staged-11's final layout. It was generated from that database by
+``scripts/spare_table.tcl`` (``ODB=... OUT=...``) and is to be generated
+again from the released layout.
 
 .. list-table::
    :header-rows: 1
@@ -775,28 +783,25 @@ From the project's status, sign-off and the run records:
 
 - One mutant, the load enable of ``rfft16``'s strobe offset, is taken to be
   equivalent after a 200,000-cycle differential run, without a proof.
-- Sign-off's mutant run on staged-10 leaves one control mutant alive:
+- Sign-off's mutant run on staged-11 leaves one control mutant alive:
   ``u_tx_stream.tx_valid`` stuck at 1 in the logic of ``u_tx_stream.full``.
   The project's formal proof of the stream's control (``make test-formal``)
   shows that the full flag equals ``count == 20`` alone, so the mutant is
   equivalent; that proof does not model scan shift.
 - Compare points of ``wola_weight`` that synthesis reshaped rest on
-  sign-off's 20,000 random cycles, not on the proof (36 on staged-10, 30 on
+  sign-off's 20,000 random cycles, not on the proof (36 on staged-11, 30 on
   revision B on it).
 - Timing, power and IR figures that involve the SRAMs rest on the kit's
   typical-only view and are estimates.
-- The ``clk`` tree misses the plan's 4 ns of insertion at ss by 0.035 ns
-  (4.035 ns, staged-10, and the same on revision B on it). Its skew at ss,
-  0.379 ns, meets the plan's 0.5 ns but misses its 0.3 ns aim and the
-  clock report's 0.32 ns limit. The project's clock report fails on both.
-- Hold margins are thin. The worst is +0.051 ns at ff, in func and in
-  shift, on staged-10 (``u_tx_stream/buffer[205]`` to the scan input of
-  ``u_tx_stream/buffer[415]``).
+- Hold margins are thin. The worst is +0.036 ns at ff, in func and in
+  shift, on staged-11 and on revision B on it
+  (``u_carrier_lane/u_integrator/entry[143]`` to
+  ``u_carrier_lane/u_integrator/entry[171]``).
 - Sign-off does not trace scan chains, so the project's shift simulation is
   their only check. In release 1.1's post-route rounds a chain-start swap
   split scan chain 5, and only that simulation saw it (run record round-3).
-- Sign-off's DRC did not check density (staged-10 and revision B on it).
+- Sign-off's DRC did not check density (staged-11 and revision B on it).
 - In route-1 the detailed router reported one met1 short on the ground rail
   of the first row above the keep-out, which neither ``routing`` nor ``drc``
-  reported. On staged-10 sign-off's ``routing`` check found 0 router
+  reported. On staged-11 sign-off's ``routing`` check found 0 router
   violations and 0 shorts.

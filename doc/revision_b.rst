@@ -22,7 +22,7 @@ What changed
   ``make bench-revb`` runs them with 11 revision A runs on revision B's RTL,
   in CI.
 - Layout: ``make eco-revb`` edits revision A's final routed database, run
-  staged-10's by default. It adds 13 scan flops with load muxes in
+  staged-11's by default. It adds 13 scan flops with load muxes in
   ``history_read``, moves the 17 loads of ``delay`` onto them, hangs each
   flop on the clock leaf, scan enable and reset of its nearest
   ``history_read`` flop, threads them into a scan chain, repairs only the
@@ -33,18 +33,18 @@ What changed
   (``flow/staged/eco_round.tcl``, repeaters only), and routes what it
   changed.
 
-Changes on staged-10's database
+Changes on staged-11's database
 -------------------------------
 
-From ``make eco-revb`` on run staged-10's final database (variant
+From ``make eco-revb`` on run staged-11's final database (variant
 ``revb_eco``). The ECO session started from a layout with no failing
-endpoint on the flow's estimates (setup +0.126 ns at ss, hold +0.051 ns at
+endpoint on the flow's estimates (setup +0.175 ns at ss, hold +0.036 ns at
 ff) and ended with the same figures. All 13 flops went into chain 2, which
 grew from 1,044 to 1,057 flops. The flops joined two existing clock leaves
 (``ctree_c_31`` and ``ctree_c_32``), and no clock buffer was added. The hold
-repair found 56 endpoints under its margin, none failing, and changed
+repair found 83 endpoints under its margin, none failing, and changed
 nothing. One route session routed the 52 nets to 0 violations, with no
-antenna net, and put new wires on 4 of the 1,349 clock nets.
+antenna net, and put new wires on 4 of the 1,346 clock nets.
 
 On the extraction of that result the second session counted 43 pins over
 the slew limit at ss. The registered strobe (net ``strobe``), which drives
@@ -76,7 +76,7 @@ antenna net and no clock net changed.
    * - Nets routed again
      - 52
      - 4
-     - 78 with changed wires
+     - 73 with changed wires
    * - Clock tree cells changed
      - 0, the 13 flops join two existing leaves
      - 0
@@ -95,15 +95,16 @@ the new load muxes at 0.715 ns.
 On revision B's layout the project's own checks (``make signoff-revb``)
 passed the scan shift of the final netlist through 8,367 flops in 8 chains
 of 1,044 to 1,057, the four-state start-up for 20,000 cycles, the
-floorplan rules and the test-enable settling. The clock report fails at
-ss, as on revision A: 8,302 ``clk`` pins at 3.656 to 4.035 ns, skew
-0.379 ns against its limit of 0.32 ns.
+floorplan rules and the test-enable settling. The clock report passes at
+every corner, in func and in shift, as on revision A. At ss it reads
+8,302 ``clk`` pins at 3.695 to 3.968 ns, within the plan's 4 ns, and a
+skew of 0.273 ns against its limit of 0.32 ns.
 
 Figures of each revision
 ------------------------
 
 Both columns come from full sign-off runs with ``--record``: revision A
-from run staged-10's layout, revision B from the ECO on it. Timing is worst
+from run staged-11's layout, revision B from the ECO on it. Timing is worst
 slack in ns, with hold over register and SRAM pins. No path fails in
 either, so the total negative slack is 0 at every mode and corner.
 
@@ -111,26 +112,26 @@ either, so the total negative slack is 0 at every mode and corner.
    :header-rows: 1
 
    * - Figure
-     - Revision A (staged-10)
-     - Revision B (ECO on staged-10)
+     - Revision A (staged-11)
+     - Revision B (ECO on staged-11)
    * - Global-route overflow
      - 0 (global route stage, all layers)
      - not reported by the ECO's incremental global routes
    * - Routed wire (m), signal nets
-     - 3.297, 69,321 nets
-     - 3.298, 69,348 nets
+     - 3.297, 69,318 nets
+     - 3.299, 69,345 nets
    * - Cell area (um2), placed cells
-     - 754,929, 68,449
-     - 755,520, 68,476
+     - 754,731, 68,452
+     - 755,322, 68,479
    * - Setup, func, ss / tt / ff
-     - +0.369 / +3.292 / +4.359
-     - +0.370 / +3.292 / +4.359
+     - +0.345 / +3.261 / +4.336
+     - +0.346 / +3.261 / +4.336
    * - Setup, shift, ss / tt / ff
-     - +21.461 / +22.723 / +23.222
-     - +21.461 / +22.723 / +23.221
+     - +21.467 / +22.729 / +23.224
+     - +21.467 / +22.729 / +23.224
    * - Hold, func and shift, ss / tt / ff
-     - +0.337 / +0.118 / +0.051
-     - +0.339 / +0.118 / +0.051
+     - +0.313 / +0.115 / +0.036
+     - +0.313 / +0.115 / +0.036
    * - Removal, func, ss / tt / ff
      - +0.279 / +0.120 / +0.062
      - +0.279 / +0.120 / +0.062
@@ -141,14 +142,15 @@ either, so the total negative slack is 0 at every mode and corner.
      - 0
      - 0
    * - Power on the workload at tt
-     - 207.6 mW
-     - 207.6 mW
+     - 207.4 mW
+     - 207.5 mW
 
 Revision B's worst paths are revision A's: its worst hold, at ff in func
-and in shift, runs from ``u_tx_stream/buffer[205]`` to the scan input of
-``u_tx_stream/buffer[415]`` with the same slack, and its worst setup in
-func at ss runs from ``u_carrier_lane/u_correlator/entry[276]`` to
-``u_carrier_lane/phase_lock[5]``, 0.8 ps better.
+and in shift, runs from ``u_carrier_lane/u_integrator/entry[143]`` to
+``u_carrier_lane/u_integrator/entry[171]`` with the same slack, and its
+worst setup in func at ss runs from
+``u_carrier_lane/u_correlator/entry[276]`` to
+``u_carrier_lane/phase_lock[5]``, 0.7 ps better.
 
 Release history
 ---------------
