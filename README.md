@@ -58,9 +58,9 @@ plan's 4 ns insertion and its 0.3 ns skew aim, and the project's clock
 report passes at every corner and mode. The padding passes move a node in
 steps of a padding cell, so the tuning stages end the tree on extraction:
 they swap masters of tree buffers, padding cells and clock gates, and take
-out or push down padding cells, until every pin lies within a window of
-3.685 to 3.975 ns at ss (3.700 to 3.960 ns in the last round), with no
-register clock pin made slower than 0.22 ns.
+out or push down padding cells, to draw every pin into a window of 3.685
+to 3.975 ns at ss (3.700 to 3.960 ns in the last round), with no register
+clock pin made slower than 0.22 ns.
 
 Revision B, the frame-strobe delay shadow, is a scripted ECO on revision
 A's routed database (`make eco-revb`). On run staged-11's layout it added
